@@ -1,0 +1,49 @@
+{
+  "top": "vce_top",
+  "files": [
+    "rtl/vce_pkg.sv",
+    "rtl/vce_sync.sv",
+    "rtl/vce_clock_gate.sv",
+    "rtl/vce_clock_mux.sv",
+    "rtl/vce_ram_128x64.sv",
+    "rtl/vce_ram_32x46.sv",
+    "rtl/vce_fp_reduce.sv",
+    "rtl/vce_forward.sv",
+    "rtl/vce_tag_array.sv",
+    "rtl/vce_data_array.sv",
+    "rtl/vce_mshr_file.sv",
+    "rtl/vce_bank_input.sv",
+    "rtl/vce_bank_seq.sv",
+    "rtl/vce_bank.sv",
+    "rtl/vce_lane.sv",
+    "rtl/vce_hash.sv",
+    "rtl/vce_crossbar.sv",
+    "rtl/vce_pub.sv",
+    "rtl/vce_miss_arbiter.sv",
+    "rtl/vce_fill_path.sv",
+    "rtl/vce_wb_path.sv",
+    "rtl/vce_flush_ctrl.sv",
+    "rtl/vce_axi_regs.sv",
+    "rtl/vce_clock_ctrl.sv",
+    "rtl/vce_top.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "vce_top_tb",
+    "files": ["tb/vce_top_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/reference/vce_model.py",
+  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/vce_top/config.mk", "sdc": ["constraints/vce_top_func.sdc", "constraints/vce_top_shift.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
