@@ -71,8 +71,9 @@ in IEEE 754 binary32 with these rules:
 
 * A subnormal operand is taken as a zero of the same sign, for both
   operations.
-* Add rounds to nearest, ties to even. A nonzero result whose magnitude is
-  below 2^-126 becomes a zero with the sign of the exact result. An exact
+* Add rounds to nearest, ties to even. A nonzero exact sum whose magnitude
+  is below 2^-126 becomes a zero with its sign. (With both operands flushed,
+  such a sum is exact, so the rule reads the same before or after rounding.) An exact
   zero sum of operands with opposite signs is +0. Overflow gives an infinity
   of the result's sign.
 * Any add with a NaN operand, and +inf plus -inf, gives the quiet NaN
