@@ -467,9 +467,12 @@ waits after its decision.
 Miss requests and pends
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-When an update misses, the bank allocates an MSHR, chooses the least recently
-used way of the set that has no active MSHR, invalidates it and sends the
-update to the PUB with ``pend_first`` = 1. If the victim way held a valid
+When an update misses, the bank allocates an MSHR, chooses a victim way,
+invalidates it and sends the update to the PUB with ``pend_first`` = 1. The
+victim is an invalid way without an active MSHR if there is one, and
+otherwise the least recently used way without an active MSHR. Victims are
+read into the writeback buffer in the order in which their MSHRs were
+allocated. If the victim way held a valid
 line, the bank reads it into its writeback buffer once no older update to
 that way is still in its pipeline, and only then offers the line request on
 ``miss_*``. With an invalid victim the request follows the decision at once.
@@ -495,13 +498,17 @@ through ``rpl_*``. The bank applies each replay as a hit on the MSHR's way.
 Pends that arrive during the replay are appended and replayed in turn.
 
 When the PUB holds no entry of the chain, has sent every replay of it, and
-has no pend of it waiting to be appended, it pulses ``rpl_empty_valid``. The
-bank answers with one ``rpl_release_valid`` pulse for that MSHR. With
-``rpl_release_ok`` = 1 the MSHR is free, later updates of the line hit, and
-the bank presents no further pend for it until it is allocated again; the
-PUB then frees the chain's reserved slot. With ``rpl_release_ok`` = 0 a pend
-of the chain was presented in the cycle of ``rpl_empty_valid`` or later, or
-will follow; the PUB appends and replays it, and signals empty again.
+has appended every pend of it presented in the cycle before, it pulses
+``rpl_empty_valid``. The bank answers one cycle later with one
+``rpl_release_valid`` pulse for that MSHR. It answers
+``rpl_release_ok`` = 0 if, in the cycle of ``rpl_empty_valid``, a pend of
+the chain is presented or decided, or a replay of the chain still waits at
+the bank input. The PUB then appends and replays any pend that follows and
+signals empty again, whether or not a pend has followed. With
+``rpl_release_ok`` = 1 the MSHR is free from the next cycle, later updates
+of the line hit, and the bank presents no further pend for it until it is
+allocated again; the PUB then frees the chain's reserved slot. The protocol
+chapter gives the cycle conventions behind this rule and a worked example.
 
 Writebacks
 ~~~~~~~~~~
