@@ -412,7 +412,7 @@ Port                        Dir    Width  Meaning
 ``rpl_empty_mshr``          in     5
 ``rpl_release_valid``       out    1      answer to an empty chain
 ``rpl_release_mshr``        out    5
-``rpl_release_ok``          out    1      1: MSHR released; 0: a pend is on its way
+``rpl_release_ok``          out    1      1: MSHR released; 0: kept, empty comes again
 ``pend_valid``              out    1      an update joins an MSHR's chain
 ``pend_first``              out    1      it is the miss itself and starts the chain
 ``pend_mshr``               out    5
