@@ -93,10 +93,10 @@ module vce_bank
     touched = row;
     for (int i = 0; i < WAYS; i++) begin
       for (int j = i + 1; j < WAYS; j++) begin
-        if (way == i) begin
+        if (way == WAY_BITS'(i)) begin
           touched[pair_bit(i, j)] = 1'b1;
         end
-        if (way == j) begin
+        if (way == WAY_BITS'(j)) begin
           touched[pair_bit(i, j)] = 1'b0;
         end
       end
@@ -141,6 +141,7 @@ module vce_bank
   logic [VALUE_BITS-1:0] b0_value;
   logic                  b0_op;
   logic [WAY_BITS-1:0]   b0_way;
+  logic [MSHR_BITS-1:0]  b0_mshr;
   logic                  b0_advance;
   logic                  skid_valid;
   logic                  hold;
@@ -177,6 +178,7 @@ module vce_bank
     .upd_op           (upd_op),
     .rpl_valid        (rpl_valid),
     .rpl_ready        (rpl_ready),
+    .rpl_mshr         (rpl_mshr),
     .rpl_word         (rpl_word),
     .rpl_value        (rpl_value),
     .rpl_op           (rpl_op),
@@ -202,6 +204,7 @@ module vce_bank
     .b0_value         (b0_value),
     .b0_op            (b0_op),
     .b0_way           (b0_way),
+    .b0_mshr          (b0_mshr),
     .b0_advance       (b0_advance),
     .skid_valid       (skid_valid)
   );
@@ -650,12 +653,17 @@ module vce_bank
   );
 
   // Updates joining a chain
-  // An update still in B1 is not counted. Its B2 decision sees a release of
-  // this cycle through mshr_active and turns into a hit.
+  // The PUB can signal empty while the last replay is still in B0, with an
+  // update of the line ahead of it in B1. A replay in B0 keeps the chain, so
+  // that update becomes a pend instead of a hit ahead of the replay. Any other
+  // update in B1 sees a release of this cycle through mshr_active and hits.
   logic [MSHR_DEPTH-1:0] joining;
 
   always_comb begin
     joining = '0;
+    if (b0_valid & b0_replay) begin
+      joining[b0_mshr] = 1'b1;
+    end
     if (b2_pend) begin
       joining[join_index] = 1'b1;
     end

@@ -21,6 +21,7 @@ module vce_bank_input
   // Replays, with the line and way of their MSHR
   input  logic                        rpl_valid,
   output logic                        rpl_ready,
+  input  logic [MSHR_BITS-1:0]        rpl_mshr,
   input  logic [WORD_BITS-1:0]        rpl_word,
   input  logic [VALUE_BITS-1:0]       rpl_value,
   input  logic                        rpl_op,
@@ -52,6 +53,7 @@ module vce_bank_input
   output logic [VALUE_BITS-1:0]       b0_value,
   output logic                        b0_op,
   output logic [WAY_BITS-1:0]         b0_way,
+  output logic [MSHR_BITS-1:0]        b0_mshr,
   output logic                        b0_advance,
   output logic                        skid_valid
 );
@@ -252,6 +254,7 @@ module vce_bank_input
     b0_value <= replay_take ? rpl_value : candidate_value;
     b0_op <= replay_take ? rpl_op : candidate_op;
     b0_way <= rpl_way;
+    b0_mshr <= rpl_mshr;
   end
 
 endmodule

@@ -416,9 +416,10 @@ module vce_bank_seq
   assign flush_idle = pipe_empty & ~(|mshr_active) & ~wb_valid & ~reader_busy & ~flushing;
 
   // Release answer
-  // The MSHR is kept when B2 or B3 holds a pend of it. The PUB signals empty
-  // two cycles after the last replay was taken, so every update ahead of that
-  // replay is in B2 or beyond by then and is seen here.
+  // The MSHR is kept while B0 holds a replay of it or B2 or B3 holds a pend of
+  // it. The PUB signals empty one cycle after the last replay was taken at the
+  // earliest, so an update ahead of that replay is in B1 only while the
+  // replay is still in B0.
   logic release_clk;
 
   assign release_enable = rpl_empty_valid & ~joining[rpl_empty_mshr];

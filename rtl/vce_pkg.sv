@@ -18,7 +18,7 @@ package vce_pkg;
   localparam int WORDS_PER_LINE = 16;
 
   // Miss handling
-  localparam int MSHR_DEPTH = 16;
+  localparam int MSHR_DEPTH = 24;
   localparam int MSHR_BITS = 5;
   localparam int REQ_TAG_BITS = 7;
 
