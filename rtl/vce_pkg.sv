@@ -37,8 +37,8 @@ package vce_pkg;
   localparam int AXI_DATA_BITS = 32;
 
   // Scan ports, fixed after the first synthesis
-  localparam int BANK_SCAN_CHAINS = 5;
-  localparam int TOP_OWN_SCAN_CHAINS = 8;
+  localparam int BANK_SCAN_CHAINS = 4;
+  localparam int TOP_OWN_SCAN_CHAINS = 10;
   localparam int SCAN_CHAINS = TOP_OWN_SCAN_CHAINS + BANKS * BANK_SCAN_CHAINS;
 
   // Reduction operations

@@ -1,0 +1,506 @@
+# Scan stitching by placement: POST_GLOBAL_PLACE_SKIP_IO_TCL, or openroad -exit scan_stitch.tcl with SCAN_STITCH_IN and SCAN_STITCH_OUT
+
+if {[info exists ::env(SCAN_STITCH_IN)]} {
+  read_db $::env(SCAN_STITCH_IN)
+}
+
+namespace eval scan_stitch {
+  variable enable
+}
+
+proc scan_stitch::env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc scan_stitch::plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc scan_stitch::matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc scan_stitch::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc scan_stitch::bit {name} {
+  if {![regexp {\[(\d+)\][^\[]*$} $name -> index]} {
+    error "no bit index in $name"
+  }
+  return $index
+}
+
+# Buffers and inverters between a net and the cell or port that drives it
+proc scan_stitch::source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set iterm [driver $net]
+    if {$iterm eq "NULL"} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] == 1} {
+        return [list bterm [lindex $bterms 0] $inversions]
+      }
+      return [list none $net $inversions]
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^INV} $master]} {
+      set net [[$inst findITerm A] getNet]
+      incr inversions
+    } else {
+      return [list iterm $iterm $inversions]
+    }
+    if {$net eq "NULL"} {
+      return [list none NULL $inversions]
+    }
+  }
+  error "buffer chain too deep at [$net getName]"
+}
+
+# Root of a flop's clock, through buffers, inverters and clock gates
+proc scan_stitch::clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return unclocked
+    }
+    set iterm [driver $net]
+    if {$iterm eq "NULL"} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] != 1} {
+        return "undriven [$net getName]"
+      }
+      set root [[lindex $bterms 0] getName]
+      break
+    }
+    set cell [$iterm getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[regexp {^INV} $master]} {
+      set net [[$cell findITerm A] getNet]
+      incr inversions
+    } elseif {[regexp {^ICG} $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      set root "[plain_name $cell]/[[$iterm getMTerm] getName]"
+      break
+    }
+  }
+  if {$inversions % 2} {
+    return "$root falling"
+  }
+  return $root
+}
+
+proc scan_stitch::output_net {inst} {
+  set qn [$inst findITerm QN]
+  set net [$qn getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[plain_name $inst]_qn"]
+    $qn connect $net
+  }
+  return $net
+}
+
+proc scan_stitch::shift_from {inst net} {
+  set si [$inst findITerm SI]
+  $si disconnect
+  $si connect $net
+}
+
+# SE may already sit behind the enable's buffer tree
+proc scan_stitch::check_enable {inst} {
+  variable enable
+  set se [$inst findITerm SE]
+  set net [$se getNet]
+  if {$net eq "NULL"} {
+    $se connect $enable
+    return
+  }
+  set start $net
+  for {set depth 0} {$depth < 64 && $net ne $enable} {incr depth} {
+    set iterm [driver $net]
+    if {$iterm eq "NULL" || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      error "SE of [plain_name $inst] is on [$start getName], not on [$enable getName]"
+    }
+    set net [[[$iterm getInst] findITerm A] getNet]
+  }
+  if {$net ne $enable} {
+    error "SE of [plain_name $inst] is on [$start getName], not on [$enable getName]"
+  }
+}
+
+proc scan_stitch::center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_stitch::port_position {bterm core edge} {
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE" && [$bpin getPlacementStatus] ne "UNPLACED"} {
+      set box [$bpin getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set y [expr {([$core yMin] + [$core yMax]) / 2}]
+  switch $edge {
+    left { return [list [$core xMin] $y] }
+    right { return [list [$core xMax] $y] }
+    bottom { return [list $x [$core yMin]] }
+    top { return [list $x [$core yMax]] }
+  }
+  error "SCAN_PORT_EDGE must be left, right, bottom or top"
+}
+
+# Serpentine through one stripe in an even number of lanes, starting and
+# ending at the side that holds the chain's ends
+proc scan_stitch::serpentine {items along across from_high reverse_lanes} {
+  set count [llength $items]
+  if {$count == 0} {
+    return {}
+  }
+  set low_along 1e18
+  set high_along -1e18
+  set low_across 1e18
+  set high_across -1e18
+  foreach item $items {
+    set a [lindex $item $along]
+    set c [lindex $item $across]
+    set low_along [expr {min($low_along, $a)}]
+    set high_along [expr {max($high_along, $a)}]
+    set low_across [expr {min($low_across, $c)}]
+    set high_across [expr {max($high_across, $c)}]
+  }
+  set length [expr {max(1.0, double($high_along - $low_along))}]
+  set width [expr {max(1.0, double($high_across - $low_across))}]
+
+  # Lane width sqrt(3 A / n) gives the shortest total hop length.
+  set lane [expr {sqrt(3.0 * $length * $width / $count)}]
+  set lanes [expr {max(2, int(round($width / $lane)))}]
+  if {$lanes % 2} {
+    incr lanes
+  }
+
+  set keyed {}
+  foreach item $items {
+    set c [expr {[lindex $item $across] - $low_across}]
+    set index [expr {min($lanes - 1, int($c * $lanes / ($width + 1)))}]
+    if {$reverse_lanes} {
+      set index [expr {$lanes - 1 - $index}]
+    }
+    set a [lindex $item $along]
+    if {($index % 2 == 0) == $from_high} {
+      set a [expr {-$a}]
+    }
+    lappend keyed [list $index $a $item]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order [lindex $entry 2]
+  }
+  return $order
+}
+
+# Partition
+set block [ord::get_db_block]
+set scan_stitch::enable [$block findNet [scan_stitch::env SCAN_ENABLE_NET scan_en]]
+if {$scan_stitch::enable eq "NULL"} {
+  error "scan enable net [scan_stitch::env SCAN_ENABLE_NET scan_en] not found"
+}
+
+# The phase generator's flops and the scan enable retiming flop make or steer
+# the shift clocks, so they stay off the chains.
+set skip [scan_stitch::env SCAN_SKIP_INSTANCES {u_clock_ctrl.u_shift_phase.* u_scan_retime.scan_en_retimed*}]
+set head_pattern [scan_stitch::env SCAN_HEAD_FLOPS {u_scan_retime.scan_in_retimed*}]
+set tail_pattern [scan_stitch::env SCAN_TAIL_FLOPS {u_scan_retime.scan_out_retimed*}]
+set sync_pattern [scan_stitch::env SCAN_SYNC_FIRST_STAGES {*sync.stage1*}]
+set max_length [scan_stitch::env SCAN_MAX_LENGTH 800]
+set max_spread [scan_stitch::env SCAN_MAX_SPREAD_PCT 10]
+
+# Flops
+set heads [dict create]
+set tails [dict create]
+set body {}
+set names [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set name [scan_stitch::plain_name $inst]
+  if {[scan_stitch::matches $name $skip]} continue
+  if {[string match $head_pattern $name]} {
+    dict set heads [scan_stitch::bit $name] $inst
+  } elseif {[string match $tail_pattern $name]} {
+    dict set tails [scan_stitch::bit $name] $inst
+  } else {
+    lappend body $inst
+    dict set names $name $inst
+  }
+}
+if {[dict size $heads] != [dict size $tails]} {
+  error "[dict size $heads] retimed scan_in flops against [dict size $tails] retimed scan_out flops"
+}
+
+# One phase for the whole chain body
+set roots [dict create]
+foreach inst $body {
+  dict lappend roots [scan_stitch::clock_root $inst] [scan_stitch::plain_name $inst]
+}
+if {[dict size $roots] != 1} {
+  set found {}
+  dict for {root members} $roots {
+    lappend found "$root ([llength $members] flops, [lindex $members 0])"
+  }
+  error "scan flops on more than one clock: [join $found {; }]"
+}
+set clock [lindex [dict keys $roots] 0]
+
+# Chain ends
+set chains {}
+if {[dict size $heads] == 0} {
+  set mode ports
+  set count 0
+  while {[$block findBTerm "scan_in\[$count\]"] ne "NULL"} {
+    if {[$block findBTerm "scan_out\[$count\]"] eq "NULL"} {
+      error "scan_in\[$count\] has no scan_out\[$count\]"
+    }
+    incr count
+  }
+  for {set k 0} {$k < $count} {incr k} {
+    lappend chains $k
+  }
+} else {
+  set mode flops
+  # An own chain is a bit whose retimed scan_out still takes its retimed
+  # scan_in, as the RTL leaves it. Every other bit passes through a bank.
+  foreach k [lsort -integer [dict keys $heads]] {
+    set found [scan_stitch::source [[[dict get $tails $k] findITerm D] getNet]]
+    if {[lindex $found 0] eq "iterm" && [[lindex $found 1] getInst] eq [dict get $heads $k]} {
+      lappend chains $k
+    }
+  }
+}
+set chain_count [llength $chains]
+if {$chain_count == 0} {
+  error "no scan chain ends found ($mode)"
+}
+
+# End positions, from placed ports or retiming flops. Unplaced ports are
+# taken at the middle of the core edge named by SCAN_PORT_EDGE.
+set core [$block getCoreArea]
+set edge [scan_stitch::env SCAN_PORT_EDGE right]
+set ends {}
+foreach k $chains {
+  if {$mode eq "ports"} {
+    set start [scan_stitch::port_position [$block findBTerm "scan_in\[$k\]"] $core $edge]
+    set finish [scan_stitch::port_position [$block findBTerm "scan_out\[$k\]"] $core $edge]
+  } else {
+    set start [scan_stitch::center [dict get $heads $k]]
+    set finish [scan_stitch::center [dict get $tails $k]]
+  }
+  lappend ends [list $k $start $finish]
+}
+
+# Stripes run away from the core edge nearest the chain ends.
+set sum_x 0.0
+set sum_y 0.0
+foreach end $ends {
+  set sum_x [expr {$sum_x + [lindex $end 1 0] + [lindex $end 2 0]}]
+  set sum_y [expr {$sum_y + [lindex $end 1 1] + [lindex $end 2 1]}]
+}
+set mean_x [expr {$sum_x / (2 * $chain_count)}]
+set mean_y [expr {$sum_y / (2 * $chain_count)}]
+set distances [list \
+  [list west [expr {$mean_x - [$core xMin]}]] [list east [expr {[$core xMax] - $mean_x}]] \
+  [list south [expr {$mean_y - [$core yMin]}]] [list north [expr {[$core yMax] - $mean_y}]]]
+set side [lindex [lsort -real -index 1 $distances] 0 0]
+if {$side in {east west}} {
+  set along 0
+  set across 1
+} else {
+  set along 1
+  set across 0
+}
+set from_high [expr {$side in {east north}}]
+
+# A synchronizer's first stage goes on together with its second stage, so
+# that it feeds nothing else and never ends a chain.
+set items {}
+set paired [dict create]
+foreach inst $body {
+  set name [scan_stitch::plain_name $inst]
+  if {![string match $sync_pattern $name]} continue
+  set partner [string map {stage1 stage2} $name]
+  if {![dict exists $names $partner]} {
+    error "synchronizer stage $name has no second stage $partner on the chains"
+  }
+  dict set paired $partner 1
+  lappend items [concat [scan_stitch::center $inst] [list [list $inst [dict get $names $partner]]]]
+}
+foreach inst $body {
+  set name [scan_stitch::plain_name $inst]
+  if {[string match $sync_pattern $name] || [dict exists $paired $name]} continue
+  lappend items [concat [scan_stitch::center $inst] [list [list $inst]]]
+}
+
+# Stripes of equal size, matched to the chains in order along the edge
+set total [llength $body]
+set extra [expr {$mode eq "flops" ? 2 : 0}]
+set items [lsort -real -index $across $items]
+set keyed {}
+foreach end $ends {
+  lappend keyed [list [expr {[lindex $end 1 $across] + [lindex $end 2 $across]}] $end]
+}
+set ends {}
+foreach entry [lsort -real -index 0 $keyed] {
+  lappend ends [lindex $entry 1]
+}
+
+set position 0
+set placed 0
+set order [dict create]
+for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
+  set goal [expr {round(double($total) * ($stripe + 1) / $chain_count)}]
+  set members {}
+  while {$position < [llength $items] && ($placed < $goal || $stripe == $chain_count - 1)} {
+    set item [lindex $items $position]
+    lappend members $item
+    incr placed [llength [lindex $item 2]]
+    incr position
+  }
+  set end [lindex $ends $stripe]
+  set reverse [expr {[lindex $end 1 $across] > [lindex $end 2 $across]}]
+  set flops {}
+  foreach item [scan_stitch::serpentine $members $along $across $from_high $reverse] {
+    lappend flops {*}[lindex $item 2]
+  }
+  dict set order [lindex $end 0] $flops
+}
+
+# Lengths and balance, counting the retiming flops at both ends
+set lengths {}
+foreach k $chains {
+  lappend lengths [expr {[llength [dict get $order $k]] + $extra}]
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$longest > $max_length} {
+  error "a scan chain of $longest flops is over $max_length"
+}
+if {100.0 * ($longest - $shortest) / $longest > $max_spread} {
+  error "scan chains of $shortest to $longest flops differ by more than $max_spread%"
+}
+
+# Retiming flops shift what they capture, so SI takes the D net.
+if {$mode eq "flops"} {
+  foreach k [dict keys $heads] {
+    scan_stitch::check_enable [dict get $heads $k]
+    scan_stitch::shift_from [dict get $heads $k] [[[dict get $heads $k] findITerm D] getNet]
+    if {$k ni $chains} {
+      scan_stitch::check_enable [dict get $tails $k]
+      scan_stitch::shift_from [dict get $tails $k] [[[dict get $tails $k] findITerm D] getNet]
+    }
+  }
+}
+
+# Stitch
+set buffer [[ord::get_db] findMaster [scan_stitch::env SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R]]
+set report {}
+foreach k $chains {
+  set flops [dict get $order $k]
+  if {$mode eq "ports"} {
+    set port [$block findBTerm "scan_in\[$k\]"]
+    set previous [$port getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$k\]"]
+      $port connect $previous
+    }
+  } else {
+    set previous [scan_stitch::output_net [dict get $heads $k]]
+  }
+
+  foreach inst $flops {
+    scan_stitch::check_enable $inst
+    scan_stitch::shift_from $inst $previous
+    set previous [scan_stitch::output_net $inst]
+  }
+  set last [lindex $flops end]
+
+  if {$mode eq "ports"} {
+    # The tie cell that held scan_out low gives way to a buffer from the last flop.
+    set port [$block findBTerm "scan_out\[$k\]"]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_out\[$k\]"]
+      $port connect $net
+    }
+    set old [scan_stitch::driver $net]
+    if {$old ne "NULL"} {
+      set tie [$old getInst]
+      if {![string match TIE* [[$tie getMaster] getName]]} {
+        error "scan_out\[$k\] is already driven by [scan_stitch::plain_name $tie]"
+      }
+      odb::dbInst_destroy $tie
+    }
+    set driver [odb::dbInst_create $block $buffer "scan_out_driver_$k"]
+    [$driver findITerm A] connect $previous
+    [$driver findITerm Y] connect $net
+    set box [$last getBBox]
+    $driver setLocation [$box xMin] [$box yMin]
+    $driver setPlacementStatus PLACED
+    set first_name [scan_stitch::plain_name [lindex $flops 0]]
+    set last_name [scan_stitch::plain_name $last]
+  } else {
+    set tail [dict get $tails $k]
+    scan_stitch::check_enable $tail
+    scan_stitch::shift_from $tail $previous
+    set first_name [scan_stitch::plain_name [dict get $heads $k]]
+    set last_name [scan_stitch::plain_name $tail]
+  }
+  if {[string match $sync_pattern [scan_stitch::plain_name $last]]} {
+    error "chain $k ends on synchronizer stage [scan_stitch::plain_name $last]"
+  }
+
+  # Each SDFH inverts from SI to QN. In the top the paths from the ports to
+  # the retiming flops hold gates too, so their parity is left to the chain map.
+  set length [expr {[llength $flops] + $extra}]
+  set parity [expr {$mode eq "ports" ? $length % 2 : "-"}]
+  lappend report [join [list $k "scan_in\[$k\]" "scan_out\[$k\]" $clock $length $parity $first_name $last_name] "\t"]
+}
+
+# Report
+puts "Scan stitch: $chain_count chains on $clock, $shortest to $longest flops, from the $side edge"
+if {[info exists ::env(REPORTS_DIR)] || [info exists ::env(SCAN_CHAIN_REPORT)]} {
+  set path [scan_stitch::env SCAN_CHAIN_REPORT [file join [scan_stitch::env REPORTS_DIR .] scan_chains.tsv]]
+  set stream [open $path w]
+  puts $stream [join {chain scan_in scan_out clock length parity first last} "\t"]
+  foreach line $report {
+    puts $stream $line
+  }
+  close $stream
+  puts "Scan stitch: chains listed in $path"
+}
+foreach line $report {
+  puts "  [join [lrange [split $line "\t"] 0 5] { }]"
+}
+
+if {[info exists ::env(SCAN_STITCH_OUT)]} {
+  write_db $::env(SCAN_STITCH_OUT)
+}
