@@ -217,21 +217,23 @@ Offset   Name          Access  Reset       Fields
 =======  ============  ======  ==========  ===========================================
 0x00     ID            RO      0x56430100  engine identification
 0x04     CTRL          RW      0           bit 0 OP: 0 FP32 add, 1 FP32 min
-0x08     FLUSH         RW      0           write 1 to bit 0 to start a flush; reads
-                                           bit 0 as 1 while the flush runs
+0x08     FLUSH         W/RO    0           write 1 to bit 0 to start a flush; reads
+                                           bit 0 as FLUSH_BUSY
 0x0C     STATUS        RO/W1C  0           bit 0 FLUSH_BUSY, bit 1 FLUSH_DONE (set when
                                            a flush ends, cleared by writing 1 to it or
                                            by the next flush start), bit 2 IDLE
-0x10     UPDATES       RC      0           updates taken at the west pins
-0x14     HITS          RC      0           updates that hit in a bank on arrival
-0x18     MISSES        RC      0           line requests sent
-0x1C     WRITEBACKS    RC      0           lines written back
+0x10     UPDATES       WC      0           updates taken at the west pins
+0x14     HITS          WC      0           updates that hit in a bank on arrival
+0x18     MISSES        WC      0           line requests sent
+0x1C     WRITEBACKS    WC      0           lines written back
 =======  ============  ======  ==========  ===========================================
 
-RC registers are 32-bit counters that wrap, and a write with ``axi_wstrb[0]``
-set clears them. A count and its clear in the same cycle give 0. The counters
-and STATUS belong to the core domain and are reset by the core reset; CTRL
-and FLUSH belong to the AXI domain and are reset by the AXI reset.
+WC registers are 32-bit counters that wrap, and a write with ``axi_wstrb[0]``
+set clears them. Counting resumes with the events of the second ``clk`` edge
+after ``axi_bvalid`` rises for that write; events before it are dropped. The
+counters and STATUS belong to the core domain and are reset by the core
+reset. CTRL belongs to the AXI domain and is reset by the AXI reset. FLUSH
+holds no state of its own.
 
 IDLE is 1 when no update is held anywhere in the engine (lanes, crossbar,
 banks, pending-update buffer), no MSHR is active and the east channels have
@@ -308,7 +310,7 @@ Reset            Minimum length      Clears
                                      miss, fill and writeback paths, credit
                                      counters, flush controller, STATUS and the
                                      counters
-``axi_rst_n``    16 ``clk`` cycles   the AXI4-Lite interface and CTRL and FLUSH
+``axi_rst_n``    16 ``clk`` cycles   the AXI4-Lite interface and CTRL
 ===============  ==================  ===============================================
 
 The minimum lengths cover the two synchronizer stages, the time for the
@@ -318,12 +320,14 @@ maps make them unused.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* While the core reset is asserted, and until the synchronized reset has
-  been released (at most four ``clk`` edges after ``rst_n`` rises):
+* From at most three ``clk`` edges after ``rst_n`` falls until the
+  synchronized reset has been released (at most four ``clk`` edges after
+  ``rst_n`` rises):
   ``up_ready`` is 0, ``mem_req_valid``, ``mem_wb_valid`` and
   ``mem_fill_credit`` are 0, and ``axi_awready``, ``axi_wready`` and
   ``axi_arready`` are 0, so AXI requests wait.
-* While the AXI reset is asserted: ``axi_awready``, ``axi_wready``,
+* From at most three ``clk_axi`` edges after ``axi_rst_n`` falls until it
+  has been released: ``axi_awready``, ``axi_wready``,
   ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0. The core keeps
   running, and updates accepted afterwards use ``CTRL.OP`` = 0.
 
@@ -334,7 +338,7 @@ its clock and its registers. A transaction that had been accepted before the
 core reset still gets its response.
 
 An AXI reset alone loses any AXI transaction in progress and returns CTRL
-and FLUSH to their reset values. A running flush continues and sets
+to its reset value. A running flush continues and sets
 ``STATUS.FLUSH_DONE`` as usual.
 
 The memory fabric resets its port to the engine with ``rst_n``: it discards
