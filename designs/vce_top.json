@@ -15,15 +15,18 @@
     "rtl/vce_bank_input.sv",
     "rtl/vce_bank_seq.sv",
     "rtl/vce_bank.sv",
-    "rtl/vce_lane.sv",
-    "rtl/vce_hash.sv",
-    "rtl/vce_crossbar.sv",
     "rtl/vce_pub.sv",
     "rtl/vce_miss_arbiter.sv",
     "rtl/vce_fill_path.sv",
+    "rtl/vce_wb_stage.sv",
     "rtl/vce_wb_path.sv",
     "rtl/vce_flush_ctrl.sv",
+    "rtl/vce_hash.sv",
+    "rtl/vce_lane.sv",
+    "rtl/vce_crossbar.sv",
     "rtl/vce_axi_regs.sv",
+    "rtl/vce_shift_phase.sv",
+    "rtl/vce_scan_retime.sv",
     "rtl/vce_clock_ctrl.sv",
     "rtl/vce_top.sv"
   ],
@@ -33,11 +36,23 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "vce_top_tb",
-    "files": ["tb/vce_top_tb.sv"],
-    "inc": [],
+    "files": ["tb/vce_tb_pkg.sv", "tb/vce_top_tb.sv"],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=vertex",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=review",
+      "+test=ordering",
+      "+test=flush",
+      "+test=resets",
+      "+test=shift",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/reference/vce_model.py",
