@@ -31,14 +31,37 @@
     "rtl/vce_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vce_top_tb",
-    "files": ["tb/vce_tb_pkg.sv", "tb/vce_top_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/vce_tb_pkg.sv",
+      "tb/vce_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -56,9 +79,25 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/reference/vce_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46",
+    "vce_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/vce_top/config.mk", "sdc": ["constraints/vce_top_func.sdc", "constraints/vce_top_shift.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/vce_top/config.mk",
+    "sdc": [
+      "constraints/vce_top_func.sdc",
+      "constraints/vce_top_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

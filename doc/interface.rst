@@ -320,9 +320,10 @@ maps make them unused.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* From at most three ``clk`` edges after ``rst_n`` falls until the
-  synchronized reset has been released (at most four ``clk`` edges after
-  ``rst_n`` rises):
+* From at most three ``clk`` edges after ``rst_n`` falls (four for the AXI
+  readies, which change only on ``clk_axi`` edges) until the synchronized
+  reset has been released (at most four ``clk`` edges after ``rst_n``
+  rises):
   ``up_ready`` is 0, ``mem_req_valid``, ``mem_wb_valid`` and
   ``mem_fill_credit`` are 0, and ``axi_awready``, ``axi_wready`` and
   ``axi_arready`` are 0, so AXI requests wait.
@@ -331,7 +332,9 @@ No port accepts a transfer while the logic behind it is in reset:
   ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0. The core keeps
   running, and updates accepted afterwards use ``CTRL.OP`` = 0.
 
-A core reset alone empties the engine: every update inside is lost, every
+An AXI write taken in the fourth ``clk`` edge after ``rst_n`` falls finds
+the core domain already in reset: a FLUSH start or a counter clear then has
+no effect. A core reset alone empties the engine: every update inside is lost, every
 line becomes invalid without a writeback, and a running flush is abandoned
 (``FLUSH_BUSY`` and ``FLUSH_DONE`` read 0 afterwards). The AXI domain keeps
 its clock and its registers. A transaction that had been accepted before the
@@ -447,7 +450,6 @@ Port                        Dir    Width  Meaning
 ``flush_idle``              out    1      no update in the bank, no active MSHR and an
                                           empty writeback buffer
 ``stat_hit``                out    1      one-cycle pulse per crossbar update that hit
-``stat_miss``               out    1      one-cycle pulse per MSHR allocation
 ``scan_en``                 in     1      shift enable (retimed in the top, gated by
                                           ``test_mode``)
 ``test_mode``               in     1

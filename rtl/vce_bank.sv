@@ -68,7 +68,6 @@ module vce_bank
 
   // Statistics
   output logic                         stat_hit,
-  output logic                         stat_miss,
 
   // Scan
   input  logic                         scan_en,
@@ -482,7 +481,6 @@ module vce_bank
   assign pend_value = b3_value;
   assign pend_op = b3_op;
   assign stat_hit = b3_counted_hit;
-  assign stat_miss = b3_alloc;
 
   // B4 registers
   logic                  b4_valid;

@@ -67,8 +67,10 @@ module vce_wb_stage
       locked_local <= 1'b0;
       prefer_local <= 1'b0;
       out_valid <= 1'b0;
+      out_last <= 1'b0;
     end else begin
       if (load) begin
+        out_last <= last_taken;
         locked <= ~last_taken;
         locked_local <= pick_local;
         if (last_taken) begin
@@ -94,11 +96,9 @@ module vce_wb_stage
   always_ff @(posedge stage_clk) begin
     if (pick_local) begin
       out_line <= local_line;
-      out_last <= local_last;
       out_data <= local_data;
     end else begin
       out_line <= upstream_line;
-      out_last <= upstream_last;
       out_data <= upstream_data;
     end
   end
