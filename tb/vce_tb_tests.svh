@@ -1,0 +1,1556 @@
+// Test sequences of vce_top_tb, included in the module
+
+  //----------------------------------------------------------------------
+  // Shared steps
+
+  localparam logic [31:0] VALUE_ONE = 32'h3F80_0000;
+  localparam logic [31:0] VALUE_2_24 = 32'h4B80_0000;
+  localparam logic [31:0] VALUE_MINUS_2_24 = 32'hCB80_0000;
+  localparam logic [31:0] VALUE_MINUS_4096 = 32'hC580_0000;
+  localparam logic [31:0] VALUE_MINUS_512 = 32'hC400_0000;
+
+  logic [99:0] fp_vectors [0:8191];
+
+  // Bench FP32 operations against the reference model's vectors
+  task automatic check_fp_vectors();
+    int count;
+    int mismatches;
+    logic [31:0] result;
+    for (int index = 0; index < 8192; index++)
+      fp_vectors[index] = '0;
+    $readmemh("tests/cases/bench_fp_vectors.hex", fp_vectors);
+    count = int'(fp_vectors[0]);
+    if (count < 1000 || count > 8191) begin
+      fail("tests/cases/bench_fp_vectors.hex is missing or short");
+      return;
+    end
+    mismatches = 0;
+    for (int index = 1; index <= count; index++) begin
+      result = reduce(fp_vectors[index][96], fp_vectors[index][95:64], fp_vectors[index][63:32]);
+      if (result != fp_vectors[index][31:0]) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("bench FP32 %s(%h, %h) = %h, reference model %h",
+                         fp_vectors[index][96] ? "min" : "add", fp_vectors[index][95:64],
+                         fp_vectors[index][63:32], result, fp_vectors[index][31:0]));
+      end
+    end
+    $display("FP32 vectors: %0d checked, %0d mismatches", count, mismatches);
+  endtask
+
+  task automatic wait_requests(int count, int limit = 2000);
+    longint start;
+    start = cycle;
+    while (requests.size() < count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("only %0d line requests are open, %0d expected", requests.size(), count));
+        return;
+      end
+    end
+  endtask
+
+  // Lines reach the cache in the order given
+  task automatic warm_in_order(logic [27:0] lines[$]);
+    foreach (lines[index]) begin
+      touch_line(index % LANES, lines[index]);
+      wait_idle();
+    end
+  endtask
+
+  task automatic warm_together(logic [27:0] lines[$]);
+    foreach (lines[index])
+      touch_line(index % LANES, lines[index]);
+    wait_idle();
+  endtask
+
+  task automatic clear_counters();
+    write_register(REG_UPDATES, 32'd0);
+    write_register(REG_HITS, 32'd0);
+    write_register(REG_MISSES, 32'd0);
+    write_register(REG_WRITEBACKS, 32'd0);
+  endtask
+
+  function automatic int taken_between(longint first, longint last);
+    int count;
+    count = 0;
+    foreach (taken_log[index])
+      if (taken_log[index].at >= first && taken_log[index].at < last)
+        count++;
+    return count;
+  endfunction
+
+  function automatic longint taken_cycle(logic [31:0] vertex, logic [31:0] value);
+    foreach (taken_log[index])
+      if (taken_log[index].vertex == vertex && taken_log[index].value == value)
+        return taken_log[index].at;
+    return -1;
+  endfunction
+
+  function automatic int first_writeback_after(int mark, logic [27:0] line);
+    for (int index = mark; index < writeback_log.size(); index++)
+      if (writeback_log[index] == line)
+        return index;
+    return -1;
+  endfunction
+
+  //----------------------------------------------------------------------
+  // Throughput on hits, spread evenly over the banks
+
+  task automatic test_workload();
+    logic [27:0] lines[$];
+    logic [27:0] line;
+    logic [31:0] count;
+    longint start;
+    longint window_start;
+    longint window_end;
+    real rate;
+    int stream;
+
+    // Eight lines in each bank, each in its own set
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int index = 0; index < 8; index++)
+        lines.push_back(line_at(bank, 4 * index + bank, index + 1));
+    warm_together(lines);
+    clear_counters();
+
+    // Lane i sends its k-th update to bank (i + k) mod 4, so the banks take one each every cycle
+    stream = 1200;
+    start = cycle + 8;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = 0; index < stream; index++) begin
+        line = lines[8 * ((lane + index) % BANKS) + index % 8];
+        offer(lane, vertex_of(line, (index / 8) % 16), random_value(), (index == 0) ? start : 0);
+      end
+    end
+    keep_taken_log = 1'b1;
+    window_start = start + 100;
+    window_end = window_start + 1000;
+    wait (cycle == window_start);
+    $display("FIGURE workload_start_ns %0.3f", $realtime);
+    wait (cycle == window_end);
+    $display("FIGURE workload_end_ns %0.3f", $realtime);
+    wait_idle();
+    keep_taken_log = 1'b0;
+
+    rate = real'(taken_between(window_start, window_end)) / real'(window_end - window_start);
+    $display("FIGURE hit_updates_per_cycle %0.3f", rate);
+    if (rate < 4.0)
+      fail($sformatf("all-hit stream runs at %0.3f updates per cycle", rate));
+    if (requests_seen != lines.size())
+      fail($sformatf("the all-hit stream sent %0d line requests", requests_seen - lines.size()));
+
+    read_register(REG_UPDATES, count);
+    if (count != 32'(LANES * stream))
+      fail($sformatf("UPDATES reads %0d, expected %0d", count, LANES * stream));
+    read_register(REG_HITS, count);
+    if (count != 32'(LANES * stream))
+      fail($sformatf("HITS reads %0d, expected %0d", count, LANES * stream));
+    expect_register(REG_MISSES, 0, "all-hit stream");
+    flush_and_check("workload");
+    expect_register(REG_WRITEBACKS, lines.size(), "lines written back by the flush");
+  endtask
+
+  //----------------------------------------------------------------------
+  // Throughput on one vertex
+
+  task automatic test_vertex();
+    logic [27:0] lines[$];
+    logic [31:0] vertex;
+    logic [31:0] vertices[$];
+    longint first;
+    longint last;
+    real rate;
+    int total;
+
+    lines.push_back(line_at(0, 3, 77));
+    for (int bank = 0; bank < BANKS; bank++)
+      lines.push_back(line_at(bank, 9, 78 + bank));
+    warm_together(lines);
+    vertex = vertex_of(lines[0], 5);
+
+    // One lane, back to back
+    keep_taken_log = 1'b1;
+    total = 400;
+    for (int index = 0; index < total; index++)
+      offer(0, vertex, random_value());
+    wait_lanes();
+    first = -1;
+    last = -1;
+    begin
+      int seen;
+      seen = 0;
+      foreach (taken_log[index]) begin
+        if (taken_log[index].vertex == vertex) begin
+          seen++;
+          if (seen == 21)
+            first = taken_log[index].at;
+          if (seen == total - 20)
+            last = taken_log[index].at;
+        end
+      end
+    end
+    rate = real'(total - 41) / real'(last - first);
+    $display("FIGURE vertex_updates_per_cycle %0.4f", rate);
+    if (rate < 0.333)
+      fail($sformatf("one vertex runs at %0.4f updates per cycle", rate));
+    taken_log.delete();
+
+    // One vertex in each bank, one lane each
+    for (int bank = 0; bank < BANKS; bank++)
+      vertices.push_back(vertex_of(lines[bank + 1], bank));
+    for (int index = 0; index < 150; index++)
+      for (int lane = 0; lane < LANES; lane++)
+        offer(lane, vertices[lane], random_value());
+    wait_lanes();
+    first = taken_log[80].at;
+    last = taken_log[taken_log.size() - 81].at;
+    rate = real'(taken_log.size() - 161) / real'(last - first);
+    $display("FIGURE bank_vertex_updates_per_cycle %0.4f", rate);
+    taken_log.delete();
+    keep_taken_log = 1'b0;
+
+    // Every lane on one vertex, in lane order, then min
+    for (int index = 0; index < 60; index++)
+      for (int lane = 0; lane < LANES; lane++)
+        offer(lane, vertex, random_value());
+    wait_idle();
+    set_op(OP_MIN);
+    for (int index = 0; index < 60; index++)
+      for (int lane = 0; lane < LANES; lane++)
+        offer(lane, vertex, random_value());
+    wait_idle();
+    flush_and_check("vertex");
+  endtask
+
+  //----------------------------------------------------------------------
+  // Miss latency without contention
+
+  task automatic test_latency();
+    logic [27:0] line;
+    logic [31:0] value;
+    longint taken;
+    longint earlier;
+    int latency;
+    int worst;
+
+    worst = 0;
+    keep_taken_log = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        line = line_at(bank, 4 * lane + bank, 500 + 4 * bank + lane);
+        value = random_value();
+        earlier = requests_seen;
+        offer(lane, vertex_of(line, lane), value, cycle + 3);
+        wait_requests(1, 200);
+        taken = taken_cycle(vertex_of(line, lane), value);
+        if (requests_seen != earlier + 1 || last_request_line != line || taken < 0) begin
+          fail($sformatf("miss of line %h does not give one request", line));
+        end else begin
+          latency = int'(last_request_cycle - taken);
+          $display("miss latency bank %0d lane %0d: %0d cycles", bank, lane, latency);
+          if (latency > worst)
+            worst = latency;
+        end
+        wait_idle();
+      end
+    end
+    keep_taken_log = 1'b0;
+    $display("FIGURE miss_latency_cycles %0d", worst);
+    if (worst > 10)
+      fail($sformatf("miss latency %0d cycles exceeds 10", worst));
+    flush_and_check("latency");
+  endtask
+
+  //----------------------------------------------------------------------
+  // Random traffic from the reference model's files
+
+  logic [95:0] stimulus [0:16383];
+  logic [63:0] expected_words [0:8191];
+  logic random_running;
+
+  // Each channel in turn is held at zero credits, or its fills held back, for a while
+  int holds_applied [3];
+
+  task automatic random_holds(int period, int length_max);
+    int channel;
+    while (random_running) begin
+      cycles(random_range(period / 2, period));
+      if (!random_running)
+        break;
+      channel = (holds_applied[0] + holds_applied[1] + holds_applied[2]) % 3;
+      holds_applied[channel]++;
+      case (channel)
+        0: hold_request_credit = 1'b1;
+        1: hold_writeback_credit = 1'b1;
+        default: hold_fill = 1'b1;
+      endcase
+      cycles(random_range(20, length_max));
+      hold_request_credit = 1'b0;
+      hold_writeback_credit = 1'b0;
+      hold_fill = 1'b0;
+    end
+  endtask
+
+  task automatic test_random();
+    string stimulus_file;
+    string expected_file;
+    int count;
+    int expected_count;
+    int mismatches;
+    int disagreements;
+    int hold_period;
+    int hold_length_max;
+    logic [3:0] kind;
+    logic [31:0] vertex;
+    logic [31:0] value;
+    logic [31:0] hits;
+    logic [31:0] actual;
+
+    stimulus_file = $sformatf("tests/cases/random_%0d_stim.hex", seed);
+    expected_file = $sformatf("tests/cases/random_%0d_expect.hex", seed);
+    for (int index = 0; index < 16384; index++)
+      stimulus[index] = '0;
+    for (int index = 0; index < 8192; index++)
+      expected_words[index] = '0;
+    $readmemh(stimulus_file, stimulus);
+    $readmemh(expected_file, expected_words);
+    count = int'(stimulus[0]);
+    expected_count = int'(expected_words[0]);
+    if (count < 2 || count > 16383 || stimulus[count][95:92] != 4'hF || expected_count < 1
+        || expected_count > 8191) begin
+      fail($sformatf("cannot read %s and %s", stimulus_file, expected_file));
+      return;
+    end
+
+    hold_period = 1000;
+    hold_length_max = 100;
+    holds_applied = '{0, 0, 0};
+    random_running = 1'b1;
+    for (int index = 1; index <= count; index++) begin
+      kind = stimulus[index][95:92];
+      if (kind == 4'h3) begin
+        case (int'(stimulus[index][91:88]))
+          0: fill_latency_min = int'(stimulus[index][31:0]);
+          1: fill_latency_max = int'(stimulus[index][31:0]);
+          2: request_credit_delay_max = int'(stimulus[index][31:0]);
+          3: writeback_credit_delay_max = int'(stimulus[index][31:0]);
+          4: hold_period = int'(stimulus[index][31:0]);
+          5: hold_length_max = int'(stimulus[index][31:0]);
+          6: lane_gap_percent = int'(stimulus[index][31:0]);
+          default: interleave_percent = int'(stimulus[index][31:0]);
+        endcase
+      end else if (kind == 4'h1) begin
+        if (index > 1 && stimulus[index-1][95:92] == 4'h3)
+          fork
+            random_holds(hold_period, hold_length_max);
+          join_none
+        offer(int'(stimulus[index][91:88]), stimulus[index][63:32], stimulus[index][31:0], 0,
+              int'(stimulus[index][80]));
+        // Keep the lane queues short, so the phases keep their order
+        while (lanes_pending() > 64)
+          @(posedge clk);
+      end else if (kind == 4'h2) begin
+        wait_lanes();
+        if (index < count - 1)
+          set_op(stimulus[index][80]);
+      end
+    end
+    random_running = 1'b0;
+    wait_idle(30000);
+    flush_and_check($sformatf("random seed %0d", seed));
+
+    // Memory and the bench's reference against the reference model
+    mismatches = 0;
+    disagreements = 0;
+    for (int index = 1; index <= expected_count; index++) begin
+      vertex = expected_words[index][63:32];
+      value = expected_words[index][31:0];
+      actual = memory_line(line_of(vertex))[32*vertex[3:0] +: 32];
+      if (actual != value) begin
+        mismatches++;
+        if (mismatches <= 6)
+          fail($sformatf("vertex %h holds %h, the reference model gives %h", vertex, actual, value));
+      end
+      if (reference_word(vertex) != value)
+        disagreements++;
+    end
+    if (disagreements > 0)
+      fail($sformatf("the bench's reference differs from the reference model in %0d words", disagreements));
+    $display("random seed %0d: %0d updates, %0d requests, %0d writebacks, %0d interleaved fill beats, %0d words checked",
+             seed, taken_total, requests_seen, writebacks_seen, fill_interleaves, expected_count);
+    $display("random seed %0d: held request credits %0d times, writeback credits %0d times, fills %0d times",
+             seed, holds_applied[0], holds_applied[1], holds_applied[2]);
+
+    expect_register(REG_UPDATES, 32'(taken_total), "updates since reset");
+    expect_register(REG_MISSES, 32'(requests_seen), "line requests since reset");
+    expect_register(REG_WRITEBACKS, 32'(writebacks_seen), "writebacks since reset");
+    read_register(REG_HITS, hits);
+    if (longint'(hits) > taken_total - requests_seen)
+      fail($sformatf("HITS reads %0d, more than updates less misses", hits));
+  endtask
+
+  //----------------------------------------------------------------------
+  // Design review cases
+
+  // R1, same vertex at spacings 0 to 8 on add and min
+  task automatic review_spacing();
+    logic [27:0] lines[$];
+    logic [31:0] vertex;
+    logic [31:0] value;
+    longint start;
+    for (int op = 0; op < 2; op++)
+      for (int spacing = 0; spacing <= 8; spacing++)
+        lines.push_back(line_at(spacing % BANKS, spacing + 9 * op, 100 + 9 * op + spacing));
+    warm_together(lines);
+
+    for (int op = 0; op < 2; op++) begin
+      set_op(op[0]);
+      for (int spacing = 0; spacing <= 8; spacing++) begin
+        // A pair on two lanes
+        vertex = vertex_of(lines[9 * op + spacing], 0);
+        start = cycle + 4;
+        offer(0, vertex, op ? VALUE_MINUS_4096 : random_value(), start);
+        offer((spacing == 0) ? 1 : 2, vertex, op ? VALUE_MINUS_512 : random_value(), start + spacing);
+        wait_lanes();
+        cycles(12);
+
+        // A run of six at the same spacing
+        vertex = vertex_of(lines[9 * op + spacing], 1);
+        start = cycle + 4;
+        for (int index = 0; index < 6; index++) begin
+          value = op ? ((index == 0) ? VALUE_MINUS_4096 : VALUE_MINUS_512) : random_value();
+          if (spacing == 0)
+            offer(index % LANES, vertex, value, start);
+          else
+            offer(2 * (index % 2), vertex, value, start + index * spacing);
+        end
+        wait_lanes();
+        cycles(12);
+      end
+      wait_idle();
+    end
+    set_op(OP_ADD);
+  endtask
+
+  // R2, one missing line at gaps 0 to 3, and the victim line just behind its eviction
+  task automatic review_same_line();
+    logic [27:0] line;
+    logic [27:0] set_lines[$];
+    logic [27:0] incoming;
+    longint start;
+    int mark;
+
+    for (int gap = 0; gap <= 3; gap++) begin
+      line = line_at(gap, 20 + gap, 200 + gap);
+      start = cycle + 4;
+      offer(0, vertex_of(line, 0), random_value(), start);
+      offer(0, vertex_of(line, 4), random_value(), start + 1);
+      offer(1, vertex_of(line, 1), random_value(), start + gap);
+      offer(2, vertex_of(line, 2), random_value(), start + 2 * gap);
+      offer(3, vertex_of(line, 0), random_value(), start + 3 * gap);
+      wait_idle();
+      if (line_requests[line] != 1)
+        fail($sformatf("line %h at gap %0d was requested %0d times", line, gap, line_requests[line]));
+    end
+
+    for (int gap = 0; gap <= 3; gap++) begin
+      set_lines.delete();
+      for (int way = 0; way < CACHE_WAYS; way++)
+        set_lines.push_back(line_at(gap, 24 + gap, 300 + 8 * gap + way));
+      warm_in_order(set_lines);
+      for (int way = 1; way < CACHE_WAYS; way++)
+        offer(way, vertex_of(set_lines[way], 7), random_value());
+      wait_idle();
+
+      // The least recently used way holds set_lines[0]
+      incoming = line_at(gap, 24 + gap, 300 + 8 * gap + 4);
+      mark = writeback_log.size();
+      start = cycle + 4;
+      offer(0, vertex_of(incoming, 0), random_value(), start);
+      offer(1, vertex_of(set_lines[0], 1), random_value(), start + gap);
+      offer(2, vertex_of(set_lines[0], 2), random_value(), start + gap + 1);
+      wait_idle();
+      if (writeback_log.size() <= mark || writeback_log[mark] != set_lines[0])
+        fail($sformatf("victim at gap %0d is not the least recently used line %h", gap, set_lines[0]));
+      if (line_requests[set_lines[0]] != 2)
+        fail($sformatf("evicted line %h was requested %0d times, expected 2", set_lines[0],
+                       line_requests[set_lines[0]]));
+    end
+  endtask
+
+  // R2, the same vertex again while its line is missing, at gaps 1 to 8 on one lane and on two
+  task automatic review_same_vertex_pend();
+    logic [31:0] vertex;
+    longint start;
+    for (int gap = 1; gap <= 8; gap++) begin
+      for (int two_lanes = 0; two_lanes < 2; two_lanes++) begin
+        vertex = vertex_of(line_at(gap % BANKS, 28 + two_lanes, 250 + gap), gap);
+        start = cycle + 4;
+        offer(0, vertex, random_value(), start);
+        offer(two_lanes, vertex, random_value(), start + gap);
+        wait_idle(2000);
+      end
+    end
+  endtask
+
+  // R3, more misses than MSHRs, more than four to one set, and a full pending-update buffer
+  task automatic review_resources();
+    logic [27:0] line;
+    logic [27:0] hot;
+    int earlier;
+    int taken;
+
+    hold_fill = 1'b1;
+    for (int index = 0; index < MSHR_DEPTH + 4; index++)
+      offer(index % LANES, vertex_of(line_at(1, index % 32, 400 + index), index % 16), random_value());
+    cycles(300);
+    if (requests.size() != MSHR_DEPTH)
+      fail($sformatf("%0d misses of one bank are open, expected %0d", requests.size(), MSHR_DEPTH));
+    hold_fill = 1'b0;
+    wait_idle();
+
+    hold_fill = 1'b1;
+    for (int index = 0; index < 5; index++)
+      offer(index % LANES, vertex_of(line_at(2, 29, 450 + index), index), random_value());
+    cycles(150);
+    if (requests.size() != CACHE_WAYS)
+      fail($sformatf("%0d misses of one set are open, expected %0d", requests.size(), CACHE_WAYS));
+    hold_fill = 1'b0;
+    wait_idle();
+
+    // One hot line while its fill is held back
+    hot = line_at(3, 30, 470);
+    earlier = int'(taken_total);
+    hold_fill = 1'b1;
+    for (int index = 0; index < 200; index++)
+      offer(index % 3, vertex_of(hot, index % 16), random_value());
+    cycles(500);
+    taken = int'(taken_total) - earlier;
+    $display("hot line: %0d of 200 updates taken with the fill held back", taken);
+    if (taken >= 200)
+      fail("the pending-update buffer never filled");
+    hold_fill = 1'b0;
+    wait_idle();
+  endtask
+
+  // R4, victims against older hits, and writeback credits at zero
+  task automatic review_victims();
+    logic [27:0] set_lines[$];
+    logic [27:0] incoming[$];
+    longint start;
+    int mark;
+    longint beats;
+
+    for (int gap = 0; gap <= 3; gap++) begin
+      set_lines.delete();
+      for (int way = 0; way < CACHE_WAYS; way++)
+        set_lines.push_back(line_at(0, 10 + gap, 600 + 8 * gap + way));
+      warm_in_order(set_lines);
+
+      // A hit on the least recently used way, then a miss to its set
+      mark = writeback_log.size();
+      start = cycle + 4;
+      offer(0, vertex_of(set_lines[0], 3), random_value(), start);
+      offer(1, vertex_of(line_at(0, 10 + gap, 600 + 8 * gap + 4), 3), random_value(), start + gap);
+      wait_idle();
+      if (writeback_log.size() <= mark || writeback_log[mark] != set_lines[1])
+        fail($sformatf("after a hit on line %h the victim is not %h", set_lines[0], set_lines[1]));
+    end
+
+    // Three ways pinned by MSHRs, then a hit and a miss on the fourth
+    set_lines.delete();
+    for (int way = 0; way < CACHE_WAYS; way++)
+      set_lines.push_back(line_at(1, 22, 700 + way));
+    warm_in_order(set_lines);
+    offer(0, vertex_of(set_lines[3], 0), random_value());
+    wait_idle();
+    hold_fill = 1'b1;
+    for (int index = 0; index < 3; index++)
+      offer(index, vertex_of(line_at(1, 22, 710 + index), 0), random_value());
+    wait_requests(3);
+    cycles(20);
+    mark = writeback_log.size();
+    start = cycle + 4;
+    offer(0, vertex_of(set_lines[3], 9), random_value(), start);
+    offer(1, vertex_of(line_at(1, 22, 720), 9), random_value(), start + 1);
+    cycles(150);
+    if (requests.size() != 4)
+      fail($sformatf("%0d requests open with three ways pinned, expected 4", requests.size()));
+    if (first_writeback_after(mark, set_lines[3]) < 0)
+      fail($sformatf("the only free way, line %h, was not written back", set_lines[3]));
+    hold_fill = 1'b0;
+    wait_idle();
+
+    // Writeback credits held at zero during misses with valid victims
+    set_lines.delete();
+    incoming.delete();
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int way = 0; way < CACHE_WAYS; way++)
+        set_lines.push_back(line_at(bank, 14, 800 + 8 * bank + way));
+    warm_together(set_lines);
+    hold_writeback_credit = 1'b1;
+    beats = writeback_beats_seen;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int index = 0; index < 2; index++)
+        offer(bank, vertex_of(line_at(bank, 14, 840 + 8 * bank + index), 5), random_value());
+    cycles(300);
+    if (writeback_beats_seen - beats != WRITEBACK_CREDITS)
+      note($sformatf("%0d writeback beats sent with credits held, %0d credits", writeback_beats_seen - beats,
+                     WRITEBACK_CREDITS));
+    hold_writeback_credit = 1'b0;
+    wait_idle();
+  endtask
+
+  task automatic test_review();
+    watchdog_cycles = 40000;
+    review_spacing();
+    review_same_line();
+    review_same_vertex_pend();
+    review_resources();
+    review_victims();
+    flush_and_check("review");
+  endtask
+
+  //----------------------------------------------------------------------
+  // Ordering cases
+
+  // Set a vertex to an exact value by cancelling it to +0 and adding the value
+  task automatic set_vertex(int lane, logic [31:0] vertex, logic [31:0] value);
+    offer(lane, vertex, reference_word(vertex) ^ 32'h8000_0000);
+    wait_idle();
+    offer(lane, vertex, value);
+    wait_idle();
+    if (reference_word(vertex) != value)
+      fail($sformatf("vertex %h could not be set to %h", vertex, value));
+  endtask
+
+  // An older update for a bank waits behind a blocked head, and a younger one on another lane must not pass it
+  task automatic ordering_crossbar(int blocked_lane, int other_lane);
+    logic [27:0] line;
+    logic [31:0] vertex;
+    longint taken;
+    longint start;
+
+    line = line_at(0, 30 + blocked_lane % 2, 900 + blocked_lane);
+    touch_line(0, line);
+    wait_idle();
+    vertex = vertex_of(line, 3);
+    set_vertex(0, vertex, VALUE_ONE);
+
+    // Bank 1 runs out of MSHRs
+    hold_fill = 1'b1;
+    for (int index = 0; index < MSHR_DEPTH; index++)
+      offer(3 - (index % 2), vertex_of(line_at(1, index % 32, 920 + 40 * blocked_lane + index), 0), random_value());
+    wait_requests(MSHR_DEPTH);
+    wait_lanes();
+    cycles(4);
+
+    keep_taken_log = 1'b1;
+    start = cycle + 3;
+    offer(blocked_lane, vertex_of(line_at(1, 20, 960 + blocked_lane), 1), random_value(), start);
+    offer(blocked_lane, vertex, VALUE_2_24, start + 1);
+    taken = -1;
+    while (taken < 0 && cycle < start + 100) begin
+      @(posedge clk);
+      taken = taken_cycle(vertex, VALUE_2_24);
+    end
+    if (taken < 0) begin
+      note("the update behind the blocked head was not taken while the bank was blocked");
+      wait_lanes();
+      taken = taken_cycle(vertex, VALUE_2_24);
+    end
+    offer(other_lane, vertex, VALUE_MINUS_2_24, taken + 1);
+    cycles(60);
+    hold_fill = 1'b0;
+    wait_idle();
+    keep_taken_log = 1'b0;
+    taken_log.delete();
+    if (reference_word(vertex) != 32'h0)
+      fail($sformatf("crossbar case: the bench expects %h, not +0", reference_word(vertex)));
+  endtask
+
+  // A line is read again only after the credit of its last writeback beat
+  task automatic ordering_writeback_visibility();
+    logic [27:0] set_lines[$];
+    logic [27:0] line;
+    logic [31:0] status;
+    int requests_before;
+
+    for (int way = 0; way < CACHE_WAYS; way++)
+      set_lines.push_back(line_at(2, 7, 1000 + way));
+    warm_in_order(set_lines);
+
+    hold_writeback_last = 1'b1;
+    offer(0, vertex_of(line_at(2, 7, 1004), 0), random_value());
+    cycles(30);
+    requests_before = line_requests[set_lines[0]];
+    offer(1, vertex_of(set_lines[0], 2), random_value());
+    cycles(150);
+    if (line_requests[set_lines[0]] != requests_before)
+      fail("line read again while the credit of its last writeback beat is held");
+    hold_writeback_last = 1'b0;
+    wait_idle();
+    if (line_requests[set_lines[0]] != requests_before + 1)
+      fail("the evicted line was not read again after its writeback");
+
+    // Flush done waits for the last credit
+    line = line_at(3, 7, 1010);
+    touch_line(0, line);
+    wait_idle();
+    hold_writeback_last = 1'b1;
+    start_flush();
+    for (int poll = 0; poll < 20; poll++) begin
+      cycles(10);
+      read_register(REG_STATUS, status);
+      if (status[1])
+        fail("FLUSH_DONE while the credit of a last writeback beat is held");
+    end
+    hold_writeback_last = 1'b0;
+    wait_flush_done();
+    check_memory("flush after held writeback credits");
+    write_register(REG_STATUS, 32'h2);
+  endtask
+
+  // Every lane streams the sixteen words of its own cached line
+  task automatic ordering_line_streams();
+    logic [27:0] lines[$];
+    longint start;
+    real rate;
+    for (int lane = 0; lane < LANES; lane++)
+      lines.push_back(line_at((lane + 1) % BANKS, 12 + lane, 1100 + lane));
+    warm_together(lines);
+    keep_taken_log = 1'b1;
+    start = cycle + 8;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int index = 0; index < 320; index++)
+        offer(lane, vertex_of(lines[lane], index % 16), random_value(), (index == 0) ? start : 0);
+    wait_lanes();
+    rate = real'(taken_between(start + 40, start + 300)) / 260.0;
+    $display("FIGURE line_stream_updates_per_cycle %0.3f", rate);
+    if (rate < 4.0)
+      fail($sformatf("lanes streaming one line each run at %0.3f updates per cycle", rate));
+    keep_taken_log = 1'b0;
+    taken_log.delete();
+    wait_idle();
+  endtask
+
+  // The core reset also resets the fabric's port, and both ends restore their credits
+  task automatic ordering_port_reset();
+    logic [27:0] set_lines[$];
+    longint earlier;
+
+    hold_fill_second = 1'b1;
+    for (int index = 0; index < 6; index++)
+      offer(index % LANES, vertex_of(line_at(index % BANKS, 16 + index, 1200 + index), 0), random_value());
+    wait_requests(6);
+    cycles(20);
+    hold_fill = 1'b1;
+    core_reset();
+    release_holds();
+    cycles(10);
+
+    // Eight requests leave on the restored credits, and no more
+    hold_request_credit = 1'b1;
+    earlier = requests_seen;
+    for (int index = 0; index < 12; index++)
+      offer(index % LANES, vertex_of(line_at(index % BANKS, 16 + index / 4, 1200 + index), 1), random_value());
+    cycles(150);
+    if (requests_seen - earlier != REQUEST_CREDITS)
+      fail($sformatf("%0d requests sent on %0d restored credits", requests_seen - earlier, REQUEST_CREDITS));
+    hold_request_credit = 1'b0;
+    wait_idle();
+
+    // With writeback credits held, evictions send the eight beats of the restored credits
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int way = 0; way < CACHE_WAYS; way++)
+        set_lines.push_back(line_at(bank, 26, 1300 + 8 * bank + way));
+    warm_together(set_lines);
+    hold_writeback_credit = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++)
+      offer(bank, vertex_of(line_at(bank, 26, 1340 + bank), 0), random_value());
+    cycles(100);
+    core_reset();
+    release_holds();
+    cycles(10);
+    set_lines.delete();
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int way = 0; way < CACHE_WAYS; way++)
+        set_lines.push_back(line_at(bank, 27, 1400 + 8 * bank + way));
+    warm_together(set_lines);
+    hold_writeback_credit = 1'b1;
+    earlier = writeback_beats_seen;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int index = 0; index < 2; index++)
+        offer(bank, vertex_of(line_at(bank, 27, 1440 + 8 * bank + index), 0), random_value());
+    cycles(300);
+    if (writeback_beats_seen - earlier != WRITEBACK_CREDITS)
+      fail($sformatf("%0d writeback beats sent on %0d restored credits", writeback_beats_seen - earlier,
+                     WRITEBACK_CREDITS));
+    hold_writeback_credit = 1'b0;
+    wait_idle();
+  endtask
+
+  // Protocol model counterexamples, in bank 0, set 0, with values of 1.0 on add
+  localparam logic [27:0] LINE_A = 28'h000;
+  localparam logic [27:0] LINE_B = 28'h0A0;
+  localparam logic [27:0] LINE_C = 28'h140;
+  localparam logic [27:0] LINE_D = 28'h1E0;
+  localparam logic [27:0] LINE_E = 28'h220;
+  localparam logic [27:0] LINE_F = 28'h280;
+  localparam logic [27:0] LINE_G = 28'h360;
+
+  // Memory of a line that the engine does not hold, with every word the same
+  function automatic void preset_line(logic [27:0] line, logic [31:0] value);
+    logic [511:0] words;
+    for (int word = 0; word < 16; word++) begin
+      words[32*word +: 32] = value;
+      history.delete(vertex_of(line, word));
+      history_floor.delete(vertex_of(line, word));
+    end
+    memory[line] = words;
+    if (reference.exists(line))
+      reference[line] = words;
+  endfunction
+
+  task automatic protocol_start();
+    flush_and_check("before a protocol case");
+    preset_line(LINE_A, 32'h42C8_0000);
+    preset_line(LINE_B, 32'h4348_0000);
+    preset_line(LINE_C, 32'h4396_0000);
+    preset_line(LINE_D, 32'h43C8_0000);
+    preset_line(LINE_E, 32'h43FA_0000);
+    preset_line(LINE_F, 32'h4416_0000);
+    preset_line(LINE_G, 32'h442F_0000);
+  endtask
+
+  task automatic expect_vertex(logic [27:0] line, logic [31:0] expected, string what);
+    if (reference_word(vertex_of(line, 0)) != expected)
+      fail($sformatf("%s: line %h word 0 is %h in the reference, expected %h", what, line,
+                     reference_word(vertex_of(line, 0)), expected));
+  endtask
+
+  // Counterexample 1, updates keep arriving while the chain replays
+  task automatic protocol_release_order();
+    longint start;
+    protocol_start();
+    hold_fill = 1'b1;
+    offer(0, vertex_of(LINE_A, 0), VALUE_ONE);
+    wait_requests(1);
+    for (int index = 0; index < 10; index++)
+      offer(0, vertex_of(LINE_A, 0), VALUE_ONE);
+    wait_lanes();
+    cycles(10);
+    start = cycle + 1;
+    hold_fill = 1'b0;
+    for (int index = 0; index < 20; index++)
+      offer(0, vertex_of(LINE_A, 0), VALUE_ONE, start + index);
+    wait_idle();
+    expect_vertex(LINE_A, 32'h4303_0000, "protocol case 1");
+  endtask
+
+  // Counterexample 2, a miss to the set while the last replays of the least recently used line run
+  task automatic protocol_release_victim(int delay);
+    longint start;
+    protocol_start();
+    warm_together('{LINE_B, LINE_C, LINE_D});
+    hold_fill = 1'b1;
+    offer(0, vertex_of(LINE_A, 0), VALUE_ONE);
+    wait_requests(1);
+    for (int index = 0; index < 3; index++)
+      offer(0, vertex_of(LINE_A, 0), VALUE_ONE);
+    offer(1, vertex_of(LINE_B, 1), VALUE_ONE);
+    offer(2, vertex_of(LINE_C, 1), VALUE_ONE);
+    offer(3, vertex_of(LINE_D, 1), VALUE_ONE);
+    wait_lanes();
+    cycles(10);
+    start = cycle + 1;
+    hold_fill = 1'b0;
+    offer(0, vertex_of(LINE_E, 0), VALUE_ONE, start + delay);
+    wait_idle();
+    expect_vertex(LINE_A, 32'h42D0_0000, "protocol case 2");
+    expect_vertex(LINE_E, 32'h43FA_8000, "protocol case 2");
+  endtask
+
+  // Counterexample 3, the victim's own line misses right behind its eviction
+  task automatic protocol_victim_order();
+    longint start;
+    protocol_start();
+    warm_in_order('{LINE_A, LINE_B, LINE_C, LINE_D});
+    hold_fill = 1'b1;
+    offer(0, vertex_of(LINE_F, 0), VALUE_ONE);
+    offer(0, vertex_of(LINE_G, 0), VALUE_ONE);
+    wait_requests(2);
+    cycles(20);
+    start = cycle + 4;
+    offer(0, vertex_of(LINE_D, 2), VALUE_ONE, start);
+    offer(0, vertex_of(LINE_C, 2), VALUE_ONE, start + 1);
+    offer(0, vertex_of(LINE_E, 0), VALUE_ONE, start + 2);
+    offer(0, vertex_of(LINE_D, 0), VALUE_ONE, start + 3);
+    cycles(100);
+    hold_fill = 1'b0;
+    wait_idle();
+    expect_vertex(LINE_D, 32'h43C8_8000, "protocol case 3");
+    expect_vertex(LINE_E, 32'h43FA_8000, "protocol case 3");
+  endtask
+
+  // Counterexample 4, an invalid way is taken ahead of a valid one
+  task automatic protocol_invalid_first();
+    int mark;
+    int requests_a;
+    protocol_start();
+    requests_a = line_requests.exists(LINE_A) ? line_requests[LINE_A] : 0;
+    touch_line(0, LINE_A, 0);
+    wait_idle();
+    mark = writeback_log.size();
+    offer(0, vertex_of(LINE_E, 0), VALUE_ONE, cycle + 3);
+    offer(0, vertex_of(LINE_A, 0), VALUE_ONE, cycle + 4);
+    wait_idle();
+    if (first_writeback_after(mark, LINE_A) >= 0)
+      fail("protocol case 4: line A written back although a way was invalid");
+    if (line_requests[LINE_A] != requests_a + 1)
+      fail($sformatf("protocol case 4: line A requested %0d times", line_requests[LINE_A] - requests_a));
+    expect_vertex(LINE_A, 32'h42CA_0000, "protocol case 4");
+  endtask
+
+  // Counterexample 5, a request of an evicted line waits for the credit of its last beat
+  task automatic protocol_hold_until_credit();
+    protocol_start();
+    warm_in_order('{LINE_A, LINE_B, LINE_C, LINE_D});
+    hold_writeback_credit = 1'b1;
+    offer(0, vertex_of(LINE_E, 0), VALUE_ONE);
+    offer(0, vertex_of(LINE_A, 0), VALUE_ONE);
+    cycles(50);
+    hold_writeback_credit = 1'b0;
+    wait_idle();
+    expect_vertex(LINE_A, 32'h42CA_0000, "protocol case 5");
+  endtask
+
+  // Counterexample 6, flush done waits for every writeback credit, and only then do the lanes open
+  task automatic protocol_flush_credit();
+    logic [31:0] status;
+    protocol_start();
+    warm_together('{LINE_A, LINE_B});
+    hold_writeback_credit = 1'b1;
+    start_flush();
+    flush_mark = cycle + 8;
+    flush_ready_cycle = 0;
+    flush_watch = 1'b1;
+    offer(0, vertex_of(LINE_C, 0), VALUE_ONE);
+    for (int poll = 0; poll < 10; poll++) begin
+      cycles(10);
+      read_register(REG_STATUS, status);
+      if (status[1:0] != 2'b01)
+        fail($sformatf("protocol case 6: STATUS %h with writeback credits held", status));
+    end
+    if (flush_ready_cycle != 0)
+      fail("protocol case 6: up_ready rose with writeback credits held");
+    hold_writeback_credit = 1'b0;
+    wait_flush_done();
+    flush_watch = 1'b0;
+    wait_idle();
+    write_register(REG_STATUS, 32'h2);
+  endtask
+
+  // Counterexample 7, the fabric drops the old session at a core reset
+  task automatic protocol_port_reset();
+    longint beats;
+    protocol_start();
+    hold_fill = 1'b1;
+    hold_request_credit = 1'b1;
+    offer(0, vertex_of(LINE_A, 0), VALUE_ONE);
+    offer(1, vertex_of(LINE_B, 0), VALUE_ONE);
+    wait_requests(2);
+    cycles(10);
+    core_reset();
+    release_holds();
+    cycles(8);
+    beats = fill_beats_sent;
+    offer(0, vertex_of(LINE_A, 0), VALUE_ONE);
+    wait_idle();
+    if (fill_beats_sent - beats != 2)
+      fail($sformatf("protocol case 7: %0d fill beats for one request", fill_beats_sent - beats));
+    expect_vertex(LINE_A, 32'h42CA_0000, "protocol case 7");
+  endtask
+
+  task automatic protocol_cases();
+    protocol_release_order();
+    for (int delay = 2; delay <= 12; delay += 2)
+      protocol_release_victim(delay);
+    protocol_victim_order();
+    protocol_invalid_first();
+    protocol_hold_until_credit();
+    protocol_flush_credit();
+    protocol_port_reset();
+  endtask
+
+  // Sums that depend on the order, since 1 + 2^24 rounds to 2^24 and 1 - 2^24 is exact
+  task automatic ordering_lanes_and_chain();
+    logic [27:0] line;
+    logic [31:0] vertex;
+    longint start;
+
+    // Four lanes in one cycle on a cached vertex
+    line = line_at(2, 11, 1050);
+    touch_line(0, line);
+    wait_idle();
+    vertex = vertex_of(line, 4);
+    set_vertex(0, vertex, VALUE_ONE);
+    start = cycle + 4;
+    for (int round = 0; round < 3; round++)
+      for (int lane = 0; lane < LANES; lane++)
+        offer(lane, vertex, (lane % 2) ? VALUE_MINUS_2_24 : VALUE_2_24, start + round);
+    wait_idle();
+    if (reference_word(vertex) != 32'h0)
+      fail($sformatf("lane order case: the bench expects %h, not +0", reference_word(vertex)));
+
+    // The same pattern on a line whose fill is held, then while it replays
+    line = line_at(3, 11, 1051);
+    vertex = vertex_of(line, 4);
+    preset_line(line, VALUE_ONE);
+    hold_fill = 1'b1;
+    start = cycle + 4;
+    for (int round = 0; round < 6; round++)
+      for (int lane = 0; lane < LANES; lane++)
+        offer(lane, vertex, (lane % 2) ? VALUE_MINUS_2_24 : VALUE_2_24, start + 3 * round);
+    cycles(40);
+    hold_fill = 1'b0;
+    start = cycle + 1;
+    for (int round = 0; round < 8; round++)
+      for (int lane = 0; lane < LANES; lane++)
+        offer(lane, vertex, (lane % 2) ? VALUE_MINUS_2_24 : VALUE_2_24, start + round);
+    wait_idle();
+    if (reference_word(vertex) != 32'h0)
+      fail($sformatf("chain order case: the bench expects %h, not +0", reference_word(vertex)));
+  endtask
+
+  task automatic test_ordering();
+    watchdog_cycles = 40000;
+    ordering_crossbar(0, 1);
+    ordering_crossbar(1, 2);
+    ordering_lanes_and_chain();
+    ordering_writeback_visibility();
+    ordering_line_streams();
+    ordering_port_reset();
+    protocol_cases();
+    flush_and_check("ordering");
+  endtask
+
+  //----------------------------------------------------------------------
+  // Registers and flush
+
+  task automatic expect_response(logic [2:0] response, logic [1:0] expected, string what);
+    if (response != {1'b0, expected})
+      fail($sformatf("%s answers %0d, expected %0d", what, response, expected));
+  endtask
+
+  // A second write waits while the first one's response is held
+  task automatic axi_write_behind_response();
+    int waited;
+    axi_step();
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_awaddr = REG_CTRL;
+    axi_wdata = 32'h0;
+    axi_wstrb = 4'b1111;
+    axi_bready = 1'b0;
+    waited = 0;
+    forever begin
+      settle();
+      waited++;
+      if ((axi_awready && axi_wready) || waited > 50)
+        break;
+      axi_step();
+    end
+    axi_step();
+    axi_wdata = 32'h1;
+    repeat (6) begin
+      settle();
+      if (axi_awready || axi_wready)
+        fail("second write taken while the first response is held");
+      axi_step();
+    end
+    axi_bready = 1'b1;
+    waited = 0;
+    forever begin
+      settle();
+      waited++;
+      if ((axi_awready && axi_wready) || waited > 50)
+        break;
+      axi_step();
+    end
+    @(negedge clk);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    waited = 0;
+    forever begin
+      axi_step();
+      settle();
+      waited++;
+      if ((axi_bvalid && axi_bready) || waited > 50)
+        break;
+    end
+    expect_register(REG_CTRL, 32'h1, "CTRL after two writes");
+  endtask
+
+  task automatic test_flush();
+    logic [31:0] data;
+    logic [2:0] response;
+    logic [27:0] lines[$];
+    logic [27:0] line;
+    logic [7:0] unmapped[5];
+    longint start;
+
+    watchdog_cycles = 30000;
+
+    // Reset values
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(REG_CTRL, 0, "CTRL after reset");
+    expect_register(REG_FLUSH, 0, "FLUSH after reset");
+    expect_register(REG_STATUS, 32'h4, "STATUS after reset");
+    expect_register(REG_UPDATES, 0, "UPDATES after reset");
+    expect_register(REG_HITS, 0, "HITS after reset");
+    expect_register(REG_MISSES, 0, "MISSES after reset");
+    expect_register(REG_WRITEBACKS, 0, "WRITEBACKS after reset");
+
+    // Writes, byte strobes and address bits 1 and 0
+    write_register(REG_ID, 32'hFFFF_FFFF);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    write_register(REG_CTRL, 32'hFFFF_FFFF);
+    expect_register(REG_CTRL, 32'h1, "CTRL after writing all ones");
+    write_register(REG_CTRL, 32'h0, 4'b1110);
+    expect_register(REG_CTRL, 32'h1, "CTRL after a write without strobe 0");
+    write_register(REG_CTRL | 8'h3, 32'h0, 4'b0001);
+    expect_register(REG_CTRL | 8'h2, 32'h0, "CTRL after a write with address bits 1 and 0 set");
+    expect_register(REG_ID | 8'h1, ID_VALUE, "ID with address bit 0 set");
+    write_register(REG_FLUSH, 32'h1, 4'b0010);
+    expect_register(REG_STATUS, 32'h4, "STATUS after a FLUSH write without strobe 0");
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_STATUS, 32'h4, "STATUS after writing all ones while idle");
+
+    // Unmapped offsets
+    unmapped = '{8'h20, 8'h24, 8'h40, 8'h80, 8'hFC};
+    foreach (unmapped[index]) begin
+      logic [7:0] address;
+      address = unmapped[index];
+      axi_write(address, 32'hFFFF_FFFF, response);
+      expect_response(response, RESP_SLVERR, $sformatf("write of unmapped %h", address));
+      axi_read(address, data, response);
+      expect_response(response, RESP_SLVERR, $sformatf("read of unmapped %h", address));
+      if (data != 0)
+        fail($sformatf("read of unmapped %h returns %h", address, data));
+    end
+    expect_register(REG_CTRL, 0, "CTRL after unmapped writes");
+    expect_register(REG_STATUS, 32'h4, "STATUS after unmapped writes");
+
+    // A second write waits while the first response is held
+    axi_write(REG_CTRL, 32'h1, response, 4'b1111, 6);
+    expect_response(response, RESP_OKAY, "write with a late bready");
+    axi_write_behind_response();
+    axi_read(REG_CTRL, data, response, 5);
+    expect_response(response, RESP_OKAY, "read with a late rready");
+    if (data != 1)
+      fail($sformatf("CTRL reads %h with a late rready", data));
+    write_register(REG_CTRL, 32'h0);
+
+    // Counters and their clears
+    for (int index = 0; index < 8; index++)
+      lines.push_back(line_at(index % BANKS, 2 + index, 1500 + index));
+    warm_together(lines);
+    for (int index = 0; index < 8; index++)
+      offer(index % LANES, vertex_of(lines[index], 4), random_value());
+    wait_idle();
+    expect_register(REG_UPDATES, 16, "UPDATES");
+    expect_register(REG_HITS, 8, "HITS");
+    expect_register(REG_MISSES, 8, "MISSES");
+    expect_register(REG_WRITEBACKS, 0, "WRITEBACKS");
+    write_register(REG_UPDATES, 32'hFFFF_FFFF, 4'b1110);
+    expect_register(REG_UPDATES, 16, "UPDATES after a write without strobe 0");
+    write_register(REG_UPDATES, 32'h0, 4'b0001);
+    expect_register(REG_UPDATES, 0, "UPDATES after a clear");
+    write_register(REG_HITS, 32'h0);
+    expect_register(REG_HITS, 0, "HITS after a clear");
+    expect_register(REG_MISSES, 8, "MISSES after clearing other counters");
+    write_register(REG_MISSES, 32'h0);
+    expect_register(REG_MISSES, 0, "MISSES after a clear");
+
+    // CTRL.OP applies from the second cycle after the write response
+    line = lines[0];
+    write_register(REG_CTRL, 32'h1);
+    offer(1, vertex_of(line, 6), random_value(), write_response_edge + 2, OP_MIN);
+    ctrl_op = OP_MIN;
+    wait_idle();
+    set_op(OP_ADD);
+
+    // Flush with misses outstanding and writeback credits held
+    hold_fill = 1'b1;
+    for (int index = 0; index < 6; index++)
+      offer(index % LANES, vertex_of(line_at(index % BANKS, 8 + index, 1600 + index), 1), random_value());
+    wait_requests(6);
+    for (int index = 0; index < 8; index++)
+      offer(index % LANES, vertex_of(lines[index], 8), random_value());
+    cycles(6);
+    start_flush();
+    flush_mark = cycle + 8;
+    flush_ready_cycle = 0;
+    flush_watch = 1'b1;
+    // These wait for the end of the flush, so they are not in its image
+    for (int index = 0; index < 4; index++) begin
+      offer(index, vertex_of(lines[index], 9), random_value());
+      skip_vertex[vertex_of(lines[index], 9)] = 1'b1;
+    end
+    expect_register(REG_FLUSH, 32'h1, "FLUSH while the flush runs");
+    start = cycle;
+    read_register(REG_STATUS, data);
+    if (data[2:0] != 3'b001)
+      fail($sformatf("STATUS %h while the flush waits for fills", data));
+    start_flush();
+    write_register(REG_CTRL, 32'h1);
+    ctrl_op = OP_MIN;
+    hold_writeback_credit = 1'b1;
+    hold_fill = 1'b0;
+    cycles(200);
+    start = cycle;
+    read_register(REG_STATUS, data);
+    if (data[1:0] != 2'b01)
+      fail($sformatf("STATUS %h while writeback credits are held", data));
+    if (flush_ready_cycle != 0 && flush_ready_cycle <= start)
+      fail($sformatf("up_ready rose at cycle %0d during the flush", flush_ready_cycle));
+    hold_writeback_credit = 1'b0;
+    wait_flush_done();
+    flush_watch = 1'b0;
+    check_memory("flush with misses outstanding");
+    skip_vertex.delete();
+    expect_register(REG_FLUSH, 0, "FLUSH after the flush");
+    read_register(REG_WRITEBACKS, data);
+    if (data != 32'(writebacks_seen))
+      fail($sformatf("WRITEBACKS reads %0d, %0d lines were written back", data, writebacks_seen));
+    expect_register(REG_CTRL, 1, "CTRL written during the flush");
+    write_register(REG_WRITEBACKS, 32'h0, 4'b1110);
+    expect_register(REG_WRITEBACKS, 32'(writebacks_seen), "WRITEBACKS after a write without strobe 0");
+    write_register(REG_WRITEBACKS, 32'h0);
+    expect_register(REG_WRITEBACKS, 0, "WRITEBACKS after a clear");
+
+    // Updates queued during the flush are taken afterwards as min, and every line misses again
+    wait_idle();
+    write_register(REG_MISSES, 32'h0);
+    for (int index = 4; index < 8; index++)
+      offer(index % LANES, vertex_of(lines[index], 10), random_value());
+    wait_idle();
+    expect_register(REG_MISSES, 4, "misses after a flush");
+
+    // The next flush start clears FLUSH_DONE
+    read_register(REG_STATUS, data);
+    if (!data[1])
+      fail($sformatf("STATUS %h: FLUSH_DONE was cleared earlier the next flush", data));
+    hold_writeback_credit = 1'b1;
+    start_flush();
+    read_register(REG_STATUS, data);
+    if (data[1:0] != 2'b01)
+      fail($sformatf("STATUS %h after a second flush starts", data));
+    hold_writeback_credit = 1'b0;
+    wait_flush_done();
+    check_memory("second flush");
+    write_register(REG_STATUS, 32'h1);
+    expect_register(REG_STATUS, 32'h6, "STATUS after writing 1 to FLUSH_BUSY");
+    write_register(REG_STATUS, 32'h2, 4'b1110);
+    expect_register(REG_STATUS, 32'h6, "STATUS after a clear without strobe 0");
+    write_register(REG_STATUS, 32'h2);
+    expect_register(REG_STATUS, 32'h4, "STATUS after clearing FLUSH_DONE");
+
+    // Flush of an empty cache
+    set_op(OP_ADD);
+    flush_and_check("empty flush");
+    touch_line(0, line_at(0, 31, 1700));
+    flush_and_check("flush");
+  endtask
+
+  //----------------------------------------------------------------------
+  // Resets
+
+  // Background traffic with misses and hits over a small set of lines
+  task automatic traffic(int count, int first_index);
+    for (int index = 0; index < count; index++) begin
+      int lane;
+      int bank;
+      lane = random_range(0, LANES - 1);
+      bank = random_range(0, BANKS - 1);
+      offer(lane, vertex_of(line_at(bank, random_range(0, 3), first_index + random_range(0, 5)),
+                            4 * lane + random_range(0, 3)), random_value());
+    end
+  endtask
+
+  // Every lane offers an update when the core reset ends, and each is taken within five edges
+  task automatic open_lanes(output longint released);
+    for (int lane = 0; lane < LANES; lane++)
+      first_taken_cycle[lane] = -1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (!lane_offered[lane])
+        lane_queue[lane].push_front('{vertex: vertex_of(line_at(lane, 6, 2600 + lane), 2),
+                                      value: random_value(), at: 0, op: -1});
+    released = cycle;
+  endtask
+
+  task automatic check_first_updates(longint released);
+    while (cycle < released + 6)
+      @(posedge clk);
+    for (int lane = 0; lane < LANES; lane++)
+      if (first_taken_cycle[lane] <= released || first_taken_cycle[lane] > released + 5)
+        fail($sformatf("lane %0d: first update after the core reset not taken within five edges", lane));
+  endtask
+
+  // An AXI access right after the reset is taken within four AXI edges
+  task automatic check_first_access(string what);
+    logic [31:0] data;
+    logic [2:0] response;
+    longint start;
+    start = cycle;
+    axi_read(REG_CTRL, data, response);
+    if (response != {1'b0, RESP_OKAY} || cycle > start + 12)
+      fail($sformatf("%s: first AXI read ends %0d cycles after the reset", what, cycle - start));
+  endtask
+
+  task automatic axi_reset(int length = 16);
+    axi_abort = 1'b1;
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    ctrl_op = OP_ADD;
+    repeat (length) @(negedge clk);
+    axi_rst_n = 1'b1;
+    axi_abort = 1'b0;
+  endtask
+
+  task automatic reset_core_alone();
+    longint released;
+    longint taken_at_release;
+    logic [31:0] data;
+
+    // CTRL keeps its value through a core reset
+    set_op(OP_MIN);
+    traffic(300, 1800);
+    cycles(150);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (32) @(negedge clk);
+    rst_n = 1'b1;
+    open_lanes(released);
+    taken_at_release = taken_total;
+    check_first_updates(released);
+    expect_register(REG_CTRL, 1, "CTRL after a core reset");
+    read_register(REG_STATUS, data);
+    if (data[1:0] != 2'b00)
+      fail($sformatf("STATUS %h after a core reset", data));
+    wait_idle();
+    expect_register(REG_UPDATES, 32'(taken_total - taken_at_release), "UPDATES after a core reset");
+    set_op(OP_ADD);
+  endtask
+
+  task automatic reset_axi_alone();
+    logic [31:0] data;
+    logic [2:0] response;
+
+    // Traffic continues through an AXI reset
+    traffic(400, 2000);
+    cycles(50);
+    fork
+      axi_read(REG_STATUS, data, response);
+      begin
+        cycles(3);
+        axi_reset();
+      end
+    join
+    check_first_access("AXI reset alone");
+    wait_idle();
+
+    // CTRL returns to add
+    set_op(OP_MIN);
+    axi_reset();
+    check_first_access("AXI reset after CTRL.OP = 1");
+    expect_register(REG_CTRL, 0, "CTRL after an AXI reset");
+    traffic(100, 2000);
+    wait_idle();
+
+    // A flush keeps running through an AXI reset
+    traffic(40, 2000);
+    wait_lanes();
+    hold_writeback_credit = 1'b1;
+    start_flush();
+    axi_reset();
+    hold_writeback_credit = 1'b0;
+    wait_flush_done();
+    check_memory("flush through an AXI reset");
+    write_register(REG_STATUS, 32'h2);
+  endtask
+
+  // Core reset during a flush abandons it
+  task automatic reset_during_flush();
+    logic [31:0] data;
+    traffic(60, 2100);
+    wait_lanes();
+    hold_fill = 1'b1;
+    traffic(20, 2200);
+    cycles(30);
+    start_flush();
+    cycles(10);
+    core_reset();
+    release_holds();
+    cycles(6);
+    read_register(REG_STATUS, data);
+    if (data[1:0] != 2'b00)
+      fail($sformatf("STATUS %h after a core reset during a flush", data));
+    expect_register(REG_FLUSH, 32'h0, "FLUSH after a core reset during a flush");
+    wait_idle();
+  endtask
+
+  // A core reset, an AXI reset, or both with the AXI reset ending first
+  task automatic apply_reset(int kind, output longint released);
+    released = -1;
+    case (kind)
+      0: begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (32) @(negedge clk);
+        rst_n = 1'b1;
+        open_lanes(released);
+      end
+      1: axi_reset();
+      default: begin
+        axi_abort = 1'b1;
+        @(negedge clk);
+        rst_n = 1'b0;
+        axi_rst_n = 1'b0;
+        ctrl_op = OP_ADD;
+        repeat (16) @(negedge clk);
+        axi_rst_n = 1'b1;
+        axi_abort = 1'b0;
+        repeat (16) @(negedge clk);
+        rst_n = 1'b1;
+        open_lanes(released);
+      end
+    endcase
+  endtask
+
+  // Every reset kind in each cycle of AXI transfers that cross into the core
+  task automatic reset_in_transfers();
+    logic [31:0] data;
+    logic [2:0] response;
+    longint released;
+
+    for (int transfer = 0; transfer < 3; transfer++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 0; offset < 8; offset++) begin
+          traffic(random_range(10, 60), 2300 + 16 * offset);
+          cycles(random_range(5, 40));
+          fork
+            begin
+              case (transfer)
+                0: axi_write(REG_CTRL, 32'h0, response);
+                1: axi_read(REG_STATUS, data, response);
+                default: axi_write(REG_MISSES, 32'h0, response);
+              endcase
+              if (kind == 0 && response == RESP_LOST)
+                fail($sformatf("core reset at offset %0d loses an AXI transfer", offset));
+            end
+            begin
+              cycles(offset);
+              apply_reset(kind, released);
+            end
+          join
+          ctrl_op = OP_ADD;
+          if (released >= 0)
+            check_first_updates(released);
+          check_first_access($sformatf("reset kind %0d at offset %0d of transfer %0d", kind, offset, transfer));
+          wait_idle();
+        end
+      end
+    end
+  endtask
+
+  // Both resets at their minimum lengths, aligned and staggered
+  task automatic reset_together();
+    longint released;
+    for (int stagger = 0; stagger < 3; stagger++) begin
+      traffic(200, 2500);
+      cycles(random_range(20, 120));
+      fork
+        case (stagger)
+          0: both_resets(32, 16);
+          1: both_resets(32, 32);
+          default: both_resets(32, 40);
+        endcase
+        begin
+          repeat (33) @(negedge clk);
+          open_lanes(released);
+        end
+      join
+      check_first_updates(released);
+      check_first_access($sformatf("both resets, stagger %0d", stagger));
+      expect_register(REG_CTRL, 0, "CTRL after both resets");
+      wait_idle();
+    end
+  endtask
+
+  task automatic test_resets();
+    watchdog_cycles = 60000;
+    reset_core_alone();
+    reset_axi_alone();
+    reset_during_flush();
+    reset_in_transfers();
+    reset_together();
+    flush_and_check("resets");
+  endtask
+
+  //----------------------------------------------------------------------
+  // Scan shift, then normal operation after reset
+
+  task automatic test_shift();
+    logic [27:0] lines[$];
+    watchdog_cycles = 30000;
+    for (int index = 0; index < 8; index++)
+      lines.push_back(line_at(index % BANKS, index, 2700 + index));
+    warm_together(lines);
+    traffic(200, 2800);
+    wait_idle();
+    flush_and_check("earlier shift");
+
+    // Test mode with scan_clk at one eighth of clk
+    checks_on = 1'b0;
+    lanes_on = 1'b0;
+    fabric_on = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b1;
+    cycles(16);
+    scan_clock_on = 1'b1;
+    $display("FIGURE shift_start_ns %0.3f", $realtime);
+    // Test inputs change 4 ns after the scan_clk edge, clear of every clk edge
+    for (int period = 0; period < 240; period++) begin
+      @(posedge scan_clk);
+      #(period_ns * 3.2);
+      scan_in = SCAN_CHAINS'({random_word(), random_word()});
+      scan_en = (period % 60) != 59;
+    end
+    @(posedge scan_clk);
+    $display("FIGURE shift_end_ns %0.3f", $realtime);
+    #(period_ns * 3.2);
+    scan_en = 1'b0;
+    scan_in = '0;
+    @(posedge scan_clk);
+    scan_clock_on = 1'b0;
+    cycles(16);
+    @(negedge clk);
+    test_mode = 1'b0;
+    cycles(4);
+
+    // Both resets, then normal work
+    fabric_on = 1'b1;
+    lanes_on = 1'b1;
+    both_resets(32, 16);
+    cycles(2);
+    checks_on = 1'b1;
+    cycles(8);
+    expect_register(REG_STATUS, 32'h4, "STATUS after shift and reset");
+    expect_register(REG_UPDATES, 0, "UPDATES after shift and reset");
+    traffic(300, 2900);
+    wait_idle();
+    flush_and_check("after shift");
+  endtask
