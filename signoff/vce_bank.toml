@@ -16,3 +16,34 @@ sdc = ["constraints/vce_bank_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/vce_bank_shift.sdc"]
+
+# Port budgets against the top's registers beside the bank, derived in the
+# bank's functional and shift constraints
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 8.625]
+output_ns = [0.0, 8.000]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan flops replace the plain ones after synthesis, and the chains are
+# stitched in placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in by odb before the floorplan and stitched after global placement"
+
+[files]
+synth = "build/vce_bank/results/asap7/vce_bank/base/1_2_yosys.v"
+odb = "build/vce_bank/results/asap7/vce_bank/base/6_final.odb"
+gds = "build/vce_bank/results/asap7/vce_bank/base/6_final.gds"

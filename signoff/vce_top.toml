@@ -9,6 +9,14 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.sv"]
 
+# Hardened bank partition, four copies. Its views come from the bank's own
+# flow and stand for the routed bank once it exists.
+[[macro]]
+name = "vce_bank"
+lef = "build/vce_bank/results/asap7/vce_bank/base/vce_bank.lef"
+gds = "build/vce_bank/results/asap7/vce_bank/base/6_final.gds"
+lib = { slow = "build/vce_bank/results/asap7/vce_bank/base/vce_bank_slow.lib", typical = "build/vce_bank/results/asap7/vce_bank/base/vce_bank_typ.lib", fast = "build/vce_bank/results/asap7/vce_bank/base/vce_bank_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vce_top_func.sdc"]
@@ -16,3 +24,62 @@ sdc = ["constraints/vce_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/vce_top_shift.sdc"]
+
+# Budgets that the requirements leave to the specification, as the
+# functional constraints derive them: up_ready must reach the lane source
+# 750 ps before the edge, and clk_axi_phase arrives 40% into the cycle.
+[[timing.port]]
+name = ["up_ready*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = ["clk_axi_phase"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.500]
+
+# Scan flops replace the plain ones after synthesis, and the chains are
+# stitched in placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in by odb before the floorplan and stitched after global placement"
+
+[files]
+synth = "build/vce_top/results/asap7/vce_top/base/1_2_yosys.v"
+odb = "build/vce_top/results/asap7/vce_top/base/6_final.odb"
+gds = "build/vce_top/results/asap7/vce_top/base/6_final.gds"
+
+# Supply sources: the bumps, 50 um apart from 25 um inside the die, with VDD
+# and VSS in alternate columns. Each bump feeds the four M9 straps under its
+# 16 um pad.
+[power]
+sources.VDD = [
+  ["M9", 19.0, 25.0], ["M9", 23.0, 25.0], ["M9", 27.0, 25.0], ["M9", 31.0, 25.0],
+  ["M9", 19.0, 75.0], ["M9", 23.0, 75.0], ["M9", 27.0, 75.0], ["M9", 31.0, 75.0],
+  ["M9", 19.0, 125.0], ["M9", 23.0, 125.0], ["M9", 27.0, 125.0], ["M9", 31.0, 125.0],
+  ["M9", 19.0, 175.0], ["M9", 23.0, 175.0], ["M9", 27.0, 175.0], ["M9", 31.0, 175.0],
+  ["M9", 19.0, 225.0], ["M9", 23.0, 225.0], ["M9", 27.0, 225.0], ["M9", 31.0, 225.0],
+  ["M9", 19.0, 275.0], ["M9", 23.0, 275.0], ["M9", 27.0, 275.0], ["M9", 31.0, 275.0],
+  ["M9", 119.0, 25.0], ["M9", 123.0, 25.0], ["M9", 127.0, 25.0], ["M9", 131.0, 25.0],
+  ["M9", 119.0, 75.0], ["M9", 123.0, 75.0], ["M9", 127.0, 75.0], ["M9", 131.0, 75.0],
+  ["M9", 119.0, 125.0], ["M9", 123.0, 125.0], ["M9", 127.0, 125.0], ["M9", 131.0, 125.0],
+  ["M9", 119.0, 175.0], ["M9", 123.0, 175.0], ["M9", 127.0, 175.0], ["M9", 131.0, 175.0],
+  ["M9", 119.0, 225.0], ["M9", 123.0, 225.0], ["M9", 127.0, 225.0], ["M9", 131.0, 225.0],
+  ["M9", 119.0, 275.0], ["M9", 123.0, 275.0], ["M9", 127.0, 275.0], ["M9", 131.0, 275.0],
+]
+sources.VSS = [
+  ["M9", 69.0, 25.0], ["M9", 73.0, 25.0], ["M9", 77.0, 25.0], ["M9", 81.0, 25.0],
+  ["M9", 69.0, 75.0], ["M9", 73.0, 75.0], ["M9", 77.0, 75.0], ["M9", 81.0, 75.0],
+  ["M9", 69.0, 125.0], ["M9", 73.0, 125.0], ["M9", 77.0, 125.0], ["M9", 81.0, 125.0],
+  ["M9", 69.0, 175.0], ["M9", 73.0, 175.0], ["M9", 77.0, 175.0], ["M9", 81.0, 175.0],
+  ["M9", 69.0, 225.0], ["M9", 73.0, 225.0], ["M9", 77.0, 225.0], ["M9", 81.0, 225.0],
+  ["M9", 69.0, 275.0], ["M9", 73.0, 275.0], ["M9", 77.0, 275.0], ["M9", 81.0, 275.0],
+  ["M9", 169.0, 25.0], ["M9", 173.0, 25.0], ["M9", 177.0, 25.0], ["M9", 181.0, 25.0],
+  ["M9", 169.0, 75.0], ["M9", 173.0, 75.0], ["M9", 177.0, 75.0], ["M9", 181.0, 75.0],
+  ["M9", 169.0, 125.0], ["M9", 173.0, 125.0], ["M9", 177.0, 125.0], ["M9", 181.0, 125.0],
+  ["M9", 169.0, 175.0], ["M9", 173.0, 175.0], ["M9", 177.0, 175.0], ["M9", 181.0, 175.0],
+  ["M9", 169.0, 225.0], ["M9", 173.0, 225.0], ["M9", 177.0, 225.0], ["M9", 181.0, 225.0],
+  ["M9", 169.0, 275.0], ["M9", 173.0, 275.0], ["M9", 177.0, 275.0], ["M9", 181.0, 275.0],
+]

@@ -1,0 +1,128 @@
+# Dunsmuir-VCE implementation
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES ?= 8
+FLOW_CPUS ?= 0-7
+
+# The platform overwrites DONT_USE_CELLS, so it is given on make's command
+# line. DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+results = build/$(1)/results/asap7/$(1)/base
+rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+# Each stage runs only when its inputs' contents or the previous stage changed.
+# The thread count is part of the key, the CPUs that the run is pinned to are not.
+stage = taskset -c $(FLOW_CPUS) $(PYTHON) scripts/flow_stage.py --stamp build/$(1)/stamps/$(2).key \
+	$(if $(3),--after build/$(1)/stamps/$(3).key) --result $(call results,$(1))/$(4)
+
+.PHONY: all synth floorplan place cts route final model ci-flow clean-flow
+all: place
+
+synth: bank-synth top-synth
+floorplan: bank-floorplan top-floorplan
+place: bank-place top-place
+cts: bank-cts top-cts
+route: bank-route top-route
+final: bank-final top-final
+
+# Bank partition
+BANK = vce_bank
+BANK_FLOW = flow/vce_bank
+BANK_SDC = constraints/vce_bank_func.sdc
+BANK_COMMON = $(BANK_FLOW)/config.mk flow/scripts/set_rc.tcl
+BANK_FLOORPLAN = $(BANK_FLOW)/floorplan.mk $(wildcard $(BANK_FLOW)/*.tcl) flow/scripts/scan_swap.tcl
+BANK_TREE = $(BANK_FLOW)/cts.mk $(wildcard flow/scripts/cts_*.tcl)
+
+.PHONY: bank-synth bank-floorplan bank-gp bank-place bank-cts bank-route bank-final bank-abstract
+bank-synth:
+	$(call stage,$(BANK),synth,,1_synth.odb) --inputs $(call rtl,$(BANK)) $(BANK_COMMON) $(BANK_FLOW)/synth.mk $(BANK_SDC) \
+		-- $(call orfs,$(BANK)) do-yosys-canonicalize do-yosys do-1_synth
+
+bank-floorplan: bank-synth
+	$(call stage,$(BANK),floorplan,synth,2_floorplan.odb) --inputs $(BANK_COMMON) $(BANK_SDC) $(BANK_FLOORPLAN) \
+		-- $(call orfs,$(BANK)) do-floorplan
+
+bank-gp: bank-floorplan
+	$(call stage,$(BANK),gp,floorplan,3_3_place_gp.odb) --inputs $(BANK_COMMON) $(BANK_FLOW)/place.mk flow/scripts/scan_stitch.tcl \
+		-- $(call orfs,$(BANK)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+bank-place: bank-gp
+	$(call stage,$(BANK),place,gp,3_place.odb) --inputs $(BANK_COMMON) $(BANK_FLOW)/place.mk \
+		-- $(call orfs,$(BANK)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+bank-cts: bank-place
+	$(call stage,$(BANK),cts,place,4_cts.odb) --inputs $(BANK_COMMON) $(BANK_SDC) $(BANK_TREE) \
+		-- $(call orfs,$(BANK)) do-cts
+
+bank-route: bank-cts
+	$(call stage,$(BANK),route,cts,5_route.odb) --inputs $(BANK_COMMON) \
+		-- $(call orfs,$(BANK)) do-route
+
+bank-final: bank-route
+	$(call stage,$(BANK),final,route,6_final.odb) --inputs $(BANK_COMMON) \
+		-- $(call orfs,$(BANK)) do-finish
+
+# Views of the bank for the top, one corner a session. The placed bank
+# stands in until the routed one exists.
+BANK_VIEW_SOURCE ?= 3_place
+bank-abstract: bank-place
+	$(call stage,$(BANK),abstract,place,vce_bank.lef) --inputs $(BANK_COMMON) $(BANK_SDC) flow/scripts/abstract.tcl \
+		-- bash -c "for corner in slow fast typ; do $(call orfs,$(BANK)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+		VIEW_CORNER=\$$corner CORNERS=\$$corner ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done"
+
+# Top level
+TOP = vce_top
+TOP_FLOW = flow/vce_top
+TOP_SDC = constraints/vce_top_func.sdc
+TOP_COMMON = $(TOP_FLOW)/config.mk flow/scripts/set_rc.tcl build/$(BANK)/stamps/abstract.key
+TOP_FLOORPLAN = $(TOP_FLOW)/floorplan.mk $(wildcard $(TOP_FLOW)/*.tcl) flow/scripts/scan_swap.tcl
+TOP_TREE = $(TOP_FLOW)/cts.mk $(wildcard flow/scripts/cts_*.tcl)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+top-synth: bank-abstract
+	$(call stage,$(TOP),synth,,1_synth.odb) --inputs $(call rtl,$(TOP)) $(TOP_COMMON) $(TOP_FLOW)/synth.mk $(TOP_SDC) \
+		-- $(call orfs,$(TOP)) do-yosys-canonicalize do-yosys do-1_synth
+
+top-floorplan: top-synth
+	$(call stage,$(TOP),floorplan,synth,2_floorplan.odb) --inputs $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOORPLAN) \
+		-- $(call orfs,$(TOP)) do-floorplan
+
+top-place: top-floorplan
+	$(call stage,$(TOP),place,floorplan,3_place.odb) --inputs $(TOP_COMMON) $(TOP_FLOW)/place.mk \
+		-- $(call orfs,$(TOP)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+		do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+top-cts: top-place
+	$(call stage,$(TOP),cts,place,4_cts.odb) --inputs $(TOP_COMMON) $(TOP_SDC) $(TOP_TREE) \
+		-- $(call orfs,$(TOP)) do-cts
+
+top-route: top-cts
+	$(call stage,$(TOP),route,cts,5_route.odb) --inputs $(TOP_COMMON) \
+		-- $(call orfs,$(TOP)) do-route
+
+top-final: top-route
+	$(call stage,$(TOP),final,route,6_final.odb) --inputs $(TOP_COMMON) \
+		-- $(call orfs,$(TOP)) do-finish
+
+# Continuous integration: the bank through global placement, legalized once
+# more for the flow's guards and the floorplan and scan targets
+BANK_GP = $(call results,$(BANK))/3_3_place_gp.odb
+BANK_LEGAL = build/$(BANK)/ci_legal.odb
+ci-flow: bank-gp
+	PLACED_DB=$(BANK_GP) LEGAL_DB=$(BANK_LEGAL) taskset -c $(FLOW_CPUS) \
+		openroad -no_splash -exit -threads $(NUM_CORES) flow/scripts/ci_checks.tcl
+	status=0; \
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(BANK) $(BANK_LEGAL) || status=1; \
+	signoff run signoff/vce_bank.toml --early $(BANK_GP) || status=1; \
+	exit $$status
+
+model:
+	$(MAKE) -C model
+
+clean-flow:
+	rm -rf build/$(BANK) build/$(TOP)

@@ -1,0 +1,98 @@
+# vce_top, scan shift and capture mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# Core clock, which runs the phase generator
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Tester shift clock, locked to clk with rising edges aligned
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# Shift phases
+# The phase generator samples scan_clk on the falling clk edge at 625 ps and
+# steps it on by three half-periods per phase, so the phases rise at clk
+# edges 2, 5, 8, 11 and 14 and fall eight edges later. Each is created on
+# the output of its partition clock mux rather than on a generator flop, so
+# the generator's own flops see the phases only as data.
+set phase_edges {
+  shift_top   u_mux_top   {2 10 18}
+  shift_bank0 u_mux_bank0 {5 13 21}
+  shift_bank1 u_mux_bank1 {8 16 24}
+  shift_bank2 u_mux_bank2 {11 19 27}
+  shift_bank3 u_mux_bank3 {14 22 30}
+}
+foreach {name mux edges} $phase_edges {
+  create_generated_clock -name $name -source [get_ports clk] -edges $edges \
+    [get_pins u_clock_ctrl.$mux.u_mux/Y]
+}
+
+set_clock_uncertainty -setup 300 [get_clocks {scan_clk shift_*}]
+set_clock_uncertainty -hold 10 [get_clocks {scan_clk shift_*}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# Test mode is on, so every partition clock mux passes its phase. Scan
+# enable stays free, so that both shift and the capture cycle are timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Test ports
+# scan_in and scan_en meet the retiming registers on shift_bank3 and
+# scan_out leaves those on shift_top, so a 4 ns budget on either side of a
+# scan_clk edge leaves over 2 ns for the wires.
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 $test_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $test_inputs
+set_output_delay {*}[at_mean_arrival scan_clk] -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_out[*]}]
+
+# Functional ports
+# The top's own registers run on shift_top, so the functional ports keep
+# their functional budgets against it.
+set west_inputs [get_ports {up_valid[*] up_data[*]}]
+set_input_delay {*}[at_mean_arrival shift_top] -max 500 $west_inputs
+set_input_delay {*}[at_mean_arrival shift_top] -min 0 $west_inputs
+set_output_delay {*}[at_mean_arrival shift_top] -max 750 [get_ports {up_ready[*]}]
+set_output_delay {*}[at_mean_arrival shift_top] -min 0 [get_ports {up_ready[*]}]
+
+set east_inputs [get_ports {mem_req_credit mem_fill_valid mem_fill_tag[*] mem_fill_last mem_fill_data[*] mem_wb_credit}]
+set east_outputs [get_ports {mem_req_valid mem_req_line[*] mem_req_tag[*] mem_fill_credit mem_wb_valid mem_wb_line[*] mem_wb_last mem_wb_data[*]}]
+set_input_delay {*}[at_mean_arrival shift_top] -max 600 $east_inputs
+set_input_delay {*}[at_mean_arrival shift_top] -min 0 $east_inputs
+set_output_delay {*}[at_mean_arrival shift_top] -max 650 $east_outputs
+set_output_delay {*}[at_mean_arrival shift_top] -min 0 $east_outputs
+
+set_input_delay {*}[at_mean_arrival shift_top] -max 500 [get_ports clk_axi_phase]
+set_input_delay {*}[at_mean_arrival shift_top] -min 0 [get_ports clk_axi_phase]
+
+set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set_input_delay {*}[at_mean_arrival shift_top] -max 1250 $axi_inputs
+set_input_delay {*}[at_mean_arrival shift_top] -min 0 $axi_inputs
+set_output_delay {*}[at_mean_arrival shift_top] -max 1250 $axi_outputs
+set_output_delay {*}[at_mean_arrival shift_top] -min 0 $axi_outputs
+
+# Resets
+# Both resets are asynchronous and reach only the first stage of their
+# synchronizers. Their paths are bounded at one core period and have no hold
+# check, since the pin has no clock.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] 1250
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,0 +1,25 @@
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+
+# Synthesis names the scan enable net after one of its loads, so it is found
+# by the AXI clock gate's test enable, which it drives, and renamed.
+export SCAN_ENABLE_PIN = u_clock_ctrl.u_axi_gate.u_icg/SE
+export SCAN_ENABLE_NET = scan_enable
+
+# The phase generator and the scan enable retiming flop make or steer the
+# shift clocks, so they stay plain flops off the chains.
+export SCAN_SKIP_INSTANCES = u_clock_ctrl.u_shift_phase.* u_scan_retime.scan_en_retimed*
+
+# West strip: lanes, hash, crossbar and its output registers. East strip: a
+# PUB macro and its logic at each bank's height, the fill broadcast, the
+# writeback chain, the miss arbiter and the clock control.
+export TOP_WEST_STRIP = 15.0
+export TOP_EAST_STRIP = 35.0
+export TOP_ASPECT = 1.5
+
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export REMOVE_ABC_BUFFERS = 1

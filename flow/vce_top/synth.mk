@@ -1,0 +1,6 @@
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1250

@@ -1,0 +1,82 @@
+# Layout picture of an OpenROAD database: openroad -python -exit scripts/layout_picture.py DB PNG [WIDTH]
+import struct
+import sys
+import zlib
+
+import odb
+
+COLOURS = {
+    "background": (255, 255, 255),
+    "core": (235, 235, 235),
+    "cell": (90, 130, 200),
+    "tap": (170, 170, 170),
+    "macro": (230, 160, 30),
+    "M5": (120, 170, 120),
+    "M6": (200, 110, 110),
+    "pin": (0, 0, 0),
+}
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+die = block.getDieArea()
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+scale = width / die.dx()
+height = max(1, int(die.dy() * scale))
+pixels = bytearray(COLOURS["background"] * (width * height))
+
+
+def fill(box, colour, grow=0):
+    x0 = max(0, int((box.xMin() - die.xMin()) * scale) - grow)
+    x1 = min(width, max(x0 + 1, int((box.xMax() - die.xMin()) * scale) + grow))
+    y0 = max(0, int((die.yMax() - box.yMax()) * scale) - grow)
+    y1 = min(height, max(y0 + 1, int((die.yMax() - box.yMin()) * scale) + grow))
+    row = bytes(COLOURS[colour]) * (x1 - x0)
+    for y in range(y0, y1):
+        start = (y * width + x0) * 3
+        pixels[start:start + len(row)] = row
+
+
+fill(block.getCoreArea(), "core")
+
+# Cells, then macros over them
+for inst in block.getInsts():
+    if not inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "COVER"):
+        continue
+    master = inst.getMaster()
+    if master.isBlock():
+        continue
+    fill(inst.getBBox(), "tap" if master.getType() in ("CORE_WELLTAP", "ENDCAP") else "cell")
+for inst in block.getInsts():
+    if inst.getMaster().isBlock() and inst.isPlaced():
+        fill(inst.getBBox(), "macro")
+
+# Upper straps
+for net in block.getNets():
+    if net.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            if not shape.isVia() and shape.getTechLayer().getName() in ("M5", "M6"):
+                fill(shape, shape.getTechLayer().getName())
+
+# Signal pins
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for bpin in bterm.getBPins():
+        for shape in bpin.getBoxes():
+            fill(shape, "pin", grow=1)
+
+rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+
+
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+
+with open(sys.argv[2], "wb") as picture:
+    picture.write(b"\x89PNG\r\n\x1a\n")
+    picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    picture.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+    picture.write(chunk(b"IEND", b""))
