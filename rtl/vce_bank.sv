@@ -196,6 +196,7 @@ module vce_bank
     .b2_valid         (b2_valid),
     .b2_replay        (b2_replay),
     .b2_line          (b2_line),
+    .b2_word          (b2_word),
     .b0_valid         (b0_valid),
     .b0_replay        (b0_replay),
     .b0_line          (b0_line),

@@ -44,6 +44,7 @@ module vce_bank_input
   input  logic                        b2_valid,
   input  logic                        b2_replay,
   input  logic [LINE_BITS-1:0]        b2_line,
+  input  logic [WORD_BITS-1:0]        b2_word,
 
   // B0
   output logic                        b0_valid,
@@ -69,13 +70,25 @@ module vce_bank_input
     end
   end
 
+  // Lines of B0 to B2
+  logic b0_b1_same;
+  logic b0_b2_same;
+  logic b1_b2_same;
+
+  assign b0_b1_same = (b0_line == b1_line);
+  assign b0_b2_same = (b0_line == b2_line);
+  assign b1_b2_same = (b1_line == b2_line);
+
   // B0 movement
-  // conflict_b1 and conflict_b2 say that B0 holds the vertex now in B1 or B2.
-  // They are worked out as B0 loads, so that rpl_ready comes from flops alone.
+  // The same-vertex wait is decided from the registers of B0 to B2 in the
+  // cycle B0 would advance. This keeps the MSHR read behind rpl_mshr out of
+  // the compare, at the cost of a deeper rpl_ready.
   logic conflict_b1;
   logic conflict_b2;
   logic b0_open;
 
+  assign conflict_b1 = b1_valid & b0_b1_same & (b0_word == b1_word);
+  assign conflict_b2 = b2_valid & b0_b2_same & (b0_word == b2_word);
   assign b0_advance = b0_valid & ~conflict_b1 & ~conflict_b2 & ~hold;
   assign b0_open = ~b0_valid | b0_advance;
   assign rpl_ready = in_service & b0_open;
@@ -153,32 +166,44 @@ module vce_bank_input
   logic [SET_BITS-1:0] b0_set;
   logic [SET_BITS-1:0] b1_set;
   logic [SET_BITS-1:0] b2_set;
-  logic                b0_b1_same;
-  logic                b0_b2_same;
-  logic                b1_b2_same;
   logic                new_line_b0;
   logic                new_line_b1;
   logic                new_line_b2;
-  logic [2:0]          set_lines;
-  logic [2:0]          pinned_ways;
+  logic [WAYS-1:0]     pins;
+  logic                pinned_one;
+  logic                pinned_two;
+  logic                pinned_three;
+  logic                pinned_four;
+  logic                new_one;
+  logic                new_two;
+  logic                new_three;
   logic                ways_ok;
 
   assign b0_set = b0_line[SET_BITS-1:0];
   assign b1_set = b1_line[SET_BITS-1:0];
   assign b2_set = b2_line[SET_BITS-1:0];
-  assign b0_b1_same = (b0_line == b1_line);
-  assign b0_b2_same = (b0_line == b2_line);
-  assign b1_b2_same = (b1_line == b2_line);
 
   assign new_line_b0 = counted_b0 & (b0_set == candidate_set) & (b0_line != candidate_line);
   assign new_line_b1 = counted_b1 & (b1_set == candidate_set) & (b1_line != candidate_line)
                      & ~(counted_b0 & b0_b1_same);
   assign new_line_b2 = counted_b2 & (b2_set == candidate_set) & (b2_line != candidate_line)
                      & ~(counted_b0 & b0_b2_same) & ~(counted_b1 & b1_b2_same);
-  assign set_lines = 3'd1 + 3'(new_line_b0) + 3'(new_line_b1) + 3'(new_line_b2);
-  assign pinned_ways = 3'(candidate_pinned[0]) + 3'(candidate_pinned[1])
-                     + 3'(candidate_pinned[2]) + 3'(candidate_pinned[3]);
-  assign ways_ok = ({1'b0, set_lines} + {1'b0, pinned_ways}) <= 4'(WAYS);
+
+  // The candidate fits while its line, the new lines and the pinned ways
+  // number at most four. The pinned ways come late from upd_id through the
+  // MSHR file, so the sum is tested as pairs of thresholds, not added up.
+  assign pins = candidate_pinned;
+  assign pinned_one = |pins;
+  assign pinned_two = (pins[0] & pins[1]) | (pins[0] & pins[2]) | (pins[0] & pins[3])
+                    | (pins[1] & pins[2]) | (pins[1] & pins[3]) | (pins[2] & pins[3]);
+  assign pinned_three = (pins[0] & pins[1] & pins[2]) | (pins[0] & pins[1] & pins[3])
+                      | (pins[0] & pins[2] & pins[3]) | (pins[1] & pins[2] & pins[3]);
+  assign pinned_four = &pins;
+  assign new_one = new_line_b0 | new_line_b1 | new_line_b2;
+  assign new_two = (new_line_b0 & new_line_b1) | (new_line_b0 & new_line_b2) | (new_line_b1 & new_line_b2);
+  assign new_three = new_line_b0 & new_line_b1 & new_line_b2;
+  assign ways_ok = ~pinned_four & ~(pinned_three & new_one) & ~(pinned_two & new_two)
+                 & ~(pinned_one & new_three);
 
   assign admit = candidate_valid & b0_open & ~replay_take & mshr_ok & slots_ok & ways_ok;
 
@@ -223,16 +248,6 @@ module vce_bank_input
       b0_valid <= 1'b0;
     end else begin
       b0_valid <= load | (b0_valid & ~b0_advance);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (b0_open) begin
-      conflict_b1 <= b0_advance & (load_line == b0_line) & (load_word == b0_word);
-      conflict_b2 <= b1_valid & (load_line == b1_line) & (load_word == b1_word);
-    end else begin
-      conflict_b1 <= 1'b0;
-      conflict_b2 <= conflict_b1;
     end
   end
 

@@ -605,6 +605,38 @@ module vce_top
     .complete      (wb_complete)
   );
 
+  // Drain status for the flush
+  // The idle flags come from all over the die, so we register them once on
+  // the way to the controller. Its three-cycle settle still sees the last
+  // update that a lane takes after lanes_closed rises, in the third cycle.
+  // The register is clocked from the start pulse on, so that a flush never
+  // sees a sample older than its own.
+  logic                 status_clk;
+  logic                 sampled_lanes_empty;
+  logic [BANKS-1:0]     sampled_bank_idle;
+  logic [BANKS-1:0]     sampled_pub_empty;
+  logic                 sampled_miss_empty;
+  logic                 sampled_fill_empty;
+  logic                 sampled_wb_empty;
+  logic                 sampled_wb_complete;
+
+  vce_clock_gate u_status_gate (
+    .clk         (clk_top),
+    .enable      (flush_request | flush_busy),
+    .test_enable (scan_enable),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    sampled_lanes_empty <= lanes_empty;
+    sampled_bank_idle <= flush_idle;
+    sampled_pub_empty <= pub_empty;
+    sampled_miss_empty <= miss_empty;
+    sampled_fill_empty <= fill_empty;
+    sampled_wb_empty <= wb_empty;
+    sampled_wb_complete <= wb_complete;
+  end
+
   // Flush
   vce_flush_ctrl u_flush_ctrl (
     .clk          (clk_top),
@@ -614,15 +646,15 @@ module vce_top
     .busy         (flush_busy),
     .done         (flush_finished),
     .lanes_closed (lanes_closed),
-    .lanes_empty  (lanes_empty),
-    .bank_idle    (flush_idle),
-    .pub_empty    (pub_empty),
-    .miss_empty   (miss_empty),
-    .fill_empty   (fill_empty),
+    .lanes_empty  (sampled_lanes_empty),
+    .bank_idle    (sampled_bank_idle),
+    .pub_empty    (sampled_pub_empty),
+    .miss_empty   (sampled_miss_empty),
+    .fill_empty   (sampled_fill_empty),
     .flush_start  (flush_start),
     .flush_done   (flush_done),
-    .wb_empty     (wb_empty),
-    .wb_complete  (wb_complete)
+    .wb_empty     (sampled_wb_empty),
+    .wb_complete  (sampled_wb_complete)
   );
 
   // Registers
