@@ -1,0 +1,20 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner
+(SS, 0.63 V, 100 C) in the sign-off view of the flow: 5% derates, 10% on the
+SRAMs, the locked uncertainties and ideal clocks before the tree. Hold with
+ideal clocks is only a first look, since hold is repaired after the tree.
+Overflow and DRC are blank until a run reaches global and detailed routing.
+Area is the flow's design area (cells and macros).
+
+==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
+Run                         Level  Stage       WNS func, ps  TNS, ps      Hold, ps    Overflow  DRC    Area, um2  Commit
+==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
+bank_cts_trial              bank   tree        +1.4          0            repaired    .         .      .          before 7b784d5
+bank_place_01               bank   placement   -57.3         -227.6       .           .         .      .          f75b804
+top_place_01                top    placement   +52.1         0            +11         .         .      47,391     f75b804
+bank_place_02               bank   placement   +36.5         0            -8.4        .         .      4,952      36b6d44
+==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
+
+The record of each run is in the file of its name.
