@@ -6,7 +6,8 @@ it: the pipeline's hazards, the miss protocol, the clocks and resets, the
 budgets and the floorplan. Every row below is a fault that was shown with a
 failing case, and the plan was fixed for each. Rows
 R1 to R7 and M1 come from that review, and S1 to S4 from a second reading of the
-fixed plan. A run that has not been made yet is marked planned.
+fixed plan. Results are those of the testbench at both levels and of the
+models (make model) on the current commit; a check not made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +29,8 @@ fixed plan. A run that has not been made yet is marked planned.
      - B9 and B10 keep the last two results with their vertex. B5 takes the
        youngest match among B8, B9 and B10, compared a cycle early in B4. The
        loop stays at three cycles.
-     - vertex run (spacings 1 to 8, add and min), pipeline model
-     - planned
+     - review run (spacings 1 to 8, add and min), pipeline model
+     - bench passes; models pass
    * - R2
      - Three updates to one missing line enter B0 in consecutive cycles, or two
        arrive on two lanes in one cycle. The later ones look up the MSHRs before
@@ -43,7 +44,7 @@ fixed plan. A run that has not been made yet is marked planned.
        in B2 and B3.
      - review run (one missing line at gaps of 0 to 3 cycles and on two lanes
        at once, victim line 1 to 3 cycles behind its eviction), pipeline model
-     - planned
+     - bench passes; models pass
    * - R3
      - Every MSHR of a bank is busy and one more miss waits in B3. A fill
        arrives, but its replay can enter only through B0, behind the waiting
@@ -57,7 +58,7 @@ fixed plan. A run that has not been made yet is marked planned.
      - review run (17 misses to distinct lines of one bank, five misses to one
        set, a hot line with its fill held back until the PUB is full), random
        run with credit starvation, protocol model (deadlock)
-     - planned
+     - bench passes; models pass
    * - R4
      - A miss right behind a hit on the LRU way reads the LRU state before the
        hit updates it, chooses that way, and reads the victim before the hit has
@@ -69,7 +70,7 @@ fixed plan. A run that has not been made yet is marked planned.
        B3 to B8, and the line request leaves only after that read.
      - review run (hit then miss on one set, with three ways held by MSHRs),
        random run with credit starvation, protocol model (data)
-     - planned
+     - bench passes; models pass
    * - R5
      - A divider started by the core reset begins on an even or an odd ``clk``
        edge at random, so ``clk_axi`` is 1.25 ns off the chip's 400 MHz clock
@@ -83,7 +84,7 @@ fixed plan. A run that has not been made yet is marked planned.
      - resets run (core reset alone during AXI transfers, AXI reset alone, both
        together, first access after each), signoff timing in ``func`` at SS
        and FF
-     - planned
+     - bench passes; timing not run yet
    * - R6
      - A single ``scan_en`` arrives 4 ns after the tester's edge, but the five
        phases rise between 0.6 and 8.1 ns after ``scan_clk``. The early phases
@@ -97,7 +98,7 @@ fixed plan. A run that has not been made yet is marked planned.
        copy, gated by ``test_mode``.
      - signoff timing in ``shift`` at SS and FF, shift run on the final
        netlists
-     - planned
+     - open: placed shift slack only (bank +401 ps, top +470 ps)
    * - R7
      - The macros alone draw 58.8 mW over about 0.07 mm2, and with the logic the
        engine reaches 1.2 to 1.6 W/mm2. At that density the top's first share
@@ -109,7 +110,7 @@ fixed plan. A run that has not been made yet is marked planned.
        which is 3% at 1.25 times the power. Each bump is given to sign-off as
        feed points along the M9 strap under its pad.
      - signoff ir in ``func`` and ``shift`` at both levels
-     - planned
+     - open: not run yet
    * - M1
      - The plan's wording mixed up the two size bars. The cell limit of a level
        is twice its estimate, and the size check allows 1.5 times that limit.
@@ -126,7 +127,7 @@ fixed plan. A run that has not been made yet is marked planned.
      - An update is granted to a bank only if no older update for that bank
        waits in any lane stage.
      - ordering run, random runs
-     - planned
+     - bench passes
    * - S2
      - A line is evicted, its writeback leaves the east pins, and a new miss to
        the line is requested at once. The fabric's request and writeback
@@ -138,7 +139,7 @@ fixed plan. A run that has not been made yet is marked planned.
        the credit of the line's last beat.
      - ordering run, flush run, random run with credit starvation, protocol
        model
-     - planned
+     - bench passes; protocol model passes
    * - S3
      - The admission rule as first written counted every undecided update as a
        miss against the bank's single writeback buffer and against the set's
@@ -149,7 +150,7 @@ fixed plan. A run that has not been made yet is marked planned.
        reserved after the miss decision, and the request waits for it in its
        MSHR.
      - workload run (updates per cycle on hits), pipeline model, protocol model
-     - planned
+     - bench passes (4.0 on hits and on line streams)
    * - S4
      - A core reset alone clears the MSHRs while a request is outstanding. After
        the reset the same tag is allocated to a new line, and the old fill
@@ -159,6 +160,6 @@ fixed plan. A run that has not been made yet is marked planned.
        outstanding request and fill, and both ends restore their initial
        credits.
      - resets run, protocol model
-     - planned
+     - bench passes; protocol model passes
 
 The pipeline and protocol models run with ``make model``.
