@@ -74,7 +74,8 @@
       "+test=flush",
       "+test=resets",
       "+test=shift",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=sweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1503,6 +1503,71 @@
   //----------------------------------------------------------------------
   // Scan shift, then normal operation after reset
 
+  // Scan data through the top's own chains, shifting without capture. Each chain must
+  // return scan_in after some fixed number of shift periods, and scan_out may change
+  // only on shift_top, so it holds from 4 ns into one period until after the next edge.
+  logic [TOP_OWN_SCAN_CHAINS-1:0] shift_inputs[$];
+  logic [TOP_OWN_SCAN_CHAINS-1:0] shift_early[$];
+  logic [TOP_OWN_SCAN_CHAINS-1:0] shift_late[$];
+
+  function automatic int shift_latency(int chain);
+    int periods;
+    logic matched;
+    periods = shift_late.size();
+    for (int latency = 0; latency + 64 < periods; latency++) begin
+      matched = 1'b1;
+      for (int period = latency + 1; period < periods && matched; period++)
+        if (shift_late[period][chain] != shift_inputs[period-1-latency][chain])
+          matched = 1'b0;
+      if (matched)
+        return latency;
+    end
+    return -1;
+  endfunction
+
+  task automatic shift_path_check();
+    int latency [TOP_OWN_SCAN_CHAINS];
+    logic locked;
+
+    shift_inputs.delete();
+    shift_early.delete();
+    shift_late.delete();
+    locked = 1'b0;
+    while (!locked && shift_inputs.size() < 960) begin
+      for (int period = 0; period < 120; period++) begin
+        @(posedge scan_clk);
+        #(period_ns / 4.0);
+        shift_early.push_back(scan_out[TOP_OWN_SCAN_CHAINS-1:0]);
+        #(period_ns * 2.95);
+        shift_late.push_back(scan_out[TOP_OWN_SCAN_CHAINS-1:0]);
+        scan_in = SCAN_CHAINS'({random_word(), random_word()});
+        scan_en = 1'b1;
+        shift_inputs.push_back(scan_in[TOP_OWN_SCAN_CHAINS-1:0]);
+      end
+      locked = 1'b1;
+      for (int chain = 0; chain < TOP_OWN_SCAN_CHAINS; chain++) begin
+        latency[chain] = shift_latency(chain);
+        if (latency[chain] < 0)
+          locked = 1'b0;
+      end
+    end
+
+    for (int chain = 0; chain < TOP_OWN_SCAN_CHAINS; chain++) begin
+      if (latency[chain] < 0) begin
+        fail($sformatf("scan_out[%0d] does not follow scan_in[%0d] within %0d shift periods", chain, chain,
+                       shift_inputs.size()));
+        continue;
+      end
+      for (int period = latency[chain] + 2; period < shift_early.size(); period++)
+        if (shift_early[period][chain] != shift_late[period-1][chain]) begin
+          fail($sformatf("scan_out[%0d] changed between 4 ns into shift period %0d and the next shift_top edge",
+                         chain, period - 1));
+          break;
+        end
+    end
+    $display("scan path: top chains return scan_in after %0d shift periods", latency[0]);
+  endtask
+
   task automatic test_shift();
     logic [27:0] lines[$];
     watchdog_cycles = 30000;
@@ -1522,6 +1587,8 @@
     cycles(16);
     scan_clock_on = 1'b1;
     $display("FIGURE shift_start_ns %0.3f", $realtime);
+    shift_path_check();
+
     // Test inputs change 4 ns after the scan_clk edge, clear of every clk edge
     for (int period = 0; period < 240; period++) begin
       @(posedge scan_clk);
@@ -1553,4 +1620,322 @@
     traffic(300, 2900);
     wait_idle();
     flush_and_check("after shift");
+  endtask
+
+  //----------------------------------------------------------------------
+  // Every bank and set, MSHR limits, fill progress and FP32 corners in the banks
+
+  function automatic logic [27:0] sweep_line(int bank, int cache_set, int index);
+    return line_at(bank, cache_set, 3000 + index);
+  endfunction
+
+  // Even sets only, and every other line with ID bit 31 set
+  function automatic logic [27:0] resource_line(int bank, int index);
+    return line_at(bank, 2 * (index % 16), 3120 + index + ((index % 2) << 20));
+  endfunction
+
+  task automatic sweep_resources();
+    longint earlier;
+    int misses;
+
+    // Five misses to one set, the fifth once the other four are decided
+    hold_fill = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int index = 0; index < CACHE_WAYS; index++)
+        offer(index, vertex_of(line_at(bank, 17, 3100 + index), index), random_value());
+    wait_requests(BANKS * CACHE_WAYS);
+    cycles(20);
+    for (int bank = 0; bank < BANKS; bank++)
+      offer(bank, vertex_of(line_at(bank, 17, 3104), 4), random_value());
+    cycles(150);
+    if (requests.size() != BANKS * CACHE_WAYS)
+      fail($sformatf("%0d misses open with one set of each bank full of MSHRs, expected %0d", requests.size(),
+                     BANKS * CACHE_WAYS));
+    hold_fill = 1'b0;
+    wait_idle();
+
+    // Most MSHRs of every bank active, then a second update to each of their lines
+    misses = MSHR_DEPTH - 2;
+    hold_fill = 1'b1;
+    earlier = requests_seen;
+    for (int index = 0; index < misses; index++)
+      for (int bank = 0; bank < BANKS; bank++)
+        offer(bank, vertex_of(resource_line(bank, index), index % 16), random_value());
+    wait_requests(BANKS * misses, 4000);
+    cycles(20);
+    for (int index = 0; index < misses; index++)
+      for (int bank = 0; bank < BANKS; bank++)
+        offer((bank + 1) % LANES, vertex_of(resource_line(bank, index), (index + 3) % 16), random_value());
+    cycles(200);
+    if (requests_seen - earlier != BANKS * misses)
+      fail($sformatf("%0d line requests for %0d missing lines and their pends", requests_seen - earlier,
+                     BANKS * misses));
+    hold_fill = 1'b0;
+    wait_idle();
+  endtask
+
+  // A writeback of another line waiting in bank 1 is no contention for a miss elsewhere
+  task automatic sweep_writeback_wait();
+    logic [27:0] lines[$];
+    logic [27:0] line;
+    logic [31:0] value;
+    longint earlier;
+    longint taken;
+    int latency;
+
+    for (int index = 0; index < CACHE_WAYS; index++) begin
+      lines.push_back(line_at(1, 21, 3200 + index));
+      lines.push_back(line_at(1, 25, 3200 + index));
+    end
+    warm_together(lines);
+    hold_writeback_credit = 1'b1;
+    earlier = writeback_beats_seen;
+    for (int index = 0; index < 5; index++) begin
+      offer(0, vertex_of(line_at(1, 21, 3210 + index), 0), random_value());
+      offer(1, vertex_of(line_at(1, 25, 3210 + index), 0), random_value());
+    end
+    cycles(300);
+    $display("writeback wait: %0d beats sent of 20 with credits held", writeback_beats_seen - earlier);
+
+    keep_taken_log = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bank == 1)
+        continue;
+      line = line_at(bank, 21, 3220 + bank);
+      value = random_value();
+      earlier = cycle;
+      offer(2, vertex_of(line, 0), value, cycle + 3);
+      while (last_request_line != line && cycle < earlier + 200)
+        @(posedge clk);
+      taken = taken_cycle(vertex_of(line, 0), value);
+      latency = int'(last_request_cycle - taken);
+      $display("miss latency in bank %0d beside a waiting writeback: %0d cycles", bank, latency);
+      if (last_request_line != line || taken < 0 || latency > 10)
+        fail($sformatf("miss of line %h in bank %0d waits %0d cycles beside a writeback of another line",
+                       line, bank, latency));
+    end
+    keep_taken_log = 1'b0;
+    taken_log.delete();
+    hold_writeback_credit = 1'b0;
+    wait_idle();
+  endtask
+
+  // Fills complete while a hit stream writes the macros of their first beat in every cycle
+  task automatic sweep_fill_progress();
+    logic [27:0] lines[$];
+    logic [27:0] missing[BANKS];
+    longint start;
+    logic done;
+
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int index = 0; index < 4; index++)
+        lines.push_back(line_at(bank, 23, 3300 + index));
+    warm_together(lines);
+
+    start = cycle + 8;
+    for (int lane = 0; lane < LANES; lane++) begin
+      missing[lane] = line_at(lane, 24, 3310 + lane);
+      for (int index = 0; index < 1500; index++) begin
+        if (index == 300)
+          offer(lane, vertex_of(missing[lane], 12), random_value());
+        else
+          offer(lane, vertex_of(lines[4 * lane + (index / 8) % 4], index % 8), random_value(),
+                (index == 0) ? start : 0);
+      end
+    end
+
+    // No number is given for this wait. We allow 500 cycles, far beyond the pipeline, while the stream runs on.
+    done = 1'b0;
+    while (!done && cycle < start + 800) begin
+      @(posedge clk);
+      done = fill_credits == FILL_BEAT_CREDITS;
+      foreach (missing[lane])
+        if (!line_state.exists(missing[lane]) || line_state[missing[lane]] != LINE_FILLED)
+          done = 1'b0;
+    end
+    if (!done)
+      fail("a fill is still waiting while a hit stream runs in its bank");
+    else if (lanes_pending() == 0)
+      note("the hit stream ended before the fills were checked");
+    wait_idle();
+  endtask
+
+  // LRU victims in every set of every bank, with the ways touched in the order 2, 0, 3, 1
+  task automatic sweep_lru();
+    int order[4];
+    int mark;
+    longint earlier;
+    logic [27:0] line;
+    logic written [logic [27:0]];
+
+    order = '{2, 0, 3, 1};
+    for (int index = 0; index < CACHE_WAYS; index++) begin
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int cache_set = 0; cache_set < 32; cache_set++)
+          touch_line((bank + cache_set) % LANES, sweep_line(bank, cache_set, index));
+      wait_idle();
+    end
+
+    earlier = requests_seen;
+    foreach (order[position]) begin
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int cache_set = 0; cache_set < 32; cache_set++)
+          offer((bank + cache_set) % LANES, vertex_of(sweep_line(bank, cache_set, order[position]), position),
+                random_value());
+      wait_idle();
+    end
+    if (requests_seen != earlier)
+      fail($sformatf("%0d line requests while every update hit a cached line", requests_seen - earlier));
+
+    mark = writeback_log.size();
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int cache_set = 0; cache_set < 32; cache_set++)
+        offer((bank + cache_set) % LANES, vertex_of(sweep_line(bank, cache_set, 4), 0), random_value());
+    wait_idle();
+    for (int index = mark; index < writeback_log.size(); index++)
+      written[writeback_log[index]] = 1'b1;
+    if (writeback_log.size() - mark != BANKS * 32)
+      fail($sformatf("%0d lines written back for one miss in each set", writeback_log.size() - mark));
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int cache_set = 0; cache_set < 32; cache_set++)
+        for (int index = 0; index < CACHE_WAYS; index++) begin
+          line = sweep_line(bank, cache_set, index);
+          if (written.exists(line) != (index == order[0]))
+            fail($sformatf("bank %0d set %0d: line %h %s written back, the least recently used line is %h",
+                           bank, cache_set, line, written.exists(line) ? "was" : "was not",
+                           sweep_line(bank, cache_set, order[0])));
+        end
+  endtask
+
+  // After a flush every line misses, also once a fill in its set has completed
+  task automatic sweep_stale_tags();
+    int old_lines[4];
+    int requested [logic [27:0]];
+    logic [27:0] line;
+
+    old_lines = '{0, 1, 3, 4};
+    flush_and_check("sweep before stale tags");
+    for (int half = 0; half < 2; half++) begin
+      // One miss per set held at the fabric, and a second one filled
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int cache_set = 16 * half; cache_set < 16 * half + 16; cache_set++) begin
+          line = sweep_line(bank, cache_set, 5);
+          hold_fill_line[line] = 1'b1;
+          offer((bank + cache_set) % LANES, vertex_of(line, 1), random_value());
+        end
+      wait_requests(BANKS * 16);
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int cache_set = 16 * half; cache_set < 16 * half + 16; cache_set++)
+          offer((bank + cache_set) % LANES, vertex_of(sweep_line(bank, cache_set, 6), 1), random_value());
+      wait_lanes();
+      while (requests.size() > BANKS * 16)
+        @(posedge clk);
+      cycles(30);
+
+      // Lines held before the flush
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int cache_set = 16 * half; cache_set < 16 * half + 16; cache_set++)
+          foreach (old_lines[index]) begin
+            line = sweep_line(bank, cache_set, old_lines[index]);
+            requested[line] = line_requests[line];
+            offer((bank + cache_set + index) % LANES, vertex_of(line, 2), random_value());
+          end
+      cycles(100);
+      hold_fill_line.delete();
+      wait_idle();
+      foreach (requested[old])
+        if (line_requests[old] != requested[old] + 1)
+          fail($sformatf("line %h was requested %0d times after the flush, expected once", old,
+                         line_requests[old] - requested[old]));
+      requested.delete();
+    end
+  endtask
+
+  // Each FP32 vector as a fill word and an update: operand a is in memory, b arrives on a lane
+  task automatic sweep_fp_corners();
+    logic [27:0] lines[$];
+    int vectors[$];
+    logic [511:0] words;
+    logic [31:0] actual;
+    int count;
+    int mismatches;
+
+    count = int'(fp_vectors[0]);
+    for (int op = 0; op < 2; op++) begin
+      lines.delete();
+      vectors.delete();
+      for (int index = 1; index <= count; index++) begin
+        if (fp_vectors[index][96] != op[0])
+          continue;
+        if (vectors.size() % 16 == 0)
+          lines.push_back(line_at(lines.size() % BANKS, (lines.size() / BANKS) % 32, 3500 + 400 * op + lines.size()));
+        vectors.push_back(index);
+      end
+      foreach (lines[line_index]) begin
+        words = memory_line(lines[line_index]);
+        for (int word = 0; word < 16 && 16 * line_index + word < vectors.size(); word++)
+          words[32*word +: 32] = fp_vectors[vectors[16 * line_index + word]][95:64];
+        memory[lines[line_index]] = words;
+      end
+
+      set_op(op[0]);
+      foreach (vectors[slot])
+        offer(slot % LANES, vertex_of(lines[slot / 16], slot % 16), fp_vectors[vectors[slot]][63:32]);
+      wait_idle(40000);
+      flush_and_check($sformatf("FP32 %s vectors", op ? "min" : "add"));
+
+      mismatches = 0;
+      foreach (vectors[slot]) begin
+        actual = memory_line(lines[slot / 16])[32*(slot % 16) +: 32];
+        if (actual != fp_vectors[vectors[slot]][31:0]) begin
+          mismatches++;
+          if (mismatches <= 6)
+            fail($sformatf("FP32 %s(%h, %h) in the engine gives %h, the reference model %h", op ? "min" : "add",
+                           fp_vectors[vectors[slot]][95:64], fp_vectors[vectors[slot]][63:32], actual,
+                           fp_vectors[vectors[slot]][31:0]));
+        end
+      end
+      $display("FP32 %s vectors through the banks: %0d, %0d mismatches", op ? "min" : "add", vectors.size(),
+               mismatches);
+    end
+    set_op(OP_ADD);
+  endtask
+
+  // Near cancellation on add, for every length of the difference
+  task automatic sweep_cancellation();
+    logic [27:0] lines[$];
+    logic [31:0] values[$];
+    logic [31:0] a;
+    logic [511:0] words;
+    int slot;
+
+    for (int round = 0; round < 4; round++)
+      for (int gap = 0; gap < 2; gap++)
+        for (int bit_index = 0; bit_index < 24; bit_index++) begin
+          slot = values.size();
+          if (slot % 16 == 0) begin
+            lines.push_back(line_at(lines.size() % BANKS, 5 + lines.size() / BANKS, 3900 + lines.size()));
+            words = memory_line(lines[lines.size()-1]);
+          end
+          a = {1'b0, 8'(100 + 10 * round), random_word()[22:0]};
+          words[32*(slot%16) +: 32] = a;
+          memory[lines[lines.size()-1]] = words;
+          values.push_back({1'b1, a[30:23] - 8'(gap), a[22:0] ^ 23'(1 << bit_index)});
+        end
+    foreach (values[slot])
+      offer(slot % LANES, vertex_of(lines[slot / 16], slot % 16), values[slot]);
+    wait_idle();
+    flush_and_check("near cancellation");
+  endtask
+
+  task automatic test_sweep();
+    watchdog_cycles = 100000;
+    sweep_resources();
+    sweep_writeback_wait();
+    sweep_fill_progress();
+    sweep_lru();
+    sweep_stale_tags();
+    sweep_fp_corners();
+    sweep_cancellation();
+    flush_and_check("sweep");
   endtask

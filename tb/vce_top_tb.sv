@@ -435,6 +435,7 @@ module vce_top_tb;
   logic hold_writeback_last;
   logic hold_fill;
   logic hold_fill_second;
+  logic hold_fill_line [logic [27:0]];
 
   function automatic logic [511:0] memory_line(logic [27:0] line);
     if (memory.exists(line))
@@ -594,7 +595,8 @@ module vce_top_tb;
       chosen = -1;
       if (!hold_fill && fill_credits > 0) begin
         foreach (requests[index]) begin
-          if (requests[index].ready <= edge_now && !(hold_fill_second && requests[index].beats == 1)) begin
+          if (requests[index].ready <= edge_now && !(hold_fill_second && requests[index].beats == 1)
+              && !hold_fill_line.exists(requests[index].line)) begin
             if (chosen < 0)
               chosen = index;
             else if (requests[index].beats == 1 && requests[chosen].beats == 0
@@ -931,6 +933,7 @@ module vce_top_tb;
     hold_writeback_last = 1'b0;
     hold_fill = 1'b0;
     hold_fill_second = 1'b0;
+    hold_fill_line.delete();
     lane_hold = '0;
   endtask
 
@@ -1167,6 +1170,7 @@ module vce_top_tb;
       "flush": test_flush();
       "resets": test_resets();
       "shift": test_shift();
+      "sweep": test_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
