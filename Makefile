@@ -83,7 +83,7 @@ TOP_COMMON = $(TOP_FLOW)/config.mk flow/scripts/set_rc.tcl build/$(BANK)/stamps/
 TOP_FLOORPLAN = $(TOP_FLOW)/floorplan.mk $(wildcard $(TOP_FLOW)/*.tcl) flow/scripts/scan_swap.tcl
 TOP_TREE = $(TOP_FLOW)/cts.mk $(wildcard flow/scripts/cts_*.tcl)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-route top-final
 top-synth: bank-abstract
 	$(call stage,$(TOP),synth,,1_synth.odb) --inputs $(call rtl,$(TOP)) $(TOP_COMMON) $(TOP_FLOW)/synth.mk $(TOP_SDC) \
 		-- $(call orfs,$(TOP)) do-yosys-canonicalize do-yosys do-1_synth
@@ -92,10 +92,13 @@ top-floorplan: top-synth
 	$(call stage,$(TOP),floorplan,synth,2_floorplan.odb) --inputs $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOORPLAN) \
 		-- $(call orfs,$(TOP)) do-floorplan
 
-top-place: top-floorplan
-	$(call stage,$(TOP),place,floorplan,3_place.odb) --inputs $(TOP_COMMON) $(TOP_FLOW)/place.mk \
-		-- $(call orfs,$(TOP)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
-		do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+top-gp: top-floorplan
+	$(call stage,$(TOP),gp,floorplan,3_3_place_gp.odb) --inputs $(TOP_COMMON) $(TOP_FLOW)/place.mk flow/scripts/scan_stitch.tcl \
+		-- $(call orfs,$(TOP)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+top-place: top-gp
+	$(call stage,$(TOP),place,gp,3_place.odb) --inputs $(TOP_COMMON) $(TOP_FLOW)/place.mk \
+		-- $(call orfs,$(TOP)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 top-cts: top-place
 	$(call stage,$(TOP),cts,place,4_cts.odb) --inputs $(TOP_COMMON) $(TOP_SDC) $(TOP_TREE) \
@@ -121,8 +124,40 @@ ci-flow: bank-gp
 	signoff run signoff/vce_bank.toml --early $(BANK_GP) || status=1; \
 	exit $$status
 
+# Layout pictures for the documents, drawn from the placed databases
+PICTURE_HEIGHT = 600
+.PHONY: pictures
+pictures: top-place
+	mkdir -p doc/img
+	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(TOP))/3_place.odb doc/img/vce_top.png $(PICTURE_HEIGHT)
+	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(BANK))/3_place.odb doc/img/vce_bank.png $(PICTURE_HEIGHT)
+
 model:
 	$(MAKE) -C model
 
 clean-flow:
 	rm -rf build/$(BANK) build/$(TOP)
+
+# The test command of the README: sign-off's function checks at both levels,
+# the bank's flow through global placement, and the early checks of the top
+CI_STEPS = ci-bench-bank ci-bench-top ci-flow ci-early-top
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci ci-bench-bank ci-bench-top ci-early-top
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench-bank:
+	signoff run signoff/vce_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_bank
+
+ci-bench-top:
+	signoff run signoff/vce_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
+
+ci-early-top: top-synth
+	signoff run signoff/vce_top.toml --early $(call results,$(TOP))/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early

@@ -122,7 +122,8 @@ def trace(port):
             net = inst.findITerm(row["scan_in"]).getNet()
         else:
             inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
-            live = [iterm for iterm in inputs if ends_on_chain(iterm.getNet())]
+            # Port buffers have one input, which is on the chain however its net is driven.
+            live = inputs if len(inputs) == 1 else [iterm for iterm in inputs if ends_on_chain(iterm.getNet())]
             if len(live) != 1:
                 sys.exit(f"chain_map: {port.getName()} meets {plain(inst.getName())} ({name}) with {len(live)} inputs on a chain")
             if negative.match(name):

@@ -1,4 +1,4 @@
-# Layout picture of an OpenROAD database: openroad -python -exit scripts/layout_picture.py DB PNG [WIDTH]
+# Layout picture of an OpenROAD database: openroad -python -exit scripts/layout_picture.py DB PNG [HEIGHT]
 import struct
 import sys
 import zlib
@@ -11,6 +11,7 @@ COLOURS = {
     "cell": (90, 130, 200),
     "tap": (170, 170, 170),
     "macro": (230, 160, 30),
+    "edge": (140, 90, 20),
     "M5": (120, 170, 120),
     "M6": (200, 110, 110),
     "pin": (0, 0, 0),
@@ -20,10 +21,13 @@ database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()
 die = block.getDieArea()
-width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
-scale = width / die.dx()
-height = max(1, int(die.dy() * scale))
-pixels = bytearray(COLOURS["background"] * (width * height))
+height = int(sys.argv[3]) if len(sys.argv) > 3 else 600
+scale = height / die.dy()
+width = max(1, int(die.dx() * scale))
+
+# One byte a pixel, an index into the palette
+PALETTE = list(COLOURS)
+pixels = bytearray(width * height)
 
 
 def fill(box, colour, grow=0):
@@ -31,9 +35,9 @@ def fill(box, colour, grow=0):
     x1 = min(width, max(x0 + 1, int((box.xMax() - die.xMin()) * scale) + grow))
     y0 = max(0, int((die.yMax() - box.yMax()) * scale) - grow)
     y1 = min(height, max(y0 + 1, int((die.yMax() - box.yMin()) * scale) + grow))
-    row = bytes(COLOURS[colour]) * (x1 - x0)
+    row = bytes([PALETTE.index(colour)]) * (x1 - x0)
     for y in range(y0, y1):
-        start = (y * width + x0) * 3
+        start = y * width + x0
         pixels[start:start + len(row)] = row
 
 
@@ -49,7 +53,11 @@ for inst in block.getInsts():
     fill(inst.getBBox(), "tap" if master.getType() in ("CORE_WELLTAP", "ENDCAP") else "cell")
 for inst in block.getInsts():
     if inst.getMaster().isBlock() and inst.isPlaced():
-        fill(inst.getBBox(), "macro")
+        box = inst.getBBox()
+        fill(box, "macro")
+        for edge in ((box.xMin(), box.yMin(), box.xMax(), box.yMin()), (box.xMin(), box.yMax(), box.xMax(), box.yMax()),
+                     (box.xMin(), box.yMin(), box.xMin(), box.yMax()), (box.xMax(), box.yMin(), box.xMax(), box.yMax())):
+            fill(odb.Rect(*edge), "edge")
 
 # Upper straps
 for net in block.getNets():
@@ -68,7 +76,7 @@ for bterm in block.getBTerms():
         for shape in bpin.getBoxes():
             fill(shape, "pin", grow=1)
 
-rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+rows = b"".join(b"\x00" + bytes(pixels[y * width:(y + 1) * width]) for y in range(height))
 
 
 def chunk(kind, data):
@@ -77,6 +85,7 @@ def chunk(kind, data):
 
 with open(sys.argv[2], "wb") as picture:
     picture.write(b"\x89PNG\r\n\x1a\n")
-    picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)))
+    picture.write(chunk(b"PLTE", b"".join(bytes(COLOURS[name]) for name in PALETTE)))
     picture.write(chunk(b"IDAT", zlib.compress(rows, 9)))
     picture.write(chunk(b"IEND", b""))

@@ -37,13 +37,6 @@ proc scan_stitch::driver {net} {
   return NULL
 }
 
-proc scan_stitch::bit {name} {
-  if {![regexp {\[(\d+)\][^\[]*$} $name -> index]} {
-    error "no bit index in $name"
-  }
-  return $index
-}
-
 # Buffers and inverters between a net and the cell or port that drives it
 proc scan_stitch::source {net} {
   set inversions 0
@@ -230,28 +223,51 @@ if {$scan_stitch::enable eq "NULL"} {
 # The phase generator's flops and the scan enable retiming flop make or steer
 # the shift clocks, so they stay off the chains.
 set skip [scan_stitch::env SCAN_SKIP_INSTANCES {u_clock_ctrl.u_shift_phase.* u_scan_retime.scan_en_retimed*}]
-set head_pattern [scan_stitch::env SCAN_HEAD_FLOPS {u_scan_retime.scan_in_retimed*}]
-set tail_pattern [scan_stitch::env SCAN_TAIL_FLOPS {u_scan_retime.scan_out_retimed*}]
-set sync_pattern [scan_stitch::env SCAN_SYNC_FIRST_STAGES {*sync.stage1*}]
 set max_length [scan_stitch::env SCAN_MAX_LENGTH 800]
 set max_spread [scan_stitch::env SCAN_MAX_SPREAD_PCT 10]
 
-# Flops
+# Retiming flops
+# Synthesis names them after the nets that they drive, so they are found by
+# their connections: a head takes scan_in[k] on D, and a tail feeds the gate
+# that drives scan_out[k].
 set heads [dict create]
 set tails [dict create]
-set body {}
-set names [dict create]
+set scan_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set name [scan_stitch::plain_name $inst]
-  if {[scan_stitch::matches $name $skip]} continue
-  if {[string match $head_pattern $name]} {
-    dict set heads [scan_stitch::bit $name] $inst
-  } elseif {[string match $tail_pattern $name]} {
-    dict set tails [scan_stitch::bit $name] $inst
-  } else {
+  if {[scan_stitch::matches [scan_stitch::plain_name $inst] $skip]} continue
+  lappend scan_flops $inst
+  set found [scan_stitch::source [[$inst findITerm D] getNet]]
+  if {[lindex $found 0] eq "bterm" && [regexp {^scan_in\[(\d+)\]$} [[lindex $found 1] getName] -> k]} {
+    dict set heads $k $inst
+  }
+}
+
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> k] || [$bterm getNet] eq "NULL"} continue
+  set gate [scan_stitch::driver [$bterm getNet]]
+  if {$gate eq "NULL"} continue
+  set found {}
+  foreach iterm [[$gate getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set origin [scan_stitch::source [$iterm getNet]]
+    if {[lindex $origin 0] eq "iterm" && [[lindex $origin 1] getInst] in $scan_flops} {
+      lappend found [[lindex $origin 1] getInst]
+    }
+  }
+  if {[llength $found] > 1} {
+    error "scan_out\[$k\] is fed by [llength $found] scan flops"
+  }
+  if {[llength $found] == 1} {
+    dict set tails $k [lindex $found 0]
+  }
+}
+
+set body {}
+set ends [concat [dict values $heads] [dict values $tails]]
+foreach inst $scan_flops {
+  if {$inst ni $ends} {
     lappend body $inst
-    dict set names $name $inst
   }
 }
 if {[dict size $heads] != [dict size $tails]} {
@@ -340,24 +356,42 @@ if {$side in {east west}} {
 }
 set from_high [expr {$side in {east north}}]
 
+# Synchronizers
 # A synchronizer's first stage goes on together with its second stage, so
-# that it feeds nothing else and never ends a chain.
-set items {}
-set paired [dict create]
+# that it feeds nothing else and never ends a chain. Each synchronizer
+# instance holds two flops, and the first is the one that feeds the other.
+set sync_pattern [scan_stitch::env SCAN_SYNCHRONIZERS {*_sync}]
+set groups [dict create]
 foreach inst $body {
-  set name [scan_stitch::plain_name $inst]
-  if {![string match $sync_pattern $name]} continue
-  set partner [string map {stage1 stage2} $name]
-  if {![dict exists $names $partner]} {
-    error "synchronizer stage $name has no second stage $partner on the chains"
+  set path [join [lrange [split [scan_stitch::plain_name $inst] .] 0 end-1] .]
+  if {[string match $sync_pattern $path]} {
+    dict lappend groups $path $inst
   }
-  dict set paired $partner 1
-  lappend items [concat [scan_stitch::center $inst] [list [list $inst [dict get $names $partner]]]]
+}
+set first_stages {}
+set paired {}
+set items {}
+dict for {path flops} $groups {
+  if {[llength $flops] != 2} {
+    error "synchronizer $path holds [llength $flops] scan flops, not 2"
+  }
+  lassign $flops first second
+  set origin [scan_stitch::source [[$second findITerm D] getNet]]
+  if {[lindex $origin 0] ne "iterm" || [[lindex $origin 1] getInst] ne $first} {
+    lassign [list $second $first] first second
+    set origin [scan_stitch::source [[$second findITerm D] getNet]]
+    if {[lindex $origin 0] ne "iterm" || [[lindex $origin 1] getInst] ne $first} {
+      error "synchronizer $path has no stage that feeds the other"
+    }
+  }
+  lappend first_stages $first
+  lappend paired $first $second
+  lappend items [concat [scan_stitch::center $first] [list [list $first $second]]]
 }
 foreach inst $body {
-  set name [scan_stitch::plain_name $inst]
-  if {[string match $sync_pattern $name] || [dict exists $paired $name]} continue
-  lappend items [concat [scan_stitch::center $inst] [list [list $inst]]]
+  if {$inst ni $paired} {
+    lappend items [concat [scan_stitch::center $inst] [list [list $inst]]]
+  }
 }
 
 # Stripes of equal size, matched to the chains in order along the edge
@@ -474,7 +508,7 @@ foreach k $chains {
     set first_name [scan_stitch::plain_name [dict get $heads $k]]
     set last_name [scan_stitch::plain_name $tail]
   }
-  if {[string match $sync_pattern [scan_stitch::plain_name $last]]} {
+  if {$last in $first_stages} {
     error "chain $k ends on synchronizer stage [scan_stitch::plain_name $last]"
   }
 

@@ -2,3 +2,12 @@
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.60
+
+# The top's own chains run between the scan retiming flops, and are stitched
+# by location once the cells have a first place.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
+
+# Repair aims 20% under the slew limit. Without a margin it counted seven long
+# nets into bank pins (fill data, crossbar outputs, pend_free) as repaired
+# while the timer still found them up to 30 ps over the 320 ps limit.
+export SLEW_MARGIN = 20
