@@ -15,7 +15,7 @@ bank_cts_trial              bank   tree        +1.4          0            repair
 bank_place_01               bank   placement   -57.3         -227.6       .           .         .      .          f75b804
 top_place_01                top    placement   +52.1         0            +11         .         .      47,391     f75b804
 bank_place_02               bank   placement   +36.5         0            -8.4        .         .      4,952      36b6d44
-top_place_02                top    placement   +152.9        0            -13.7       .         .      .          this record's commit
+top_place_02                top    placement   +152.9        0            -13.7       .         .      .          2ef0f22
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 
 The record of each run is in the file of its name.

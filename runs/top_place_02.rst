@@ -2,7 +2,7 @@ top_place_02: top placed with stitched chains and slew repair
 =============================================================
 
 The top was placed again on the RTL of 36b6d44, with the bank abstract taken
-from bank_place_02 and the flow of the commit that adds this record. Two
+from bank_place_02 and the flow of 2ef0f22. Two
 changes came from top_place_01: the stitcher now finds the chain ends and the
 synchronizers by their connections, since synthesis had renamed the flops that
 it looked for, and placement repairs slew with a 20% margin, because plain
