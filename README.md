@@ -103,7 +103,9 @@ The project needs these tools, installed on the machine:
    scan targets, and `signoff run --early` on the placed bank;
 3. the top's synthesis and `signoff run --early` on its netlist.
 
-It ends with a line `ci: N passed, N failed`.
+It ends with a line `ci: N passed, N failed`. From a fresh clone with an
+empty build folder and an empty HOME it took 17 min 49 s on this machine's 15
+cores and ended `ci: 4 passed, 0 failed` (commit 2ef0f22).
 
 ## Layout of the repository
 
