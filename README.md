@@ -26,24 +26,24 @@ Figures that rest on the kit's typical-only SRAM views are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, bank | 1.25 ns at SS | WNS +36.5 ps, TNS 0 (placed) | runs/bank_place_02.rst, 36b6d44 |
-| Core clock, top | 1.25 ns at SS | WNS +152.9 ps, TNS 0 (placed) | runs/top_place_02.rst |
+| Core clock, bank | 1.25 ns at SS | WNS +36.5 ps, TNS 0 (placed) | run bank_place_02, 36b6d44 |
+| Core clock, top | 1.25 ns at SS | WNS +152.9 ps, TNS 0 (placed) | run top_place_02, 2ef0f22 |
 | Shift, 10 ns | slack at SS | bank +401.5 ps, top +469.9 ps (placed) | same runs |
-| Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload |
-| One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex |
-| Miss latency | at most 10 cycles | 8 | testbench run latency |
+| Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, 2ef0f22 |
+| One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, 2ef0f22 |
+| Miss latency | at most 10 cycles | 8 | testbench run latency, 2ef0f22 |
 | Cells, bank | 24,000 planned | 17,645 placed | first bank placement, f75b804 |
-| Cells, top's own | 16,000 planned | 36,655 placed | runs/top_place_02.rst |
+| Cells, top's own | 16,000 planned | 36,655 placed | run top_place_02, 2ef0f22 |
 | SLVT share | at most 28% of cells | bank 6.3%, top 10.0% | placement, f75b804 |
-| Hold buffers | under 10% of cell area | 5.0% (bank, older RTL) | runs/bank_cts_trial.rst |
+| Hold buffers | under 10% of cell area | 5.0% (bank, older RTL) | run bank_cts_trial |
 | Outline | 1.5 times as tall as wide | 203.4 x 304.8 um (1.499) | top placement |
 | Bank utilization | 54% | 51% | bank placement |
-| Scan chains | at most 800 flops, within 10% | 26 chains of 672 to 688 flops (2.4% apart) | runs/top_place_02.rst |
+| Scan chains | at most 800 flops, within 10% | 26 chains of 672 to 688 flops (2.4% apart) | run top_place_02, 2ef0f22 |
 | Static IR drop | 0.4% bank, 2.0% top | not run | |
 | Clock skew | 100 ps per domain and phase | not run | |
 | Shift phase spacing | at least 1.5 ns | 1.875 ns by construction; not measured on a layout | |
-| Mutants | 26 of 30, 14 of 20 | bank 29/30 and 18/20, top 27/30 and 19/20 | signoff in `make ci` |
-| Coverage | 90% of lines and branches | 100% at both levels | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | bank 29/30 and 18/20, top 27/30 and 19/20 | signoff in `make ci`, 2ef0f22 |
+| Coverage | 90% of lines and branches | 100% at both levels | signoff coverage, 5311997 |
 
 ## Status
 
