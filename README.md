@@ -43,7 +43,7 @@ Figures that rest on the kit's typical-only SRAM views are estimates.
 | Clock skew | 100 ps per domain and phase | not run | |
 | Shift phase spacing | at least 1.5 ns | 1.875 ns by construction; not measured on a layout | |
 | Mutants | 26 of 30, 14 of 20 | bank 29/30 and 18/20, top 27/30 and 19/20 | signoff in `make ci`, 2ef0f22 |
-| Coverage | 90% of lines and branches | 100% at both levels | signoff coverage, 5311997 |
+| Coverage | 90% of lines and branches | 100% at both levels | signoff coverage, 2bc9d0b |
 
 ## Status
 
