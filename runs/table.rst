@@ -5,7 +5,8 @@ Every run that decided something, newest last. Timing is at the slow corner
 (SS, 0.63 V, 100 C) in the sign-off view of the flow: 5% derates, 10% on the
 SRAMs, the locked uncertainties and ideal clocks before the tree. Hold with
 ideal clocks is only a first look, since hold is repaired after the tree.
-Overflow and DRC are blank until a run reaches global and detailed routing.
+Overflow and DRC are blank until a run reaches global and detailed routing;
+the DRC count of a stopped route is the router's last full iteration.
 Area is the flow's design area (cells and macros).
 
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
@@ -16,6 +17,7 @@ bank_place_01               bank   placement   -57.3         -227.6       .     
 top_place_01                top    placement   +52.1         0            +11         .         .      47,391     f75b804
 bank_place_02               bank   placement   +36.5         0            -8.4        .         .      4,952      36b6d44
 top_place_02                top    placement   +152.9        0            -13.7       .         .      .          2ef0f22
+bank_route_01               bank   detailed    +0.03 (GR)    0            repaired    0         9,342  .          2bc9d0b
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 
 The record of each run is in the file of its name.

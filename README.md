@@ -61,7 +61,10 @@ Closed:
 Open, each listed with its figure in signoff/pending:
 
 - clock trees, routing, GDS and hand-off views at both levels, and the full
-  `signoff run` in every mode (nothing beyond placement has been signed off);
+  `signoff run` in every mode (nothing beyond placement has been signed off).
+  A first route of the bank (run bank_route_01, 2bc9d0b) met the period at
+  global route with no overflow but was stopped in detailed routing with
+  thousands of router violations near the macro pin channels;
 - hold with ideal clocks misses by 13.7 ps at the top's PUB macro inputs
   before the tree's hold repair, which has not run;
 - the top's own logic is 2.3 times its planned cell count, and the bank's is
