@@ -37,8 +37,9 @@ BANK_SDC = constraints/vce_bank_func.sdc
 BANK_COMMON = $(BANK_FLOW)/config.mk flow/scripts/set_rc.tcl
 BANK_FLOORPLAN = $(BANK_FLOW)/floorplan.mk $(wildcard $(BANK_FLOW)/*.tcl) flow/scripts/scan_swap.tcl
 BANK_TREE = $(BANK_FLOW)/cts.mk $(wildcard flow/scripts/cts_*.tcl)
+BANK_ROUTE = $(BANK_FLOW)/route.mk
 
-.PHONY: bank-synth bank-floorplan bank-gp bank-place bank-cts bank-route bank-final bank-abstract
+.PHONY: bank-synth bank-floorplan bank-gp bank-place bank-cts bank-grt bank-route bank-final bank-abstract
 bank-synth:
 	$(call stage,$(BANK),synth,,1_synth.odb) --inputs $(call rtl,$(BANK)) $(BANK_COMMON) $(BANK_FLOW)/synth.mk $(BANK_SDC) \
 		-- $(call orfs,$(BANK)) do-yosys-canonicalize do-yosys do-1_synth
@@ -59,19 +60,26 @@ bank-cts: bank-place
 	$(call stage,$(BANK),cts,place,4_cts.odb) --inputs $(BANK_COMMON) $(BANK_SDC) $(BANK_TREE) \
 		-- $(call orfs,$(BANK)) do-cts
 
-bank-route: bank-cts
-	$(call stage,$(BANK),route,cts,5_route.odb) --inputs $(BANK_COMMON) \
-		-- $(call orfs,$(BANK)) do-route
+# Global routing is judged before detailed routing starts.
+bank-grt: bank-cts
+	$(call stage,$(BANK),grt,cts,5_1_grt.odb) --inputs $(BANK_COMMON) $(BANK_ROUTE) \
+		-- $(call orfs,$(BANK)) do-5_1_grt
+
+bank-route: bank-grt
+	$(call stage,$(BANK),route,grt,5_route.odb) --inputs $(BANK_COMMON) $(BANK_ROUTE) \
+		-- $(call orfs,$(BANK)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 bank-final: bank-route
-	$(call stage,$(BANK),final,route,6_final.odb) --inputs $(BANK_COMMON) \
-		-- $(call orfs,$(BANK)) do-finish
+	$(call stage,$(BANK),final,route,6_final.gds) --inputs $(BANK_COMMON) $(BANK_ROUTE) \
+		-- $(call orfs,$(BANK)) do-finish do-gds
 
-# Views of the bank for the top, one corner a session. The placed bank
-# stands in until the routed one exists.
-BANK_VIEW_SOURCE ?= 3_place
-bank-abstract: bank-place
-	$(call stage,$(BANK),abstract,place,vce_bank.lef) --inputs $(BANK_COMMON) $(BANK_SDC) flow/scripts/abstract.tcl \
+# Views of the bank for the top, one corner a session, from the routed and
+# extracted bank. CI's early check of the top takes views of the placed bank
+# (BANK_VIEW_SOURCE=3_place), which have ideal clocks and estimated wires.
+BANK_VIEW_SOURCE ?= 6_final
+BANK_VIEW_STAGE = $(if $(filter 6_final,$(BANK_VIEW_SOURCE)),final,place)
+bank-abstract: bank-$(BANK_VIEW_STAGE)
+	$(call stage,$(BANK),abstract,$(BANK_VIEW_STAGE),vce_bank.lef) --inputs $(BANK_COMMON) $(BANK_SDC) flow/scripts/abstract.tcl \
 		-- bash -c "for corner in slow fast typ; do $(call orfs,$(BANK)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 		VIEW_CORNER=\$$corner CORNERS=\$$corner ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done"
 
@@ -82,8 +90,9 @@ TOP_SDC = constraints/vce_top_func.sdc
 TOP_COMMON = $(TOP_FLOW)/config.mk flow/scripts/set_rc.tcl build/$(BANK)/stamps/abstract.key
 TOP_FLOORPLAN = $(TOP_FLOW)/floorplan.mk $(wildcard $(TOP_FLOW)/*.tcl) flow/scripts/scan_swap.tcl
 TOP_TREE = $(TOP_FLOW)/cts.mk $(wildcard flow/scripts/cts_*.tcl)
+TOP_ROUTE = $(TOP_FLOW)/route.mk flow/scripts/final_rc.tcl
 
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final
 top-synth: bank-abstract
 	$(call stage,$(TOP),synth,,1_synth.odb) --inputs $(call rtl,$(TOP)) $(TOP_COMMON) $(TOP_FLOW)/synth.mk $(TOP_SDC) \
 		-- $(call orfs,$(TOP)) do-yosys-canonicalize do-yosys do-1_synth
@@ -104,13 +113,55 @@ top-cts: top-place
 	$(call stage,$(TOP),cts,place,4_cts.odb) --inputs $(TOP_COMMON) $(TOP_SDC) $(TOP_TREE) \
 		-- $(call orfs,$(TOP)) do-cts
 
-top-route: top-cts
-	$(call stage,$(TOP),route,cts,5_route.odb) --inputs $(TOP_COMMON) \
-		-- $(call orfs,$(TOP)) do-route
+# Global routing is judged before detailed routing starts.
+top-grt: top-cts
+	$(call stage,$(TOP),grt,cts,5_1_grt.odb) --inputs $(TOP_COMMON) $(TOP_ROUTE) \
+		-- $(call orfs,$(TOP)) do-5_1_grt
+
+top-route: top-grt
+	$(call stage,$(TOP),route,grt,5_route.odb) --inputs $(TOP_COMMON) $(TOP_ROUTE) \
+		-- $(call orfs,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
-	$(call stage,$(TOP),final,route,6_final.odb) --inputs $(TOP_COMMON) \
-		-- $(call orfs,$(TOP)) do-finish
+	$(call stage,$(TOP),final,route,6_final.gds) --inputs $(TOP_COMMON) $(TOP_ROUTE) \
+		-- $(call orfs,$(TOP)) do-finish do-gds
+
+# Views of the top for chip integration, one corner a session
+.PHONY: top-abstract handoff
+top-abstract: top-final
+	$(call stage,$(TOP),abstract,final,vce_top.lef) --inputs $(TOP_COMMON) $(TOP_SDC) flow/scripts/abstract.tcl \
+		-- bash -c "for corner in slow fast typ; do $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+		VIEW_CORNER=\$$corner CORNERS=\$$corner ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done"
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist,
+# SPEF and the constraints of both modes
+HANDOFF = build/handoff
+handoff: bank-abstract top-abstract
+	rm -rf $(HANDOFF)
+	for level in $(BANK) $(TOP); do \
+		mkdir -p $(HANDOFF)/$$level && \
+		cp build/$$level/results/asap7/$$level/base/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+		cp build/$$level/results/asap7/$$level/base/6_final.v $(HANDOFF)/$$level/$$level.v && \
+		cp build/$$level/results/asap7/$$level/base/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
+		cp build/$$level/results/asap7/$$level/base/$$level.lef $(HANDOFF)/$$level/ && \
+		cp build/$$level/results/asap7/$$level/base/$${level}_slow.lib build/$$level/results/asap7/$$level/base/$${level}_typ.lib \
+			build/$$level/results/asap7/$$level/base/$${level}_fast.lib $(HANDOFF)/$$level/ && \
+		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+
+# Sign-off, outside CI: every level to GDS, a full run of signoff for each
+# (functional power and drop), the shift mode's power and drop as a variant,
+# the flat timing and the project's own checks. Every step runs, and the
+# target fails if any did.
+.PHONY: signoff
+signoff: bank-final bank-abstract top-final
+	status=0; \
+	signoff run signoff/vce_bank.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/vce_bank.toml -D power=shift --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/vce_bank_shift_power || status=1; \
+	signoff run signoff/vce_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/vce_top.toml -D power=shift --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/vce_top_shift_power || status=1; \
+	$(PYTHON) signoff/checks/run_all.py || status=1; \
+	exit $$status
 
 # Continuous integration: the bank through global placement, legalized once
 # more for the flow's guards and the floorplan and scan targets
@@ -136,9 +187,9 @@ model:
 	$(MAKE) -C model
 
 clean-flow:
-	rm -rf build/$(BANK) build/$(TOP)
+	rm -rf build/$(BANK) build/$(TOP) build/handoff
 
-# The test command of the README: sign-off's function checks at both levels,
+# The test command of the README: sign-off's function checks and coverage at both levels,
 # the bank's flow through global placement, and the early checks of the top
 CI_STEPS = ci-bench-bank ci-bench-top ci-flow ci-early-top
 SIGNOFF_CORES ?= 8
@@ -154,10 +205,11 @@ ci:
 	test $$failed -eq 0
 
 ci-bench-bank:
-	signoff run signoff/vce_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_bank
+	signoff run signoff/vce_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_bank
 
 ci-bench-top:
-	signoff run signoff/vce_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
+	signoff run signoff/vce_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top
 
-ci-early-top: top-synth
+ci-early-top:
+	$(MAKE) --no-print-directory top-synth BANK_VIEW_SOURCE=3_place
 	signoff run signoff/vce_top.toml --early $(call results,$(TOP))/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early

@@ -33,11 +33,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Port drive and load
-# Views for the top leave the clock port undriven, because write_timing_model
-# would count the driver into every arc.
-if {[info exists ::env(VCE_ABSTRACT)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-} else {
+# Views for the top leave the ports undriven, because write_timing_model
+# would count a driver into every arc; the top's own cells drive them there.
+if {![info exists ::env(VCE_ABSTRACT)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]

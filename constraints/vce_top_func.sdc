@@ -46,7 +46,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Views for the chip leave the ports undriven, because write_timing_model
+# would count a driver into every arc.
+if {![info exists ::env(VCE_ABSTRACT)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # West update lanes

@@ -1,4 +1,6 @@
-include = "signoff/vce_bank.limits.toml"
+# The power mode is a variable: signoff run ... -D power=shift is the other mode's
+# power and static drop.
+include = ["signoff/vce_bank.limits.toml", "signoff/power_$power.toml"]
 design = "designs/vce_bank.json"
 
 [[macro]]
@@ -47,3 +49,6 @@ reason = "scan flops are swapped in by odb before the floorplan and stitched aft
 synth = "build/vce_bank/results/asap7/vce_bank/base/1_2_yosys.v"
 odb = "build/vce_bank/results/asap7/vce_bank/base/6_final.odb"
 gds = "build/vce_bank/results/asap7/vce_bank/base/6_final.gds"
+
+[vars]
+power = "func"

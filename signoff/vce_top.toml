@@ -1,4 +1,6 @@
-include = "signoff/vce_top.limits.toml"
+# The power mode is a variable: signoff run ... -D power=shift is the other mode's
+# power and static drop.
+include = ["signoff/vce_top.limits.toml", "signoff/power_$power.toml"]
 design = "designs/vce_top.json"
 
 [[macro]]
@@ -83,3 +85,6 @@ sources.VSS = [
   ["M9", 169.0, 225.0], ["M9", 173.0, 225.0], ["M9", 177.0, 225.0], ["M9", 181.0, 225.0],
   ["M9", 169.0, 275.0], ["M9", 173.0, 275.0], ["M9", 177.0, 275.0], ["M9", 181.0, 275.0],
 ]
+
+[vars]
+power = "func"

@@ -12,8 +12,13 @@ if {$::env(ABSTRACT_SOURCE) ni {3_place 3_5_place_dp}} {
 }
 set ::env(VCE_ABSTRACT) 1
 read_sdc $::env(VCE_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+# A routed partition brings its extracted wires, a placed one estimates them.
+if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 
 # write_timing_model counts the clock's source latency into the arcs
 set_clock_latency -source 0 [all_clocks]

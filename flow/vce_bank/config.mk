@@ -36,3 +36,4 @@ include $(BANK_FLOW)/synth.mk
 include $(BANK_FLOW)/floorplan.mk
 include $(BANK_FLOW)/place.mk
 include $(BANK_FLOW)/cts.mk
+include $(BANK_FLOW)/route.mk

@@ -54,3 +54,28 @@ foreach {west east} [concat $tags $data] {
 if {$x > [$core xMax]} {
   error "macro row ends at [expr {double($x) / $dbu}] um, beyond the core"
 }
+
+# Pin channels
+# Each channel between facing pin edges carries some 400 macro nets (read
+# data, write data, address) down to the logic. With logic placed inside it,
+# global routing overflowed at the channels' south mouths and detailed
+# routing stalled there (runs/bank_route_01). Soft blockages keep the global
+# placer out of the channels; the legalizer may still put repair buffers
+# there, next to the pins that need them.
+set channels 0
+set macros [lsort -integer -index 0 [lmap inst [concat $tags $data] {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$inst getOrient]
+}]]
+foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
+  lassign $west wx0 wy0 wx1 worient
+  lassign $east ex0 ey0 ex1 eorient
+  if {$worient ne "MY" || $eorient ne "R0"} continue
+  set blockage [odb::dbBlockage_create $block $wx1 [expr {max($wy0, $ey0)}] $ex0 [$core yMax]]
+  $blockage setSoft
+  incr channels
+}
+puts "Bank floorplan: $channels pin channels kept free of logic by soft blockages"
+if {$channels != 5} {
+  error "expected 5 pin channels, found $channels"
+}

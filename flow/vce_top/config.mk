@@ -41,3 +41,4 @@ include $(TOP_FLOW)/synth.mk
 include $(TOP_FLOW)/floorplan.mk
 include $(TOP_FLOW)/place.mk
 include $(TOP_FLOW)/cts.mk
+include $(TOP_FLOW)/route.mk
