@@ -87,9 +87,13 @@ bank-abstract: bank-$(BANK_VIEW_STAGE)
 TOP = vce_top
 TOP_FLOW = flow/vce_top
 TOP_SDC = constraints/vce_top_func.sdc
-TOP_COMMON = $(TOP_FLOW)/config.mk flow/scripts/set_rc.tcl build/$(BANK)/stamps/abstract.key
+# The top's placement depends on the bank's abstract (its LEF), the tree and
+# everything after it on the bank's timing views too.
+BANK_VIEWS = $(call results,$(BANK))
+TOP_COMMON = $(TOP_FLOW)/config.mk flow/scripts/set_rc.tcl $(BANK_VIEWS)/vce_bank.lef
+TOP_TIMING = $(BANK_VIEWS)/vce_bank_slow.lib $(BANK_VIEWS)/vce_bank_fast.lib $(BANK_VIEWS)/vce_bank_typ.lib
 TOP_FLOORPLAN = $(TOP_FLOW)/floorplan.mk $(wildcard $(TOP_FLOW)/*.tcl) flow/scripts/scan_swap.tcl
-TOP_TREE = $(TOP_FLOW)/cts.mk $(wildcard flow/scripts/cts_*.tcl)
+TOP_TREE = $(TOP_FLOW)/cts.mk $(wildcard flow/scripts/cts_*.tcl) flow/scripts/clock_balance.tcl
 TOP_ROUTE = $(TOP_FLOW)/route.mk flow/scripts/final_rc.tcl
 
 .PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final
@@ -110,7 +114,7 @@ top-place: top-gp
 		-- $(call orfs,$(TOP)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 top-cts: top-place
-	$(call stage,$(TOP),cts,place,4_cts.odb) --inputs $(TOP_COMMON) $(TOP_SDC) $(TOP_TREE) \
+	$(call stage,$(TOP),cts,place,4_cts.odb) --inputs $(TOP_COMMON) $(TOP_TIMING) $(TOP_SDC) $(TOP_TREE) \
 		-- $(call orfs,$(TOP)) do-cts
 
 # Global routing is judged before detailed routing starts.
