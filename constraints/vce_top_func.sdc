@@ -11,9 +11,10 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # AXI4-Lite clock
 # The AXI clock gate passes every second core edge, the ones that
-# clk_axi_phase enables.
+# clk_axi_phase enables. Placement may clone the gate (clone_1_...), and the
+# clock then sits on every copy.
 create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 3 5} \
-  [get_pins u_clock_ctrl.u_axi_gate.u_icg/GCLK]
+  [get_pins *u_clock_ctrl.u_axi_gate.u_icg/GCLK]
 set_clock_uncertainty -setup 40 [get_clocks clk_axi]
 set_clock_uncertainty -hold 10 [get_clocks clk_axi]
 

@@ -45,6 +45,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in by odb before the floorplan and stitched after global placement"
 
+# Inputs that the logic does not read
+[[allow]]
+what = "unread_input"
+names = ["pend_free[0]", "test_mode"]
+reason = "every pend takes two PUB slots, so the slot check compares pend_free with an even count and its lowest bit drops out; test_mode is in the bank's fixed port list, but the bank's clock gates take scan_en as their test enable and only the top's clock muxes act on test mode"
+
 [files]
 synth = "build/vce_bank/results/asap7/vce_bank/base/1_2_yosys.v"
 odb = "build/vce_bank/results/asap7/vce_bank/base/6_final.odb"

@@ -99,6 +99,8 @@ proc subtree_latest {iterm} {
 }
 
 # A chain of delay cells from the net, with the pins moved to its end
+# The cells are named like the tree's own buffers, because the SRAM rejoin
+# after the tree finds leaves by following clkbuf* cells.
 proc add_chain {net pins count} {
   global block delay_master balance_buffers
   set x 0
@@ -109,7 +111,7 @@ proc add_chain {net pins count} {
     set y [expr {$y + $py / double([llength $pins])}]
   }
   for {set index 0} {$index < $count} {incr index} {
-    set name clkdelay_[incr balance_buffers]
+    set name clkbuf_delay_[incr balance_buffers]
     set buffer [odb::dbInst_create $block $delay_master $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK

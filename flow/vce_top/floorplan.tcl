@@ -2,22 +2,6 @@
 
 source [file join [file dirname [info script]] .. scripts scan_swap.tcl]
 
-# Clock cells that the constraints name
-# The generated clocks sit on these pins, so repair must not clone or
-# replace them. Placement repair once cloned the AXI clock gate, and the
-# clone's registers lost clk_axi.
-foreach name {u_clock_ctrl.u_axi_gate.u_icg u_clock_ctrl.u_mux_top.u_mux u_clock_ctrl.u_mux_top.u_select_inv
-              u_clock_ctrl.u_mux_bank0.u_mux u_clock_ctrl.u_mux_bank0.u_select_inv
-              u_clock_ctrl.u_mux_bank1.u_mux u_clock_ctrl.u_mux_bank1.u_select_inv
-              u_clock_ctrl.u_mux_bank2.u_mux u_clock_ctrl.u_mux_bank2.u_select_inv
-              u_clock_ctrl.u_mux_bank3.u_mux u_clock_ctrl.u_mux_bank3.u_select_inv} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "clock cell $name is missing"
-  }
-  $inst setDoNotTouch 1
-}
-
 # Outline
 # The core is the bank column with the west and east strips beside it, and
 # the outline is TOP_ASPECT times as tall as wide. The north band above the
