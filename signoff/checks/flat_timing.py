@@ -19,6 +19,7 @@ NUMBER = r"(-?\d+(?:\.\d+)?(?:e[+-]?\d+)?)"
 LINES = {
     "design": re.compile(r"FLAT design banks (\d+) leaf (\d+) unlinked (\d+)$"),
     "annotation": re.compile(r"FLAT annotation unannotated (\d+) partial (\d+)$"),
+    "gates": re.compile(r"FLAT gates (\d+) held (\d+)$"),
     "registers": re.compile(r"FLAT registers (\d+) clocked (\d+)$"),
     "endpoints": re.compile(r"FLAT endpoints (\d+)$"),
     "setup": re.compile(rf"FLAT setup wns {NUMBER} tns {NUMBER} violators (\d+)$"),
@@ -33,17 +34,18 @@ parser.add_argument("--typical", action="store_true", help="also time the typica
 trial = parser.add_mutually_exclusive_group()
 trial.add_argument("--views", help="a trial: level folders laid out as build/signoff is (NAME/layout/final.v, NAME/parasitics/CORNER.spef)")
 trial.add_argument("--db", help="a trial: a placed top database on placement estimates, with the banks timed by their Liberty")
-arguments = parser.parse_args()
+if __name__ == "__main__":
+    arguments = parser.parse_args()
 
-if arguments.views:
-    LOGS = ROOT / "build" / "checks" / "flat" / "trial"
-    LABEL = f"trial on the views under {arguments.views}, not the sign-off views; "
-elif arguments.db:
-    LOGS = ROOT / "build" / "checks" / "flat" / "trial"
-    LABEL = f"trial on placement estimates of {arguments.db} with the banks as Liberty views, so not flat; "
-else:
-    LOGS = ROOT / "build" / "checks" / "flat"
-    LABEL = ""
+    if arguments.views:
+        LOGS = ROOT / "build" / "checks" / "flat" / "trial"
+        LABEL = f"trial on the views under {arguments.views}, not the sign-off views; "
+    elif arguments.db:
+        LOGS = ROOT / "build" / "checks" / "flat" / "trial"
+        LABEL = f"trial on placement estimates of {arguments.db} with the banks as Liberty views, so not flat; "
+    else:
+        LOGS = ROOT / "build" / "checks" / "flat"
+        LABEL = ""
 
 
 def result(good, words):
@@ -112,7 +114,7 @@ class Parasitics:
             elif section == "*NAME_MAP":
                 names[keyword] = words[1]
             elif section == "*PORTS":
-                self.ports.append(line.rstrip("\n"))
+                self.ports.append(" ".join([self.unmapped(keyword, names)] + words[1:]))
             elif section == "*CONN" and keyword in ("*I", "*P"):
                 net.connections.append([keyword, self.unmapped(words[1], names)] + words[2:])
             elif section == "*CAP" and len(words) in (3, 4):
@@ -253,8 +255,11 @@ def join_parasitics(spefs, out):
     return len(groups)
 
 
-def session(mode, corner, spef):
-    environment = dict(os.environ, CHECK_MODE=mode, CHECK_TOP="vce_top", CHECK_SDC=str(ROOT / "constraints" / f"vce_top_{mode}.sdc"))
+def session(mode, corner, netlists, spef):
+    # The flow's own switches (VCE_*) stay out, so that the SDC reads as it does at sign-off.
+    environment = {key: value for key, value in os.environ.items() if not key.startswith("VCE_")}
+    environment.update(SIGNOFF_MODE=mode, SIGNOFF_CORNER=corner, SIGNOFF_ROLE=ROLES[corner], CHECK_TOP="vce_top",
+                       CHECK_SDC=str(ROOT / "constraints" / f"vce_top_{mode}.sdc"))
     if arguments.db:
         if not pathlib.Path(arguments.db).is_file():
             raise Missing(f"no database {arguments.db}")
@@ -262,14 +267,13 @@ def session(mode, corner, spef):
                            CHECK_RC=str(ROOT / "flow" / "scripts" / "set_rc.tcl"))
         command = ["openroad", "-no_splash", "-exit", "-threads", "4"]
     else:
-        netlists, _ = trial_views(corner) if arguments.views else views("vce_top", corner)
-        environment.update(CHECK_LIBS=" ".join(libraries(corner)), CHECK_NETLISTS=" ".join(netlists), CHECK_SPEF=f". {spef}")
+        environment.update(CHECK_LIBS=" ".join(libraries(corner)), CHECK_NETLISTS=" ".join(netlists), CHECK_SPEF=str(spef))
         command = ["sta", "-no_splash", "-no_init", "-exit", "-threads", "4"]
     log = LOGS / f"{mode}_{corner}.log"
     log.parent.mkdir(parents=True, exist_ok=True)
     try:
         ran = subprocess.run(command + [str(ROOT / "signoff" / "checks" / "flat_timing.tcl")],
-                             capture_output=True, text=True, env=environment, timeout=1800)
+                             cwd=ROOT, capture_output=True, text=True, env=environment, timeout=1800)
     except subprocess.TimeoutExpired:
         raise Missing(f"the timing session timed out ({mode}, {corner})")
     log.write_text(ran.stdout + ran.stderr)
@@ -303,6 +307,9 @@ def session(mode, corner, spef):
     unannotated, partial = map(int, found["annotation"])
     if not arguments.db and (unannotated or partial):
         problems.append(f"{unannotated} loaded nets have no parasitics and {partial} have them in part")
+    gates, held = map(int, found["gates"])
+    if held:
+        problems.append(f"{held} of {gates} clock gates have an enable held at 1, which leaves their registers untimed")
     registers, clocked = map(int, found["registers"])
     if not registers or clocked != registers:
         problems.append(f"{clocked} of {registers} registers are clocked")
@@ -315,27 +322,28 @@ def session(mode, corner, spef):
     return figures, problems, where
 
 
-try:
-    corners = JUDGED + (("TT",) if arguments.typical else ())
-    results, failures = {}, []
-    for corner in corners:
-        spef = None
-        if not arguments.db:
-            _, spefs = trial_views(corner) if arguments.views else views("vce_top", corner)
-            spef = LOGS / "parasitics" / f"{corner}.spef"
-            joined = join_parasitics(spefs, spef)
-            print(f"{corner}: {joined} nets joined across the bank edges into {spef.relative_to(ROOT)}", flush=True)
-        for mode in MODES:
-            figures, problems, where = session(mode, corner, spef)
-            results[(mode, corner)] = figures
-            for check, (worst, total, violators) in figures.items():
-                print(f"{mode} {corner} {check}: worst {worst:.1f} ps, total {total:.1f} ps, {violators} violating endpoints ({where})", flush=True)
-                if corner in JUDGED and worst < 0:
-                    failures.append(f"{check} {mode} {corner} {worst:.1f} ps ({violators} endpoints, TNS {total:.1f} ps)")
-            failures += [f"{mode} {corner}: {problem}" for problem in problems]
-except Missing as error:
-    result(False, str(error))
+if __name__ == "__main__":
+    try:
+        corners = JUDGED + (("TT",) if arguments.typical else ())
+        results, failures = {}, []
+        for corner in corners:
+            netlists, spef = [], None
+            if not arguments.db:
+                netlists, spefs = trial_views(corner) if arguments.views else views("vce_top", corner)
+                spef = LOGS / "parasitics" / f"{corner}.spef"
+                joined = join_parasitics(spefs, spef)
+                print(f"{corner}: {joined} nets joined across the bank edges into {spef.relative_to(ROOT)}", flush=True)
+            for mode in MODES:
+                figures, problems, where = session(mode, corner, netlists, spef)
+                results[(mode, corner)] = figures
+                for check, (worst, total, violators) in figures.items():
+                    print(f"{mode} {corner} {check}: worst {worst:.1f} ps, total {total:.1f} ps, {violators} violating endpoints ({where})", flush=True)
+                    if corner in JUDGED and worst < 0:
+                        failures.append(f"{check} {mode} {corner} {worst:.1f} ps ({violators} endpoints, TNS {total:.1f} ps)")
+                failures += [f"{mode} {corner}: {problem}" for problem in problems]
+    except Missing as error:
+        result(False, str(error))
 
-summary = ", ".join(f"{mode} {corner}{'' if corner in JUDGED else ' (not judged)'} WNS {figures['setup'][0]:.1f} WHS {figures['hold'][0]:.1f}"
-                    for (mode, corner), figures in results.items())
-result(not failures, f"in ps {summary}" + (f"; failing: {'; '.join(failures)}" if failures else ""))
+    summary = ", ".join(f"{mode} {corner}{'' if corner in JUDGED else ' (not judged)'} WNS {figures['setup'][0]:.1f} WHS {figures['hold'][0]:.1f}"
+                        for (mode, corner), figures in results.items())
+    result(not failures, f"in ps {summary}" + (f"; failing: {'; '.join(failures)}" if failures else ""))

@@ -38,36 +38,42 @@ foreach instance [sta::network_leaf_instances] {
 }
 puts "FLAT design banks $hierarchical leaf $leaf unlinked $unlinked"
 
-# Constraints of the mode, then parasitics, since a load set after the SPEF
-# is timed wrongly until the SPEF is read again
-set ::env(SIGNOFF_MODE) $::env(CHECK_MODE)
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
+proc read_parasitics {} {
+  if {[info exists ::env(CHECK_DB)]} {
+    estimate_parasitics -placement
+    return
+  }
+  set spef $::env(CHECK_SPEF)
 
+  # A flat layout whose names hold a slash gets another divider in its
+  # SPEF, and the reader must split names on that one.
+  set divider /
+  set header [open $spef]
+  while {[gets $header line] >= 0 && ![string match {\*D_NET*} $line]} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+  }
+  close $header
+  sta::set_path_divider $divider
+  read_spef $spef
+  sta::set_path_divider /
+}
+
+# Parasitics, constraints, then parasitics again
+# The SDC picks its port reference registers from the timed clock tree, so
+# the wires must be there first. A load that the SDC sets after the SPEF is
+# timed wrongly until the SPEF is read again.
 if {[info exists ::env(CHECK_DB)]} {
   set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
   source $::env(CHECK_RC)
-  estimate_parasitics -placement
-} else {
-  foreach {path spef} $::env(CHECK_SPEF) {
-    # Extraction gives a flat layout whose names hold a slash another
-    # divider, so the reader takes the one in the file's header.
-    set divider /
-    set header [open $spef]
-    while {[gets $header line] >= 0 && ![string match "\*D_NET*" $line]} {
-      if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-    }
-    close $header
-    sta::set_path_divider $divider
-    if {$path eq "."} {
-      read_spef $spef
-    } else {
-      read_spef -path $path $spef
-    }
-    sta::set_path_divider /
-  }
 }
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+read_parasitics
 
 # Coverage
 # A driver without parasitics counts only where it has loads, since the
@@ -98,6 +104,23 @@ foreach line [split $annotation "\n"] {
 }
 puts "FLAT annotation unannotated $unannotated partial $partial"
 
+# OpenSTA passes no rising edge through a clock gate whose enable or scan
+# enable is held at 1, and leaves the registers behind it untimed.
+set gates 0
+set held 0
+foreach instance [sta::network_leaf_instances] {
+  set cell [$instance liberty_cell]
+  if {$cell eq "NULL" || ![string match ICG* [$cell name]]} continue
+  incr gates
+  foreach pin [get_pins -of_objects $instance -filter "name == ENA || name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      incr held
+      break
+    }
+  }
+}
+puts "FLAT gates $gates held $held"
+
 set registers [llength [all_registers -edge_triggered -clock_pins]]
 set clocked [llength [all_registers -edge_triggered -clock_pins -clock [all_clocks]]]
 puts "FLAT registers $registers clocked $clocked"
@@ -112,6 +135,7 @@ foreach {check side} {setup max hold min} {
 }
 
 # Worst paths
+sta::set_report_path_format full_clock_expanded
 foreach {check side} {setup max hold min} {
   set worst [lrange [find_timing_paths -path_delay $side -group_path_count 5 -sort_by_slack] 0 4]
   puts "FLAT paths $check [llength $worst]"

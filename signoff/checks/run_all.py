@@ -35,6 +35,7 @@ checks = [
     ("cell_estimate/vce_top", odb + [f"{CHECKS}/cell_estimates.py", top_db, "16000"]),
     ("clock_skew", ["python3", f"{CHECKS}/clock_skew.py", "vce_top"]),
     ("shift_phases", ["python3", f"{CHECKS}/shift_phases.py"]),
+    ("flat_timing", ["python3", f"{CHECKS}/flat_timing.py"]),
 ]
 
 pending = set()
