@@ -13,10 +13,17 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # The AXI clock gate passes every second core edge, the ones that
 # clk_axi_phase enables. Placement may clone the gate (clone_1_...), and the
 # clock then sits on every copy.
-create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 3 5} \
-  [get_pins *u_clock_ctrl.u_axi_gate.u_icg/GCLK]
-set_clock_uncertainty -setup 40 [get_clocks clk_axi]
-set_clock_uncertainty -hold 10 [get_clocks clk_axi]
+# The flow loads the slow and fast corners in one session, where OpenSTA gives
+# a generated clock the slow corner's latency up to its source at the fast
+# corner too. Hold repair then chased some 270 ps of false hold misses into
+# the AXI registers, so the flow (VCE_AXI_ON_CLK) times them on clk, one
+# core period at a time. That is as tight as clk_axi or tighter.
+if {![info exists ::env(VCE_AXI_ON_CLK)]} {
+  create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 3 5} \
+    [get_pins *u_clock_ctrl.u_axi_gate.u_icg/GCLK]
+  set_clock_uncertainty -setup 40 [get_clocks clk_axi]
+  set_clock_uncertainty -hold 10 [get_clocks clk_axi]
+}
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -84,10 +91,17 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports clk_axi_phase]
 # North AXI4-Lite registers, on the divided clock
 set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
-set_input_delay {*}[at_mean_arrival clk_axi] -max 1250 $axi_inputs
-set_input_delay {*}[at_mean_arrival clk_axi] -min 0 $axi_inputs
-set_output_delay {*}[at_mean_arrival clk_axi] -max 1250 $axi_outputs
-set_output_delay {*}[at_mean_arrival clk_axi] -min 0 $axi_outputs
+if {![info exists ::env(VCE_AXI_ON_CLK)]} {
+  set_input_delay {*}[at_mean_arrival clk_axi] -max 1250 $axi_inputs
+  set_input_delay {*}[at_mean_arrival clk_axi] -min 0 $axi_inputs
+  set_output_delay {*}[at_mean_arrival clk_axi] -max 1250 $axi_outputs
+  set_output_delay {*}[at_mean_arrival clk_axi] -min 0 $axi_outputs
+} else {
+  set_input_delay {*}[at_mean_arrival clk] -max 0 $axi_inputs
+  set_input_delay {*}[at_mean_arrival clk] -min 0 $axi_inputs
+  set_output_delay {*}[at_mean_arrival clk] -max 0 $axi_outputs
+  set_output_delay {*}[at_mean_arrival clk] -min 0 $axi_outputs
+}
 
 # Test ports while the flow leaves them free
 # Test mode never changes while the core runs, so the flow times it from the

@@ -17,6 +17,8 @@ export VERILOG_FILES = $(addprefix $(PROJECT)/,$(filter-out rtl/vce_bank.sv,$(TO
 export SDC_FILE = $(PROJECT)/constraints/vce_top_func.sdc
 export VCE_SDC = $(SDC_FILE)
 export VCE_SCAN_FREE = 1
+# The AXI registers are timed on clk in the flow (see the functional constraints).
+export VCE_AXI_ON_CLK = 1
 
 PUB_LIB = $(FAKERAM_VIEWS)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(FAKERAM_VIEWS)/lef/fakeregfile_128x64.lef $(BANK_VIEWS)/vce_bank.lef
