@@ -36,11 +36,12 @@ set_case_analysis 0 [get_ports scan_clk]
 # Test mode is off, so every partition clock mux passes clk, and scan enable
 # and the chain inputs are low. The flow sets VCE_SCAN_FREE and holds only
 # the muxes' selects, so that the shift paths get hold repair and the scan
-# enable, which test mode gates, gets its buffer tree.
+# enable, which test mode gates, gets its buffer tree. The tree builder may
+# clone a mux (clone_1_...), so the pins are matched on every copy.
 if {![info exists ::env(VCE_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports {test_mode scan_en scan_in[*]}]
 } else {
-  set_case_analysis 0 [get_pins {u_clock_ctrl.u_mux_*.u_select_inv/A u_clock_ctrl.u_mux_*.u_mux/B2}]
+  set_case_analysis 0 [get_pins {*u_clock_ctrl.u_mux_*.u_select_inv/A *u_clock_ctrl.u_mux_*.u_mux/B2}]
 }
 
 # Derates

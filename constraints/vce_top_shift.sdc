@@ -15,7 +15,8 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 # steps it on by three half-periods per phase, so the phases rise at clk
 # edges 2, 5, 8, 11 and 14 and fall eight edges later. Each is created on
 # the output of its partition clock mux rather than on a generator flop, so
-# the generator's own flops see the phases only as data.
+# the generator's own flops see the phases only as data. The tree builder
+# may clone a mux (clone_1_...), and the phase then sits on every copy.
 set phase_edges {
   shift_top   u_mux_top   {2 10 18}
   shift_bank0 u_mux_bank0 {5 13 21}
@@ -25,7 +26,7 @@ set phase_edges {
 }
 foreach {name mux edges} $phase_edges {
   create_generated_clock -name $name -source [get_ports clk] -edges $edges \
-    [get_pins u_clock_ctrl.$mux.u_mux/Y]
+    [get_pins *u_clock_ctrl.$mux.u_mux/Y]
 }
 
 set_clock_uncertainty -setup 300 [get_clocks {scan_clk shift_*}]

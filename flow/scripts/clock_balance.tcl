@@ -61,15 +61,17 @@ proc output_net {inst} {
 }
 
 proc sink_latency {iterm} {
-  global bank_insertion
   set inst [$iterm getInst]
+  if {[string match $::env(CLOCK_BALANCE_SKIP) [$inst getName]]} {
+    return ""
+  }
   set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
     return ""
   }
   if {[[$inst getMaster] getName] eq "vce_bank"} {
-    set arrival [expr {$arrival + $bank_insertion}]
+    set arrival [expr {$arrival + $::bank_insertion}]
   }
   return $arrival
 }
@@ -93,6 +95,9 @@ proc subtree_latest {iterm} {
     }
   } else {
     set best [sink_latency $iterm]
+    if {$best ne ""} {
+      lappend ::sink_list [list $best [[$iterm getInst] getName]]
+    }
   }
   set latest($key) $best
   return $best
@@ -179,6 +184,7 @@ set ::balance_buffers 0
 foreach pass {1 2 3 4 5 6} {
   estimate_parasitics -placement
   set latest_sink ""
+  set ::sink_list {}
   foreach node [clock_children $root] {
     set value [subtree_latest $node]
     if {$value ne "" && ($latest_sink eq "" || $value > $latest_sink)} {
@@ -196,6 +202,10 @@ foreach pass {1 2 3 4 5 6} {
     }
   }
   puts [format "Clock balance, pass %d: sinks from %.0f to %.0f ps" $pass $earliest $latest_sink]
+  set ordered [lsort -real -index 0 $::sink_list]
+  foreach sink [concat [lrange $ordered 0 2] [lrange $ordered end-2 end]] {
+    puts [format "Clock balance, pass %d:   %.0f ps at %s" $pass {*}$sink]
+  }
   if {$target - $earliest <= $::window} {
     break
   }

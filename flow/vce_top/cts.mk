@@ -20,3 +20,6 @@ export CLOCK_BALANCE_STEP = 26
 export CLOCK_BALANCE_WINDOW = 60
 export CLOCK_BALANCE_BANK_SPREAD = 55
 export BANK_CLOCK_VIEW = $(BANK_VIEWS)/vce_bank_slow.lib
+# The shift phase generator's flops act on the falling edge and only steer
+# the shift clocks, so the balance leaves them where the tree put them.
+export CLOCK_BALANCE_SKIP = u_clock_ctrl.u_shift_phase.*
