@@ -1,6 +1,6 @@
 # Dunsmuir-VCE implementation
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 NUM_CORES ?= 8
 FLOW_CPUS ?= 0-7
