@@ -94,7 +94,10 @@ set_io_pin_constraint -pin_names $north -region top:*
 
 # Clock control guide
 # The clock control stays in the east strip at mid-height, so that its five
-# partition clocks reach the bank clock pins along similar lengths.
+# partition clocks reach the bank clock pins along similar lengths. The AXI
+# clock gate and its reset synchronizer stay out of it: from there the gate,
+# an ICGx1, drove the AXI registers' tree in the north band through 150 um of
+# wire and put them 400 ps behind the rest of the top.
 set middle [lindex $bank_y 2]
 set guide [odb::dbRegion_create $block clock_control]
 $guide setRegionType INCLUSIVE
@@ -103,7 +106,7 @@ odb::dbBox_create $guide [expr {$bank_east + $halo}] [expr {$middle - 10 * $dbu}
 set group [odb::dbGroup_create $guide clock_control]
 set members 0
 foreach inst [$block getInsts] {
-  if {[string match u_clock_ctrl.* [$inst getName]]} {
+  if {[string match u_clock_ctrl.* [$inst getName]] && ![string match u_clock_ctrl.u_axi_* [$inst getName]]} {
     $group addInst $inst
     incr members
   }
