@@ -8,10 +8,12 @@ FLOW_CPUS ?= 0-7
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command
 # line. DFFHQx4 and DFFLQx4 have no scan twin.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+DONT_USE_vce_bank = $(DONT_USE_CELLS)
+DONT_USE_vce_top = $(DONT_USE_CELLS)
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_$(1))'
 results = build/$(1)/results/asap7/$(1)/base
 rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
@@ -161,9 +163,9 @@ handoff: bank-abstract top-abstract
 signoff: bank-final bank-abstract top-final
 	status=0; \
 	signoff run signoff/vce_bank.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/vce_bank.toml -D power=shift --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/vce_bank_shift_power || status=1; \
+	signoff run signoff/vce_bank.toml -D power=shift -D variant=-shift --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/vce_bank_shift_power || status=1; \
 	signoff run signoff/vce_top.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/vce_top.toml -D power=shift --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/vce_top_shift_power || status=1; \
+	signoff run signoff/vce_top.toml -D power=shift -D variant=-shift --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/vce_top_shift_power || status=1; \
 	$(PYTHON) signoff/checks/run_all.py || status=1; \
 	exit $$status
 

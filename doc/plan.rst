@@ -510,6 +510,22 @@ The width is 15 + 2 + 161 + 2 + 35 = 215 um and the height is 4 x 74 + 3 x 2 +
 filled by cells and macros. The bump array at 50 um pitch gives four columns of
 six bumps on it, 12 for each rail.
 
+Measured outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed bank of run bank_route_02 has 20,806 cells (taps, fill and macros
+aside). Its cells and taps take 2,953 um2 and its macros 2,451 um2, which is
+55.5% of its 149.04 by 65.34 um core. At 54% the same content needs 10,009
+um2, so at the fixed width of 149.04 um the core becomes 67.23 um tall (249
+rows of 0.27 um), and the die 151.2 by 69.39 um with its 1.08 um margins.
+
+The top keeps its width of 15 + 151.2 + 35 um of strips and bank, rounded to
+the site grid, which with its margins gives a die 203.36 um wide. At 1.5
+times as tall as wide the die is 304.83 um tall (aspect 1.499 after rounding
+the core to whole rows), and the column of four banks at 69.39 um leaves a
+north band of about 25 um. These are the outlines proposed for the limits at
+RTL freeze.
+
 Miss latency
 ~~~~~~~~~~~~
 

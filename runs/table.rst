@@ -18,6 +18,9 @@ top_place_01                top    placement   +52.1         0            +11   
 bank_place_02               bank   placement   +36.5         0            -8.4        .         .      4,952      36b6d44
 top_place_02                top    placement   +152.9        0            -13.7       .         .      .          2ef0f22
 bank_route_01               bank   detailed    +0.03 (GR)    0            repaired    0         9,342  .          2bc9d0b
+bank_route_02               bank   final       -26.2         -727         0 (flow)    0         0      5,346      ebb9317
+bank_signoff_01             bank   sign-off    -11.5         -102.5       -2.9        0         0      5,346      bf080ff
+top_cts_01                  top    tree        -203 (tree)   .            stopped     .         .      .          42d54e2
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 
 The record of each run is in the file of its name.

@@ -1,6 +1,7 @@
-# The power mode is a variable: signoff run ... -D power=shift is the other mode's
+# The power mode is a variable: signoff run ... -D power=shift -D variant=-shift is the other mode's
 # power and static drop.
 include = ["signoff/vce_bank.limits.toml", "signoff/power_$power.toml"]
+name = "vce_bank$variant"
 design = "designs/vce_bank.json"
 
 [[macro]]
@@ -58,3 +59,4 @@ gds = "build/vce_bank/results/asap7/vce_bank/base/6_final.gds"
 
 [vars]
 power = "func"
+variant = ""

@@ -1,6 +1,7 @@
-# The power mode is a variable: signoff run ... -D power=shift is the other mode's
+# The power mode is a variable: signoff run ... -D power=shift -D variant=-shift is the other mode's
 # power and static drop.
 include = ["signoff/vce_top.limits.toml", "signoff/power_$power.toml"]
+name = "vce_top$variant"
 design = "designs/vce_top.json"
 
 [[macro]]
@@ -88,3 +89,4 @@ sources.VSS = [
 
 [vars]
 power = "func"
+variant = ""

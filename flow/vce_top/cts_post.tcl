@@ -7,4 +7,11 @@ set ::clock_tree_built 1
 read_sdc $::env(VCE_SDC)
 source [file join [file dirname [info script]] .. scripts clock_balance.tcl]
 
+# Hold delay cells
+# Hold repair after the tree needed over 9,670 buffers, past the resizer's
+# limit, so the kit's hold delay cells, which the platform bars with every
+# xp cell, are freed for it here. Synthesis and placement still go without
+# them: with them, synthesis used them as buffers and placement diverged.
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+
 source [file join [file dirname [info script]] .. scripts cts_post.tcl]

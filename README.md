@@ -13,37 +13,54 @@ clocks.
 
 ![Placed top level: four banks in one column, the west strip, the north band and the east strip with the PUB macros](doc/img/vce_top.png)
 
-The design is **not signed off**. The RTL, the testbench, the constraints and
-the flow through placement are in place at both levels; clock trees, routing,
-GDS and the full sign-off run come next (see "Status" below).
+![Routed bank (run bank_route_02): the macro row along the north edge with its pin channels, and cells and fill below](doc/img/vce_bank.png)
+
+The design is **not signed off**. The bank partition is routed to GDS and has
+had a full sign-off run, which fails on slack, slew and static drop (see
+"Status"). The top level is placed and its clock tree is being closed; it has
+not been routed.
 
 ## Targets and results
 
-Figures are from the commit named in each row. Timing figures are placement
-estimates at SS (0.63 V, 100 C) with the sign-off derates and uncertainties and
-ideal clocks; sign-off timing with extracted parasitics has not been run.
-Figures that rest on the kit's typical-only SRAM views are estimates.
+Figures are from the run and commit named in each row. "Placed" timing is a
+placement estimate at SS (0.63 V, 100 C) with the sign-off derates and
+uncertainties and ideal clocks. Sign-off figures come from `signoff run` on
+the routed bank with extracted parasitics. Figures that rest on the kit's
+typical-only SRAM views are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, bank | 1.25 ns at SS | WNS +36.5 ps, TNS 0 (placed) | run bank_place_02, 36b6d44 |
-| Core clock, top | 1.25 ns at SS | WNS +152.9 ps, TNS 0 (placed) | run top_place_02, 2ef0f22 |
-| Shift, 10 ns | slack at SS | bank +401.5 ps, top +469.9 ps (placed) | same runs |
-| Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, 2ef0f22 |
-| One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, 2ef0f22 |
-| Miss latency | at most 10 cycles | 8 | testbench run latency, 2ef0f22 |
-| Cells, bank | 24,000 planned | 17,645 placed | first bank placement, f75b804 |
+| Core clock, bank | 1.25 ns at SS, slack at least 0 | setup -11.5 ps (17 of 6,821 endpoints) | sign-off, run bank_signoff_01, bf080ff |
+| Hold, bank | slack at least 0 at FF | -2.9 ps (5 endpoints) | same run |
+| Slew, bank | 320 ps | 33 pins over at SS, worst 346 ps | same run |
+| Core clock, top | 1.25 ns at SS | +152.9 ps (placed, ideal clocks) | run top_place_02, 2ef0f22 |
+| Shift, 10 ns | slack at SS and FF | bank: setup met, hold -2.9 ps at FF (the 5 functional endpoints); top +469.9 ps (placed) | bank_signoff_01; top_place_02 |
+| Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, bf080ff |
+| One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, bf080ff |
+| Miss latency | at most 10 cycles | 8 | testbench run latency, bf080ff |
+| Cells, bank | 24,000 planned | 20,806 routed (17,102 synthesized) | own check; bank_signoff_01 |
 | Cells, top's own | 16,000 planned | 36,655 placed | run top_place_02, 2ef0f22 |
-| SLVT share | at most 28% of cells | bank 6.3%, top 10.0% | placement, f75b804 |
-| Hold buffers | under 10% of cell area | 5.0% (bank, older RTL) | run bank_cts_trial |
-| Outline | 1.5 times as tall as wide | 203.4 x 304.8 um (1.499) | top placement |
-| Bank utilization | 54% | 51% | bank placement |
-| Scan chains | at most 800 flops, within 10% | 26 chains of 672 to 688 flops (2.4% apart) | run top_place_02, 2ef0f22 |
-| Static IR drop | 0.4% bank, 2.0% top | not run | |
-| Clock skew | 100 ps per domain and phase | not run | |
-| Shift phase spacing | at least 1.5 ns | 1.875 ns by construction; not measured on a layout | |
-| Mutants | 26 of 30, 14 of 20 | bank 29/30 and 18/20, top 27/30 and 19/20 | signoff in `make ci`, 2ef0f22 |
-| Coverage | 90% of lines and branches | 100% at both levels | signoff coverage, 2bc9d0b |
+| SLVT share | at most 28% of cells | bank 9.4% (routed), top 10.0% (placed) | own check, bf080ff; placement, f75b804 |
+| Hold buffers | under 10% of cell area | bank 6.2% (2,445 buffers, routed) | own check, bf080ff |
+| Outline | 1.5 times as tall as wide | 203.4 x 304.8 um (1.499), placed | top placement |
+| Bank utilization | 54% | 55.5% (routed) | own check, bf080ff |
+| Scan chains | at most 800 flops, within 10% | 26 chains of 672 to 688 flops (2.4% apart), placed | run top_place_02, 2ef0f22 |
+| Static IR drop | 0.4% bank, 2.0% top | bank 1.95% VDD, 1.66% VSS (func); top not run | bank_signoff_01 |
+| Power | measured | bank 64.7 mW on the all-hit workload | bank_signoff_01 |
+| Clock skew | 100 ps per domain and phase | bank 51.8 ps (routed); top 85 ps (tree, estimates) | own check, 42d54e2; run top_cts_01 |
+| Shift phase spacing | at least 1.5 ns | 1.875 ns by construction; not measured on a routed top | |
+| Mutants | 26 of 30, 14 of 20 | bank 29/30 and 18/20, top 27/30 and 19/20 | signoff in `make ci`, 21d762e |
+| Coverage | 90% of lines and branches | 100% at both levels (bank 441 lines, 206 branches; top 893, 394) | signoff in `make ci`, 21d762e |
+
+## RTL freeze
+
+The RTL is frozen at commit 36b6d44, the last commit that changed rtl/. The
+first routed bank and the top's clock trees called for no RTL change so far:
+the bank's setup misses start at the fill_mshr port and are left to an ECO on
+the routed bank first. Later RTL changes need a reason from a report, a
+review or a failing test. The outlines that 54% bank utilization and the 1.5
+aspect give from the measured areas are in the plan (doc/plan.rst, section
+Measured outlines at RTL freeze).
 
 ## Status
 
@@ -52,25 +69,35 @@ Closed:
 - Specification (doc/), with the interface, the plan, the protocol chapter,
   the integration notes and the design review table.
 - Protocol and pipeline models (`make model`, outside CI), both passing.
-- RTL of both levels at full size, and the self-checking testbench with its
-  Python reference model; all twelve runs pass at both levels in sign-off's
-  bench check, with mutants and 100% line and branch coverage.
-- Constraints for both modes and levels, and both levels placed at 800 MHz
-  within 5% of the period at SS.
+- RTL of both levels at full size, frozen, and the self-checking testbench
+  with its Python reference model; all twelve runs pass at both levels in
+  sign-off's bench check, with mutants and 100% line and branch coverage,
+  all in CI.
+- The bank routed to GDS with 0 router violations (run bank_route_02), and a
+  full sign-off run of it (bank_signoff_01) in which 24 checks pass,
+  gate-level simulation, equivalence, LVS, DRC and routing among them.
+- Own checks on the routed bank: utilization, plain channels, cells against
+  the estimate, SLVT share, hold buffers and clock skew pass.
 
 Open, each listed with its figure in signoff/pending:
 
-- clock trees, routing, GDS and hand-off views at both levels, and the full
-  `signoff run` in every mode (nothing beyond placement has been signed off).
-  A first route of the bank (run bank_route_01, 2bc9d0b) met the period at
-  global route with no overflow but was stopped in detailed routing with
-  thousands of router violations near the macro pin channels;
-- hold with ideal clocks misses by 13.7 ps at the top's PUB macro inputs
-  before the tree's hold repair, which has not run;
-- the top's own logic is 2.3 times its planned cell count, and the bank's is
-  about three quarters of its own;
-- the own scripts of signoff/checks that need routed views (skew, phase
-  spacing, shift simulation on final netlists) have not run on them.
+- bank timing: setup -11.5 ps and hold -2.9 ps at sign-off, and 33 pins over
+  the slew limit, all on the fill_mshr select; no ECO on the routed bank yet;
+- bank static drop of 1.95% against 0.4%, at the tag SRAMs, which only the
+  core grid's M5 straps feed;
+- the bank's shift-mode power and drop: sign-off's power check compares the
+  top bench's core clock (1.25 ns) with the bank's shift period (10 ns) and
+  does not run;
+- the top's clock tree: the own balance (flow/scripts/clock_balance.tcl)
+  brings its sinks within 85 ps, but hold repair after the tree stops at the
+  resizer's buffer limit (9,670 buffers, 3,130 real misses at FF, mostly scan
+  neighbours on different branches and inputs against late registers), see
+  run top_cts_01;
+- the top's routing, GDS, views and sign-off runs, the flat timing, and the
+  own scripts that need the routed top (chain map, shift simulation on the
+  final netlists, four-state simulation of the final netlist, skew and phase
+  spacing);
+- the top's own logic is 2.3 times its planned cell count.
 
 Known weaknesses of the testbench: seven mutants survive although the bars
 pass. In the bank, the MSHR candidate-pin constant (the five-misses-in-one-set
@@ -98,17 +125,34 @@ The project needs these tools, installed on the machine:
 
 `make ci` is the test command, and `.ci/run` calls it. It runs:
 
-1. `signoff run --only lock,design,bench,mutants` on `signoff/vce_bank.toml`
-   and `signoff/vce_top.toml`;
+1. `signoff run --only lock,design,bench,coverage,mutants` on
+   `signoff/vce_bank.toml` and `signoff/vce_top.toml`;
 2. the bank's flow through global placement, with the flow's own guards
    (unconstrained endpoints, constraints that match nothing, illegal macros,
    unconnected supplies), `scripts/check_floorplan.py` for the floorplan and
    scan targets, and `signoff run --early` on the placed bank;
-3. the top's synthesis and `signoff run --early` on its netlist.
+3. the top's synthesis against views of the placed bank and `signoff run
+   --early` on its netlist.
 
 It ends with a line `ci: N passed, N failed`. From a fresh clone with an
-empty build folder and an empty HOME it took 17 min 49 s on this machine's 15
-cores and ended `ci: 4 passed, 0 failed` (commit 2ef0f22).
+empty build folder, an empty HOME and an empty environment apart from PATH,
+on 6 of this machine's cores, it took 20 min 49 s and ended `ci: 4 passed, 0
+failed` (commit 21d762e).
+
+## Sign-off
+
+`make signoff` runs outside CI. It builds both levels from the committed
+files to GDS (a stage is redone when the content of its inputs changes), the
+bank's views for the top one corner at a time, then runs `signoff run` on
+each level with functional power and drop, the shift mode's power and drop
+as a variant (`-D power=shift -D variant=-shift --only power,ir`), and the project's own checks
+(`python3 signoff/checks/run_all.py`: flat timing, chain map and lengths,
+shift simulation, four-state simulation, SLVT share, hold buffers,
+utilization, outline, channels, cell estimates, clock skew and phase
+spacing). `make handoff` collects GDS, LEF, Liberty per corner, netlist,
+SPEF and constraints of both levels under build/handoff/. Only SIGNOFF PASS
+from `signoff` is signed off; the own checks cover targets that it does not
+measure.
 
 ## Layout of the repository
 
