@@ -84,7 +84,7 @@ models (make model) on the current commit; a check not made yet says so.
      - resets run (core reset alone during AXI transfers, AXI reset alone, both
        together, first access after each), signoff timing in ``func`` at SS
        and FF
-     - bench passes; timing not run yet
+     - bench passes; the top's timing not run yet (not routed)
    * - R6
      - A single ``scan_en`` arrives 4 ns after the tester's edge, but the five
        phases rise between 0.6 and 8.1 ns after ``scan_clk``. The early phases
@@ -98,7 +98,9 @@ models (make model) on the current commit; a check not made yet says so.
        copy, gated by ``test_mode``.
      - signoff timing in ``shift`` at SS and FF, shift run on the final
        netlists
-     - open: placed shift slack only (bank +401 ps, top +470 ps)
+     - open: the routed bank meets setup in ``shift`` and misses hold by
+       2.9 ps at FF (run bank_signoff_01); the top is placed only (+470 ps)
+       and the shift run on final netlists has not run
    * - R7
      - The macros alone draw 58.8 mW over about 0.07 mm2, and with the logic the
        engine reaches 1.2 to 1.6 W/mm2. At that density the top's first share
@@ -110,7 +112,8 @@ models (make model) on the current commit; a check not made yet says so.
        which is 3% at 1.25 times the power. Each bump is given to sign-off as
        feed points along the M9 strap under its pad.
      - signoff ir in ``func`` and ``shift`` at both levels
-     - open: not run yet
+     - open: the routed bank drops 1.95% on VDD in ``func`` against its 0.4%
+       (run bank_signoff_01); ``shift`` and the top not measured
    * - M1
      - The plan's wording mixed up the two size bars. The cell limit of a level
        is twice its estimate, and the size check allows 1.5 times that limit.
