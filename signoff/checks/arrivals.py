@@ -17,10 +17,12 @@ BANKS = [f"u_bank{index}" for index in range(4)]
 CHECKS = ROOT / "build" / "checks" / "clocks"
 WORKERS = 4
 NUMBER = r"(---|-?\d+(?:\.\d+)?)"
-LINES = {
-    "arrival": re.compile(rf"ARRIVAL (register|mux) (\S+) \((\S+) (\^|v)\) r {NUMBER}:{NUMBER} f {NUMBER}:{NUMBER}$"),
+SESSION = {
     "design": re.compile(r"DESIGN banks (\d+) leaf (\d+) unlinked (\d+)$"),
     "annotation": re.compile(r"ANNOTATION unannotated (\d+) partial (\d+)$"),
+}
+LINES = {
+    "arrival": re.compile(rf"ARRIVAL (register|mux) (\S+) \((\S+) (\^|v)\) r {NUMBER}:{NUMBER} f {NUMBER}:{NUMBER}$"),
     "registers": re.compile(r"REGISTERS (\d+) macros (\d+)$"),
     "muxes": re.compile(r"MUXES (\d+)$"),
     "done": re.compile(r"ARRIVALS DONE$"),
@@ -99,7 +101,12 @@ def joined_parasitics(spefs, folder):
     return joined, True
 
 
-def run(level, mode, corner, netlists, spef, database, logs):
+def timing_session(script, level, mode, corner, netlists, spef, database, log, prefixes, lines, threads, timeout, optional=()):
+    """{key: [groups, one per line]} from a check's own script in a flat
+    timing session on the final views or a placed database."""
+    if database and not pathlib.Path(database).is_file():
+        raise Missing(f"no database {database}")
+
     # The flow's own switches (VCE_*) stay out, so that the SDC reads as it does at sign-off.
     environment = {key: value for key, value in os.environ.items() if not key.startswith("VCE_")}
     environment.update(SIGNOFF_MODE=mode, SIGNOFF_CORNER=corner, SIGNOFF_ROLE=ROLES[corner], CHECK_TOP=level,
@@ -110,53 +117,61 @@ def run(level, mode, corner, netlists, spef, database, logs):
         bank = [bank_liberty(corner)] if level == "vce_top" else []
         environment.update(CHECK_LIBS=" ".join(libraries(corner) + bank), CHECK_DB=str(database),
                            CHECK_RC=str(ROOT / "flow" / "scripts" / "set_rc.tcl"))
-        command = ["openroad", "-no_splash", "-exit", "-threads", "1"]
+        command = ["openroad", "-no_splash", "-exit", "-threads", str(threads)]
     else:
         environment.update(CHECK_LIBS=" ".join(libraries(corner)), CHECK_NETLISTS=" ".join(netlists), CHECK_SPEF=str(spef))
-        command = ["sta", "-no_splash", "-no_init", "-exit", "-threads", "1"]
-    log = logs / f"{level}_{mode}_{corner}.log"
+        command = ["sta", "-no_splash", "-no_init", "-exit", "-threads", str(threads)]
     log.parent.mkdir(parents=True, exist_ok=True)
     try:
-        ran = subprocess.run(command + [str(ROOT / "signoff" / "checks" / "clock_arrivals.tcl")],
-                             cwd=ROOT, capture_output=True, text=True, env=environment, timeout=1500)
+        ran = subprocess.run(command + [str(ROOT / "signoff" / "checks" / script)],
+                             cwd=ROOT, capture_output=True, text=True, env=environment, timeout=timeout)
     except subprocess.TimeoutExpired:
         raise Missing(f"the timing session timed out ({mode}, {corner})")
     log.write_text(ran.stdout + ran.stderr)
     where = log.relative_to(ROOT)
 
-    # Every line of ours must be read, and every section must be there.
-    found, arrivals = {}, {}
+    # Every line of ours must be read, and every section must be there. The
+    # coverage line comes only with SPEF, since a database is timed on
+    # placement estimates.
+    lines = SESSION | lines
+    found = {}
     for line in ran.stdout.splitlines():
-        if not line.startswith(("ARRIVAL", "DESIGN ", "ANNOTATION ", "REGISTERS ", "MUXES ")):
+        if not line.startswith(("DESIGN ", "ANNOTATION ") + prefixes):
             continue
-        matches = [(key, pattern.match(line)) for key, pattern in LINES.items() if pattern.match(line)]
+        matches = [(key, pattern.match(line)) for key, pattern in lines.items() if pattern.match(line)]
         if not matches:
             raise Missing(f"unread line in {where}: {line[:120]}")
         key, match = matches[0]
-        if key == "arrival":
-            kind, pin, clock, edge, *times = match.groups()
-            arrivals[(kind, pin, clock, edge)] = tuple(None if value == "---" else float(value) for value in times)
-        else:
-            found[key] = tuple(int(number) for number in match.groups())
-    missing = [key for key in LINES if key not in ("arrival", "annotation") and key not in found]
-    if not database and "annotation" not in found:
-        missing.append("annotation")
+        found.setdefault(key, []).append(match.groups())
+    optional += ("annotation",) if database else ()
+    missing = [key for key in lines if key not in optional and key not in found]
     if ran.returncode or missing:
         raise Missing(f"the timing session stopped ({mode}, {corner}, exit {ran.returncode}, no {', '.join(missing) or 'error'} line), log in {where}")
     lost = re.search(r"\.spef line \d+, .*", ran.stdout + ran.stderr)
     if lost:
         raise Missing(f"the parasitics do not fit the netlists ({lost[0][:120]}), log in {where}")
+    return found, where
 
-    banks, leaf, unlinked = found["design"]
+
+def run(level, mode, corner, netlists, spef, database, logs):
+    found, where = timing_session("clock_arrivals.tcl", level, mode, corner, netlists, spef, database,
+                                  logs / f"{level}_{mode}_{corner}.log", ("ARRIVAL", "REGISTERS ", "MUXES "), LINES,
+                                  threads=1, timeout=1500, optional=("arrival",))
+    arrivals = {}
+    for kind, pin, clock, edge, *times in found.get("arrival", []):
+        arrivals[(kind, pin, clock, edge)] = tuple(None if value == "---" else float(value) for value in times)
+    counts = {key: tuple(int(number) for number in groups[-1]) for key, groups in found.items() if key != "arrival"}
+
+    banks, leaf, unlinked = counts["design"]
     expected = len(BANKS) if level == "vce_top" else 0
     if (leaf if database else banks) != expected:
         raise Missing(f"{leaf if database else banks} of {expected} banks are linked in {where}")
     if unlinked:
         raise Missing(f"{unlinked} connected instances have no Liberty view, log in {where}")
-    if "annotation" in found and any(found["annotation"]):
-        unannotated, partial = found["annotation"]
+    if "annotation" in counts and any(counts["annotation"]):
+        unannotated, partial = counts["annotation"]
         raise Missing(f"{unannotated} loaded nets have no parasitics and {partial} have them in part ({mode}, {corner}), log in {where}")
-    return Timing(arrivals, found["registers"][0], found["muxes"][0], where)
+    return Timing(arrivals, counts["registers"][0], counts["muxes"][0], where)
 
 
 class Timing:
@@ -180,8 +195,6 @@ class Timing:
 
 def sessions(level, modes, corners, database=None, folder=None):
     """{(mode, corner): Timing}, with the sessions run side by side."""
-    if database and not pathlib.Path(database).is_file():
-        raise Missing(f"no database {database}")
     logs = CHECKS / "trial" if database or folder else CHECKS
     inputs = {}
     for corner in corners:

@@ -1,24 +1,18 @@
 # Flat setup and hold through the banks: python3 signoff/checks/flat_timing.py [--typical] [--views FOLDER | --db PLACED.odb]
 import argparse
-import os
 import pathlib
 import re
-import subprocess
 import sys
 import tomllib
 
-from arrivals import ROOT, Missing, libraries, views
+from arrivals import BANKS, ROLES, ROOT, Missing, timing_session, views
 
 NAME = "flat_timing"
 MODES = ("func", "shift")
 JUDGED = ("SS", "FF")
-BANKS = [f"u_bank{index}" for index in range(4)]
-ROLES = {"SS": "slow", "TT": "typical", "FF": "fast"}
 OFFSET = 1000000
 NUMBER = r"(-?\d+(?:\.\d+)?(?:e[+-]?\d+)?)"
 LINES = {
-    "design": re.compile(r"FLAT design banks (\d+) leaf (\d+) unlinked (\d+)$"),
-    "annotation": re.compile(r"FLAT annotation unannotated (\d+) partial (\d+)$"),
     "gates": re.compile(r"FLAT gates (\d+) held (\d+)$"),
     "registers": re.compile(r"FLAT registers (\d+) clocked (\d+)$"),
     "endpoints": re.compile(r"FLAT endpoints (\d+)$"),
@@ -256,45 +250,9 @@ def join_parasitics(spefs, out):
 
 
 def session(mode, corner, netlists, spef):
-    # The flow's own switches (VCE_*) stay out, so that the SDC reads as it does at sign-off.
-    environment = {key: value for key, value in os.environ.items() if not key.startswith("VCE_")}
-    environment.update(SIGNOFF_MODE=mode, SIGNOFF_CORNER=corner, SIGNOFF_ROLE=ROLES[corner], CHECK_TOP="vce_top",
-                       CHECK_SDC=str(ROOT / "constraints" / f"vce_top_{mode}.sdc"))
-    if arguments.db:
-        if not pathlib.Path(arguments.db).is_file():
-            raise Missing(f"no database {arguments.db}")
-        environment.update(CHECK_LIBS=" ".join(libraries(corner) + [bank_liberty(corner)]), CHECK_DB=str(arguments.db),
-                           CHECK_RC=str(ROOT / "flow" / "scripts" / "set_rc.tcl"))
-        command = ["openroad", "-no_splash", "-exit", "-threads", "4"]
-    else:
-        environment.update(CHECK_LIBS=" ".join(libraries(corner)), CHECK_NETLISTS=" ".join(netlists), CHECK_SPEF=str(spef))
-        command = ["sta", "-no_splash", "-no_init", "-exit", "-threads", "4"]
-    log = LOGS / f"{mode}_{corner}.log"
-    log.parent.mkdir(parents=True, exist_ok=True)
-    try:
-        ran = subprocess.run(command + [str(ROOT / "signoff" / "checks" / "flat_timing.tcl")],
-                             cwd=ROOT, capture_output=True, text=True, env=environment, timeout=1800)
-    except subprocess.TimeoutExpired:
-        raise Missing(f"the timing session timed out ({mode}, {corner})")
-    log.write_text(ran.stdout + ran.stderr)
-    where = log.relative_to(ROOT)
-
-    # Every summary line must be read, and every section must be there.
-    found = {}
-    for line in ran.stdout.splitlines():
-        if not line.startswith("FLAT "):
-            continue
-        matches = [(key, pattern.match(line)) for key, pattern in LINES.items() if pattern.match(line)]
-        if not matches:
-            raise Missing(f"unread line in {where}: {line[:120]}")
-        key, match = matches[0]
-        found[key] = match.groups()
-    missing = [key for key in LINES if key not in found]
-    if ran.returncode or missing:
-        raise Missing(f"the timing session stopped ({mode}, {corner}, exit {ran.returncode}, no {', '.join(missing) or 'error'} line), log in {where}")
-    lost = re.search(r"\.spef line \d+, .*", ran.stdout + ran.stderr)
-    if lost:
-        raise Missing(f"the parasitics do not fit the netlists ({lost[0][:120]}), log in {where}")
+    found, where = timing_session("flat_timing.tcl", "vce_top", mode, corner, netlists, spef, arguments.db,
+                                  LOGS / f"{mode}_{corner}.log", ("FLAT ",), LINES, threads=4, timeout=1800)
+    found = {key: groups[-1] for key, groups in found.items()}
 
     problems = []
     banks, leaf, unlinked = map(int, found["design"])
@@ -304,9 +262,10 @@ def session(mode, corner, netlists, spef):
         problems.append(f"{banks} of {len(BANKS)} banks are linked as netlists")
     if unlinked:
         problems.append(f"{unlinked} connected instances have no Liberty view")
-    unannotated, partial = map(int, found["annotation"])
-    if not arguments.db and (unannotated or partial):
-        problems.append(f"{unannotated} loaded nets have no parasitics and {partial} have them in part")
+    if not arguments.db:
+        unannotated, partial = map(int, found["annotation"])
+        if unannotated or partial:
+            problems.append(f"{unannotated} loaded nets have no parasitics and {partial} have them in part")
     gates, held = map(int, found["gates"])
     if held:
         problems.append(f"{held} of {gates} clock gates have an enable held at 1, which leaves their registers untimed")
