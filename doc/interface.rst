@@ -173,7 +173,7 @@ The latency of a miss is the number of ``clk`` rising edges from the edge that
 takes the update at the west pins to the edge where ``mem_req_valid`` is high
 with its request. Without contention (no other update in the way, a free
 MSHR, an invalid way to fill, request credits available, and no writeback of
-the line in flight) it is 8. The requirement is at most 10.
+the line in flight) it is 9. The requirement is at most 10.
 
 AXI4-Lite registers (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -482,6 +482,11 @@ allocated. If the victim way held a valid
 line, the bank reads it into its writeback buffer once no older update to
 that way is still in its pipeline, and only then offers the line request on
 ``miss_*``. With an invalid victim the request follows the decision at once.
+``miss_valid`` stays high with its line and MSHR until ``miss_ready`` takes
+it. The top offers ``miss_ready`` from its registers alone, round robin among
+the banks whose ``miss_valid`` was high at the previous edge, so a new request
+waits one cycle before it can be taken, and the bank's output never reaches
+another bank's input through logic in the same cycle.
 A request waits for a free writeback buffer inside its MSHR; the update
 itself is already in the PUB.
 

@@ -543,14 +543,19 @@ Edge  Register loaded
 3     B1 (tag macros read)
 4     B2 (decision)
 5     bank miss output register (B3)
-6     miss arbiter register
-7     east output register, ``mem_req_valid`` goes high
-8     the fabric takes the request
+6     miss arbiter's record of the banks' requests
+7     miss arbiter register
+8     east output register, ``mem_req_valid`` goes high
+9     the fabric takes the request
 ====  ===========================================================
 
-The latency is 8 edges against a limit of 10. The two spare cycles are kept for
-a repeater register, should the route from a bank's east edge to the miss
-arbiter need one.
+The latency is 9 edges against a limit of 10. The arbiter's record of the
+requests at edge 6 was added after the top's first clock tree: with the
+round robin on the banks' live ``miss_valid``, one bank's output reached
+another bank's ``miss_ready`` through the arbiter in the same cycle, which
+both port budgets cannot allow (setup -199 ps at SS, run top_cts_01). The
+spare cycle is kept for a repeater register, should the route from a bank's
+east edge to the miss arbiter need one.
 
 Throughput
 ~~~~~~~~~~

@@ -1,8 +1,9 @@
 // Miss arbiter: picks one bank's line request per cycle, round robin, and sends it east.
+// The round robin runs on the requests seen at the last edge, so a bank's miss_ready
+// depends on registers only and never on another bank's miss_valid in the same cycle.
 // A request waits in the arbiter register while request credits are out or while a
 // writeback of its line is still inside the engine or not yet complete. The writeback
-// lookup is made one cycle ahead on the next contents of the arbiter register, so the
-// bank's miss_ready depends on registers only.
+// lookup is made one cycle ahead on the next contents of the arbiter register.
 module vce_miss_arbiter
   import vce_pkg::*;
 (
@@ -47,6 +48,19 @@ module vce_miss_arbiter
   logic                       take;
   logic                       arbiter_clk;
   logic                       east_clk;
+  logic [BANKS-1:0]           requests_seen;
+
+  // Requests at the last edge
+  // A bank holds miss_valid until it is taken, so a request seen at the last
+  // edge is still there unless it was taken then. A bank that was just served
+  // comes last in the round robin and may be offered a slot it no longer uses.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      requests_seen <= '0;
+    end else begin
+      requests_seen <= miss_valid;
+    end
+  end
 
   // Round robin, starting after the last bank served
   always_comb begin
@@ -54,7 +68,7 @@ module vce_miss_arbiter
     grant_found = 1'b0;
     for (int step = 1; step <= BANKS; step++) begin
       candidate = last_grant + BANK_BITS'(step);
-      if (!grant_found && miss_valid[candidate]) begin
+      if (!grant_found && requests_seen[candidate]) begin
         grant_bank = candidate;
         grant_found = 1'b1;
       end
@@ -64,12 +78,13 @@ module vce_miss_arbiter
   // Send and take
   assign send = arbiter_valid & ~arbiter_hold & (credits != '0);
   assign arbiter_open = ~arbiter_valid | send;
-  assign take = arbiter_open & grant_found;
 
   always_comb begin
     miss_ready = '0;
-    miss_ready[grant_bank] = take;
+    miss_ready[grant_bank] = arbiter_open & grant_found;
   end
+
+  assign take = miss_ready[grant_bank] & miss_valid[grant_bank];
 
   // Writeback lookup on the next contents
   assign wb_check_line = take ? miss_line[grant_bank] : arbiter_line;
