@@ -94,8 +94,8 @@ TOP_SDC = constraints/vce_top_func.sdc
 BANK_VIEWS = $(call results,$(BANK))
 TOP_COMMON = $(TOP_FLOW)/config.mk flow/scripts/set_rc.tcl $(BANK_VIEWS)/vce_bank.lef
 TOP_TIMING = $(BANK_VIEWS)/vce_bank_slow.lib $(BANK_VIEWS)/vce_bank_fast.lib $(BANK_VIEWS)/vce_bank_typ.lib
-TOP_FLOORPLAN = $(TOP_FLOW)/floorplan.mk $(wildcard $(TOP_FLOW)/*.tcl) flow/scripts/scan_swap.tcl
-TOP_TREE = $(TOP_FLOW)/cts.mk $(wildcard flow/scripts/cts_*.tcl) flow/scripts/clock_balance.tcl
+TOP_FLOORPLAN = $(TOP_FLOW)/floorplan.mk $(addprefix $(TOP_FLOW)/,floorplan.tcl macros.tcl pdn.tcl) flow/scripts/scan_swap.tcl
+TOP_TREE = $(TOP_FLOW)/cts.mk $(TOP_FLOW)/cts_post.tcl $(wildcard flow/scripts/cts_*.tcl) flow/scripts/clock_balance.tcl
 TOP_ROUTE = $(TOP_FLOW)/route.mk flow/scripts/final_rc.tcl
 
 .PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final

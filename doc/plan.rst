@@ -519,12 +519,14 @@ aside). Its cells and taps take 2,953 um2 and its macros 2,451 um2, which is
 um2, so at the fixed width of 149.04 um the core becomes 67.23 um tall (249
 rows of 0.27 um), and the die 151.2 by 69.39 um with its 1.08 um margins.
 
-The top keeps its width of 15 + 151.2 + 35 um of strips and bank, rounded to
-the site grid, which with its margins gives a die 203.36 um wide. At 1.5
-times as tall as wide the die is 304.83 um tall (aspect 1.499 after rounding
-the core to whole rows), and the column of four banks at 69.39 um leaves a
-north band of about 25 um. These are the outlines proposed for the limits at
-RTL freeze.
+The top's first global route overflowed at the east edges of the upper
+banks, where the fill broadcast, the writeback chain and each bank's buses
+meet in the 35 um east strip, so the east strip is now 55 um. The top is then
+15 + 151.2 + 55 um of strips and bank, rounded to the site grid, which with
+its margins gives a die about 223.4 um wide. At 1.5 times as tall as wide the
+die is about 335 um tall, and the column of four banks at 69.39 um leaves a
+north band of about 55 um. These are the outlines proposed for the limits at
+RTL freeze; the top's is still to be confirmed by a route.
 
 Miss latency
 ~~~~~~~~~~~~

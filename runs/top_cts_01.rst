@@ -97,4 +97,28 @@ needs some 11,000 buffers. The next run frees the kit's hold delay cells
 (HB1xp67 to HB4xp67) for the top. Restitching each chain in the order of its
 clock leaves after the tree is the larger fix and has not been tried.
 
-Not run: global and detailed routing of the top, and anything after them.
+With the hold delay cells freed and a 5 ps hold margin, the next run (flow of
+a later commit) finished the tree with 4,406 hold buffers and hold met in the
+flow's view. Setup stayed at -199 ps at SS on the four banks' miss_ready
+inputs::
+
+    0.00    551.21 ^ u_bank0/clk (vce_bank)
+    519.25 1070.46 v u_bank0/miss_valid (vce_bank)
+    ...    1687.74 ^ u_bank1/miss_ready (vce_bank)
+    -258.03 1489.07   library setup time
+                     -198.67   slack (VIOLATED)
+
+The round robin of the miss arbiter took the banks' live miss_valid, so one
+bank's output reached another bank's input through the top in one cycle,
+which the port budgets (an output 750 ps after the edge, an input 500 ps
+after it) cannot allow. The arbiter now runs on the requests seen at the
+last edge (RTL change of 2153aef, miss latency 8 to 9 cycles).
+
+Global route on that tree (old RTL, 35 um east strip) did not converge: over
+20,000 congested cells (the report's cap) after 5 and 10 iterations, in x 140
+to 200 um and y 160 to 240 um, which is the east edges of u_bank1 and u_bank2
+and the east strip beside them, where the fill broadcast, the writeback
+chain and each bank's buses meet. The run was stopped at extra iteration 13
+of 30. The east strip is 55 um from 2153aef on.
+
+Not run: detailed routing of the top, and anything after it.

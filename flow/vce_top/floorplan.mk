@@ -12,9 +12,12 @@ export SCAN_SKIP_INSTANCES = u_clock_ctrl.u_shift_phase.* u_scan_retime.scan_en_
 
 # West strip: lanes, hash, crossbar and its output registers. East strip: a
 # PUB macro and its logic at each bank's height, the fill broadcast, the
-# writeback chain, the miss arbiter and the clock control.
+# writeback chain, the miss arbiter and the clock control. At 35 um the east
+# strip overflowed global routing at the upper banks' east edges (over 20,000
+# congested cells in x 140 to 200 um, y 160 to 240 um, run top_cts_01), so it
+# is 55 um.
 export TOP_WEST_STRIP = 15.0
-export TOP_EAST_STRIP = 35.0
+export TOP_EAST_STRIP = 55.0
 export TOP_ASPECT = 1.5
 
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl

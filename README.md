@@ -37,12 +37,12 @@ typical-only SRAM views are estimates.
 | Shift, 10 ns | slack at SS and FF | bank: setup met, hold -2.9 ps at FF (the 5 functional endpoints); top +469.9 ps (placed) | bank_signoff_01; top_place_02 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, bf080ff |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, bf080ff |
-| Miss latency | at most 10 cycles | 8 | testbench run latency, bf080ff |
+| Miss latency | at most 10 cycles | 9 | testbench run latency, 2153aef |
 | Cells, bank | 24,000 planned | 20,806 routed (17,102 synthesized) | own check; bank_signoff_01 |
 | Cells, top's own | 16,000 planned | 36,655 placed | run top_place_02, 2ef0f22 |
 | SLVT share | at most 28% of cells | bank 9.4% (routed), top 10.0% (placed) | own check, bf080ff; placement, f75b804 |
 | Hold buffers | under 10% of cell area | bank 6.2% (2,445 buffers, routed) | own check, bf080ff |
-| Outline | 1.5 times as tall as wide | 203.4 x 304.8 um (1.499), placed | top placement |
+| Outline | 1.5 times as tall as wide | 203.4 x 304.8 um (1.499) placed with a 35 um east strip; 55 um from 2153aef on | top placement |
 | Bank utilization | 54% | 55.5% (routed) | own check, bf080ff |
 | Scan chains | at most 800 flops, within 10% | 26 chains of 672 to 688 flops (2.4% apart), placed | run top_place_02, 2ef0f22 |
 | Static IR drop | 0.4% bank, 2.0% top | bank 1.95% VDD, 1.66% VSS (func); top not run | bank_signoff_01 |
@@ -54,11 +54,14 @@ typical-only SRAM views are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit 36b6d44, the last commit that changed rtl/. The
-first routed bank and the top's clock trees called for no RTL change so far:
-the bank's setup misses start at the fill_mshr port and are left to an ECO on
-the routed bank first. Later RTL changes need a reason from a report, a
-review or a failing test. The outlines that 54% bank utilization and the 1.5
+The RTL is frozen at commit 2153aef. The top's first clock tree called for
+one change: the miss arbiter now offers ``miss_ready`` from registers only,
+because one bank's ``miss_valid`` reached another bank's ``miss_ready`` in the
+same cycle (setup -199 ps at SS, run top_cts_01); the miss latency went from 8
+to 9 cycles. The bank's RTL is unchanged since 36b6d44, and its setup misses,
+which start at the fill_mshr port, are left to an ECO on the routed bank
+first. Later RTL changes need a reason from a report, a review or a failing
+test. The outlines that 54% bank utilization and the 1.5
 aspect give from the measured areas are in the plan (doc/plan.rst, section
 Measured outlines at RTL freeze).
 
