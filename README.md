@@ -18,7 +18,8 @@ clocks.
 The design is **not signed off**. The bank partition is routed to GDS and has
 had a full sign-off run, which fails on slack, slew and static drop (see
 "Status"). The top level is placed and its clock tree is being closed; it has
-not been routed.
+not been routed. The top's picture shows the placement with the 35 um east
+strip of run top_place_02 (2ef0f22); the strip is 55 um from 2153aef on.
 
 ## Targets and results
 
@@ -49,8 +50,8 @@ typical-only SRAM views are estimates.
 | Power | measured | bank 64.7 mW on the all-hit workload | bank_signoff_01 |
 | Clock skew | 100 ps per domain and phase | bank 51.8 ps (routed); top 85 ps (tree, estimates) | own check, 42d54e2; run top_cts_01 |
 | Shift phase spacing | at least 1.5 ns | 1.875 ns by construction; not measured on a routed top | |
-| Mutants | 26 of 30, 14 of 20 | bank 29/30 and 18/20, top 27/30 and 19/20 | signoff in `make ci`, 21d762e |
-| Coverage | 90% of lines and branches | 100% at both levels (bank 441 lines, 206 branches; top 893, 394) | signoff in `make ci`, 21d762e |
+| Mutants | 26 of 30, 14 of 20 | bank 29/30 and 18/20, top 27/30 and 19/20 | signoff in `make ci`, 0348c5c |
+| Coverage | 90% of lines and branches | 100% at both levels (bank 441 lines, 206 branches; top 898, 396) | signoff in `make ci`, 0348c5c |
 
 ## RTL freeze
 
@@ -71,7 +72,8 @@ Closed:
 
 - Specification (doc/), with the interface, the plan, the protocol chapter,
   the integration notes and the design review table.
-- Protocol and pipeline models (`make model`, outside CI), both passing.
+- Protocol and pipeline models (`make model`, outside CI), both passing on
+  0348c5c (1.34 M and 2.20 M states, 38 s and 217 s).
 - RTL of both levels at full size, frozen, and the self-checking testbench
   with its Python reference model; all twelve runs pass at both levels in
   sign-off's bench check, with mutants and 100% line and branch coverage,
@@ -91,11 +93,13 @@ Open, each listed with its figure in signoff/pending:
 - the bank's shift-mode power and drop: sign-off's power check compares the
   top bench's core clock (1.25 ns) with the bank's shift period (10 ns) and
   does not run;
-- the top's clock tree: the own balance (flow/scripts/clock_balance.tcl)
-  brings its sinks within 85 ps, but hold repair after the tree stops at the
-  resizer's buffer limit (9,670 buffers, 3,130 real misses at FF, mostly scan
-  neighbours on different branches and inputs against late registers), see
-  run top_cts_01;
+- the top's clock tree (run top_cts_01): the own balance
+  (flow/scripts/clock_balance.tcl) brings its sinks within 85 to 110 ps. With
+  the kit's hold delay cells freed after the tree, hold repair finished with
+  4,406 buffers on the 35 um east strip, where global routing then
+  overflowed; on the 55 um strip and the RTL of 2153aef the tree's setup
+  repair started from -1,211 ps on 2,815 endpoints, which has not been
+  analysed;
 - the top's routing, GDS, views and sign-off runs, the flat timing, and the
   own scripts that need the routed top (chain map, shift simulation on the
   final netlists, four-state simulation of the final netlist, skew and phase
@@ -139,8 +143,8 @@ The project needs these tools, installed on the machine:
 
 It ends with a line `ci: N passed, N failed`. From a fresh clone with an
 empty build folder, an empty HOME and an empty environment apart from PATH,
-on 6 of this machine's cores, it took 20 min 49 s and ended `ci: 4 passed, 0
-failed` (commit 21d762e).
+on 6 of this machine's cores, it took 20 min 32 s and ended `ci: 4 passed, 0
+failed` (commit 0348c5c).
 
 ## Sign-off
 
