@@ -36,8 +36,8 @@ typical-only SRAM views are estimates.
 | Slew, bank | 320 ps | 33 pins over at SS, worst 346 ps | same run |
 | Core clock, top | 1.25 ns at SS | +152.9 ps (placed, ideal clocks) | run top_place_02, 2ef0f22 |
 | Shift, 10 ns | slack at SS and FF | bank: setup met, hold -2.9 ps at FF (the 5 functional endpoints); top +469.9 ps (placed) | bank_signoff_01; top_place_02 |
-| Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, bf080ff |
-| One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, bf080ff |
+| Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, 2153aef |
+| One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, 2153aef |
 | Miss latency | at most 10 cycles | 9 | testbench run latency, 2153aef |
 | Cells, bank | 24,000 planned | 20,806 routed (17,102 synthesized) | own check; bank_signoff_01 |
 | Cells, top's own | 16,000 planned | 36,655 placed | run top_place_02, 2ef0f22 |
