@@ -126,7 +126,17 @@ placement with ideal clocks (WNS 0), and the balance took its sinks from 440
 to 882 ps at the first pass to 823 to 931 ps with 1,816 delay cells. Setup
 repair after the tree then started from -1,211 ps on 2,815 endpoints (worst
 at u_pub0.g_chain[13].requeued) and stood at -473 ps on 2,343 endpoints after
-5,000 iterations, when the run was stopped. Those paths have not been read
-yet, so the cause is open.
+5,000 iterations, when the run was stopped. A tree built the same way and
+timed alone at SS shows the worst path inside PUB 0, with 2.3 ns of data
+behind long-wire buffers::
+
+    859.77 ^ u_pub0.queue_read[1]$_SDFFE_PN0P_/CLK (SDFHx4_ASAP7_75t_L)
+    1162.20 ^ wire13798/Y (BUFx16f_ASAP7_75t_R)     17 loads
+    1554.26 ^ load_slew12807/Y (BUFx16f_ASAP7_75t_R)
+    2381.39 v _45881_/Y (OR4x1_ASAP7_75t_SL)
+    3203.36 ^ u_pub0.g_chain[13].requeued$_SDFFE_PN0P_/D
+
+Placement had reported this design met with ideal clocks, so why the data
+path is this long after the tree is not understood yet.
 
 Not run: detailed routing of the top, and anything after it.
