@@ -136,7 +136,12 @@ behind long-wire buffers::
     2381.39 v _45881_/Y (OR4x1_ASAP7_75t_SL)
     3203.36 ^ u_pub0.g_chain[13].requeued$_SDFFE_PN0P_/D
 
-Placement had reported this design met with ideal clocks, so why the data
-path is this long after the tree is not understood yet.
+No timing was reported for this placement (the flow skips its metrics
+reports), and its picture shows why the data paths grew: at 1.5 times as tall
+as wide the wider outline leaves a north band of 63 um, and global
+placement, which aims at one density over the whole core, spread the top's
+logic over it, PUB logic included. The next floorplan has to keep the logic
+out of the spare band, with blockages there or a bank column that leaves
+the spare height where the logic needs it.
 
 Not run: detailed routing of the top, and anything after it.
