@@ -121,9 +121,8 @@ and the east strip beside them, where the fill broadcast, the writeback
 chain and each bank's buses meet. The run was stopped at extra iteration 13
 of 30. The east strip is 55 um from 2153aef on.
 
-The first tree on the 55 um strip (RTL and flow of 0348c5c) met setup at
-placement with ideal clocks (WNS 0), and the balance took its sinks from 440
-to 882 ps at the first pass to 823 to 931 ps with 1,816 delay cells. Setup
+On the first tree on the 55 um strip (RTL and flow of 0348c5c) the balance
+took its sinks from 440 to 882 ps at the first pass to 823 to 931 ps with 1,816 delay cells. Setup
 repair after the tree then started from -1,211 ps on 2,815 endpoints (worst
 at u_pub0.g_chain[13].requeued) and stood at -473 ps on 2,343 endpoints after
 5,000 iterations, when the run was stopped. A tree built the same way and
