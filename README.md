@@ -98,8 +98,8 @@ Open, each listed with its figure in signoff/pending:
   the kit's hold delay cells freed after the tree, hold repair finished with
   4,406 buffers on the 35 um east strip, where global routing then
   overflowed; on the 55 um strip and the RTL of 2153aef the tree's setup
-  repair started from -1,211 ps on 2,815 endpoints, which has not been
-  analysed;
+  repair started from -1,211 ps on 2,815 endpoints, because placement spread
+  the top's logic over the 63 um north band that the wider outline leaves;
 - the top's routing, GDS, views and sign-off runs, the flat timing, and the
   own scripts that need the routed top (chain map, shift simulation on the
   final netlists, four-state simulation of the final netlist, skew and phase
