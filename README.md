@@ -34,7 +34,7 @@ typical-only SRAM views are estimates.
 | Core clock, bank | 1.25 ns at SS, slack at least 0 | setup -11.5 ps (17 of 6,821 endpoints) | sign-off, run bank_signoff_01, bf080ff |
 | Hold, bank | slack at least 0 at FF | -2.9 ps (5 endpoints) | same run |
 | Slew, bank | 320 ps | 33 pins over at SS, worst 346 ps | same run |
-| Core clock, top | 1.25 ns at SS | +152.9 ps (placed, ideal clocks) | run top_place_02, 2ef0f22 |
+| Core clock, top | 1.25 ns at SS | after the tree: -203 ps on the 35 um strip (miss_ready, since changed in the RTL); -473 ps in repair on the 55 um strip; placed with ideal clocks +152.9 ps (2ef0f22) | run top_cts_01, 42d54e2 and 0348c5c |
 | Shift, 10 ns | slack at SS and FF | bank: setup met, hold -2.9 ps at FF (the 5 functional endpoints); top +469.9 ps (placed) | bank_signoff_01; top_place_02 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, 2153aef |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, 2153aef |
@@ -56,8 +56,8 @@ typical-only SRAM views are estimates.
 ## RTL freeze
 
 The RTL is frozen at commit 2153aef. The top's first clock tree called for
-one change: the miss arbiter now offers ``miss_ready`` from registers only,
-because one bank's ``miss_valid`` reached another bank's ``miss_ready`` in the
+one change: the miss arbiter now offers `miss_ready` from registers only,
+because one bank's `miss_valid` reached another bank's `miss_ready` in the
 same cycle (setup -199 ps at SS, run top_cts_01); the miss latency went from 8
 to 9 cycles. The bank's RTL is unchanged since 36b6d44, and its setup misses,
 which start at the fill_mshr port, are left to an ECO on the routed bank
