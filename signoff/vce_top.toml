@@ -55,7 +55,8 @@ odb = "build/vce_top/results/asap7/vce_top/base/6_final.odb"
 gds = "build/vce_top/results/asap7/vce_top/base/6_final.gds"
 
 # Supply sources: the bumps, 50 um apart from 25 um inside the die, with VDD
-# and VSS in alternate columns. Each bump feeds the four M9 straps under its
+# and VSS in alternate columns (four columns and seven rows on the
+# 223.4 x 335.1 um outline). Each bump feeds the four M9 straps under its
 # 16 um pad.
 [power]
 sources.VDD = [
@@ -65,12 +66,14 @@ sources.VDD = [
   ["M9", 19.0, 175.0], ["M9", 23.0, 175.0], ["M9", 27.0, 175.0], ["M9", 31.0, 175.0],
   ["M9", 19.0, 225.0], ["M9", 23.0, 225.0], ["M9", 27.0, 225.0], ["M9", 31.0, 225.0],
   ["M9", 19.0, 275.0], ["M9", 23.0, 275.0], ["M9", 27.0, 275.0], ["M9", 31.0, 275.0],
+  ["M9", 19.0, 325.0], ["M9", 23.0, 325.0], ["M9", 27.0, 325.0], ["M9", 31.0, 325.0],
   ["M9", 119.0, 25.0], ["M9", 123.0, 25.0], ["M9", 127.0, 25.0], ["M9", 131.0, 25.0],
   ["M9", 119.0, 75.0], ["M9", 123.0, 75.0], ["M9", 127.0, 75.0], ["M9", 131.0, 75.0],
   ["M9", 119.0, 125.0], ["M9", 123.0, 125.0], ["M9", 127.0, 125.0], ["M9", 131.0, 125.0],
   ["M9", 119.0, 175.0], ["M9", 123.0, 175.0], ["M9", 127.0, 175.0], ["M9", 131.0, 175.0],
   ["M9", 119.0, 225.0], ["M9", 123.0, 225.0], ["M9", 127.0, 225.0], ["M9", 131.0, 225.0],
   ["M9", 119.0, 275.0], ["M9", 123.0, 275.0], ["M9", 127.0, 275.0], ["M9", 131.0, 275.0],
+  ["M9", 119.0, 325.0], ["M9", 123.0, 325.0], ["M9", 127.0, 325.0], ["M9", 131.0, 325.0],
 ]
 sources.VSS = [
   ["M9", 69.0, 25.0], ["M9", 73.0, 25.0], ["M9", 77.0, 25.0], ["M9", 81.0, 25.0],
@@ -79,12 +82,14 @@ sources.VSS = [
   ["M9", 69.0, 175.0], ["M9", 73.0, 175.0], ["M9", 77.0, 175.0], ["M9", 81.0, 175.0],
   ["M9", 69.0, 225.0], ["M9", 73.0, 225.0], ["M9", 77.0, 225.0], ["M9", 81.0, 225.0],
   ["M9", 69.0, 275.0], ["M9", 73.0, 275.0], ["M9", 77.0, 275.0], ["M9", 81.0, 275.0],
+  ["M9", 69.0, 325.0], ["M9", 73.0, 325.0], ["M9", 77.0, 325.0], ["M9", 81.0, 325.0],
   ["M9", 169.0, 25.0], ["M9", 173.0, 25.0], ["M9", 177.0, 25.0], ["M9", 181.0, 25.0],
   ["M9", 169.0, 75.0], ["M9", 173.0, 75.0], ["M9", 177.0, 75.0], ["M9", 181.0, 75.0],
   ["M9", 169.0, 125.0], ["M9", 173.0, 125.0], ["M9", 177.0, 125.0], ["M9", 181.0, 125.0],
   ["M9", 169.0, 175.0], ["M9", 173.0, 175.0], ["M9", 177.0, 175.0], ["M9", 181.0, 175.0],
   ["M9", 169.0, 225.0], ["M9", 173.0, 225.0], ["M9", 177.0, 225.0], ["M9", 181.0, 225.0],
   ["M9", 169.0, 275.0], ["M9", 173.0, 275.0], ["M9", 177.0, 275.0], ["M9", 181.0, 275.0],
+  ["M9", 169.0, 325.0], ["M9", 173.0, 325.0], ["M9", 177.0, 325.0], ["M9", 181.0, 325.0],
 ]
 
 [vars]

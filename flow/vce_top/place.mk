@@ -3,6 +3,12 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.60
 
+# The placer's routability mode reads the banks' blocked layers as congestion
+# and inflated the top's cells by 70%, which spread the PUB logic over the
+# north band (setup -1,211 ps after the tree, run top_cts_01). Without it the
+# logic stays beside the banks' east pins and global routing still converges.
+export GPL_ROUTABILITY_DRIVEN = 0
+
 # The top's own chains run between the scan retiming flops, and are stitched
 # by location once the cells have a first place.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
