@@ -5,7 +5,9 @@
 # rest face the east strip. Each bank's PUB macro stands against the core's
 # east edge at that bank's height, in R0 with its pins toward the strip's
 # logic. PUB 1 sits low in bank 1's height and PUB 2 high in bank 2's, which
-# leaves the middle of the east edge clear for the east pins.
+# leaves the middle of the east edge clear for the east pins. PUB 0 stands on
+# the core's south edge and PUB 3 just above PUB 2: centred on bank 0, PUB 0
+# left an empty 17 um channel to the core's edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -57,11 +59,12 @@ set pub_height [$pub_master getHeight]
 set pub_x [expr {[$core xMin] + (([$core xMax] - [$pub_master getWidth] - [$core xMin]) / $site) * $site}]
 foreach pub $pubs bottom $bank_y index {0 1 2 3} {
   switch $index {
+    0 { set pub_y $bottom }
     1 { set pub_y $bottom }
     2 { set pub_y [expr {$bottom + $bank_height - $pub_height}] }
-    default { set pub_y [expr {$bottom + ($bank_height - $pub_height) / 2}] }
+    default { set pub_y [expr {$bottom + 2 * $halo}] }
   }
-  set pub_y [expr {($pub_y / $pin_track) * $pin_track}]
+  set pub_y [expr {(($pub_y + $pin_track - 1) / $pin_track) * $pin_track}]
   place_macro -macro_name [$pub getName] -orientation R0 \
     -location [list [expr {double($pub_x) / $dbu}] [expr {double($pub_y) / $dbu}]] -exact
 }
