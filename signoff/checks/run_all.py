@@ -36,6 +36,7 @@ checks = [
     ("clock_skew", ["python3", f"{CHECKS}/clock_skew.py", "vce_top"]),
     ("shift_phases", ["python3", f"{CHECKS}/shift_phases.py"]),
     ("flat_timing", ["python3", f"{CHECKS}/flat_timing.py"]),
+    ("shift_power", ["python3", f"{CHECKS}/shift_power.py"]),
 ]
 
 pending = set()
