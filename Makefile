@@ -75,6 +75,15 @@ bank-final: bank-route
 	$(call stage,$(BANK),final,route,6_final.gds) --inputs $(BANK_COMMON) $(BANK_ROUTE) \
 		-- $(call orfs,$(BANK)) do-finish do-gds
 
+# Timing ECO on the routed bank, a flow variant of its own (results in eco/)
+BANK_ECO = $(BANK_FLOW)/eco.mk flow/scripts/eco_timing.tcl
+
+.PHONY: bank-eco
+bank-eco: bank-final
+	$(call stage,$(BANK),eco,final,../eco/6_final.gds) --inputs $(BANK_COMMON) $(BANK_SDC) $(BANK_TREE) $(BANK_ROUTE) $(BANK_ECO) \
+		-- $(call orfs,$(BANK)) DESIGN_CONFIG=$(CURDIR)/$(BANK_FLOW)/eco.mk \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco do-6_report do-gds
+
 # Views of the bank for the top, one corner a session, from the routed and
 # extracted bank. CI's early check of the top takes views of the placed bank
 # (BANK_VIEW_SOURCE=3_place), which have ideal clocks and estimated wires.
@@ -160,7 +169,7 @@ handoff: bank-abstract top-abstract
 # the flat timing and the project's own checks. Every step runs, and the
 # target fails if any did.
 .PHONY: signoff
-signoff: bank-final bank-abstract top-final
+signoff: bank-eco bank-abstract top-final
 	status=0; \
 	signoff run signoff/vce_bank.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/vce_bank.toml -D power=shift -D variant=-shift --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/vce_bank_shift_power || status=1; \
@@ -181,13 +190,13 @@ ci-flow: bank-gp
 	signoff run signoff/vce_bank.toml --early $(BANK_GP) || status=1; \
 	exit $$status
 
-# Layout pictures for the documents, drawn from the placed databases
+# Layout pictures for the documents, drawn from the routed databases
 PICTURE_HEIGHT = 600
 .PHONY: pictures
-pictures: top-place
+pictures: bank-eco top-final
 	mkdir -p doc/img
-	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(TOP))/3_place.odb doc/img/vce_top.png $(PICTURE_HEIGHT)
-	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(BANK))/3_place.odb doc/img/vce_bank.png $(PICTURE_HEIGHT)
+	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(TOP))/6_final.odb doc/img/vce_top.png $(PICTURE_HEIGHT)
+	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(BANK))/../eco/6_final.odb doc/img/vce_bank.png $(PICTURE_HEIGHT)
 
 model:
 	$(MAKE) -C model

@@ -22,6 +22,7 @@ bank_route_02               bank   final       -26.2         -727         0 (flo
 bank_signoff_01             bank   sign-off    -11.5         -102.5       -2.9        0         0      5,346      bf080ff
 top_cts_01                  top    tree        -203 (tree)   .            stopped     .         .      .          42d54e2
 top_cts_01 (55 um strip)    top    tree        -473 (tree)   .            .           .         .      .          0348c5c
+top_place_03                top    global      -1.9 (GR)     .            repaired    0         .      .          0a6d040
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 
 The record of each run is in the file of its name.

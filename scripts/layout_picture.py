@@ -48,7 +48,7 @@ for inst in block.getInsts():
     if not inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "COVER"):
         continue
     master = inst.getMaster()
-    if master.isBlock():
+    if master.isBlock() or master.isFiller():
         continue
     fill(inst.getBBox(), "tap" if master.getType() in ("CORE_WELLTAP", "ENDCAP") else "cell")
 for inst in block.getInsts():

@@ -52,10 +52,11 @@ what = "unread_input"
 names = ["pend_free[0]", "test_mode"]
 reason = "every pend takes two PUB slots, so the slot check compares pend_free with an even count and its lowest bit drops out; test_mode is in the bank's fixed port list, but the bank's clock gates take scan_en as their test enable and only the top's clock muxes act on test mode"
 
+# The routed bank after its timing ECO (make bank-eco)
 [files]
 synth = "build/vce_bank/results/asap7/vce_bank/base/1_2_yosys.v"
-odb = "build/vce_bank/results/asap7/vce_bank/base/6_final.odb"
-gds = "build/vce_bank/results/asap7/vce_bank/base/6_final.gds"
+odb = "build/vce_bank/results/asap7/vce_bank/eco/6_final.odb"
+gds = "build/vce_bank/results/asap7/vce_bank/eco/6_final.gds"
 
 [vars]
 power = "func"

@@ -14,7 +14,6 @@ from cell_models import cell_models, physical_stubs
 NAME = "shift_power"
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 WORK = ROOT / "build" / "checks" / "shift_power"
-RESULTS = ROOT / "build" / "vce_bank" / "results" / "asap7" / "vce_bank" / "base"
 SCOPE = ["shift_power_tb", "bench", "dut", "u_bank0"]
 MACRO_MW = 0.1
 
@@ -42,7 +41,12 @@ if arguments.vcd and not arguments.window:
     result(False, "--vcd needs --window")
 
 # Inputs
-database = RESULTS / "6_final.odb"
+# The bank's final database is the one that its sign-off configuration names.
+try:
+    database = ROOT / tomllib.loads((ROOT / "signoff" / "vce_bank.toml").read_text())["files"]["odb"]
+except (KeyError, tomllib.TOMLDecodeError) as error:
+    result(False, f"no files.odb in signoff/vce_bank.toml: {error}")
+RESULTS = database.parent
 netlist = RESULTS / "6_final.v"
 spef = RESULTS / "6_final.spef"
 sdc = ROOT / "constraints" / "vce_bank_shift.sdc"
