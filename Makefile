@@ -141,6 +141,15 @@ top-final: top-route
 	$(call stage,$(TOP),final,route,6_final.gds) --inputs $(TOP_COMMON) $(TOP_ROUTE) \
 		-- $(call orfs,$(TOP)) do-finish do-gds
 
+# Timing ECO on the routed top, a flow variant of its own (results in eco/)
+TOP_ECO = $(TOP_FLOW)/eco.mk flow/scripts/eco_timing.tcl
+
+.PHONY: top-eco
+top-eco: top-final
+	$(call stage,$(TOP),eco,final,../eco/6_final.gds) --inputs $(TOP_COMMON) $(TOP_TIMING) $(TOP_SDC) $(TOP_TREE) $(TOP_ROUTE) $(TOP_ECO) \
+		-- $(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco.mk \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco do-6_report do-gds
+
 # Views of the top for chip integration, one corner a session
 .PHONY: top-abstract handoff
 top-abstract: top-final

@@ -23,6 +23,7 @@ bank_signoff_01             bank   sign-off    -11.5         -102.5       -2.9  
 top_cts_01                  top    tree        -203 (tree)   .            stopped     .         .      .          42d54e2
 top_cts_01 (55 um strip)    top    tree        -473 (tree)   .            .           .         .      .          0348c5c
 top_place_03                top    global      -1.9 (GR)     .            repaired    0         .      .          0a6d040
+bank_eco_01                 bank   sign-off    +2.9          0            +6.1        0         0      .          a372248
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 
 The record of each run is in the file of its name.

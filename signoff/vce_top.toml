@@ -4,6 +4,10 @@ include = ["signoff/vce_top.limits.toml", "signoff/power_$power.toml"]
 name = "vce_top$variant"
 design = "designs/vce_top.json"
 
+# The tester's scan_clk is one eighth of clk with rising edges aligned, and
+# the shift constraints time the two together.
+related_clocks = [["clk", "scan_clk"]]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
@@ -41,6 +45,25 @@ name = ["clk_axi_phase"]
 modes = ["func", "shift"]
 input_ns = [0.0, 0.500]
 
+# Resets
+# rst_n and axi_rst_n are asserted without a clock, and each reaches only
+# the first stage of its two-stage synchronizer in the clock control. The
+# stages are scan flops, so in shift the retimed scan enable selects the
+# chain between them.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_ctrl.u_core_reset_sync.stage1"]
+gated_by = ["u_scan_retime.scan_en_retimed"]
+reason = "core reset, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_clock_ctrl.u_axi_reset_sync.stage1"]
+gated_by = ["u_scan_retime.scan_en_retimed"]
+reason = "AXI4-Lite reset, asserted asynchronously and released through the AXI reset synchronizer"
+
 # Scan flops replace the plain ones after synthesis, and the chains are
 # stitched in placement
 [[inserted]]
@@ -48,6 +71,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in by odb before the floorplan and stitched after global placement"
+
+# Register port bits that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[2]", "axi_wdata[3]",
+  "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]",
+  "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]",
+  "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]",
+  "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]",
+  "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "registers are word addressed, so address bits 1 and 0 are ignored; every writable field lies in bits 0 and 1 of byte 0 (CTRL.OP, FLUSH start, STATUS.FLUSH_DONE) and a counter clear takes only wstrb[0], so the other data bits and byte strobes have nothing to write"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the engine answers only OKAY (0) or SLVERR (2), so the low bit of both responses is always 0"
 
 [files]
 synth = "build/vce_top/results/asap7/vce_top/base/1_2_yosys.v"
