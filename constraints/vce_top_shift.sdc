@@ -58,12 +58,23 @@ set_load 5 [all_outputs]
 # Test ports
 # scan_in and scan_en meet the retiming registers on shift_bank3 and
 # scan_out leaves those on shift_top, so a 4 ns budget on either side of a
-# scan_clk edge leaves over 2 ns for the wires.
+# scan_clk edge leaves over 2 ns for the wires. scan_clk itself clocks no
+# register, so the budgets count from the mean arrival of the phase that
+# the retiming registers run on, at the slow corner where a session has
+# several.
+proc phase_arrival {clock} {
+  if {[catch {mean_clock_arrival $clock} arrival]} {
+    set arrival [mean_clock_arrival $clock slow]
+  }
+  return $arrival
+}
+set capture [phase_arrival shift_bank3]
+set launch [phase_arrival shift_top]
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 $test_inputs
-set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $test_inputs
-set_output_delay {*}[at_mean_arrival scan_clk] -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk -max [expr {4000 + $capture}] $test_inputs
+set_input_delay -clock scan_clk -min $capture $test_inputs
+set_output_delay -clock scan_clk -max [expr {4000 - $launch}] [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min [expr {-$launch}] [get_ports {scan_out[*]}]
 
 # Functional ports
 # The top's own registers run on shift_top, so the functional ports keep

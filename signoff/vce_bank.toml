@@ -1,6 +1,6 @@
 # The power mode is a variable: signoff run ... -D power=shift -D variant=-shift is the other mode's
 # power and static drop.
-include = ["signoff/vce_bank.limits.toml", "signoff/power_$power.toml"]
+include = ["signoff/vce_bank.limits.toml", "signoff/power_bank_$power.toml"]
 name = "vce_bank$variant"
 design = "designs/vce_bank.json"
 

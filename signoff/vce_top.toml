@@ -1,6 +1,6 @@
 # The power mode is a variable: signoff run ... -D power=shift -D variant=-shift is the other mode's
 # power and static drop.
-include = ["signoff/vce_top.limits.toml", "signoff/power_$power.toml"]
+include = ["signoff/vce_top.limits.toml", "signoff/power_top_$power.toml"]
 name = "vce_top$variant"
 design = "designs/vce_top.json"
 
@@ -65,9 +65,11 @@ gated_by = ["u_scan_retime.scan_en_retimed"]
 reason = "AXI4-Lite reset, asserted asynchronously and released through the AXI reset synchronizer"
 
 # Scan flops replace the plain ones after synthesis, and the chains are
-# stitched in placement
+# stitched in placement. The top's scan enable is a register (the retimed
+# scan_en) gated by test_mode, so the functional comparison holds test_mode
+# low as well.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in by odb before the floorplan and stitched after global placement"

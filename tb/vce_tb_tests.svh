@@ -1506,6 +1506,8 @@
   // Scan data through the top's own chains, shifting without capture. Each chain must
   // return scan_in after some fixed number of shift periods, and scan_out may change
   // only on shift_top, so it holds from 4 ns into one period until after the next edge.
+  // A stitched chain may return scan_in inverted, because the kit's scan flops have only
+  // QN, so either polarity counts as long as it holds for the whole run.
   logic [TOP_OWN_SCAN_CHAINS-1:0] shift_inputs[$];
   logic [TOP_OWN_SCAN_CHAINS-1:0] shift_early[$];
   logic [TOP_OWN_SCAN_CHAINS-1:0] shift_late[$];
@@ -1513,13 +1515,18 @@
   function automatic int shift_latency(int chain);
     int periods;
     logic matched;
+    logic inverted;
     periods = shift_late.size();
     for (int latency = 0; latency + 64 < periods; latency++) begin
       matched = 1'b1;
-      for (int period = latency + 1; period < periods && matched; period++)
-        if (shift_late[period][chain] != shift_inputs[period-1-latency][chain])
+      inverted = 1'b1;
+      for (int period = latency + 1; period < periods && (matched || inverted); period++) begin
+        if (shift_late[period][chain] !== shift_inputs[period-1-latency][chain])
           matched = 1'b0;
-      if (matched)
+        if (shift_late[period][chain] !== ~shift_inputs[period-1-latency][chain])
+          inverted = 1'b0;
+      end
+      if (matched || inverted)
         return latency;
     end
     return -1;

@@ -90,8 +90,42 @@ foreach net [$block getNets] {
 puts "ECO: $changed routed nets unrouted"
 
 # Route
+# The router can stop at a pin that has lost its access point once its
+# neighbours moved (DRT-1231), also on a net that was not touched. The nets
+# of the pins that the log names are unrouted as well and the route repeats.
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  after 2000
+  set log [open $route_log]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -- {Pin (\S+) does not have access point} [read $log]] {
+    lappend pins $pin
+  }
+  close $log
+  set unrouted 0
+  foreach pin [lsort -unique $pins] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  if {$unrouted == 0 || $attempt == 4} {
+    error "detailed route failed: $message"
+  }
+  puts "ECO: route attempt $attempt stopped at a pin without access, $unrouted more nets unrouted"
+  global_route -start_incremental
+  global_route -end_incremental
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)

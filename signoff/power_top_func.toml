@@ -1,0 +1,10 @@
+# Power and static drop of the top in the functional mode: the all-hit
+# workload run, between the figures that the bench prints at the window's
+# ends, with each PUB SRAM's own power added (the kit's SRAM views carry
+# none). The banks bring their own run's power, SRAMs included.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+macro_mw.fakeregfile_128x64 = 1.5
