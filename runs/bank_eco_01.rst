@@ -56,3 +56,6 @@ before the ECO (``base/``), so the top of run top_route_01 was built and
 signed off against those. Its ports and abstract are unchanged by the ECO,
 while its port timing moved by a few picoseconds. Moving the top onto the
 ECO's views is the next step.
+
+.. image:: ../doc/img/vce_bank.png
+   :alt: The bank after its ECO: the macro row along the north edge with its pin channels, and the cells below; filler cells are not drawn

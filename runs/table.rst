@@ -24,6 +24,7 @@ top_cts_01                  top    tree        -203 (tree)   .            stoppe
 top_cts_01 (55 um strip)    top    tree        -473 (tree)   .            .           .         .      .          0348c5c
 top_place_03                top    global      -1.9 (GR)     .            repaired    0         .      .          0a6d040
 bank_eco_01                 bank   sign-off    +2.9          0            +6.1        0         0      .          a372248
+top_route_01                top    sign-off    -0.9          -0.9         -10.5       0         0      .          4c52a17
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 
 The record of each run is in the file of its name.

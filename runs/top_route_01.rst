@@ -62,3 +62,63 @@ power, ir     error: the shared power file gave the 32x46 SRAMs a        each le
 
 Each change was checked again with ``--only`` in a folder of its own where
 it could be: structure and crossings pass on this top.
+
+Second sign-off run
+-------------------
+
+The same top with the configuration, constraints and testbench of 3b3b6ed,
+``signoff run signoff/vce_top.toml --record`` (8 jobs, 28 minutes, most of it
+DRC on 157 of 782 windows). 24 checks pass. structure, crossings, rtl,
+gatesim, sdc, power, drc and lvs now pass; these fail:
+
+============  ================================================================
+Check         Figure
+============  ================================================================
+slack         as in the first run (setup -0.9 ps, hold -10.5 ps func and
+              -1.0 ps shift at FF)
+electrical    as in the first run (206 pins over at SS)
+clocks        clock-pin slew at TT over 60 ps on 61 of 6,922 pins (worst
+              98.8 ps at u_scan_retime.chain_in[15])
+ir            with the banks at their own run's 64.7 mW (given under
+              [power], since the bank's timing view carries no power): 25.9%
+              on VDD and 13.5% on VSS at u_bank0, for 291.5 mW; in shift,
+              with the banks at 3.56 mW, 2.63% on VDD at PUB 0's SRAM and
+              VSS within 2%, for 23.2 mW (each from ``--only power,ir`` in a
+              folder of its own)
+levels        the bank's own run judged its ECO's GDS, the top uses the GDS
+              from before it
+============  ================================================================
+
+Without the banks' power (the full run, where the banks counted 0 mW) the
+drop was 10.7% on VDD at PUB 0's SRAM, which now sits in the die's
+south-east corner. The top's VDD bumps stand only in the columns at 25 and
+125 um, and the M8 and M9 mesh over the banks is sparse, so the grid and the
+bump alignment need a redesign before the drop can close.
+
+Own checks
+----------
+
+``python3 signoff/checks/run_all.py`` on the routed top and the bank after its
+ECO: chain maps (26 chains of 672 to 688 flops), shift simulation through all
+26 chains on the final netlists (17,636 bits), four-state simulation of RTL
+and final netlist, SLVT share 9.4%, hold buffers 6.51% of the cell area,
+outline 1.4999, plain channels 4.37 um (top) and 0.04 um (bank), bank
+utilization 55.7% and shift phase gaps of at least 1,800 ps pass. The top's
+cell count (42,830 against 16,000) and the flat clock skew fail: clk spreads
+605 ps because the shift phase generator's flops, which the balance leaves
+out, sit at 144 ps, and the other registers, banks' included, spread from
+634 to 749 ps (115 ps). The balance's window of 60 ps plus the banks' own
+55 ps cannot meet 100 ps, so the window has to shrink.
+
+Top ECO
+-------
+
+``make top-eco`` ran the bank's ECO script on this top: 47 slew buffers, 257
+hold buffers and 576 nets unrouted. Its detailed route stopped after seven
+minutes at a pin without access point::
+
+    [ERROR DRT-1231] Pin u_pub2.g_chain\[23\].tail_slot\[0\]$_DFF_P_/SE does not have access point
+
+The script now unroutes the nets of such pins and routes again. The second
+attempt routed the whole top again rather than the changed nets, and had
+not finished when this record was written.

@@ -11,47 +11,50 @@ implemented in ASAP7 at 800 MHz as a top level, `vce_top`, holding four
 hardened copies of `vce_bank`, with 44 SRAM macros and staggered scan shift
 clocks.
 
-![Placed top level: four banks in one column, the west strip, the north band and the east strip with the PUB macros](doc/img/vce_top.png)
+![Routed top level (run top_route_01): four banks in one column, the lanes and crossbar in the west strip, the PUB macros and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
-![Routed bank (run bank_route_02): the macro row along the north edge with its pin channels, and cells and fill below](doc/img/vce_bank.png)
-
-The design is **not signed off**. The bank partition is routed to GDS and has
-had a full sign-off run, which fails on slack, slew and static drop (see
-"Status"). The top level is placed and its clock tree is being closed; it has
-not been routed. The top's picture shows the placement with the 35 um east
-strip of run top_place_02 (2ef0f22); the strip is 55 um from 2153aef on.
+The design is **not signed off**. Both levels are routed to GDS and have had
+full sign-off runs in both modes. The bank passes every check but its static
+drop, after a timing ECO on its routed database (run bank_eco_01). The top
+(run top_route_01) passes 24 checks and fails on slack, slew, clock-pin slew,
+static drop and the level check, which are listed under "Status" and in
+signoff/pending. The figures below are from commit 3b3b6ed's configuration
+unless a row names another.
 
 ## Targets and results
 
-Figures are from the run and commit named in each row. "Placed" timing is a
-placement estimate at SS (0.63 V, 100 C) with the sign-off derates and
-uncertainties and ideal clocks. Sign-off figures come from `signoff run` on
-the routed bank with extracted parasitics. Figures that rest on the kit's
-typical-only SRAM views are estimates.
+Figures are from the run and commit named in each row. Sign-off figures come
+from `signoff run` with extracted parasitics; "own check" figures from
+`python3 signoff/checks/run_all.py` on the same databases. Figures that rest
+on the kit's typical-only SRAM views, or on the banks' power given as a
+figure, are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, bank | 1.25 ns at SS, slack at least 0 | setup -11.5 ps (17 of 6,821 endpoints) | sign-off, run bank_signoff_01, bf080ff |
-| Hold, bank | slack at least 0 at FF | -2.9 ps (5 endpoints) | same run |
-| Slew, bank | 320 ps | 33 pins over at SS, worst 346 ps | same run |
-| Core clock, top | 1.25 ns at SS | after the tree: -203 ps on the 35 um strip (miss_ready, since changed in the RTL); -473 ps in repair on the 55 um strip; placed with ideal clocks +152.9 ps (2ef0f22) | run top_cts_01, 42d54e2 and 0348c5c |
-| Shift, 10 ns | slack at SS and FF | bank: setup met, hold -2.9 ps at FF (the 5 functional endpoints); top +469.9 ps (placed) | bank_signoff_01; top_place_02 |
+| Core clock, bank | 1.25 ns at SS, slack at least 0 | setup +2.9 ps, hold +6.1 ps at FF | sign-off, run bank_eco_01, a372248 |
+| Slew, bank | 320 ps | no pin over | same run |
+| Core clock, top | 1.25 ns at SS, slack at least 0 | setup -0.9 ps (1 of 15,934 endpoints); hold -10.5 ps at FF (149 endpoints) | sign-off, run top_route_01, flow of 4c52a17 |
+| Shift, 10 ns | slack at SS and FF | bank met; top hold -1.0 ps at FF (2 endpoints) | same runs |
+| Slew, top | 320 ps, clock pins 60 ps at TT | 206 pins over at SS (worst 588 ps); 61 clock pins over (worst 98.8 ps) | run top_route_01 |
+| Flat timing | slack at SS and FF, func and shift | see Status | own check, top_route_01 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, 2153aef |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, 2153aef |
 | Miss latency | at most 10 cycles | 9 | testbench run latency, 2153aef |
-| Cells, bank | 24,000 planned | 20,806 routed (17,102 synthesized) | own check; bank_signoff_01 |
-| Cells, top's own | 16,000 planned | 36,655 placed | run top_place_02, 2ef0f22 |
-| SLVT share | at most 28% of cells | bank 9.4% (routed), top 10.0% (placed) | own check, bf080ff; placement, f75b804 |
-| Hold buffers | under 10% of cell area | bank 6.2% (2,445 buffers, routed) | own check, bf080ff |
-| Outline | 1.5 times as tall as wide | 203.4 x 304.8 um (1.499) placed with a 35 um east strip; 55 um from 2153aef on | top placement |
-| Bank utilization | 54% | 55.5% (routed) | own check, bf080ff |
-| Scan chains | at most 800 flops, within 10% | 26 chains of 672 to 688 flops (2.4% apart), placed | run top_place_02, 2ef0f22 |
-| Static IR drop | 0.4% bank, 2.0% top | bank 1.95% VDD, 1.66% VSS (func); top not run | bank_signoff_01 |
-| Power | measured | bank 64.7 mW on the all-hit workload | bank_signoff_01 |
-| Clock skew | 100 ps per domain and phase | bank 51.8 ps (routed); top 85 ps (tree, estimates) | own check, 42d54e2; run top_cts_01 |
-| Shift phase spacing | at least 1.5 ns | 1.875 ns by construction; not measured on a routed top | |
-| Mutants | 26 of 30, 14 of 20 | bank 29/30 and 18/20, top 27/30 and 19/20 | signoff in `make ci`, 0348c5c |
-| Coverage | 90% of lines and branches | 100% at both levels (bank 441 lines, 206 branches; top 898, 396) | signoff in `make ci`, 0348c5c |
+| Cells, bank | 24,000 planned | 21,037 routed (17,102 synthesized) | own check, bank_eco_01 |
+| Cells, top's own | 16,000 planned | 42,830 routed (35,411 synthesized) | own check, top_route_01 |
+| SLVT share | at most 28% of cells | 9.4% of 126,978 | own check, top_route_01 |
+| Hold buffers | under 10% of cell area | 6.51% (top 4,096 buffers, banks 2,644 each) | own check, top_route_01 |
+| Outline | 1.5 times as tall as wide | 223.4 x 335.1 um (1.4999) | own check, top_route_01 |
+| Plain channels | at most 12 um | top 4.37 um, bank 0.04 um | own check, top_route_01, bank_eco_01 |
+| Bank utilization | 54% | 55.7% | own check, bank_eco_01 |
+| Scan chains | at most 800 flops, within 10% | 26 chains of 672 to 688 flops (2.4% apart); shift simulation of all 26 on the final netlists passes (17,636 bits) | own checks, top_route_01 |
+| Static IR drop, func | 0.4% bank, 2.0% top | bank 1.95% VDD, 1.66% VSS; top 25.9% VDD, 13.5% VSS | sign-off, bank_eco_01, top_route_01 |
+| Static IR drop, shift | 0.4% bank, 2.0% top | bank 0.297% VDD, 0.253% VSS (own check); top 2.63% VDD, VSS passes | own check shift_power; sign-off, top_route_01 |
+| Power | measured | bank 64.7 mW (all-hit); top 291.5 mW with the banks at 64.7 mW each; shift: bank 3.56 mW (own check), top 23.2 mW | sign-off and own check |
+| Clock skew | 100 ps per domain and phase | clk 605 ps with the shift phase generator, 115 ps without; shift_top 142 ps; others 15 to 75 ps | own check, top_route_01 |
+| Shift phase spacing | at least 1.5 ns | 1,800 ps at SS (least gap) | own check, top_route_01 |
+| Mutants | 26 of 30, 14 of 20 | bank 29/30 and 18/20, top 27/30 and 19/20 | sign-off runs bank_eco_01 and top_route_01 (testbench of 3b3b6ed for the top) |
+| Coverage | 90% of lines and branches | 100% at both levels (bank 441 lines, 206 branches; top 898, 396) | same runs |
 
 ## RTL freeze
 
@@ -59,12 +62,14 @@ The RTL is frozen at commit 2153aef. The top's first clock tree called for
 one change: the miss arbiter now offers `miss_ready` from registers only,
 because one bank's `miss_valid` reached another bank's `miss_ready` in the
 same cycle (setup -199 ps at SS, run top_cts_01); the miss latency went from 8
-to 9 cycles. The bank's RTL is unchanged since 36b6d44, and its setup misses,
-which start at the fill_mshr port, are left to an ECO on the routed bank
-first. Later RTL changes need a reason from a report, a review or a failing
-test. The outlines that 54% bank utilization and the 1.5
-aspect give from the measured areas are in the plan (doc/plan.rst, section
-Measured outlines at RTL freeze).
+to 9 cycles. The bank's RTL is unchanged since 36b6d44; its setup misses,
+which started at the fill_mshr port, were closed by the ECO on the routed
+bank. Later RTL changes need a reason from a report, a review or a failing
+test. The outlines that 54% bank utilization and the 1.5 aspect give from
+the measured areas are in the plan (doc/plan.rst, section Measured outlines
+at RTL freeze). Since the freeze the testbench has changed once: its shift
+run accepts a chain that returns scan_in inverted, which the final netlist's
+chains do because the kit's scan flops have only QN.
 
 ## Status
 
@@ -78,33 +83,39 @@ Closed:
   with its Python reference model; all twelve runs pass at both levels in
   sign-off's bench check, with mutants and 100% line and branch coverage,
   all in CI.
-- The bank routed to GDS with 0 router violations (run bank_route_02), and a
-  full sign-off run of it (bank_signoff_01) in which 24 checks pass,
-  gate-level simulation, equivalence, LVS, DRC and routing among them.
-- Own checks on the routed bank: utilization, plain channels, cells against
-  the estimate, SLVT share, hold buffers and clock skew pass.
+- The bank: routed to GDS (bank_route_02), timing ECO on the routed database
+  (`make bank-eco`, bank_eco_01), and a full sign-off run in which every
+  check passes except the static drop.
+- The top: routed to GDS with 0 router violations (top_route_01), views
+  written one corner a session, and a full sign-off run in both modes in
+  which 24 checks pass, DRC, LVS, routing, equivalence, the RTL comparison,
+  crossings, gate-level simulation, power, bench, coverage and mutants among
+  them.
+- Own checks on the routed levels: chain map and chain lengths, shift
+  simulation through all 26 chains on the final netlists, four-state
+  simulation of the RTL and the final netlist, SLVT share, hold buffers,
+  utilization, outline, plain channels, the bank's cell estimate and shift
+  phase spacing pass.
 
 Open, each listed with its figure in signoff/pending:
 
-- bank timing: setup -11.5 ps and hold -2.9 ps at sign-off, and 33 pins over
-  the slew limit, all on the fill_mshr select; no ECO on the routed bank yet;
-- bank static drop of 1.95% against 0.4%, at the tag SRAMs, which only the
-  core grid's M5 straps feed;
-- the bank's shift-mode power and drop: sign-off's power check compares the
-  top bench's core clock (1.25 ns) with the bank's shift period (10 ns) and
-  does not run;
-- the top's clock tree (run top_cts_01): the own balance
-  (flow/scripts/clock_balance.tcl) brings its sinks within 85 to 110 ps. With
-  the kit's hold delay cells freed after the tree, hold repair finished with
-  4,406 buffers on the 35 um east strip, where global routing then
-  overflowed; on the 55 um strip and the RTL of 2153aef the tree's setup
-  repair started from -1,211 ps on 2,815 endpoints, because placement spread
-  the top's logic over the 63 um north band that the wider outline leaves;
-- the top's routing, GDS, views and sign-off runs, the flat timing, and the
-  own scripts that need the routed top (chain map, shift simulation on the
-  final netlists, four-state simulation of the final netlist, skew and phase
-  spacing);
-- the top's own logic is 2.3 times its planned cell count.
+- top timing and slew: setup -0.9 ps, hold -10.5 ps at FF on 149 endpoints,
+  206 pins over the slew limit. The ECO stage for the top (`make top-eco`)
+  exists, but its first route stopped at a pin without access (DRT-1231)
+  and its second had not finished when these figures were taken;
+- top clock-pin slew at TT: 61 pins over 60 ps, not yet traced;
+- static drop: the bank 1.95% (its SRAMs draw only from the core's M5
+  straps), the top 25.9% with the banks' power, because its grid over the
+  banks and its bump columns (VDD only at x 25 and 125 um) are far too
+  sparse for 291 mW; the top's grid and bump alignment need a redesign;
+- the level check: the top was built and signed off on the bank's views
+  from before the bank's ECO, and moves to the ECO's views in its next run;
+- flat clock skew of 115 ps (605 ps counting the shift phase generator's
+  flops, which the balance leaves out) against 100 ps; the balance's window
+  has to shrink;
+- the bank's shift-mode power does not run in sign-off (a 'tool:' row); the
+  own check shift_power stands in (3.56 mW, 0.297% drop);
+- the top's own logic is 2.7 times its planned cell count.
 
 Known weaknesses of the testbench: seven mutants survive although the bars
 pass. In the bank, the MSHR candidate-pin constant (the five-misses-in-one-set
@@ -114,8 +125,9 @@ the bank's idle flag. In the top, a clock gate's test enable stuck at 0 (it
 shows only while shifting), the writeback chain's turn-taking bit (the
 specification leaves the writeback order free and gives no bound), the PUB's
 in-service flag and the core reset synchronizer's second stage in one PUB
-register. The shift run checks the top's own chains through the retiming
-flops only, since the RTL has no stitched chains.
+register. The shift run at RTL checks the top's own chains through the
+retiming flops only, since the RTL has no stitched chains; the own shift
+simulation covers the stitched chains on the final netlists.
 
 ## Tools
 
@@ -149,17 +161,26 @@ failed` (commit 0348c5c).
 ## Sign-off
 
 `make signoff` runs outside CI. It builds both levels from the committed
-files to GDS (a stage is redone when the content of its inputs changes), the
-bank's views for the top one corner at a time, then runs `signoff run` on
-each level with functional power and drop, the shift mode's power and drop
-as a variant (`-D power=shift -D variant=-shift --only power,ir`), and the project's own checks
-(`python3 signoff/checks/run_all.py`: flat timing, chain map and lengths,
-shift simulation, four-state simulation, SLVT share, hold buffers,
-utilization, outline, channels, cell estimates, clock skew and phase
-spacing). `make handoff` collects GDS, LEF, Liberty per corner, netlist,
-SPEF and constraints of both levels under build/handoff/. Only SIGNOFF PASS
-from `signoff` is signed off; the own checks cover targets that it does not
-measure.
+files to GDS (a stage is redone when the content of its inputs changes),
+runs the bank's timing ECO (`make bank-eco`, a flow variant whose results
+sit in eco/), writes the bank's views for the top one corner at a time, then
+runs `signoff run` on each level with functional power and drop, the shift
+mode's power and drop as a variant (`-D power=shift -D variant=-shift --only
+power,ir`), and the project's own checks (`python3
+signoff/checks/run_all.py`: flat timing, chain map and lengths, shift
+simulation, four-state simulation, SLVT share, hold buffers, utilization,
+outline, channels, cell estimates, clock skew, phase spacing and the bank's
+shift-mode power and drop). `make top-eco` runs the same ECO script on the
+routed top and has not yet completed a run. `make handoff` collects GDS,
+LEF, Liberty per corner, netlist, SPEF and constraints of both levels under
+build/handoff/; it still takes the bank before its ECO, as the top does.
+Only SIGNOFF PASS from `signoff` is signed off; the own checks cover targets
+that it does not measure.
+
+The bank's shift-mode power is a 'tool:' row in signoff/pending: sign-off's
+power check compares the top bench's core clock (1.25 ns) with the bank's
+shift period (10 ns), although the bank's clock pin runs at the 10 ns phase
+in that run. The own check signoff/checks/shift_power.py stands in for it.
 
 ## Layout of the repository
 
