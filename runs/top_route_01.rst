@@ -110,6 +110,18 @@ out, sit at 144 ps, and the other registers, banks' included, spread from
 634 to 749 ps (115 ps). The balance's window of 60 ps plus the banks' own
 55 ps cannot meet 100 ps, so the window has to shrink.
 
+Flat timing (both levels' final netlists, one joined SPEF per corner, the
+bank after its ECO) fails on the path that sign-off saw at -0.9 ps with the
+bank's views::
+
+    FAIL  flat_timing: in ps func SS WNS -20.8 WHS 4.0, shift SS WNS 363.4 WHS 4.0,
+          func FF WNS 314.2 WHS -3.4, shift FF WNS 510.8 WHS -1.1
+
+The six setup endpoints run from u_bank2's b1_line register through the
+bank's rpl_ready output into PUB 2's free map. The top was built and repaired
+against the bank's views from before its ECO, so the next top run, on the
+ECO's views, is where this path has to close.
+
 Top ECO
 -------
 

@@ -36,7 +36,7 @@ figure, are estimates.
 | Core clock, top | 1.25 ns at SS, slack at least 0 | setup -0.9 ps (1 of 15,934 endpoints); hold -10.5 ps at FF (149 endpoints) | sign-off, run top_route_01, flow of 4c52a17 |
 | Shift, 10 ns | slack at SS and FF | bank met; top hold -1.0 ps at FF (2 endpoints) | same runs |
 | Slew, top | 320 ps, clock pins 60 ps at TT | 206 pins over at SS (worst 588 ps); 61 clock pins over (worst 98.8 ps) | run top_route_01 |
-| Flat timing | slack at SS and FF, func and shift | see Status | own check, top_route_01 |
+| Flat timing | slack at SS and FF, func and shift | setup -20.8 ps at SS (6 endpoints, bank 2 into PUB 2's free map); hold -3.4 ps at FF func, -1.1 ps shift; shift setup met | own check, top_route_01 with the bank of bank_eco_01 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, 2153aef |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, 2153aef |
 | Miss latency | at most 10 cycles | 9 | testbench run latency, 2153aef |
@@ -110,6 +110,8 @@ Open, each listed with its figure in signoff/pending:
   sparse for 291 mW; the top's grid and bump alignment need a redesign;
 - the level check: the top was built and signed off on the bank's views
   from before the bank's ECO, and moves to the ECO's views in its next run;
+- flat timing: setup -20.8 ps at SS from bank 2 into PUB 2's free map, and
+  hold -3.4 ps at FF, with the top built on the bank's pre-ECO views;
 - flat clock skew of 115 ps (605 ps counting the shift phase generator's
   flops, which the balance leaves out) against 100 ps; the balance's window
   has to shrink;
