@@ -103,7 +103,8 @@ ECO: chain maps (26 chains of 672 to 688 flops), shift simulation through all
 26 chains on the final netlists (17,636 bits), four-state simulation of RTL
 and final netlist, SLVT share 9.4%, hold buffers 6.51% of the cell area,
 outline 1.4999, plain channels 4.37 um (top) and 0.04 um (bank), bank
-utilization 55.7% and shift phase gaps of at least 1,800 ps pass. The top's
+utilization 55.7%, shift phase gaps of at least 1,800 ps and the bank's
+shift-mode power and drop (3.57 mW, 0.297% against 0.4%) pass. The top's
 cell count (42,830 against 16,000) and the flat clock skew fail: clk spreads
 605 ps because the shift phase generator's flops, which the balance leaves
 out, sit at 144 ps, and the other registers, banks' included, spread from

@@ -50,7 +50,7 @@ figure, are estimates.
 | Scan chains | at most 800 flops, within 10% | 26 chains of 672 to 688 flops (2.4% apart); shift simulation of all 26 on the final netlists passes (17,636 bits) | own checks, top_route_01 |
 | Static IR drop, func | 0.4% bank, 2.0% top | bank 1.95% VDD, 1.66% VSS; top 25.9% VDD, 13.5% VSS | sign-off, bank_eco_01, top_route_01 |
 | Static IR drop, shift | 0.4% bank, 2.0% top | bank 0.297% VDD, 0.253% VSS (own check); top 2.63% VDD, VSS passes | own check shift_power; sign-off, top_route_01 |
-| Power | measured | bank 64.7 mW (all-hit); top 291.5 mW with the banks at 64.7 mW each; shift: bank 3.56 mW (own check), top 23.2 mW | sign-off and own check |
+| Power | measured | bank 64.7 mW (all-hit); top 291.5 mW with the banks at 64.7 mW each; shift: bank 3.57 mW (own check), top 23.2 mW with the banks at 3.56 mW | sign-off and own check |
 | Clock skew | 100 ps per domain and phase | clk 605 ps with the shift phase generator, 115 ps without; shift_top 142 ps; others 15 to 75 ps | own check, top_route_01 |
 | Shift phase spacing | at least 1.5 ns | 1,800 ps at SS (least gap) | own check, top_route_01 |
 | Mutants | 26 of 30, 14 of 20 | bank 29/30 and 18/20, top 27/30 and 19/20 | sign-off runs bank_eco_01 and top_route_01 (testbench of 3b3b6ed for the top) |
@@ -116,7 +116,7 @@ Open, each listed with its figure in signoff/pending:
   flops, which the balance leaves out) against 100 ps; the balance's window
   has to shrink;
 - the bank's shift-mode power does not run in sign-off (a 'tool:' row); the
-  own check shift_power stands in (3.56 mW, 0.297% drop);
+  own check shift_power stands in (3.57 mW, 0.297% drop);
 - the top's own logic is 2.7 times its planned cell count.
 
 Known weaknesses of the testbench: seven mutants survive although the bars
