@@ -157,8 +157,8 @@ The project needs these tools, installed on the machine:
 
 It ends with a line `ci: N passed, N failed`. From a fresh clone with an
 empty build folder, an empty HOME and an empty environment apart from PATH,
-on 6 of this machine's cores, it took 20 min 32 s and ended `ci: 4 passed, 0
-failed` (commit 0348c5c).
+on 6 of this machine's cores, it took about 20 minutes and ended `ci: 4
+passed, 0 failed` (commit 187436a).
 
 ## Sign-off
 
