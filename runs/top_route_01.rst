@@ -133,5 +133,7 @@ minutes at a pin without access point::
     [ERROR DRT-1231] Pin u_pub2.g_chain\[23\].tail_slot\[0\]$_DFF_P_/SE does not have access point
 
 The script now unroutes the nets of such pins and routes again. The second
-attempt routed the whole top again rather than the changed nets, and had
-not finished when this record was written.
+attempt routed the whole top again rather than the changed nets, with
+22,740, 6,038 and 5,488 violations after its first three passes, and was
+stopped in its fourth. No database of the top ECO exists, so nothing of it
+was signed off.
