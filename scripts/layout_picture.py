@@ -1,9 +1,11 @@
 # Layout picture of an OpenROAD database: openroad -python -exit scripts/layout_picture.py DB PNG [HEIGHT]
-import struct
+import os
 import sys
-import zlib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png_writer import write_png  # noqa: E402
 
 COLOURS = {
     "background": (255, 255, 255),
@@ -76,16 +78,4 @@ for bterm in block.getBTerms():
         for shape in bpin.getBoxes():
             fill(shape, "pin", grow=1)
 
-rows = b"".join(b"\x00" + bytes(pixels[y * width:(y + 1) * width]) for y in range(height))
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-with open(sys.argv[2], "wb") as picture:
-    picture.write(b"\x89PNG\r\n\x1a\n")
-    picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)))
-    picture.write(chunk(b"PLTE", b"".join(bytes(COLOURS[name]) for name in PALETTE)))
-    picture.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-    picture.write(chunk(b"IEND", b""))
+write_png(sys.argv[2], pixels, width, height, [COLOURS[name] for name in PALETTE])

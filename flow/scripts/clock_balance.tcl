@@ -1,4 +1,4 @@
-# Clock balance of the top, after the tree is built
+# Clock balance after the tree is built
 
 # The tree builder leaves the top's free branches up to 250 ps ahead of the
 # gated ones, and with its own balancing on it chains delay buffers behind
@@ -12,14 +12,29 @@
 set ::block [ord::get_db_block]
 set ::delay_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_CELL)]
 set ::window $::env(CLOCK_BALANCE_WINDOW)
-set ::bank_spread $::env(CLOCK_BALANCE_BANK_SPREAD)
 
-# Bank insertion delay, from the slow view
-set view [open $::env(BANK_CLOCK_VIEW)]
-set text [read $view]
-close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> ::bank_insertion]} {
-  error "no max_clock_tree_path in $::env(BANK_CLOCK_VIEW)"
+# Pins that share a chain lie within one square of this size. A chain that
+# ended in one BUFx4 for pins 80 um apart gave a 99 ps clock slew at TT
+# (run top_route_01).
+set ::cluster [expr {$::env(CLOCK_BALANCE_CLUSTER) * [$::block getDbUnitsPerMicron]}]
+set ::bank_spread 0
+if {[info exists ::env(CLOCK_BALANCE_BANK_SPREAD)]} {
+  set ::bank_spread $::env(CLOCK_BALANCE_BANK_SPREAD)
+}
+
+# Bank insertion delay, from the slow view (the top only)
+set ::bank_insertion 0
+if {[info exists ::env(BANK_CLOCK_VIEW)]} {
+  set view [open $::env(BANK_CLOCK_VIEW)]
+  set text [read $view]
+  close $view
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> ::bank_insertion]} {
+    error "no max_clock_tree_path in $::env(BANK_CLOCK_VIEW)"
+  }
+}
+set ::skip_pattern ""
+if {[info exists ::env(CLOCK_BALANCE_SKIP)]} {
+  set ::skip_pattern $::env(CLOCK_BALANCE_SKIP)
 }
 
 # Tree from the clock port
@@ -62,7 +77,7 @@ proc output_net {inst} {
 
 proc sink_latency {iterm} {
   set inst [$iterm getInst]
-  if {[string match $::env(CLOCK_BALANCE_SKIP) [$inst getName]]} {
+  if {$::skip_pattern ne "" && [string match $::skip_pattern [$inst getName]]} {
     return ""
   }
   set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
@@ -133,10 +148,10 @@ proc add_chain {net pins count} {
 }
 
 # Delays go in top down. A pin whose latest sink lies below the middle of the
-# window takes the steps that bring it there, short of a whole step, and a
-# bank, whose own registers spread by CLOCK_BALANCE_BANK_SPREAD, is centred
-# in the window the same way. The pins of a net that need
-# the same number of steps share one chain. Chains come out slower than their
+# window takes the number of steps nearest to bringing it there, and a bank,
+# whose own registers spread by CLOCK_BALANCE_BANK_SPREAD, is centred in the
+# window the same way. The pins of a net that need the same number of steps
+# and lie in one square share one chain. Chains come out slower than their
 # steps when they drive many pins, so the target stays that of the first pass
 # and later passes only lift what is still low.
 proc balance_net {net added target step} {
@@ -153,15 +168,23 @@ proc balance_net {net added target step} {
     }
     set count 0
     if {$slack > $aim} {
-      set count [expr {int(($slack - $aim) / $step)}]
+      set count [expr {int(($slack - $aim) / $step + 0.5)}]
+    }
+    # A delay ahead of a partition clock mux would act on clk only and
+    # skew the shift clock's tree, so it goes below the mux.
+    if {[string match *u_mux [[$iterm getInst] getName]]} {
+      set count 0
     }
     if {$count > 0} {
-      dict lappend groups $count $iterm
+      lassign [$iterm getAvgXY] found x y
+      set region [list [expr {int($x / $::cluster)}] [expr {int($y / $::cluster)}]]
+      dict lappend groups [list $count {*}$region] $iterm
     }
     lappend below $iterm $count
   }
   set total 0
-  dict for {count pins} $groups {
+  dict for {key pins} $groups {
+    set count [lindex $key 0]
     add_chain $net $pins $count
     incr total $count
   }

@@ -7,6 +7,9 @@ export SCAN_ENABLE_NET = scan_en
 export BANK_CORE_WIDTH = 149.04
 export BANK_UTILIZATION = 54
 export BANK_CELL_GROWTH = 0.15
+# The height is the plan's measured outline at RTL freeze: 54% of the routed
+# bank's cells, taps and macros, 249 rows
+export BANK_CORE_HEIGHT = 67.23
 export BANK_PIN_CHANNEL = 12.0
 
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl

@@ -3,11 +3,11 @@
 source [file join [file dirname [info script]] .. scripts scan_swap.tcl]
 
 # Outline
-# The width is fixed by the top's column of four banks (BANK_CORE_WIDTH). The
-# height brings cells, taps and macros to BANK_UTILIZATION percent of the
-# core, once the cells have grown by BANK_CELL_GROWTH in placement, the tree
-# and repair. The north edge holds the macro row and the margin is 1.08 um
-# (four rows).
+# The width is fixed by the top's column of four banks (BANK_CORE_WIDTH) and
+# the height by the outline at RTL freeze (BANK_CORE_HEIGHT). The height that
+# would bring the synthesized cells, taps and macros to BANK_UTILIZATION
+# percent, once the cells have grown by BANK_CELL_GROWTH, is printed beside
+# it. The north edge holds the macro row and the margin is 1.08 um (four rows).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -34,7 +34,8 @@ set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
 set height [expr {($grown + $macro_area) / $utilization / $width}]
 set taps [expr {ceil($height / $row) * (2 + floor($width / 25.0))}]
 set height [expr {($grown + $macro_area + $taps * $tap_area) / $utilization / $width}]
-set height [expr {ceil($height / $row) * $row}]
+set estimate [expr {ceil($height / $row) * $row}]
+set height $::env(BANK_CORE_HEIGHT)
 
 set margin 1.08
 set die_width [expr {$width + 2 * $margin}]
@@ -45,5 +46,5 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 puts [format "Bank outline: cells %.0f um2 (%.0f after growth), macros %.0f um2, taps %.0f um2" \
   $cell_area $grown $macro_area [expr {$taps * $tap_area}]]
-puts [format "Bank outline: core %.3f x %.3f um, die %.3f x %.3f um" \
-  $width $height $die_width $die_height]
+puts [format "Bank outline: core %.3f x %.3f um, die %.3f x %.3f um (%.2f um tall at the synthesized cells)" \
+  $width $height $die_width $die_height $estimate]
