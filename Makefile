@@ -10,10 +10,11 @@ FLOW_CPUS ?= 0-7
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 DONT_USE_vce_bank = $(DONT_USE_CELLS)
 DONT_USE_vce_top = $(DONT_USE_CELLS)
+ORFS_vce_top = BANK_VIEWS=$(CURDIR)/$(BANK_VIEWS)
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_$(1))'
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_$(1))' $(ORFS_$(1))
 results = build/$(1)/results/asap7/$(1)/base
 rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
@@ -37,8 +38,8 @@ BANK = vce_bank
 BANK_FLOW = flow/vce_bank
 BANK_SDC = constraints/vce_bank_func.sdc
 BANK_COMMON = $(BANK_FLOW)/config.mk flow/scripts/set_rc.tcl
-BANK_FLOORPLAN = $(BANK_FLOW)/floorplan.mk $(wildcard $(BANK_FLOW)/*.tcl) flow/scripts/scan_swap.tcl
-BANK_TREE = $(BANK_FLOW)/cts.mk $(wildcard flow/scripts/cts_*.tcl)
+BANK_FLOORPLAN = $(BANK_FLOW)/floorplan.mk $(addprefix $(BANK_FLOW)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl) flow/scripts/scan_swap.tcl
+BANK_TREE = $(BANK_FLOW)/cts.mk $(BANK_FLOW)/cts_post.tcl $(wildcard flow/scripts/cts_*.tcl) flow/scripts/clock_balance.tcl
 BANK_ROUTE = $(BANK_FLOW)/route.mk
 
 .PHONY: bank-synth bank-floorplan bank-gp bank-place bank-cts bank-grt bank-route bank-final bank-abstract
@@ -75,24 +76,45 @@ bank-final: bank-route
 	$(call stage,$(BANK),final,route,6_final.gds) --inputs $(BANK_COMMON) $(BANK_ROUTE) \
 		-- $(call orfs,$(BANK)) do-finish do-gds
 
-# Timing ECO on the routed bank, a flow variant of its own (results in eco/)
-BANK_ECO = $(BANK_FLOW)/eco.mk flow/scripts/eco_timing.tcl
+# Timing ECO on a routed level, a flow variant of its own (results in eco/).
+# The repairs run in one session and the route in another, which starts
+# again from the repaired database when the router stops at a pin without
+# access, up to four times.
+eco = bash -c "$(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco && \
+	rm -f build/$(1)/results/asap7/$(1)/eco/6_eco_pins.txt && \
+	for attempt in 1 2 3 4; do $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+	RUN_LOG_NAME_STEM=6_eco_route_\$$attempt && break; test \$$attempt -lt 4 || exit 1; done && \
+	$(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk do-6_report do-gds"
+ECO_SCRIPTS = flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl
+
+BANK_ECO = $(BANK_FLOW)/eco.mk $(ECO_SCRIPTS)
 
 .PHONY: bank-eco
 bank-eco: bank-final
 	$(call stage,$(BANK),eco,final,../eco/6_final.gds) --inputs $(BANK_COMMON) $(BANK_SDC) $(BANK_TREE) $(BANK_ROUTE) $(BANK_ECO) \
-		-- $(call orfs,$(BANK)) DESIGN_CONFIG=$(CURDIR)/$(BANK_FLOW)/eco.mk \
-		run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco do-6_report do-gds
+		-- $(call eco,$(BANK),$(BANK_FLOW))
 
-# Views of the bank for the top, one corner a session, from the routed and
-# extracted bank. CI's early check of the top takes views of the placed bank
-# (BANK_VIEW_SOURCE=3_place), which have ideal clocks and estimated wires.
+# Views of the bank for the top, one corner a session. The routed bank's
+# views come from its ECO result (eco/), which is the bank that the top
+# holds. CI's early check of the top takes views of the placed bank
+# (BANK_VIEW_SOURCE=3_place, in base/), which have ideal clocks and estimated
+# wires.
 BANK_VIEW_SOURCE ?= 6_final
-BANK_VIEW_STAGE = $(if $(filter 6_final,$(BANK_VIEW_SOURCE)),final,place)
+ifeq ($(BANK_VIEW_SOURCE),6_final)
+BANK_VIEW_STAGE = eco
+BANK_VIEW_CONFIG = $(CURDIR)/$(BANK_FLOW)/eco.mk
+BANK_VIEW_FOLDER = eco
+else
+BANK_VIEW_STAGE = place
+BANK_VIEW_CONFIG = $(CURDIR)/$(BANK_FLOW)/config.mk
+BANK_VIEW_FOLDER = base
+endif
+BANK_VIEWS = build/$(BANK)/results/asap7/$(BANK)/$(BANK_VIEW_FOLDER)
 bank-abstract: bank-$(BANK_VIEW_STAGE)
-	$(call stage,$(BANK),abstract,$(BANK_VIEW_STAGE),vce_bank.lef) --inputs $(BANK_COMMON) $(BANK_SDC) flow/scripts/abstract.tcl \
-		-- bash -c "for corner in slow fast typ; do $(call orfs,$(BANK)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
-		VIEW_CORNER=\$$corner CORNERS=\$$corner ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done"
+	$(call stage,$(BANK),abstract,$(BANK_VIEW_STAGE),../$(BANK_VIEW_FOLDER)/vce_bank.lef) --inputs $(BANK_COMMON) $(BANK_SDC) flow/scripts/abstract.tcl \
+		-- bash -c "for corner in slow fast typ; do $(call orfs,$(BANK)) DESIGN_CONFIG=$(BANK_VIEW_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+		VIEW_CORNER=\$$corner CORNERS=\$$corner ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) ABSTRACT_SUPPLY_PIECE=2.7 \
+		RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done"
 
 # Top level
 TOP = vce_top
@@ -100,12 +122,11 @@ TOP_FLOW = flow/vce_top
 TOP_SDC = constraints/vce_top_func.sdc
 # The top's placement depends on the bank's abstract (its LEF), the tree and
 # everything after it on the bank's timing views too.
-BANK_VIEWS = $(call results,$(BANK))
 TOP_COMMON = $(TOP_FLOW)/config.mk flow/scripts/set_rc.tcl $(BANK_VIEWS)/vce_bank.lef
 TOP_TIMING = $(BANK_VIEWS)/vce_bank_slow.lib $(BANK_VIEWS)/vce_bank_fast.lib $(BANK_VIEWS)/vce_bank_typ.lib
 TOP_FLOORPLAN = $(TOP_FLOW)/floorplan.mk $(addprefix $(TOP_FLOW)/,floorplan.tcl macros.tcl pdn.tcl) flow/scripts/scan_swap.tcl
 TOP_TREE = $(TOP_FLOW)/cts.mk $(TOP_FLOW)/cts_post.tcl $(wildcard flow/scripts/cts_*.tcl) flow/scripts/clock_balance.tcl
-TOP_ROUTE = $(TOP_FLOW)/route.mk flow/scripts/final_rc.tcl
+TOP_ROUTE = $(TOP_FLOW)/route.mk $(TOP_FLOW)/route_margin.tcl $(TOP_FLOW)/route_check.tcl flow/scripts/final_rc.tcl
 
 .PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final
 top-synth: bank-abstract
@@ -117,11 +138,11 @@ top-floorplan: top-synth
 		-- $(call orfs,$(TOP)) do-floorplan
 
 top-gp: top-floorplan
-	$(call stage,$(TOP),gp,floorplan,3_3_place_gp.odb) --inputs $(TOP_COMMON) $(TOP_FLOW)/place.mk flow/scripts/scan_stitch.tcl \
+	$(call stage,$(TOP),gp,floorplan,3_3_place_gp.odb) --inputs $(TOP_COMMON) $(TOP_FLOW)/place.mk flow/scripts/scan_stitch.tcl $(TOP_FLOW)/scan_enable.tcl \
 		-- $(call orfs,$(TOP)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 top-place: top-gp
-	$(call stage,$(TOP),place,gp,3_place.odb) --inputs $(TOP_COMMON) $(TOP_FLOW)/place.mk \
+	$(call stage,$(TOP),place,gp,3_place.odb) --inputs $(TOP_COMMON) $(TOP_FLOW)/place.mk $(TOP_FLOW)/fill_repeaters.tcl \
 		-- $(call orfs,$(TOP)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 top-cts: top-place
@@ -141,14 +162,13 @@ top-final: top-route
 	$(call stage,$(TOP),final,route,6_final.gds) --inputs $(TOP_COMMON) $(TOP_ROUTE) \
 		-- $(call orfs,$(TOP)) do-finish do-gds
 
-# Timing ECO on the routed top, a flow variant of its own (results in eco/)
-TOP_ECO = $(TOP_FLOW)/eco.mk flow/scripts/eco_timing.tcl
+# Timing ECO on the routed top
+TOP_ECO = $(TOP_FLOW)/eco.mk $(ECO_SCRIPTS)
 
 .PHONY: top-eco
 top-eco: top-final
 	$(call stage,$(TOP),eco,final,../eco/6_final.gds) --inputs $(TOP_COMMON) $(TOP_TIMING) $(TOP_SDC) $(TOP_TREE) $(TOP_ROUTE) $(TOP_ECO) \
-		-- $(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco.mk \
-		run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco do-6_report do-gds
+		-- $(call eco,$(TOP),$(TOP_FLOW))
 
 # Views of the top for chip integration, one corner a session
 .PHONY: top-abstract handoff
@@ -157,21 +177,12 @@ top-abstract: top-final
 		-- bash -c "for corner in slow fast typ; do $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 		VIEW_CORNER=\$$corner CORNERS=\$$corner ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done"
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist,
-# SPEF and the constraints of both modes
+# Hand-off to chip integration from the final database of each level: the
+# top's GDS with the final bank merged in, netlists, LEF and Liberty, SPEF per
+# corner, SDC per mode, sign-off reports, static drop and the chain map
 HANDOFF = build/handoff
 handoff: bank-abstract top-abstract
-	rm -rf $(HANDOFF)
-	for level in $(BANK) $(TOP); do \
-		mkdir -p $(HANDOFF)/$$level && \
-		cp build/$$level/results/asap7/$$level/base/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
-		cp build/$$level/results/asap7/$$level/base/6_final.v $(HANDOFF)/$$level/$$level.v && \
-		cp build/$$level/results/asap7/$$level/base/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
-		cp build/$$level/results/asap7/$$level/base/$$level.lef $(HANDOFF)/$$level/ && \
-		cp build/$$level/results/asap7/$$level/base/$${level}_slow.lib build/$$level/results/asap7/$$level/base/$${level}_typ.lib \
-			build/$$level/results/asap7/$$level/base/$${level}_fast.lib $(HANDOFF)/$$level/ && \
-		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --bank-views $(BANK_VIEWS) --top-views $(call results,$(TOP))
 
 # Sign-off, outside CI: every level to GDS, a full run of signoff for each
 # (functional power and drop), the shift mode's power and drop as a variant,
@@ -182,6 +193,7 @@ signoff: bank-eco bank-abstract top-final
 	status=0; \
 	signoff run signoff/vce_bank.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/vce_bank.toml -D power=shift -D variant=-shift --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/vce_bank_shift_power || status=1; \
+	$(PYTHON) scripts/bank_shift_power.py || status=1; \
 	signoff run signoff/vce_top.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/vce_top.toml -D power=shift -D variant=-shift --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/vce_top_shift_power || status=1; \
 	$(PYTHON) signoff/checks/run_all.py || status=1; \
@@ -199,13 +211,16 @@ ci-flow: bank-gp
 	signoff run signoff/vce_bank.toml --early $(BANK_GP) || status=1; \
 	exit $$status
 
-# Layout pictures for the documents, drawn from the routed databases
+# Layout pictures for the documents, drawn from the routed databases, and
+# the static drop maps of VDD in the functional mode from the sign-off runs
 PICTURE_HEIGHT = 600
 .PHONY: pictures
 pictures: bank-eco top-final
 	mkdir -p doc/img
 	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(TOP))/6_final.odb doc/img/vce_top.png $(PICTURE_HEIGHT)
 	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(BANK))/../eco/6_final.odb doc/img/vce_bank.png $(PICTURE_HEIGHT)
+	$(PYTHON) scripts/drop_picture.py build/signoff/$(BANK)/ir/VDD.voltage.csv doc/img/vce_bank_drop.png --supply 0.7
+	$(PYTHON) scripts/drop_picture.py build/signoff/$(TOP)/ir/VDD.voltage.csv doc/img/vce_top_drop.png --supply 0.7 --bins 120 --zoom 2
 
 model:
 	$(MAKE) -C model
@@ -236,4 +251,4 @@ ci-bench-top:
 
 ci-early-top:
 	$(MAKE) --no-print-directory top-synth BANK_VIEW_SOURCE=3_place
-	signoff run signoff/vce_top.toml --early $(call results,$(TOP))/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
+	signoff run signoff/vce_top.toml -D bank_views=base --early $(call results,$(TOP))/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early

@@ -16,13 +16,14 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.sv"]
 
-# Hardened bank partition, four copies. Its views come from the bank's own
-# flow and stand for the routed bank once it exists.
+# Hardened bank partition, four copies. Its views are those of the bank
+# after its timing ECO (eco/); CI's early check reads the views of the
+# placed bank with -D bank_views=base.
 [[macro]]
 name = "vce_bank"
-lef = "build/vce_bank/results/asap7/vce_bank/base/vce_bank.lef"
-gds = "build/vce_bank/results/asap7/vce_bank/base/6_final.gds"
-lib = { slow = "build/vce_bank/results/asap7/vce_bank/base/vce_bank_slow.lib", typical = "build/vce_bank/results/asap7/vce_bank/base/vce_bank_typ.lib", fast = "build/vce_bank/results/asap7/vce_bank/base/vce_bank_fast.lib" }
+lef = "build/vce_bank/results/asap7/vce_bank/$bank_views/vce_bank.lef"
+gds = "build/vce_bank/results/asap7/vce_bank/$bank_views/6_final.gds"
+lib = { slow = "build/vce_bank/results/asap7/vce_bank/$bank_views/vce_bank_slow.lib", typical = "build/vce_bank/results/asap7/vce_bank/$bank_views/vce_bank_typ.lib", fast = "build/vce_bank/results/asap7/vce_bank/$bank_views/vce_bank_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -95,44 +96,46 @@ synth = "build/vce_top/results/asap7/vce_top/base/1_2_yosys.v"
 odb = "build/vce_top/results/asap7/vce_top/base/6_final.odb"
 gds = "build/vce_top/results/asap7/vce_top/base/6_final.gds"
 
-# Supply sources: the bumps, 50 um apart from 25 um inside the die, with VDD
-# and VSS in alternate columns (four columns and seven rows on the
-# 223.4 x 335.1 um outline). Each bump feeds the four M9 straps under its
-# 16 um pad.
+# Supply sources: the bumps, 50 um apart in columns at x = 41.692 + 50k um
+# (one over the banks' middle) and rows at y = 25 + 50j um, with VDD where
+# k + j is odd and VSS where it is even. Each 16 um pad covers one whole
+# 5.25 um M9 strap of its own net, 3.125 um west of its column for VDD and
+# east of it for VSS, and is given as three points along that strap.
 [power]
 sources.VDD = [
-  ["M9", 19.0, 25.0], ["M9", 23.0, 25.0], ["M9", 27.0, 25.0], ["M9", 31.0, 25.0],
-  ["M9", 19.0, 75.0], ["M9", 23.0, 75.0], ["M9", 27.0, 75.0], ["M9", 31.0, 75.0],
-  ["M9", 19.0, 125.0], ["M9", 23.0, 125.0], ["M9", 27.0, 125.0], ["M9", 31.0, 125.0],
-  ["M9", 19.0, 175.0], ["M9", 23.0, 175.0], ["M9", 27.0, 175.0], ["M9", 31.0, 175.0],
-  ["M9", 19.0, 225.0], ["M9", 23.0, 225.0], ["M9", 27.0, 225.0], ["M9", 31.0, 225.0],
-  ["M9", 19.0, 275.0], ["M9", 23.0, 275.0], ["M9", 27.0, 275.0], ["M9", 31.0, 275.0],
-  ["M9", 19.0, 325.0], ["M9", 23.0, 325.0], ["M9", 27.0, 325.0], ["M9", 31.0, 325.0],
-  ["M9", 119.0, 25.0], ["M9", 123.0, 25.0], ["M9", 127.0, 25.0], ["M9", 131.0, 25.0],
-  ["M9", 119.0, 75.0], ["M9", 123.0, 75.0], ["M9", 127.0, 75.0], ["M9", 131.0, 75.0],
-  ["M9", 119.0, 125.0], ["M9", 123.0, 125.0], ["M9", 127.0, 125.0], ["M9", 131.0, 125.0],
-  ["M9", 119.0, 175.0], ["M9", 123.0, 175.0], ["M9", 127.0, 175.0], ["M9", 131.0, 175.0],
-  ["M9", 119.0, 225.0], ["M9", 123.0, 225.0], ["M9", 127.0, 225.0], ["M9", 131.0, 225.0],
-  ["M9", 119.0, 275.0], ["M9", 123.0, 275.0], ["M9", 127.0, 275.0], ["M9", 131.0, 275.0],
-  ["M9", 119.0, 325.0], ["M9", 123.0, 325.0], ["M9", 127.0, 325.0], ["M9", 131.0, 325.0],
+  ["M9", 38.567, 69.75], ["M9", 38.567, 75.00], ["M9", 38.567, 80.25],
+  ["M9", 38.567, 169.75], ["M9", 38.567, 175.00], ["M9", 38.567, 180.25],
+  ["M9", 38.567, 269.75], ["M9", 38.567, 275.00], ["M9", 38.567, 280.25],
+  ["M9", 88.567, 19.75], ["M9", 88.567, 25.00], ["M9", 88.567, 30.25],
+  ["M9", 88.567, 119.75], ["M9", 88.567, 125.00], ["M9", 88.567, 130.25],
+  ["M9", 88.567, 219.75], ["M9", 88.567, 225.00], ["M9", 88.567, 230.25],
+  ["M9", 88.567, 319.75], ["M9", 88.567, 325.00], ["M9", 88.567, 330.25],
+  ["M9", 138.567, 69.75], ["M9", 138.567, 75.00], ["M9", 138.567, 80.25],
+  ["M9", 138.567, 169.75], ["M9", 138.567, 175.00], ["M9", 138.567, 180.25],
+  ["M9", 138.567, 269.75], ["M9", 138.567, 275.00], ["M9", 138.567, 280.25],
+  ["M9", 188.567, 19.75], ["M9", 188.567, 25.00], ["M9", 188.567, 30.25],
+  ["M9", 188.567, 119.75], ["M9", 188.567, 125.00], ["M9", 188.567, 130.25],
+  ["M9", 188.567, 219.75], ["M9", 188.567, 225.00], ["M9", 188.567, 230.25],
+  ["M9", 188.567, 319.75], ["M9", 188.567, 325.00], ["M9", 188.567, 330.25],
 ]
 sources.VSS = [
-  ["M9", 69.0, 25.0], ["M9", 73.0, 25.0], ["M9", 77.0, 25.0], ["M9", 81.0, 25.0],
-  ["M9", 69.0, 75.0], ["M9", 73.0, 75.0], ["M9", 77.0, 75.0], ["M9", 81.0, 75.0],
-  ["M9", 69.0, 125.0], ["M9", 73.0, 125.0], ["M9", 77.0, 125.0], ["M9", 81.0, 125.0],
-  ["M9", 69.0, 175.0], ["M9", 73.0, 175.0], ["M9", 77.0, 175.0], ["M9", 81.0, 175.0],
-  ["M9", 69.0, 225.0], ["M9", 73.0, 225.0], ["M9", 77.0, 225.0], ["M9", 81.0, 225.0],
-  ["M9", 69.0, 275.0], ["M9", 73.0, 275.0], ["M9", 77.0, 275.0], ["M9", 81.0, 275.0],
-  ["M9", 69.0, 325.0], ["M9", 73.0, 325.0], ["M9", 77.0, 325.0], ["M9", 81.0, 325.0],
-  ["M9", 169.0, 25.0], ["M9", 173.0, 25.0], ["M9", 177.0, 25.0], ["M9", 181.0, 25.0],
-  ["M9", 169.0, 75.0], ["M9", 173.0, 75.0], ["M9", 177.0, 75.0], ["M9", 181.0, 75.0],
-  ["M9", 169.0, 125.0], ["M9", 173.0, 125.0], ["M9", 177.0, 125.0], ["M9", 181.0, 125.0],
-  ["M9", 169.0, 175.0], ["M9", 173.0, 175.0], ["M9", 177.0, 175.0], ["M9", 181.0, 175.0],
-  ["M9", 169.0, 225.0], ["M9", 173.0, 225.0], ["M9", 177.0, 225.0], ["M9", 181.0, 225.0],
-  ["M9", 169.0, 275.0], ["M9", 173.0, 275.0], ["M9", 177.0, 275.0], ["M9", 181.0, 275.0],
-  ["M9", 169.0, 325.0], ["M9", 173.0, 325.0], ["M9", 177.0, 325.0], ["M9", 181.0, 325.0],
+  ["M9", 44.817, 19.75], ["M9", 44.817, 25.00], ["M9", 44.817, 30.25],
+  ["M9", 44.817, 119.75], ["M9", 44.817, 125.00], ["M9", 44.817, 130.25],
+  ["M9", 44.817, 219.75], ["M9", 44.817, 225.00], ["M9", 44.817, 230.25],
+  ["M9", 44.817, 319.75], ["M9", 44.817, 325.00], ["M9", 44.817, 330.25],
+  ["M9", 94.817, 69.75], ["M9", 94.817, 75.00], ["M9", 94.817, 80.25],
+  ["M9", 94.817, 169.75], ["M9", 94.817, 175.00], ["M9", 94.817, 180.25],
+  ["M9", 94.817, 269.75], ["M9", 94.817, 275.00], ["M9", 94.817, 280.25],
+  ["M9", 144.817, 19.75], ["M9", 144.817, 25.00], ["M9", 144.817, 30.25],
+  ["M9", 144.817, 119.75], ["M9", 144.817, 125.00], ["M9", 144.817, 130.25],
+  ["M9", 144.817, 219.75], ["M9", 144.817, 225.00], ["M9", 144.817, 230.25],
+  ["M9", 144.817, 319.75], ["M9", 144.817, 325.00], ["M9", 144.817, 330.25],
+  ["M9", 194.817, 69.75], ["M9", 194.817, 75.00], ["M9", 194.817, 80.25],
+  ["M9", 194.817, 169.75], ["M9", 194.817, 175.00], ["M9", 194.817, 180.25],
+  ["M9", 194.817, 269.75], ["M9", 194.817, 275.00], ["M9", 194.817, 280.25],
 ]
 
 [vars]
 power = "func"
 variant = ""
+bank_views = "eco"

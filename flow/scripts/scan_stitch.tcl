@@ -1,4 +1,4 @@
-# Scan stitching by placement: POST_GLOBAL_PLACE_SKIP_IO_TCL, or openroad -exit scan_stitch.tcl with SCAN_STITCH_IN and SCAN_STITCH_OUT
+# Scan stitching by placement: POST_GLOBAL_PLACE_SKIP_IO_TCL (by region, POST_GLOBAL_PLACE_TCL), or openroad -exit scan_stitch.tcl with SCAN_STITCH_IN and SCAN_STITCH_OUT
 
 if {[info exists ::env(SCAN_STITCH_IN)]} {
   read_db $::env(SCAN_STITCH_IN)
@@ -6,6 +6,8 @@ if {[info exists ::env(SCAN_STITCH_IN)]} {
 
 namespace eval scan_stitch {
   variable enable
+  variable repeaters 0
+  variable nets {}
 }
 
 proc scan_stitch::env {name default} {
@@ -165,8 +167,10 @@ proc scan_stitch::port_position {bterm core edge} {
 }
 
 # Serpentine through one stripe in an even number of lanes, starting and
-# ending at the side that holds the chain's ends
-proc scan_stitch::serpentine {items along across from_high reverse_lanes} {
+# ending at the side that holds the chain's ends. Lanes of equal width, or
+# with balanced set, of equal counts, which keeps a lane whose rows a macro
+# halo cuts short from running empty along the macro.
+proc scan_stitch::serpentine {items along across from_high reverse_lanes {balanced 0}} {
   set count [llength $items]
   if {$count == 0} {
     return {}
@@ -194,9 +198,17 @@ proc scan_stitch::serpentine {items along across from_high reverse_lanes} {
   }
 
   set keyed {}
+  if {$balanced} {
+    set items [lsort -real -index $across $items]
+  }
+  set rank 0
   foreach item $items {
     set c [expr {[lindex $item $across] - $low_across}]
     set index [expr {min($lanes - 1, int($c * $lanes / ($width + 1)))}]
+    if {$balanced} {
+      set index [expr {$rank * $lanes / $count}]
+    }
+    incr rank
     if {$reverse_lanes} {
       set index [expr {$lanes - 1 - $index}]
     }
@@ -211,6 +223,114 @@ proc scan_stitch::serpentine {items along across from_high reverse_lanes} {
     lappend order [lindex $entry 2]
   }
   return $order
+}
+
+# Side of the macro column that holds a point: 0 west, 1 north, 2 east,
+# 3 south. A point over the column takes the nearest side.
+proc scan_stitch::side {x y column} {
+  lassign $column left bottom right top
+  if {$x < $left} {
+    return 0
+  }
+  if {$x > $right} {
+    return 2
+  }
+  if {$y > $top} {
+    return 1
+  }
+  if {$y < $bottom} {
+    return 3
+  }
+  set gaps [list [expr {$x - $left}] [expr {$top - $y}] [expr {$right - $x}] [expr {$y - $bottom}]]
+  return [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+}
+
+# Whether the box spanned by two points overlaps the column
+proc scan_stitch::crosses {x0 y0 x1 y1 column} {
+  lassign $column left bottom right top
+  return [expr {max($x0, $x1) > $left && min($x0, $x1) < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top}]
+}
+
+# Corners of the column, clearance beyond it, that a hop from a to b passes
+# on its shorter way round: none where the hop's box misses the column.
+# Corner i lies between side i and the next side.
+proc scan_stitch::detour {a b column core clearance} {
+  lassign $column left bottom right top
+  lassign $a ax ay
+  lassign $b bx by
+  set from [side $ax $ay $column]
+  set to [side $bx $by $column]
+  if {$from == $to || ![crosses $ax $ay $bx $by $column]} {
+    return {}
+  }
+  set west [expr {$left - $clearance}]
+  set east [expr {$right + $clearance}]
+  set north [expr {$top + $clearance}]
+  set south [expr {$bottom - $clearance}]
+  set corners [list [list $west $north] [list $east $north] [list $east $south] [list $west $south]]
+  set best {}
+  set shortest 1e18
+  foreach way {1 -1} {
+    set route {}
+    set side $from
+    while {$side != $to} {
+      set corner [expr {$way == 1 ? $side : ($side + 3) % 4}]
+      lappend route [lindex $corners $corner]
+      set side [expr {($side + $way + 4) % 4}]
+    }
+    set length 0
+    set inside 1
+    foreach from_point [concat [list $a] $route] to_point [concat $route [list $b]] {
+      set length [expr {$length + abs([lindex $to_point 0] - [lindex $from_point 0]) + abs([lindex $to_point 1] - [lindex $from_point 1])}]
+    }
+    foreach point $route {
+      lassign $point x y
+      if {$x <= [$core xMin] || $x >= [$core xMax] || $y <= [$core yMin] || $y >= [$core yMax]} {
+        set inside 0
+      }
+    }
+    if {$inside && $length < $shortest} {
+      set shortest $length
+      set best $route
+    }
+  }
+  return $best
+}
+
+# Repeater sites: every corner, and no two sites further apart than span
+proc scan_stitch::repeater_sites {corners span} {
+  set sites [lrange $corners 0 0]
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set steps [expr {max(1, int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $span)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      lappend sites [list [expr {$x0 + ($x1 - $x0) * $step / $steps}] [expr {$y0 + ($y1 - $y0) * $step / $steps}]]
+    }
+  }
+  return $sites
+}
+
+# Repeaters from a net through the given sites; returns the last net
+proc scan_stitch::repeat {net sites} {
+  variable repeaters
+  variable nets
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [env SCAN_JUNCTION_BUFFER BUFx4f_ASAP7_75t_R]]
+  foreach site $sites {
+    set name scan_junction_[incr repeaters]
+    set inst [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation {*}$site
+    $inst setPlacementStatus PLACED
+    if {$site ne [lindex $sites end]} {
+      lappend nets $output
+    }
+    set net $output
+  }
+  return $net
 }
 
 # Partition
@@ -245,8 +365,9 @@ foreach inst [$block getInsts] {
 
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> k] || [$bterm getNet] eq "NULL"} continue
-  set gate [scan_stitch::driver [$bterm getNet]]
-  if {$gate eq "NULL"} continue
+  set gate [scan_stitch::source [$bterm getNet]]
+  if {[lindex $gate 0] ne "iterm"} continue
+  set gate [lindex $gate 1]
   set found {}
   foreach iterm [[$gate getInst] getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -394,38 +515,135 @@ foreach inst $body {
   }
 }
 
-# Stripes of equal size, matched to the chains in order along the edge
 set total [llength $body]
 set extra [expr {$mode eq "flops" ? 2 : 0}]
-set items [lsort -real -index $across $items]
-set keyed {}
-foreach end $ends {
-  lappend keyed [list [expr {[lindex $end 1 $across] + [lindex $end 2 $across]}] $end]
-}
-set ends {}
-foreach entry [lsort -real -index 0 $keyed] {
-  lappend ends [lindex $entry 1]
-}
-
-set position 0
-set placed 0
 set order [dict create]
-for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
-  set goal [expr {round(double($total) * ($stripe + 1) / $chain_count)}]
-  set members {}
-  while {$position < [llength $items] && ($placed < $goal || $stripe == $chain_count - 1)} {
-    set item [lindex $items $position]
-    lappend members $item
-    incr placed [llength [lindex $item 2]]
-    incr position
+set junctions [dict create]
+set region_macros [scan_stitch::env SCAN_REGION_MACROS ""]
+if {$region_macros eq ""} {
+  # Stripes of equal size, matched to the chains in order along the edge
+  set items [lsort -real -index $across $items]
+  set keyed {}
+  foreach end $ends {
+    lappend keyed [list [expr {[lindex $end 1 $across] + [lindex $end 2 $across]}] $end]
   }
-  set end [lindex $ends $stripe]
-  set reverse [expr {[lindex $end 1 $across] > [lindex $end 2 $across]}]
-  set flops {}
-  foreach item [scan_stitch::serpentine $members $along $across $from_high $reverse] {
-    lappend flops {*}[lindex $item 2]
+  set ends {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend ends [lindex $entry 1]
   }
-  dict set order [lindex $end 0] $flops
+
+  set position 0
+  set placed 0
+  for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
+    set goal [expr {round(double($total) * ($stripe + 1) / $chain_count)}]
+    set members {}
+    while {$position < [llength $items] && ($placed < $goal || $stripe == $chain_count - 1)} {
+      set item [lindex $items $position]
+      lappend members $item
+      incr placed [llength [lindex $item 2]]
+      incr position
+    }
+    set end [lindex $ends $stripe]
+    set reverse [expr {[lindex $end 1 $across] > [lindex $end 2 $across]}]
+    set flops {}
+    foreach item [scan_stitch::serpentine $members $along $across $from_high $reverse] {
+      lappend flops {*}[lindex $item 2]
+    }
+    dict set order [lindex $end 0] $flops
+  }
+} else {
+  # Regions round the macro column
+  # The chains run through the west strip, the north band, the east strip and
+  # a south band in that order, and through each region in the order that
+  # leads on to the next. A chain's part in one region is a serpentine of its
+  # own from the north and back. This needs the cells where they will stay,
+  # after global placement.
+  set column {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $region_macros} continue
+    set box [$inst getBBox]
+    if {$column eq {}} {
+      set column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $column left bottom right top
+    set column [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+      [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+  }
+  if {$column eq {}} {
+    error "no instance of $region_macros to order the scan chains around"
+  }
+  set keyed {}
+  foreach item $items {
+    lassign $item x y
+    set region [scan_stitch::side $x $y $column]
+    lappend keyed [list $region [expr {$region == 3 ? -$x : $x}] $item]
+  }
+  set items {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend items [list [lindex $entry 0] [lindex $entry 2]]
+  }
+
+  # Chain ends in the same order, so that the first chains get the ends
+  # nearest the west strip
+  set keyed {}
+  foreach end $ends {
+    set x [expr {([lindex $end 1 0] + [lindex $end 2 0]) / 2}]
+    set y [expr {([lindex $end 1 1] + [lindex $end 2 1]) / 2}]
+    set region [scan_stitch::side $x $y $column]
+    lappend keyed [list $region [expr {$region == 3 ? -$x : $x}] $end]
+  }
+  set ends {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ends [lindex $entry 2]
+  }
+
+  # A hop that would cross the column goes round it through repeaters at its
+  # corners, 4 um out and clear of the 2.16 um halo without rows, and at most
+  # 50 um apart between them.
+  set dbu [$block getDbUnitsPerMicron]
+  set clearance [expr {round(4.0 * $dbu)}]
+  set span [expr {round(50.0 * $dbu)}]
+
+  set position 0
+  set placed 0
+  set index 0
+  foreach end $ends {
+    lassign $end k start finish
+    incr index
+    set goal [expr {round(double($total) * $index / $chain_count)}]
+    set parts {}
+    while {$position < [llength $items] && ($placed < $goal || $index == $chain_count)} {
+      lassign [lindex $items $position] region item
+      if {![llength $parts] || [lindex $parts end 0] != $region} {
+        lappend parts [list $region {}]
+      }
+      set members [lindex $parts end 1]
+      lappend members $item
+      lset parts end 1 $members
+      incr placed [llength [lindex $item 2]]
+      incr position
+    }
+    set flops {}
+    set last $start
+    foreach part $parts {
+      lassign $part region members
+      set route [scan_stitch::serpentine $members 1 0 1 [expr {$region == 3}] 1]
+      set first [lindex $route 0]
+      set corners [scan_stitch::detour $last [lrange $first 0 1] $column $core $clearance]
+      if {[llength $corners]} {
+        dict set junctions [lindex $first 2 0] [scan_stitch::repeater_sites $corners $span]
+      }
+      foreach item $route {
+        lappend flops {*}[lindex $item 2]
+      }
+      set last [lrange [lindex $route end] 0 1]
+    }
+    set corners [scan_stitch::detour $last $finish $column $core $clearance]
+    if {[llength $corners]} {
+      dict set junctions end,$k [scan_stitch::repeater_sites $corners $span]
+    }
+    dict set order $k $flops
+  }
 }
 
 # Lengths and balance, counting the retiming flops at both ends
@@ -471,9 +689,15 @@ foreach k $chains {
   }
 
   foreach inst $flops {
+    if {[dict exists $junctions $inst]} {
+      set previous [scan_stitch::repeat $previous [dict get $junctions $inst]]
+    }
     scan_stitch::check_enable $inst
     scan_stitch::shift_from $inst $previous
     set previous [scan_stitch::output_net $inst]
+  }
+  if {[dict exists $junctions end,$k]} {
+    set previous [scan_stitch::repeat $previous [dict get $junctions end,$k]]
   }
   set last [lindex $flops end]
 
@@ -519,8 +743,20 @@ foreach k $chains {
   lappend report [join [list $k "scan_in\[$k\]" "scan_out\[$k\]" $clock $length $parity $first_name $last_name] "\t"]
 }
 
+# The repeaters' nets are dont_touch, so that repair keeps the repeaters. The
+# repeaters themselves are not: the resizer stops with an error where a net
+# that it buffers has a dont_touch load.
+foreach net $scan_stitch::nets {
+  $net setDoNotTouch 1
+}
+
 # Report
-puts "Scan stitch: $chain_count chains on $clock, $shortest to $longest flops, from the $side edge"
+if {$region_macros eq ""} {
+  puts "Scan stitch: $chain_count chains on $clock, $shortest to $longest flops, from the $side edge"
+} else {
+  puts "Scan stitch: $chain_count chains on $clock, $shortest to $longest flops, by region round\
+    $region_macros, [dict size $junctions] hops round it through $scan_stitch::repeaters repeaters"
+}
 if {[info exists ::env(REPORTS_DIR)] || [info exists ::env(SCAN_CHAIN_REPORT)]} {
   set path [scan_stitch::env SCAN_CHAIN_REPORT [file join [scan_stitch::env REPORTS_DIR .] scan_chains.tsv]]
   set stream [open $path w]

@@ -3,7 +3,7 @@
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(PROJECT)/flow/vce_top
 FAKERAM_VIEWS := $(FLOW_HOME)/platforms/asap7
-BANK_VIEWS := $(PROJECT)/build/vce_bank/results/asap7/vce_bank/base
+BANK_VIEWS ?= $(PROJECT)/build/vce_bank/results/asap7/vce_bank/eco
 
 export PLATFORM = asap7
 export DESIGN_NAME = vce_top

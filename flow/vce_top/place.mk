@@ -9,9 +9,13 @@ export PLACE_DENSITY = 0.60
 # logic stays beside the banks' east pins and global routing still converges.
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# The top's own chains run between the scan retiming flops, and are stitched
-# by location once the cells have a first place.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
+# The top's own chains run between the scan retiming flops. Once global
+# placement is done they are stitched by region round the bank column, and
+# the scan enable tree is built (scan_enable.tcl). The fill broadcast gets
+# its repeaters ahead of repair.
+export SCAN_REGION_MACROS = vce_bank
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_enable.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/fill_repeaters.tcl
 
 # Repair aims 20% under the slew limit. Without a margin it counted seven long
 # nets into bank pins (fill data, crossbar outputs, pend_free) as repaired
