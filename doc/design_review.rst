@@ -9,6 +9,17 @@ R1 to R7 and M1 come from that review, and S1 to S4 from a second reading of the
 fixed plan. Results are those of the testbench at both levels and of the
 models (make model) on the current commit; a check not made yet says so.
 
+Rows T1 to T7 come from a later round that reviewed five changes made after
+the plan's review, working from the requirements and the specification alone:
+an ``MSHR_DEPTH`` of 24, the release answer of 0 while a replay of the chain is
+in B0, victim reads in allocation order, an invalid way chosen first, and the
+PUB signalling empty again after an answer of 0. Their results are those of
+the top-level testbench on commit a811615, together with a probe of the bank
+ports and the directed tests named in the rows, run on the same RTL. The
+bank-level testbench and the models were not run in that round. T4 found no
+fault, and the fixes of the other rows are proposals that the specification
+does not carry yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 10 28 16 8
@@ -164,5 +175,146 @@ models (make model) on the current commit; a check not made yet says so.
        credits.
      - resets run, protocol model
      - bench passes; protocol model passes
+   * - T1
+     - With 24 MSHRs every worked case held. The five MSHR bits of
+       ``mem_req_tag`` and of the bank's MSHR ports cover 24, 24 chains of two
+       slots leave 80 of the 128 PUB slots, admission with all 24 busy stops
+       crossbar updates and still lets replays in, and 24 MSHRs in VICTIM wait
+       for a writeback buffer that drains without any request. The plan's
+       section Admission still says that a bank has 16 MSHRs, and the 17 misses
+       of R3 no longer fill the MSHR file.
+     - unclear specification
+     - Admission says 24, as Cells and area now does. The R3 case becomes
+       ``MSHR_DEPTH`` + 4 misses, which the review run already sends.
+     - review run (``MSHR_DEPTH`` + 4 misses to distinct sets of bank 1),
+       sweep run (``MSHR_DEPTH`` - 2 misses in every bank, then a pend on
+       each), ordering run (bank 1 out of MSHRs behind a lane head)
+     - bench passes
+   * - T2
+     - The last replay R of chain 3 is taken in cycle 100 and is in B0 in
+       cycle 101 with no same-vertex wait, and the PUB signals empty in 101 as
+       the release rule allows. The rule refuses only for a replay "held there
+       by the same-vertex wait", and the interface says "still waits at the bank
+       input", so a bank built to the text answers 1 and frees MSHR 3 at the
+       end of 101. R's B1 lookup in 102 then finds no MSHR (C13), and if MSHR 3
+       is allocated again in 102, R is reduced into the new line. The worked
+       example of the same section answers 0.
+     - unclear specification
+     - The bank answers 0 for any replay of the chain in B0, held or not. The
+       parenthesis goes from the protocol chapter's rule, and the interface
+       reads "or a replay of the chain is in B0". The RTL is safe as it stands,
+       because its PUB signals empty two cycles after the last replay is taken,
+       when an unheld replay has left B0.
+     - every run with a miss, through its data checks. The text's case is not
+       reached at the top's ports, so it is not covered there. A directed test
+       needs a PUB that signals one cycle after the take.
+     - bench passes. At the bank ports, the directed tests of this round
+       (720 misses to bank 0 among them) gave 97 answers of 0 without a pend
+       and random seed 1 gave 133, each after ``rpl_ready`` had dropped behind
+       the taken replay, and none for an unheld replay. In the directed tests
+       ``rpl_ready`` dropped although no two updates shared a vertex, which the
+       cycle conventions do not explain (not traced).
+   * - T3
+     - MSHR 5 is released with e = 103, so its answer of 1 arrives in cycle 104
+       and the MSHR is free from 104. A miss in B3 in 104 may take MSHR 5 and
+       present a first pend for it in that same cycle. The PUB returns chain 5
+       to IDLE only when it sees the answer, and a first pend is expected only
+       for an IDLE chain, so the order of the two within the cycle is not
+       given.
+     - unclear specification
+     - The PUB applies an answer of 1 before a first pend of the same MSHR in
+       one cycle. The other choice is that a released MSHR is allocated no
+       earlier than e + 2, which is what the RTL was seen to do.
+     - not covered. The earliest first pend of a released MSHR seen at the bank
+       ports came one cycle after its answer (ordering run, random seed 1).
+       Directed test: hold the fills of ``MSHR_DEPTH`` - 2 misses to distinct
+       sets of bank 0, miss on line A of bank 0 and return its fill alone, and
+       offer misses to new lines of bank 0 on every lane in every cycle from
+       A's last fill beat on. Expected: one request per line, no tag reused
+       while it is outstanding, and every value correct after a flush.
+     - not run
+   * - T4
+     - No case failed. Worked were a victim's own line missing again behind
+       its eviction (the second MSHR's request waits for its own victim read,
+       which follows the first MSHR's read of the line, and then for the
+       line's last credit), a chain of three in which each MSHR's line is the
+       victim of the one before, the head MSHR waiting up to six cycles for
+       older hits to its way while a younger one is ready, the head waiting
+       for the writeback buffer with credits held, a hit in every B3 slot after
+       the miss, a flush, which starts with no MSHR active, and a core reset,
+       which clears the order.
+     - none
+     - none needed
+     - ordering run (protocol cases 3 and 5), review run (victims against
+       older hits, writeback credits at zero). The hit stream is not covered.
+       Directed test: cache eight lines of bank 0 in sets 8 to 15 and four
+       lines of set 5 in order, stream hits to the eight lines on lane 0 for
+       1,500 cycles, and offer a fifth line of set 5 on lane 1 after 200.
+       Expected: its request leaves while the stream runs.
+     - bench passes. The hit stream test gave the request 17 cycles after the
+       miss, with the stream still running.
+   * - T5
+     - After a flush every way of set 3 is invalid. A miss to line A is in B2
+       in cycle 10 and allocates way 0 at the end of cycle 11. A miss to line E
+       of the same set is one cycle behind, and its B1 lookup in cycle 10 reads
+       way 0 as invalid and without an MSHR. The B2 bypass says only that a
+       match with an allocation in B3 or B4 "removes a hit and the way's
+       validity", which leaves way 0 invalid and free in E's view, so the
+       invalid-first rule picks way 0 again and two MSHRs own one way.
+     - unclear specification
+     - The B2 bypass also counts the way of an allocation in B3 or B4 of the
+       same set as a way with an active MSHR for the victim choice, as the
+       admission rule already counts it.
+     - sweep run (four lanes miss on four lines of one cold set in one cycle),
+       review run (five misses to one set). Directed test: after a flush, miss
+       on two lines of one set at gaps of 0 to 3 cycles, then on two more, then
+       update all four. Expected: no request for the last four updates, and
+       correct values after a flush.
+     - bench passes; the directed test passes
+   * - T6
+     - The interface counts an invalid way among the conditions of an
+       uncontended miss. A set has no invalid way again from its fourth fill
+       until a flush, so nearly every miss of a warm cache has a valid victim,
+       and the requirement's 10 cycles make no exception for it. The request
+       then leaves only after the victim read, one cycle after B3 at the
+       earliest, so the specification allows 10 or 11 cycles and gives no
+       figure. A lone miss on a full set of an idle engine sent its request 16
+       cycles after the west edge, against 9 with an invalid way. The bank
+       presented its first pend 5 edges after the west edge, raised
+       ``wb_valid`` at 11 and ``miss_valid`` at 12.
+     - breaks a requirement's figure
+     - The interface gives the latency with a valid victim and holds it to
+       10. The victim is then read in the miss's own B3 cycle when no older
+       update to its way is in B4 to B8, and the request is offered at the
+       next edge. That gives 10 and uses the spare cycle of the plan's latency
+       table.
+     - not covered, since the latency run misses only in sets with invalid
+       ways. Directed test: for each bank and lane, bring four lines of one
+       set into the cache in order, wait 20 idle cycles, and offer a fifth
+       line of that set with every credit available. Expected:
+       ``mem_req_valid`` with its line at most 10 edges after the edge that
+       takes the update, and the first line written back.
+     - directed test fails: 16 cycles in all 16 bank and lane cases
+   * - T7
+     - Worked were an answer of 0 for a pend in B3 (the pend is appended and
+       replayed before the next signal), for a pend decided in B2 (its pend
+       appears in e + 1 and is counted), for a replay in B0 (no pend follows,
+       and the next signal finds the replay in B2), for a replay held two
+       cycles by the same-vertex wait (two answers of 0 at most), and one vertex
+       sent in every cycle while its chain replays (released after the first
+       round of replays). None failed. The rule leaves open whether the
+       answer's own cycle e + 1 counts as an answer outstanding. A PUB that
+       signals again in e + 1 while the answer there is 1 sends
+       ``rpl_empty_valid`` for a released MSHR. Its second answer of 1 then
+       frees the chain's reserved slot twice, or meets a first pend of a new
+       miss to that MSHR in the same cycle (T3).
+     - unclear specification
+     - An answer is outstanding from the cycle of ``rpl_empty_valid`` through
+       the cycle of ``rpl_release_valid``, so the PUB signals again at e + 2 at
+       the earliest, as in the worked example.
+     - every run with a miss; ordering run (protocol case 1, one vertex in
+       every cycle while its chain replays)
+     - bench passes. At the bank ports the PUB never signalled in an answer
+       cycle, and it signalled again two or more cycles after each answer of 0.
 
 The pipeline and protocol models run with ``make model``.

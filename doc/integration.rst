@@ -2,45 +2,48 @@ Dunsmuir-VCE integration notes
 ==============================
 
 Dunsmuir-VCE is delivered as one hardened block, ``vce_top``, with its four
-bank partitions placed inside. The chip sees only the top's pins: the update
-lanes on the west edge, the memory fabric's channels at mid-height of the east
-edge, and the clocks, resets, AXI4-Lite registers and test ports on the north
-edge. The ports and their protocols are specified in Dunsmuir-VCE interface.
-These notes list what the chip must provide around them and what it gets back.
+bank partitions (``u_bank0`` to ``u_bank3`` of ``vce_bank``) placed inside.
+The chip sees only the top's pins: the update lanes on the west edge, the
+memory fabric's channels at mid-height of the east edge, and the clocks,
+resets, AXI4-Lite registers and test ports on the north edge. The ports and
+their protocols are specified in Dunsmuir-VCE interface. These notes give
+what the chip must provide around the block, and what the hand-off views
+contain and leave out.
 
 Clocks
 ------
 
-``clk`` is the core clock and runs at 800 MHz in both modes. The engine is
-signed off with 40 ps of setup uncertainty in ``func`` and 300 ps in
-``shift``, and the clock's jitter at the pin must fit within it.
+``clk`` is the core clock. It runs at 800 MHz in both modes, in test mode
+too, because the shift clocks are made from it. The block is signed off with
+40 ps of setup uncertainty on ``clk`` in ``func`` and 300 ps on the shift
+clocks in ``shift``, and 10 ps of hold uncertainty in both, so the jitter of
+``clk`` at the pin must fit within these.
 
 ``clk_axi_phase`` comes from the chip's 400 MHz divider. It is high in the
 ``clk`` cycle that ends on a rising edge of the chip's 400 MHz clock, and the
-engine uses it to gate ``clk`` into ``clk_axi``. The engine's AXI ports
-are then in step with the chip's 400 MHz clock. The signal must toggle in each
-``clk`` cycle whenever the AXI ports are used, and it must keep toggling while
-``rst_n`` or ``axi_rst_n`` is asserted, because the AXI domain keeps its clock
-through a core reset and synchronizes its own reset on ``clk_axi``. The divider
-must therefore not be held by the engine's core reset.
-
-In test mode ``scan_clk`` must be exactly one eighth of ``clk`` and locked to
-it, high for four ``clk`` periods and low for four, with both of its edges
-within 0.3 ns of a rising ``clk`` edge at the pins. The engine samples
-``scan_clk`` on the falling ``clk`` edges, 0.625 ns from the aligned edges,
-without a synchronizer, and the other 0.325 ns of that half-period go to the
-sampling flop and to the routes of both clocks to it (an estimate until the
-generator is placed). The simplest source is the chip's
-PLL with ``scan_clk`` as its reference. The duty cycle of ``clk`` must be
-between 40% and 60% in test mode, because the shift phases are made from both
-of its edges and an error in its high time shortens every other gap between
-phases.
+block uses it to gate ``clk`` into ``clk_axi``, so the AXI4-Lite ports run in
+step with the chip's 400 MHz clock. It must toggle in every ``clk`` cycle
+whenever the AXI ports are used, and it must keep toggling while ``rst_n`` or
+``axi_rst_n`` is asserted, because the AXI domain keeps its clock through a
+core reset and synchronizes its own reset on ``clk_axi``. The divider must
+therefore not be reset by the block's core reset.
 
 Shift clocks
 ~~~~~~~~~~~~
 
-The engine makes five shift clocks from ``scan_clk``. Each has the period and
-duty cycle of ``scan_clk``, and each rises a fixed time after its rising edge,
+In test mode the TAP must provide ``scan_clk`` at exactly one eighth of
+``clk`` and locked to it. It is high for four ``clk`` periods and low for
+four, and both of its edges must lie within 0.3 ns of a rising ``clk`` edge at
+the pins. The simplest source is the chip's PLL with ``scan_clk`` as its
+reference. ``clk`` keeps running at 800 MHz for the whole test session, and
+its duty cycle must stay between 40% and 60%, because the shift phases are
+made from both of its edges and an error in its high time shortens every
+other gap between phases.
+
+The block samples ``scan_clk`` on the falling ``clk`` edge that follows each
+aligned rising edge by 0.625 ns, and steps it down a chain of flops on both
+``clk`` edges. This gives five shift clocks. Each has the period and the
+50% duty cycle of ``scan_clk`` and rises a fixed time after its rising edge,
 before the insertion delay of its own tree.
 
 ================  ============================  ====================
@@ -53,166 +56,319 @@ Shift clock       Registers                     After ``scan_clk``
 ``shift_bank3``   ``u_bank3``                   8.125 ns
 ================  ============================  ====================
 
-A capture cycle clocks the partitions once each, in this order.
+The phases follow each other at 1.875 ns (three ``clk`` half-periods), and
+the gap from ``shift_bank3`` to the next period's ``shift_top`` is 2.5 ns, so
+every gap is above the required 1.5 ns at any corner. The least gap measured
+on the routed top, tree delays included, was 1,800 ps at SS (run
+top_route_01). A capture cycle clocks the partitions once each, in the order
+of the table. The derivation is in Dunsmuir-VCE plan, section Shift phases and
+gaps.
 
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and may be asserted
-and released in any order and independently. Each must be held for at least the
-minimum length given in Dunsmuir-VCE interface, section Resets, and the clock
-of its domain must run while it is asserted. For ``axi_rst_n`` that means
-``clk`` and ``clk_axi_phase``.
+``rst_n`` and ``axi_rst_n`` are asynchronous and active low. They may be
+asserted and released in any order and independently. Each is synchronized
+inside by two flops of its own domain, so the clocks of its domain must run
+while it is asserted.
 
-The memory fabric must reset its port to the engine with ``rst_n``. It
+==============  ===================  ====================================
+Reset           Minimum length       Clocks that must run
+==============  ===================  ====================================
+``rst_n``       32 ``clk`` cycles    ``clk``
+``axi_rst_n``   16 ``clk`` cycles    ``clk`` and ``clk_axi_phase``
+==============  ===================  ====================================
+
+These are the lengths of Dunsmuir-VCE interface, section Resets, which also
+gives what each reset clears and when the ready outputs rise again. The
+reset ports reach only the first stage of their synchronizers, within one
+``clk`` period of the pin, and have no hold requirement.
+
+The memory fabric must reset its port to the block with ``rst_n``. It
 discards all outstanding requests and fills, restores its credit counts, and
 must have finished when ``rst_n`` rises.
 
 Memory fabric
 -------------
 
-The three east channels carry no ready signal, so the engine relies on the
-fabric for these rules:
+The three east channels carry no ready signal. Every transfer (a request or a
+beat) needs one credit, and every one-cycle pulse on a credit port returns
+one. After every core reset both ends start from the initial counts of
+Dunsmuir-VCE interface, section Credits, which are 8 requests, 8 writeback
+beats and 4 fill beats. The block relies on the fabric for these rules:
 
-* It starts with the initial credit counts of Dunsmuir-VCE interface, section
-  Credits, after every core reset, and never holds more.
-* It sends a fill beat only while it holds a fill credit.
+* It never holds more credits than the initial count.
 * It returns a request credit once it has taken the request.
 * It returns a writeback credit only once the beat is visible to every later
   request of that line, and returns writeback credits in the order of the
   beats.
-* It sends a fill only for a request that it has received, exactly once, as two
-  beats (first, then last) carrying the request's tag. Beats of different fills
-  may interleave.
+* It sends a fill beat only while it holds a fill credit. The block returns a
+  fill credit when it has moved the beat from its fill buffer into a bank.
+* It sends a fill only for a request that it has received, exactly once, as
+  two beats (first, then last) carrying the request's tag. Beats of different
+  fills may interleave.
 * It resets its port with ``rst_n`` as described above.
 
 The request and writeback channels may be independent inside the fabric. The
-engine never requests a line whose writeback is unfinished.
+block never requests a line whose writeback is unfinished, that is, whose last
+writeback credit has not returned, and the two beats of one writeback leave in
+consecutive transfers.
 
 Test access
 -----------
 
 ``test_mode`` is held at 1 for a whole test session and at 0 otherwise. In
-``func`` the test inputs are constants and ``scan_out`` is 0.
+``func`` the test inputs, ``scan_clk`` included, must be held low, and
+``scan_out`` is 0.
 
-The engine retimes all ``scan_in`` and ``scan_en`` on ``shift_bank3`` and all
-``scan_out`` on ``shift_top``. Both inputs are therefore delayed by the same one
-``scan_clk`` period, and the tester can drive them as for a direct chain. Each
-chain has one retiming bit at each end, and the chain map gives the length of
-each chain with both bits counted. A chain of L bits is loaded in L ``scan_clk``
-periods with ``scan_en`` high, and one period with ``scan_en`` low captures.
+The block has 26 chains, 10 in the top's own logic and 4 in each bank, each
+between its own ``scan_in`` and ``scan_out`` bit. It retimes every ``scan_in``
+and ``scan_en`` on ``shift_bank3`` and every ``scan_out`` on ``shift_top``.
+Both inputs are therefore delayed by the same one ``scan_clk`` period, and the
+tester can drive them as for a direct chain. A chain of L bits is loaded in L
+``scan_clk`` periods with ``scan_en`` high, and one period with ``scan_en`` low
+captures.
 
 ``scan_in`` and ``scan_en`` must be stable from 4 ns after a rising edge of
 ``scan_clk`` until the next rising edge. ``scan_out`` settles at most 6 ns
 after a rising edge, so the tester can strobe it in the last 4 ns before the
-next one. The functional ports are timed in ``shift`` against ``shift_top``
-with their functional budgets, so the chip may drive them from its own scan
-chains during a test.
+next one.
+
+The kit's scan flops have only an inverting output, so a chain may return
+``scan_in`` inverted. The chain map gives each chain's length with both
+retiming bits counted, and its parity. On the routed top of run
+top_route_01 the chains hold 672 to 688 bits. The map that comes with the
+views is generated from the delivered database and is the one to use.
+
+=================  ==============================================================
+Column             Contents
+=================  ==============================================================
+``chain``          chain number, the bit of ``scan_in`` and ``scan_out``
+``partition``      ``top`` or the bank instance whose flops the chain holds
+``phase``          shift clock of the chain's flops
+``length``         bits from ``scan_in`` to ``scan_out``, retiming bits included
+``parity``         1 where ``scan_out`` returns ``scan_in`` inverted
+``bank_scan_in``,  the bank pins through which a bank chain passes
+``bank_scan_out``
+``in_phase``,      shift clocks of the retiming bits at the two ends
+``out_phase``
+=================  ==============================================================
 
 Port timing
 -----------
 
-Each budget is the part of the clock period that lies outside the engine. It
-counts from the mean arrival of the clock at the engine's registers, so the
-chip must add the engine's insertion delay, which the Liberty view will give.
-The minimum delay is 0 on all ports, each port is timed with a
-BUFx4_ASAP7_75t_R driver and a 5 fF load, and hold is signed off at SS and FF
-in both modes.
+Each budget is the part of the clock period that lies outside the block. It
+counts from the mean arrival of the clock at the block's registers, so the
+clock insertion delay is the block's own and the Liberty view includes it in
+its arcs. The minimum delay is 0 on every port. Every port is timed with a
+BUFx4_ASAP7_75t_R driver and a 5 fF load, and setup and hold are signed off
+at SS and FF in both modes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 34 12 17 17
+   :widths: 20 30 14 12 12 12
 
    * - Interface
      - Ports
      - Clock
      - Input
      - Output
+     - Modes
    * - update lanes
      - ``up_valid``, ``up_data``, ``up_ready``
      - ``clk``
      - 500 ps
      - 750 ps
+     - both
    * - line requests
      - ``mem_req_*``
      - ``clk``
      - 600 ps
      - 650 ps
+     - both
    * - fills
      - ``mem_fill_*``
      - ``clk``
      - 600 ps
      - 650 ps
+     - both
    * - writebacks
      - ``mem_wb_*``
      - ``clk``
      - 600 ps
      - 650 ps
+     - both
    * - registers
      - ``axi_*``
      - ``clk_axi``
      - 1,250 ps
      - 1,250 ps
+     - both
    * - AXI phase
      - ``clk_axi_phase``
      - ``clk``
      - 500 ps
      -
-   * - resets
-     - ``rst_n``, ``axi_rst_n``
-     - none
-     - asynchronous
-     -
+     - both
    * - test
      - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
      - ``scan_clk``
      - 4 ns
      - 4 ns
+     - ``shift``
+   * - resets
+     - ``rst_n``, ``axi_rst_n``
+     - none
+     - asynchronous
+     -
+     - both
 
-The budgets of ``up_ready`` and ``clk_axi_phase`` are derived in Dunsmuir-VCE
-plan, section Port budgets.
+In ``shift`` the functional ports keep their budgets against ``shift_top``,
+which clocks the top's own registers, so the chip may drive them from its own
+scan chains during a test. The budgets of ``up_ready`` and ``clk_axi_phase``
+are derived in Dunsmuir-VCE plan, section Port budgets.
 
 Placement and supply
 --------------------
 
-The outline is planned at 215 by 323 um and joins the locked limits at RTL
-freeze. The block uses every metal layer (signals on M1 to M7, power on M8 and
-M9), so chip routing must go around it.
+The outline is 223.4 by 335.1 um, 1.5 times as tall as wide. The update pins
+are on the west edge and the east channels at mid-height of the east edge,
+on M4 and M6, and the north pins on M5 and M7. The block uses every metal
+layer, with signals on M1 to M7 and power alone on M8 and M9, and its LEF
+view obstructs all of them over the whole outline, so chip routing must go
+around it.
 
-The block has one VDD and one VSS, both always on. Its grid ends in M9 straps
-under bumps at 50 um pitch over the whole outline, in columns that alternate
-between VDD and VSS. On the planned outline that is four columns of six bumps.
-The chip must place the block so that its bump grid falls on these straps. The
-engine's static drop is signed off from the bumps inward, banks included, and
-the chip's own drop above the bumps is not part of it.
+The block has one VDD and one VSS, both always on. It is fed from bumps alone.
+The bumps stand on a 50 um grid that covers the whole outline, and VDD and VSS
+alternate along both the rows and the columns, so every bump's four
+neighbours are of the other rail. The chip must place its bumps on exactly
+these sites. Their coordinates are the supply sources of the top's sign-off
+configuration (the sources of its power table), and the M9 straps beneath them
+are the VDD and VSS pins of the LEF view.
+
+The static drop is signed off from the bumps inward, banks included, and the
+chip's own drop above the bumps is not part of it. The limit is 3% per rail
+at 1.25 times the power of each workload, which is 2.4% at the power itself.
+A bank takes 0.8% of it, measured from its M6 supply pins, and the top 1.6%,
+from the bumps to the bank pins and its own cells, since the drops of the two
+levels add. The workloads are the all-hit stream at four updates per cycle
+(``func``) and a load of random data through every chain (``shift``). In
+``func`` every 128x64 SRAM counts at 1.5 mW and every 32x46 SRAM at 0.6 mW,
+and in ``shift`` each counts at 0.1 mW.
+
+The figures measured so far are listed below, at the typical corner
+(0.7 V). The top's figures count each bank at the power of its own run, since
+the bank's views carry no power. They all rest on the SRAM power figures
+above, so they are estimates, and the top's predate the redesign of its grid
+and bump pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 12 12 10 32
+
+   * - Level
+     - Mode
+     - Power
+     - Drop VDD
+     - Drop VSS
+     - Limit
+     - Run
+   * - bank
+     - ``func``
+     - 64.7 mW
+     - 1.95%
+     - 1.66%
+     - 0.8%
+     - bank_eco_01, sign-off
+   * - bank
+     - ``shift``
+     - 3.57 mW
+     - 0.297%
+     - 0.253%
+     - 0.8%
+     - own check shift_power on the database of bank_eco_01
+   * - top, banks included
+     - ``func``
+     - 291.5 mW
+     - 25.9%
+     - 13.5%
+     - 1.6%
+     - top_route_01, sign-off, banks at 64.7 mW
+   * - top, banks included
+     - ``shift``
+     - 23.2 mW
+     - 2.63%
+     - 1.26%
+     - 1.6%
+     - top_route_01, sign-off, banks at 3.56 mW
 
 Hand-off views
 --------------
 
-The Makefile builds the views from the final routed database.
+``make handoff`` collects the views from the final database of each level
+(the bank after its timing ECO, and the top after its own ECO once that has
+run) into build/handoff/. It fails, naming what is missing, when a view or
+report is absent, older than its database, or from a sign-off run that judged
+another database.
 
-================  ==========================================================
-View              Contents
-================  ==========================================================
-GDS               ``vce_top`` with its four bank instances and the macros
-LEF               outline, pins, obstructions and supply straps of
-                  ``vce_top``
-Liberty           timing model of ``vce_top`` for each mode, at SS and FF
-netlist           Verilog of ``vce_top`` and ``vce_bank`` after scan insertion
-SPEF              parasitics of both levels at each corner
-SDC               one file for each mode, ``func`` and ``shift``
-chain map         for each chain, its ports, partition, shift clock, length
-                  and flop order
-reports           timing for each mode and corner, static IR drop for each mode
-================  ==========================================================
+=====================================  ===================================================
+File                                   Contents
+=====================================  ===================================================
+vce_top/vce_top.gds                    layout of ``vce_top`` with the final bank merged
+                                       into its four instances
+vce_top/vce_top.lef                    outline, pins, obstructions on every layer, and
+                                       the M9 supply straps as VDD and VSS pins
+vce_top/vce_top_{slow,typ,fast}.lib    timing model at SS (0.63 V, 100 C), TT (0.7 V,
+                                       25 C) and FF (0.77 V, 0 C)
+vce_top/vce_top.v                      netlist after scan insertion, with the banks as
+                                       instances of ``vce_bank``
+vce_top/vce_top_{SS,TT,FF}.spef        extracted parasitics of the top, banks excluded
+vce_top/vce_top_{func,shift}.sdc       constraints of each mode
+vce_bank/                              the same views of the bank
+chains/vce_top_chains.csv, .txt        chain map of the block, and of the bank alone
+                                       in chains/vce_bank_chains.csv
+LEVEL/reports/timing/                  worst setup and hold paths of each mode at SS
+                                       and FF, from the sign-off run
+LEVEL/reports/ir/                      static drop of each rail in each mode
+summary.txt                            sources, worst slacks, power and drop against
+                                       the limits (also at 1.25 times the power), and
+                                       the chain count
+SHA256SUMS                             checksums of every file
+=====================================  ===================================================
 
-Timing at the macro pins rests on the kit's typical-only SRAM Liberty, derated
-by 10%, so the Liberty view and the timing reports are estimates at those pins.
+To time the block flat, read both netlists, link ``vce_top``, and read the
+top's SPEF and the bank's SPEF once for each bank instance under its path.
 
-Not yet available
------------------
+What the views model and leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No run has been made yet. The outline, the pin positions, the bump count, the
-insertion delays, the power, the IR drop and the chain lengths in these notes
-are estimates from the plan, and their figures will come from later runs. The
-number of scan chains is fixed after the first synthesis.
+The Liberty views are written from the routed and extracted database, one
+corner per session, with the functional constraints and undriven ports. They
+model ``func`` only. Their arcs refer to ``clk``, apart from those of
+``scan_out`` from ``test_mode``, and hold the clock tree's insertion delay,
+which the clock pin also gives as its tree path. The AXI4-Lite
+ports have their arcs on ``clk`` too, since ``clk_axi`` is a gated branch of
+it inside, so the chip times them as paths of its 400 MHz clock, two ``clk``
+periods long. The test ports' arcs are those of the functional mode, and
+``scan_clk`` has none. Shift timing is given by the rules under Test access
+and is checked by the block's own sign-off in ``shift``. The views carry no
+power.
+
+The kit's SRAM macros have a typical Liberty view only, which is used at every
+corner with twice the derate of the logic (10%). Every arc that passes an SRAM
+pin, in the Liberty views and in the timing reports, is therefore an
+estimate. The kit has no layout for these macros, so the GDS holds them as
+empty cells and sign-off's DRC and LVS take them as their LEF pins.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are the same extraction. The top's timing reports time the banks through
+their Liberty views, not flat. The power figures come from activity without
+cell delays, so glitch power is left out.
+
+Status
+------
+
+The block is not yet signed off. The open items and their latest figures are
+listed in the README's section Status. The drop figures above, the chain
+lengths and the least phase gap come from the runs named beside them and will
+change with the next routed top, while the rules in these notes stay.

@@ -429,8 +429,8 @@ on M4 and M6. The top's west and east pins are on M4 and M6, and its north pins
 on M5 and M7. A bank routes and carries its supply on M1 to M6, and its grid
 ends in M6 straps, which are its supply pins. The top routes signals on M1 to
 M7. Its M7 straps land on the bank straps, and M8 and M9 carry power only. M9
-straps run under the bump columns. Bumps are at 50 um pitch over the whole
-outline, and the columns alternate between VDD and VSS.
+straps form a dense mesh under the bumps. Bumps are at 50 um pitch over the
+whole outline, with VDD and VSS alternating along both rows and columns.
 
 Sizes and margins
 -----------------
@@ -442,11 +442,12 @@ RTL freeze.
 Cells and area
 ~~~~~~~~~~~~~~
 
-We plan 24,000 cells in a bank and 16,000 in the top's own logic, which is
-40,000 unique cells and 112,000 as placed. At an average of 0.145 um2 a cell
-with scan, plus 15% for the clock tree and repair, a cell takes 0.167 um2. The
-macro footprints in the kit's LEF are 102 um2 (32x46, 6.08 by 16.8 um) and
-281 um2 (128x64, 8.36 by 33.6 um).
+Our first estimate was 24,000 cells in a bank and 16,000 in the top's own
+logic, which is 40,000 unique cells and 112,000 as placed. At an average of
+0.145 um2 a cell with scan, plus 15% for the clock tree and repair, a cell
+takes 0.167 um2. The macro footprints in the kit's LEF are 102 um2 (32x46,
+6.08 by 16.8 um) and 281 um2 (128x64, 8.36 by 33.6 um). The outlines below
+were first derived from these areas.
 
 =================  ===========  ============  ============
 Item               Bank         Top's own     As placed
@@ -456,9 +457,95 @@ macros             2,452 um2    1,124 um2     10,932 um2
 total              6,454 um2    3,792 um2     29,608 um2
 =================  ===========  ============  ============
 
-``MSHR_DEPTH`` moves the bank's size most. It is 16 now and may go anywhere from
-8 to 24 after the first synthesis, to bring a bank nearest 24,000 cells. The
-cell limit of each level is twice its estimate.
+``MSHR_DEPTH`` moves the size of both levels most, a bank's through its MSHR
+file and the top's through the PUBs' chains. The first estimate assumed 16.
+It is now 24, the top of the accepted range of 8 to 24, which brings a bank
+nearest 24,000 cells (17,102 synthesized and 21,037 routed, run bank_eco_01).
+
+The top's own logic came to 35,411 cells in its first synthesis and 42,830
+after its route, so we now estimate it from its state. The table counts the
+bits of state in the RTL and the cells of the synthesized netlist. A cell is
+counted with the registers or macros that it feeds, and a cell that feeds
+several units is shared among them.
+
+===========================  =====  ======  ===========
+Unit                         Bits   Cells   Cells a bit
+===========================  =====  ======  ===========
+PUB chains                   2,304  11,133  4.8
+PUB free maps                544    5,974   11.0
+PUB append and replay        520    5,849   11.2
+fill broadcast               1,331  3,462   2.6
+writeback chains             993    3,324   3.3
+lanes                        556    762     1.4
+crossbar                     312    2,472   7.9
+miss arbiter                 84     1,112   13.2
+AXI4-Lite registers          189    1,037   5.5
+test and clock control       66     169     2.6
+flush control                23     117     5.1
+total                        6,922  35,411  5.1
+===========================  =====  ======  ===========
+
+Each MSHR has 24 bits of chain state in its PUB, which are the head and tail
+slots (7 bits each), the chain's state (2 bits), three flags and its entry in
+the replay queue (5 bits). A free map is 128 slot bits and an 8-bit count.
+The fill broadcast holds an input register, three queued beats and the head
+register, each a 256-bit beat with its tag, and the writeback chains hold
+three 256-bit stages and four line records. The miss arbiter's row includes
+the writeback line lookup, whose compares feed its hold register.
+
+The PUBs hold 3,368 of the bits and take 6.8 cells a bit, because every
+chain's head and tail are selected by an MSHR number, every chain compares
+the MSHR of each pend, and the free map has four write ports and two 128-bit
+find-first encoders. Each MSHR therefore costs the top 96 bits and about 460
+cells. The wide data registers of the fill, writeback and lane paths take 1.4
+to 3.3 cells a bit.
+
+The flow then removes the synthesis buffers and adds cells of its own:
+
+========================================================  =======
+Step                                                      Cells
+========================================================  =======
+synthesized                                               35,411
+synthesis buffers and tie cells removed                   -2,393
+hold buffers                                              +4,096
+clock tree, with the delay buffers of its balance         +2,609
+repair buffers                                            +1,843
+port buffers                                              +928
+tie cells on the unused inputs of the PUB macros          +336
+routed (run top_route_01)                                 42,830
+========================================================  =======
+
+More than half of the hold buffers (2,183) delay the west update inputs and
+the east fill inputs, whose minimum input delay of 0 ps meets the insertion
+delay of the clock tree at their registers. We therefore estimate the top's
+own logic at 43,000 cells routed. The routed cells cover 6,470 um2 (0.151 um2
+a cell) and their taps 179 um2, against 2,668 um2 in the first estimate.
+
+The first estimate of 16,000 came to three cells for each of the 5,300 flops
+that section Scan chains expects in the top, and it was wrong in three ways.
+It counted the PUBs at about 2,100 flops, where they have 2,592 at 16 MSHRs
+and 3,368 at 24. It took three cells a bit throughout, which holds for the
+data registers but not for the PUBs, the crossbar or the miss arbiter. And it
+left out the 7,419 cells that the flow adds after synthesis, a sixth of the
+routed count.
+
+===============  ===============  ==========  ==========
+Level            First estimate   Corrected   Routed
+===============  ===============  ==========  ==========
+bank, each       24,000           24,000      21,037
+top's own        16,000           43,000      42,830
+as placed        112,000          139,000     126,978
+===============  ===============  ==========  ==========
+
+As placed, the corrected estimate is 139,000 cells against the requirements'
+"about 112,000". The routed design has 126,978, which is 13% more than
+112,000, because the top's own logic is 26,830 cells above its first
+estimate and the four banks together only 11,852 below theirs. The own cell
+check compares each level's routed count with its estimate, 24,000 and
+43,000, and accepts a quarter either way. The cell limit of each level was
+set at twice its first estimate, and the top's stays at 32,000. Sign-off
+holds the synthesized count within 1.5 times the limit (48,000), which the
+top's 35,411 cells meet.
 
 Bank outline
 ~~~~~~~~~~~~
@@ -508,7 +595,9 @@ Outline of the top
 The width is 15 + 2 + 161 + 2 + 35 = 215 um and the height is 4 x 74 + 3 x 2 +
 21 = 323 um, which is 1.50 times the width. The outline of 69,445 um2 is 43%
 filled by cells and macros. The bump array at 50 um pitch gives four columns of
-six bumps on it, 12 for each rail.
+six bumps on it, 12 for each rail. The measured outline takes four columns of
+seven (section Measured outlines at RTL freeze and the top's power grid
+script).
 
 Measured outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,13 +664,26 @@ IR drop
 ~~~~~~~
 
 Static drop is proportional to the current, so the 3% allowed at 1.25 times the
-workload power is 3 / 1.25 = 2.4% at that power. We give 0.4% to a bank,
-measured from its M6 supply pins, and 2.0% to the top, from the bumps to the
-bank pins and to the cells of the top. We expect a block fed at its M6 pins
-at this density to drop about 0.2%, so the bank's share is twice that estimate.
-The top's share covers the bump spacing, and it holds only if sign-off models
-each bump as feed points along the M9 strap under its pad rather than as a
-single point.
+workload power is 3 / 1.25 = 2.4% at that power. We give 0.8% to a bank,
+measured from its M6 supply pins, and 1.6% to the top, from the bumps to the
+bank pins and to the cells of the top. The two add, because a bank's pins sit
+at whatever voltage the top's grid delivers to them.
+
+The split rests on the measured power. The routed bank draws 64.7 mW on the
+all-hit workload (run bank_eco_01), which over its 151.2 by 67.5 um die is
+6.3 W/mm2. With each bank at that power, the top draws 291.5 mW in all (run
+top_route_01), or 3.9 W/mm2 over its 223.4 by 335.1 um die. Before the first
+route we expected 1.2 to 1.6 W/mm2, and a drop of about 0.2% in a block fed
+at its M6 pins, and we gave a bank twice that (0.4%) and the top the other
+2.0%. The bank's power density turned out about four times our figure and
+the top's about three times. The bank's expected drop grows with its density
+to about 0.8%, which is now its whole share. We take that from the top's
+share rather than keep a margin in the bank, because a bank's current climbs
+four via levels from the rails and from the SRAM pins on M4, on layers that
+it shares with its signals. The top gives M8 and M9 wholly, and M7 over the
+banks largely, to power, so it can add metal where the banks' current
+enters. The top's share holds only if sign-off models each bump as feed
+points along the M9 strap under its pad rather than as a single point.
 
 ==================  ============  ===========  ===========  ===========
 Macro               Count         func, each   func, all    shift, all
@@ -595,9 +697,12 @@ In ``func`` the workload is the all-hit stream at four updates per cycle, with
 every 128x64 macro counted as active, PUBs included. That puts 13.2 mW of macro
 power in a bank and 6.0 mW in the PUB macros. In ``shift`` the workload
 is a load of random data with 0.1 mW on each macro. The macros alone give
-58.8 mW over 0.069 mm2 (0.85 W/mm2), and with the logic we expect 1.2 to
-1.6 W/mm2. The logic's share is an estimate until the workload run gives its
-activity.
+58.8 mW over 0.069 mm2 (0.85 W/mm2). The kit's SRAM views, however, carry
+the internal power of their clock pins (1.345 pJ an edge on each of rclk and
+wclk), about 4.4 mW a macro on the workload, and sign-off adds the figures
+above to it. Of a bank's 64.8 mW, 57.6 mW is its SRAMs (run bank_route_03),
+so it is the SRAMs that we underestimated, and the added figures count part
+of their power twice. The drop figures therefore err on the high side.
 
 Shift phases and gaps
 ~~~~~~~~~~~~~~~~~~~~~

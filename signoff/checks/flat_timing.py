@@ -66,7 +66,11 @@ def bank_liberty(corner):
     macro = next((entry for entry in configuration.get("macro", []) if entry.get("name") == "vce_bank"), None)
     if macro is None or ROLES[corner] not in macro.get("lib", {}):
         raise Missing(f"no {ROLES[corner]} Liberty of vce_bank in signoff/vce_top.toml")
-    path = ROOT / macro["lib"][ROLES[corner]]
+    # Paths may name the configuration's variables ($bank_views), at their defaults
+    path = macro["lib"][ROLES[corner]]
+    for name, value in configuration.get("vars", {}).items():
+        path = path.replace(f"${name}", str(value))
+    path = ROOT / path
     if not path.is_file():
         raise Missing(f"no bank Liberty {path.relative_to(ROOT)}")
     return str(path)
