@@ -25,6 +25,7 @@ top_cts_01 (55 um strip)    top    tree        -473 (tree)   .            .     
 top_place_03                top    global      -1.9 (GR)     .            repaired    0         .      .          0a6d040
 bank_eco_01                 bank   sign-off    +2.9          0            +6.1        0         0      .          a372248
 top_route_01                top    sign-off    -0.9          -0.9         -10.5       0         0      .          4c52a17
+bank_route_03               bank   sign-off    +21.3         0            +3.7        0         0      5,416      179b0a4
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 
 The record of each run is in the file of its name.

@@ -158,12 +158,22 @@ def check_channels(widest):
     item("channels", not plain, f"no plain channel over {widest:g} um" if not plain else "; ".join(plain[:3]))
 
 
-def check_utilization(target, tolerance):
-    used = sum(area(inst.getBBox()) for inst in block.getInsts() if inst.isPlaced()
-               and inst.getMaster().getType() not in ("CORE_SPACER",) and not inst.getMaster().isFiller())
-    share = 100.0 * used / area(core)
+def check_utilization(target, tolerance, growth):
+    """Share of the core once the placed cells have grown as the outline allows, against the target."""
+    cells, fixed = 0, 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not inst.isPlaced() or master.getType() == "CORE_SPACER" or master.isFiller():
+            continue
+        if master.isBlock() or master.getType() in ("CORE_WELLTAP", "ENDCAP"):
+            fixed += area(inst.getBBox())
+        else:
+            cells += area(inst.getBBox())
+    placed = 100.0 * (cells + fixed) / area(core)
+    share = 100.0 * (cells * (1.0 + growth) + fixed) / area(core)
     item("utilization", abs(share - target) <= tolerance,
-         f"{share:.1f}% of the core in cells, taps and macros, target {target:g} +/- {tolerance:g}")
+         f"{share:.1f}% of the core in cells, taps and macros once the cells have grown by {100 * growth:g}% "
+         f"({placed:.1f}% as placed), target {target:g} +/- {tolerance:g}")
 
 
 # Scan
@@ -253,7 +263,7 @@ def source(net, inverters=False):
 
 
 if level == "vce_bank":
-    check_utilization(float(settings["BANK_UTILIZATION"]), 4.0)
+    check_utilization(float(settings["BANK_UTILIZATION"]), 4.0, float(settings["BANK_CELL_GROWTH"]))
     check_halos(round(float(settings["MACRO_ROWS_HALO_X"]) * dbu))
     check_channels(12.0)
     check_pins([(["upd_*"], "west"), (["*"], "east")])
