@@ -275,18 +275,18 @@ and bump pattern.
      - Run
    * - bank
      - ``func``
-     - 64.7 mW
-     - 1.95%
-     - 1.66%
+     - 64.8 mW
+     - 0.59%
+     - 0.63%
      - 0.8%
-     - bank_eco_01, sign-off
+     - bank_route_03, sign-off
    * - bank
      - ``shift``
-     - 3.57 mW
-     - 0.297%
-     - 0.253%
+     - 3.60 mW
+     - 0.090%
+     - 0.096%
      - 0.8%
-     - own check shift_power on the database of bank_eco_01
+     - own check shift_power on the database of bank_route_03
    * - top, banks included
      - ``func``
      - 291.5 mW

@@ -62,7 +62,14 @@ um apart and broke the clock-pin slew limit (run top_route_01)::
     Clock balance: 150 delay cells in all
 
 Chains slower than their steps pushed some sinks past the first latest one,
-so the spread came to 32 ps on estimates rather than 24.
+so the spread came to 32 ps on estimates rather than 24. On the routed bank
+after its ECO the own skew check reads 70.7 ps at SS (341.8 to 412.6 ps,
+``u_mshr.g_entry[15].entry_line[26]`` to ``u_seq.wb_buffer[318]``), against
+52 ps before: the writeback buffer's gated branch, 512 flops spread along
+the macro row, came out some 40 ps later once routed than its estimate, so
+a balance judged on placement estimates does not hold. The next attempt has
+to balance on the routed tree (or on global-route parasitics) and keep the
+gated branches' wires in the estimate.
 
 Route and ECO
 -------------
@@ -111,15 +118,19 @@ checks passed               26, ir open          27
 ==========================  ===================  ===================
 
 Every check passed except ir, which failed only because its pending row
-(from the old figure) had nothing left to excuse. The row is removed, and
-the next full run is expected to give SIGNOFF PASS, which it has not yet
-done. DRC judged 36 of 112 windows, as sign-off does by default.
+(from the old figure) had nothing left to excuse. With the row removed, a
+second full run on the same database, with the testbench of this session,
+ended::
+
+    SIGNOFF PASS vce_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+DRC judged 36 of 112 windows, as sign-off does by default. The own check
+shift_power reads 3.60 mW and 0.090% VDD, 0.096% VSS in shift.
 
 .. image:: ../doc/img/vce_bank_drop.png
    :alt: Static drop map of VDD in the bank (run bank_route_03): the worst point, red, at the tag SRAM in the north-west; SRAMs show as white blocks with their one node
 
-Not checked here: the bank's skew on the final layout (own check, with the
-top), and the flat timing with the top, which has not yet been rebuilt on
+Not checked here: the flat timing with the top, which has not yet been rebuilt on
 these views. While this run went on, flow/scripts/scan_stitch.tcl was
 changed for the top's regional stitching with the bank's behaviour unchanged
 unless a variable asks for it; the bank's placement stage is keyed on that
