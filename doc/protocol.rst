@@ -456,6 +456,86 @@ C15
   of lanes that carry bank 0 updates drops before the PUB fills, nothing is
   lost, and A = fill + 200 after the fill returns.
 
+Testbench runs
+--------------
+
+The top-level testbench drives every pin of ``vce_top``. A model of the
+memory fabric answers at the east pins: it checks each request and writeback
+against the credits and the line states, returns fills and credits after
+random delays that a run can hold or space out, and keeps memory. The
+testbench keeps its own reference of every vertex, applying each update in
+the order in which it crossed the west pins, and checks every writeback and,
+after a flush, the whole of memory against it. Pin rules hold in every run:
+the AXI4-Lite handshakes, the ports that must stay closed during a reset,
+``up_ready`` back five edges after the core reset, and ``scan_out`` at 0
+outside test mode. The bank's own sign-off runs the same twelve runs with
+``u_bank0`` as the partition under test.
+
+================  ==========================================  ==========================================
+Run               Drives                                      Checks
+================  ==========================================  ==========================================
+workload          four lanes of hits spread evenly over the   4.0 updates per cycle, the counters, and
+                  banks, 1,200 updates each                   the flush image
+vertex            one vertex from one lane and from all four  one update per three cycles, lane order,
+                  lanes, on add and min                       the flush image
+latency           one miss at a time in every bank from       at most 10 cycles from the west pins to
+                  every lane                                  the line request
+random            the reference model's stimulus files for    memory against the reference model's
+                  seeds 1 to 3, with credits and fills held   results, and the counters
+                  in turn
+review            the design review cases: same-vertex        lane order, one request per missing line,
+                  spacings, same-line misses, MSHR, way and   MSHR and way limits, victims and their
+                  PUB limits, victims                         writebacks
+ordering          crossbar ordering, held writeback credits,  orders that rounding makes visible, no
+                  line streams, hits beside owned ways, two   early re-read of a line, credits after a
+                  chains filled back to back under new        reset, one hit per cycle beside three
+                  updates, the port reset, and the            owned ways
+                  counterexamples C1 to C7
+flush             the registers, byte strobes, unmapped       read values and responses, STATUS.IDLE
+                  offsets, counter clears, CTRL.OP timing,    around one update, flush done only after
+                  flushes with misses and held credits        the last credit, lanes closed meanwhile
+resets            the reset cases below                       the pin rules during each reset, the first
+                                                              accesses after it, CTRL, STATUS and the
+                                                              counters, and memory at the end
+shift             test mode with scan_clk at one eighth of    the top's chains from scan_in to scan_out,
+                  ``clk``, scan data and captures, then both  normal work after the resets
+                  resets and traffic
+sweep             every set of every bank, MSHR and fill      LRU victims, stale tags after a flush,
+                  limits, writebacks behind other banks,      FP32 results through the banks, the wait
+                  FP32 corner vectors                         of a writeback behind other banks
+================  ==========================================  ==========================================
+
+The resets run starts with both resets at exactly their minimum lengths
+(16 and 32 ``clk`` cycles). Its cases:
+
+====================  ============================================================
+Case                  What it does
+====================  ============================================================
+reset_core_alone      core reset alone in mid-traffic with ``CTRL.OP`` = 1, then
+                      an update on every lane and an AXI read and write from the
+                      first cycle after it; CTRL keeps its value, STATUS and
+                      UPDATES restart
+reset_axi_alone       AXI reset alone during traffic and during a read, after
+                      ``CTRL.OP`` = 1, and during a flush with writeback credits
+                      held; traffic and the flush carry on, CTRL returns to 0
+reset_during_flush    core reset during a flush that waits for held fills; the
+                      flush is abandoned
+reset_first_cycle     an update on every lane and an AXI read and write offered
+                      from the first cycle after the core reset, the AXI reset,
+                      and both with either ending last; the updates are taken
+                      within five ``clk`` edges and the AXI requests by the fifth
+                      ``clk_axi`` edge
+reset_random_starts   the core reset, the AXI reset and both together, at their
+                      minimum lengths, from random points of random traffic with
+                      a credit or fill hold and at times a flush running
+reset_in_transfers    each reset kind asserted in each of ten cycles of five
+                      transfers between ``clk`` and ``clk_axi``: a CTRL write, a
+                      STATUS and an UPDATES read, a counter clear and a flush
+                      start; a core reset never loses the transfer
+reset_together        both resets at their minimum lengths, aligned and with the
+                      AXI reset ending at the same time and later
+====================  ============================================================
+
 Proposed changes to the interface specification
 -----------------------------------------------
 

@@ -602,12 +602,42 @@
     wait_idle();
   endtask
 
+  // R3, every MSHR of bank 0 active, the four newest owning the ways of set 27. Once the
+  // oldest is free, an MSHR is available but no way is, so a fifth line of the set waits.
+  task automatic review_newest_own_set();
+    logic [27:0] lines[$];
+    logic [27:0] fifth;
+
+    for (int index = 0; index < MSHR_DEPTH; index++) begin
+      if (index < MSHR_DEPTH - CACHE_WAYS)
+        lines.push_back(line_at(0, index % 20, 480 + index));
+      else
+        lines.push_back(line_at(0, 27, 480 + index));
+      hold_fill_line[lines[index]] = 1'b1;
+      offer(0, vertex_of(lines[index], index % 16), random_value());
+    end
+    wait_requests(MSHR_DEPTH, 4000);
+
+    hold_fill_line.delete(lines[0]);
+    while (!line_state.exists(lines[0]) || line_state[lines[0]] != LINE_FILLED)
+      @(posedge clk);
+    cycles(60);
+    fifth = line_at(0, 27, 480 + MSHR_DEPTH);
+    offer(0, vertex_of(fifth, 2), random_value());
+    cycles(150);
+    if (line_requests.exists(fifth))
+      fail($sformatf("line %h requested while every way of its set belongs to an active MSHR", fifth));
+    hold_fill_line.delete();
+    wait_idle();
+  endtask
+
   task automatic test_review();
     watchdog_cycles = 40000;
     review_spacing();
     review_same_line();
     review_same_vertex_pend();
     review_resources();
+    review_newest_own_set();
     review_victims();
     flush_and_check("review");
   endtask
@@ -732,6 +762,102 @@
       fail($sformatf("lanes streaming one line each run at %0.3f updates per cycle", rate));
     keep_taken_log = 1'b0;
     taken_log.delete();
+    wait_idle();
+  endtask
+
+  // Hits at one per cycle into a set whose other three ways belong to active MSHRs. The lane
+  // alternates between line A of that set and line X of another set of bank 2.
+  task automatic ordering_pinned_set_stream();
+    logic [27:0] set_lines[$];
+    logic [27:0] line_x;
+    longint start;
+    real rate;
+
+    for (int way = 0; way < CACHE_WAYS; way++)
+      set_lines.push_back(line_at(2, 19, 1150 + way));
+    warm_in_order(set_lines);
+    line_x = line_at(2, 21, 1160);
+    warm_in_order('{set_lines[0], line_x});
+
+    // The three least recently used lines make way for misses that stay open
+    for (int index = 0; index < 3; index++) begin
+      hold_fill_line[line_at(2, 19, 1154 + index)] = 1'b1;
+      offer(1, vertex_of(line_at(2, 19, 1154 + index), 0), random_value());
+    end
+    wait_requests(3);
+    cycles(20);
+
+    keep_taken_log = 1'b1;
+    start = cycle + 8;
+    for (int index = 0; index < 240; index++)
+      offer(0, vertex_of((index % 2) ? line_x : set_lines[0], (index / 2) % 16), random_value(),
+            (index == 0) ? start : 0);
+    wait_lanes();
+    rate = real'(taken_between(start + 20, start + 220)) / 200.0;
+    $display("FIGURE pinned_set_updates_per_cycle %0.3f", rate);
+    if (rate < 1.0)
+      fail($sformatf("hits beside three owned ways run at %0.3f updates per cycle", rate));
+    keep_taken_log = 1'b0;
+    taken_log.delete();
+    hold_fill_line.delete();
+    wait_idle();
+  endtask
+
+  // Two chains of bank 0 fill back to back beside five held misses: line J with its miss
+  // alone, then line S with five entries. One update of J and one of S follow the first
+  // fill beat by six and seven cycles, which lands them between the fills and J's first
+  // replay, so S's joins S's chain while it replays and J's joins J's chain after its first
+  // pass. S's vertex 0 holds 1.0 and gets 2^24, -2^24 and, last, 1.0, so it ends at 1.0
+  // only in that order. Every trial reuses the same two MSHRs, and the offsets are moved
+  // by a cycle either way in later trials.
+  task automatic ordering_back_to_back_chains();
+    logic [27:0] held[$];
+    logic [27:0] line_j;
+    logic [27:0] line_s;
+    longint beat;
+    int shift;
+    int interleave_before;
+
+    for (int index = 0; index < 5; index++) begin
+      held.push_back(line_at(0, 8 + index, 1340 + index));
+      hold_fill_line[held[index]] = 1'b1;
+      offer(0, vertex_of(held[index], 0), random_value());
+    end
+    wait_requests(5);
+    interleave_before = interleave_percent;
+    interleave_percent = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      shift = (trial / 2) % 3 - 1;
+      line_j = line_at(0, 17, 1330 + trial);
+      line_s = line_at(0, 18, 1330 + trial);
+      preset_line(line_s, VALUE_ONE);
+      hold_fill_line[line_j] = 1'b1;
+      hold_fill_line[line_s] = 1'b1;
+      offer(0, vertex_of(line_j, 1), random_value());
+      offer(0, vertex_of(line_s, 0), VALUE_2_24);
+      offer(0, vertex_of(line_s, 0), VALUE_MINUS_2_24);
+      for (int word = 1; word < 4; word++)
+        offer(0, vertex_of(line_s, word), random_value());
+      wait_lanes();
+      while (!line_requests.exists(line_j) || !line_requests.exists(line_s))
+        @(posedge clk);
+      cycles(20);
+
+      fill_start_edge.delete(line_j);
+      hold_fill_line.delete(line_j);
+      hold_fill_line.delete(line_s);
+      while (!fill_start_edge.exists(line_j))
+        @(posedge clk);
+      beat = fill_start_edge[line_j];
+      offer(1, vertex_of(line_j, 2), random_value(), beat + 6 + shift);
+      offer(2, vertex_of(line_s, 0), VALUE_ONE, beat + 7 + shift);
+      wait_lanes();
+      cycles(60);
+      if (reference_word(vertex_of(line_s, 0)) != VALUE_ONE)
+        fail($sformatf("chain case: the bench expects %h, not 1.0", reference_word(vertex_of(line_s, 0))));
+    end
+    interleave_percent = interleave_before;
+    hold_fill_line.delete();
     wait_idle();
   endtask
 
@@ -1031,6 +1157,8 @@
     ordering_lanes_and_chain();
     ordering_writeback_visibility();
     ordering_line_streams();
+    ordering_pinned_set_stream();
+    ordering_back_to_back_chains();
     ordering_port_reset();
     protocol_cases();
     flush_and_check("ordering");
@@ -1091,6 +1219,48 @@
         break;
     end
     expect_register(REG_CTRL, 32'h1, "CTRL after two writes");
+  endtask
+
+  // STATUS.IDLE around one hit, read at every offset from the cycle that takes it. Once
+  // IDLE has fallen it must stay 0 until the update is done, and then stay 1.
+  task automatic idle_around_update(logic [27:0] line);
+    int idle_at [int];
+    logic [31:0] data;
+    longint taken;
+    int offset;
+    int first;
+    int phase;
+
+    for (int trial = 0; trial < 64; trial++) begin
+      wait_idle();
+      axi_step();
+      keep_taken_log = 1'b1;
+      taken_log.delete();
+      offer(0, vertex_of(line, 5), random_value(), cycle + 2 + trial % 2);
+      cycles(trial / 2);
+      read_register(REG_STATUS, data);
+      wait_lanes();
+      taken = taken_log[0].at;
+      offset = int'(read_take_edge - taken);
+      idle_at[offset] = data[2];
+    end
+    keep_taken_log = 1'b0;
+    taken_log.delete();
+
+    phase = 0;
+    void'(idle_at.first(first));
+    foreach (idle_at[offset]) begin
+      if (offset > first && !idle_at.exists(offset - 1))
+        fail($sformatf("IDLE was not read at offset %0d", offset - 1));
+      if (phase == 0 && !idle_at[offset])
+        phase = 1;
+      else if (phase == 1 && idle_at[offset])
+        phase = 2;
+      else if (phase == 2 && !idle_at[offset])
+        fail($sformatf("IDLE reads 0 at offset %0d after one update, having read 1 before", offset));
+    end
+    if (phase != 2)
+      fail("IDLE never fell and rose again around one update");
   endtask
 
   task automatic test_flush();
@@ -1173,6 +1343,8 @@
     expect_register(REG_MISSES, 8, "MISSES after clearing other counters");
     write_register(REG_MISSES, 32'h0);
     expect_register(REG_MISSES, 0, "MISSES after a clear");
+
+    idle_around_update(lines[1]);
 
     // CTRL.OP applies from the second cycle after the write response
     line = lines[0];
@@ -1310,6 +1482,65 @@
       fail($sformatf("%s: first AXI read ends %0d cycles after the reset", what, cycle - start));
   endtask
 
+  // A read of ID and a write of CTRL with its present value, both offered from the falling
+  // edge at which the later reset ends. Each must be taken by the fifth AXI edge after it
+  // and answered at the next.
+  task automatic first_axi_accesses(string what);
+    int edges;
+    int read_edge;
+    int write_edge;
+    logic read_answered;
+    logic write_answered;
+
+    axi_araddr = REG_ID;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+    axi_awaddr = REG_CTRL;
+    axi_wdata = {31'd0, ctrl_op};
+    axi_wstrb = 4'b1111;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b1;
+    edges = 0;
+    read_edge = -1;
+    write_edge = -1;
+    read_answered = 1'b0;
+    write_answered = 1'b0;
+    while (!(read_answered && write_answered) && edges < 12) begin
+      settle();
+      if (clk_axi_phase) begin
+        edges++;
+        if (read_edge > 0 && edges == read_edge + 1) begin
+          read_answered = 1'b1;
+          if (!axi_rvalid || axi_rdata != ID_VALUE || axi_rresp != RESP_OKAY)
+            fail($sformatf("%s: first read gives valid %b, data %h", what, axi_rvalid, axi_rdata));
+        end
+        if (write_edge > 0 && edges == write_edge + 1) begin
+          write_answered = 1'b1;
+          if (!axi_bvalid || axi_bresp != RESP_OKAY)
+            fail($sformatf("%s: first write gives valid %b, response %0d", what, axi_bvalid, axi_bresp));
+        end
+        if (axi_arvalid && axi_arready)
+          read_edge = edges;
+        if (axi_awvalid && axi_wvalid && axi_awready && axi_wready)
+          write_edge = edges;
+      end
+      @(negedge clk);
+      if (read_edge > 0)
+        axi_arvalid = 1'b0;
+      if (write_edge > 0) begin
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+      end
+    end
+    axi_arvalid = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    if (read_edge < 0 || read_edge > 5 || write_edge < 0 || write_edge > 5)
+      fail($sformatf("%s: read taken at AXI edge %0d and write at %0d after the reset", what, read_edge,
+                     write_edge));
+  endtask
+
   task automatic axi_reset(int length = 16);
     axi_abort = 1'b1;
     @(negedge clk);
@@ -1320,21 +1551,64 @@
     axi_abort = 1'b0;
   endtask
 
+  // Resets at their minimum lengths: kind 0 the core reset, 1 the AXI reset, 2 both, with the
+  // AXI reset asserted axi_start cycles after the core reset. Returns at the falling edge where
+  // the later one ends, with the lanes offering updates from the end of the core reset.
+  task automatic apply_reset(int kind, output longint released, input int axi_start = 0,
+                             input logic offer_lanes = 1'b1);
+    int count;
+    released = -1;
+    case (kind)
+      0: begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (32) @(negedge clk);
+        rst_n = 1'b1;
+        if (offer_lanes)
+          open_lanes(released);
+      end
+      1: axi_reset();
+      default: begin
+        count = 0;
+        @(negedge clk);
+        rst_n = 1'b0;
+        forever begin
+          if (count == axi_start) begin
+            axi_abort = 1'b1;
+            axi_rst_n = 1'b0;
+            ctrl_op = OP_ADD;
+          end
+          if (count == 32) begin
+            rst_n = 1'b1;
+            if (offer_lanes)
+              open_lanes(released);
+          end
+          if (count == axi_start + 16)
+            axi_rst_n = 1'b1;
+          if (rst_n && axi_rst_n)
+            break;
+          @(negedge clk);
+          count++;
+        end
+        axi_abort = 1'b0;
+      end
+    endcase
+  endtask
+
+  // Each reset alone in mid-traffic. CTRL keeps its value through a core reset.
   task automatic reset_core_alone();
     longint released;
     longint taken_at_release;
     logic [31:0] data;
 
-    // CTRL keeps its value through a core reset
     set_op(OP_MIN);
     traffic(300, 1800);
-    cycles(150);
-    @(negedge clk);
-    rst_n = 1'b0;
-    repeat (32) @(negedge clk);
-    rst_n = 1'b1;
-    open_lanes(released);
+    cycles(40);
+    if (lanes_pending() == 0)
+      fail("the core reset does not meet traffic at the lanes");
+    apply_reset(0, released);
     taken_at_release = taken_total;
+    first_axi_accesses("core reset alone");
     check_first_updates(released);
     expect_register(REG_CTRL, 1, "CTRL after a core reset");
     read_register(REG_STATUS, data);
@@ -1349,7 +1623,7 @@
     logic [31:0] data;
     logic [2:0] response;
 
-    // Traffic continues through an AXI reset
+    // Traffic continues through an AXI reset that ends a read
     traffic(400, 2000);
     cycles(50);
     fork
@@ -1365,7 +1639,7 @@
     // CTRL returns to add
     set_op(OP_MIN);
     axi_reset();
-    check_first_access("AXI reset after CTRL.OP = 1");
+    first_axi_accesses("AXI reset after CTRL.OP = 1");
     expect_register(REG_CTRL, 0, "CTRL after an AXI reset");
     traffic(100, 2000);
     wait_idle();
@@ -1402,64 +1676,120 @@
     wait_idle();
   endtask
 
-  // A core reset, an AXI reset, or both with the AXI reset ending first
-  task automatic apply_reset(int kind, output longint released);
-    released = -1;
-    case (kind)
-      0: begin
-        @(negedge clk);
-        rst_n = 1'b0;
-        repeat (32) @(negedge clk);
-        rst_n = 1'b1;
-        open_lanes(released);
-      end
-      1: axi_reset();
-      default: begin
-        axi_abort = 1'b1;
-        @(negedge clk);
-        rst_n = 1'b0;
-        axi_rst_n = 1'b0;
-        ctrl_op = OP_ADD;
-        repeat (16) @(negedge clk);
-        axi_rst_n = 1'b1;
-        axi_abort = 1'b0;
-        repeat (16) @(negedge clk);
-        rst_n = 1'b1;
-        open_lanes(released);
-      end
-    endcase
+  // Accesses at the lanes and the AXI ports from the first cycle after each reset ends
+  task automatic reset_first_cycle();
+    longint released;
+    int kinds[4];
+    int starts[4];
+    kinds = '{0, 1, 2, 2};
+    starts = '{0, 0, 8, 24};
+    foreach (kinds[variant]) begin
+      traffic(80, 2400);
+      cycles(random_range(10, 40));
+      apply_reset(kinds[variant], released, starts[variant]);
+      first_axi_accesses($sformatf("reset kind %0d, AXI reset from cycle %0d", kinds[variant], starts[variant]));
+      if (released >= 0)
+        check_first_updates(released);
+      wait_idle();
+    end
   endtask
 
-  // Every reset kind in each cycle of AXI transfers that cross into the core
+  // Resets at their minimum lengths, alone and together, from random points of random
+  // traffic with a credit or fill hold and at times a flush running. CTRL.OP is 1 only
+  // before a core reset alone, because the cycle in which an AXI reset reaches the lanes
+  // is not given.
+  task automatic reset_random_starts();
+    longint released;
+    logic [31:0] data;
+    logic op;
+    logic flushing;
+    int kind;
+
+    for (int round = 0; round < 8; round++) begin
+      kind = random_range(0, 3);
+      op = (kind == 0) && random_percent(50);
+      set_op(op);
+      traffic(random_range(40, 200), 2450 + 4 * round);
+      case (random_range(0, 3))
+        0: hold_request_credit = 1'b1;
+        1: hold_writeback_credit = 1'b1;
+        2: hold_fill = 1'b1;
+        default: ;
+      endcase
+      cycles(random_range(5, 100));
+      flushing = random_percent(30);
+      if (flushing) begin
+        start_flush();
+        cycles(random_range(0, 30));
+      end
+      if (kind == 3)
+        apply_reset(2, released, random_range(17, 28));
+      else
+        apply_reset(kind, released, random_range(0, 16));
+      first_axi_accesses($sformatf("random start %0d, reset kind %0d", round, kind));
+      if (released >= 0)
+        check_first_updates(released);
+      release_holds();
+      expect_register(REG_CTRL, (kind == 0) ? 32'(op) : 32'h0, "CTRL after a reset from a random start");
+      if (kind == 1) begin
+        if (flushing)
+          wait_flush_done();
+        write_register(REG_STATUS, 32'h2);
+      end else begin
+        read_register(REG_STATUS, data);
+        if (data[1:0] != 2'b00)
+          fail($sformatf("STATUS %h after a core reset from a random start", data));
+      end
+      wait_idle();
+    end
+    set_op(OP_ADD);
+  endtask
+
+  // Every reset kind in each cycle of transfers between the AXI and core domains: CTRL into
+  // the core, STATUS and UPDATES out of it, and a counter clear and a flush start into it.
+  // The lanes are empty, so no update depends on when the CTRL write lands.
   task automatic reset_in_transfers();
     logic [31:0] data;
     logic [2:0] response;
     longint released;
 
-    for (int transfer = 0; transfer < 3; transfer++) begin
+    for (int transfer = 0; transfer < 5; transfer++) begin
       for (int kind = 0; kind < 3; kind++) begin
-        for (int offset = 0; offset < 8; offset++) begin
-          traffic(random_range(10, 60), 2300 + 16 * offset);
-          cycles(random_range(5, 40));
+        for (int offset = 0; offset < 10; offset++) begin
+          if (transfer == 0)
+            set_op(OP_MIN);
+          traffic(random_range(10, 40), 2300 + 16 * (offset % 8));
+          wait_lanes();
+          cycles(random_range(0, 20));
+          axi_step();
           fork
             begin
               case (transfer)
                 0: axi_write(REG_CTRL, 32'h0, response);
                 1: axi_read(REG_STATUS, data, response);
-                default: axi_write(REG_MISSES, 32'h0, response);
+                2: axi_write(REG_MISSES, 32'h0, response);
+                3: axi_write(REG_FLUSH, 32'h1, response);
+                default: axi_read(REG_UPDATES, data, response);
               endcase
               if (kind == 0 && response == RESP_LOST)
-                fail($sformatf("core reset at offset %0d loses an AXI transfer", offset));
+                fail($sformatf("core reset at offset %0d loses AXI transfer %0d", offset, transfer));
             end
             begin
               cycles(offset);
-              apply_reset(kind, released);
+              apply_reset(kind, released, 0, 1'b0);
             end
           join
           ctrl_op = OP_ADD;
-          if (released >= 0)
-            check_first_updates(released);
           check_first_access($sformatf("reset kind %0d at offset %0d of transfer %0d", kind, offset, transfer));
+          if (transfer == 0)
+            expect_register(REG_CTRL, 0, $sformatf("CTRL after reset kind %0d at offset %0d of its write",
+                                                   kind, offset));
+          if (transfer == 3) begin
+            read_register(REG_STATUS, data);
+            if (data[0])
+              wait_flush_done();
+            write_register(REG_STATUS, 32'h2);
+          end
           wait_idle();
         end
       end
@@ -1491,10 +1821,12 @@
   endtask
 
   task automatic test_resets();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     reset_core_alone();
     reset_axi_alone();
     reset_during_flush();
+    reset_first_cycle();
+    reset_random_starts();
     reset_in_transfers();
     reset_together();
     flush_and_check("resets");
@@ -1727,6 +2059,56 @@
     wait_idle();
   endtask
 
+  // A writeback waits behind at most three writebacks of other banks. Three banks evict eight
+  // lines each while credits come back every 12 cycles, then the fourth evicts one line.
+  task automatic sweep_writeback_turns();
+    logic [27:0] lines[$];
+    logic [27:0] missing;
+    longint requested;
+    int mark;
+    int position;
+    int behind;
+
+    for (int waiting = 0; waiting < BANKS; waiting++) begin
+      lines.delete();
+      for (int index = 0; index < CACHE_WAYS; index++)
+        lines.push_back(line_at(waiting, 30, 7000 + 32 * waiting + index));
+      warm_in_order(lines);
+      lines.delete();
+      for (int bank = 0; bank < BANKS; bank++)
+        if (bank != waiting)
+          for (int index = 0; index < 8; index++)
+            lines.push_back(line_at(bank, 28 + index / 4, 7010 + 32 * waiting + index));
+      warm_together(lines);
+
+      writeback_credit_spacing = 12;
+      mark = writeback_log.size();
+      for (int bank = 0; bank < BANKS; bank++)
+        if (bank != waiting)
+          for (int index = 0; index < 8; index++)
+            offer(bank, vertex_of(line_at(bank, 28 + index / 4, 7020 + 32 * waiting + index), 1), random_value());
+      cycles(40);
+      missing = line_at(waiting, 30, 7030 + 32 * waiting);
+      offer(waiting, vertex_of(missing, 1), random_value());
+      wait_idle();
+      writeback_credit_spacing = 0;
+
+      position = first_writeback_after(mark, line_at(waiting, 30, 7000 + 32 * waiting));
+      if (position < 0 || !request_cycle.exists(missing)) begin
+        fail($sformatf("bank %0d: no writeback of its least recently used line", waiting));
+        continue;
+      end
+      requested = request_cycle[missing];
+      behind = 0;
+      for (int index = mark; index < position; index++)
+        if (writeback_start_log[index] > requested && bank_of(writeback_log[index]) != 2'(waiting))
+          behind++;
+      $display("writeback turns: bank %0d's victim left behind %0d writebacks of other banks", waiting, behind);
+      if (behind > 3)
+        fail($sformatf("bank %0d's victim waited behind %0d writebacks of other banks", waiting, behind));
+    end
+  endtask
+
   // Fills complete while a hit stream writes the macros of their first beat in every cycle
   task automatic sweep_fill_progress();
     logic [27:0] lines[$];
@@ -1941,6 +2323,7 @@
     sweep_writeback_wait();
     sweep_fill_progress();
     sweep_lru();
+    sweep_writeback_turns();
     sweep_stale_tags();
     sweep_fp_corners();
     sweep_cancellation();

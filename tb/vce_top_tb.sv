@@ -421,7 +421,11 @@ module vce_top_tb;
   longint fill_interleaves;
   longint last_request_cycle;
   logic [27:0] last_request_line;
+  longint request_cycle [logic [27:0]];
+  longint fill_start_edge [logic [27:0]];
   logic [27:0] writeback_log[$];
+  longint writeback_start_log[$];
+  longint writeback_first_at;
   logic fabric_on;
 
   // Fabric knobs
@@ -429,6 +433,8 @@ module vce_top_tb;
   int fill_latency_max;
   int request_credit_delay_max;
   int writeback_credit_delay_max;
+  int writeback_credit_spacing;
+  longint last_writeback_credit;
   int interleave_percent;
   logic hold_request_credit;
   logic hold_writeback_credit;
@@ -478,6 +484,7 @@ module vce_top_tb;
     requests_seen++;
     last_request_cycle = edge_now;
     last_request_line = line;
+    request_cycle[line] = edge_now;
     if (line_requests.exists(line))
       line_requests[line]++;
     else
@@ -519,6 +526,7 @@ module vce_top_tb;
       writeback_second = 1'b1;
       writeback_line = line;
       writeback_first_data = data;
+      writeback_first_at = edge_now;
     end else begin
       if (!last)
         fail($sformatf("writeback of line %h: a first beat where the last beat was due", line));
@@ -528,6 +536,7 @@ module vce_top_tb;
       writeback_second = 1'b0;
       writebacks_seen++;
       writeback_log.push_back(writeback_line);
+      writeback_start_log.push_back(writeback_first_at);
       check_writeback(writeback_line, {data, writeback_first_data});
     end
     writeback_beats.push_back('{line: line, last: last, data: data,
@@ -578,11 +587,13 @@ module vce_top_tb;
       end
       credit_out = 1'b0;
       if (writeback_beats.size() > 0 && !hold_writeback_credit && writeback_beats[0].due <= edge_now
-          && !(hold_writeback_last && writeback_beats[0].last)) begin
+          && !(hold_writeback_last && writeback_beats[0].last)
+          && edge_now >= last_writeback_credit + writeback_credit_spacing) begin
         beat = writeback_beats.pop_front();
         apply_writeback_beat(beat);
         credited_beats.push_back(beat);
         credit_out = 1'b1;
+        last_writeback_credit = edge_now;
       end
       next_wb_credit = credit_out;
 
@@ -611,6 +622,8 @@ module vce_top_tb;
             fill_interleaves++;
             break;
           end
+        if (requests[chosen].beats == 0)
+          fill_start_edge[requests[chosen].line] = edge_now;
         next_fill_valid = 1'b1;
         next_fill_tag = requests[chosen].tag;
         next_fill_last = requests[chosen].beats == 1;
@@ -757,6 +770,7 @@ module vce_top_tb;
   logic axi_abort;
 
   longint write_response_edge;
+  longint read_take_edge;
 
   // Returns the response, or RESP_LOST when an AXI reset ends the transfer
   task automatic axi_write(logic [7:0] address, logic [31:0] data, output logic [2:0] response,
@@ -828,8 +842,10 @@ module vce_top_tb;
       waited++;
       if (axi_abort || !axi_rst_n || waited > 400)
         break;
-      if (axi_arready)
+      if (axi_arready) begin
+        read_take_edge = cycle + 1;
         break;
+      end
       axi_step();
     end
     @(negedge clk);
@@ -1117,6 +1133,9 @@ module vce_top_tb;
     fill_latency_max = 12;
     request_credit_delay_max = 3;
     writeback_credit_delay_max = 4;
+    writeback_credit_spacing = 0;
+    last_writeback_credit = 0;
+    writeback_first_at = 0;
     interleave_percent = 30;
     hold_request_credit = 1'b0;
     hold_writeback_credit = 1'b0;
@@ -1149,11 +1168,18 @@ module vce_top_tb;
     next_fill_data = '0;
     edge_now = 0;
     write_response_edge = 0;
+    read_take_edge = 0;
     ports_started = 1'b1;
 
-    // Both resets at their minimum lengths, with the clocks running
-    repeat (40) @(negedge clk);
-    axi_rst_n = 1'b1;
+    // Both resets with the clocks running, in the resets run at exactly their minimum lengths
+    if (test_name == "resets") begin
+      repeat (16) @(negedge clk);
+      axi_rst_n = 1'b1;
+      repeat (16) @(negedge clk);
+    end else begin
+      repeat (40) @(negedge clk);
+      axi_rst_n = 1'b1;
+    end
     rst_n = 1'b1;
     repeat (8) @(posedge clk);
     checks_on = 1'b1;
