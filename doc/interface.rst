@@ -151,6 +151,10 @@ two beats, first then last. Beats of different fills may interleave. The
 fabric sends a fill only for a request that it has received, once.
 A line's two writeback beats leave in consecutive transfers of the
 writeback channel.
+Writebacks of different banks take turns. Once a bank has a line in its
+writeback buffer, at most three writebacks of other banks leave the east
+pins before that line's first beat. No bound in cycles follows, because each
+beat waits for a writeback credit.
 
 Ordering between the channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,8 +384,10 @@ Victim read against hits to the victim way        the victim is read only after 
 Line request against a writeback of that line     the request waits until the writeback is
                                                   complete
 Two banks' requests in one cycle                  the order is free (round robin)
-Two banks' writebacks in one cycle                the order is free; the two beats of one line
-                                                  stay together
+Two banks' writebacks in one cycle                the order is free, but a bank's writeback
+                                                  waits behind at most three writebacks of
+                                                  other banks; the two beats of one line stay
+                                                  together
 AXI write to CTRL during a flush                  accepted; applies to updates after the flush
 AXI write of FLUSH during a flush                 ignored
 AXI read of STATUS during a flush                 FLUSH_BUSY = 1

@@ -51,7 +51,7 @@ estimates.
 | Cells, top's own | 43,000 (estimate derived again from its state bits) | 42,830 routed (35,411 synthesized), top_route_01 | own check |
 | Clock skew | 100 ps per domain and phase | bank alone 70.7 ps at SS (bank_route_03, up from 52 ps: its balance held on placement estimates only); top_route_01: clk 115 ps (the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 35 ps); shift_top 142 ps; others 15 to 75 ps | own check |
 | Scan chains | at most 800 flops, within 10% | 26 chains of 672 to 688 flops (2.4% apart) | own check, top_route_01; the regional stitching gave the same lengths in a trial at global route |
-| Mutants | 26 of 30, 14 of 20 | bank 30/30 and 20/20 (bank_route_03); top 27/30 and 19/20 (top_route_01) | sign-off |
+| Mutants | 26 of 30, 14 of 20 | bank 30/30 and 20/20 (bank_route_03); top 29/30 and 19/20 on the testbench of a8d10f0 | sign-off |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, bank_route_03, and the top's bench on the current testbench |
 
 ## RTL freeze
@@ -100,6 +100,16 @@ Open, each listed with its figure in signoff/pending:
   shift_power stands in.
 
 Known weaknesses:
+
+- Two of the top's mutants survive and cannot be seen at the ports in RTL: a
+  clock gate's test enable held at 0 (the bank's RTL has no scan path, and a
+  core reset clears the row that stops capturing; only the own shift
+  simulation on the stitched netlist would show it), and the core reset
+  synchronizer's second stage in PUB 0's append register (its input is
+  cleared by the same reset within the minimum length). Port traces of the
+  whole shift and resets runs are identical with and without each.
+- The miss-latency directed test of the review (row T6) is not yet part of
+  the testbench.
 
 - The power files add the plan's SRAM figures (1.5 mW a 128x64 macro in
   func) on top of the kit's views, which already carry the clock pins'
