@@ -212,15 +212,16 @@ ci-flow: bank-gp
 	exit $$status
 
 # Layout pictures for the documents, drawn from the routed databases, and
-# the static drop maps of VDD in the functional mode from the sign-off runs
+# the static drop maps of VSS, the worse rail at both levels, in the
+# functional mode from the sign-off runs
 PICTURE_HEIGHT = 600
 .PHONY: pictures
 pictures: bank-eco top-final
 	mkdir -p doc/img
 	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(TOP))/6_final.odb doc/img/vce_top.png $(PICTURE_HEIGHT)
 	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(BANK))/../eco/6_final.odb doc/img/vce_bank.png $(PICTURE_HEIGHT)
-	$(PYTHON) scripts/drop_picture.py build/signoff/$(BANK)/ir/VDD.voltage.csv doc/img/vce_bank_drop.png --supply 0.7
-	$(PYTHON) scripts/drop_picture.py build/signoff/$(TOP)/ir/VDD.voltage.csv doc/img/vce_top_drop.png --supply 0.7 --bins 120 --zoom 2
+	$(PYTHON) scripts/drop_picture.py build/signoff/$(BANK)/ir/VSS.voltage.csv doc/img/vce_bank_drop.png --supply 0.7 --ground
+	$(PYTHON) scripts/drop_picture.py build/signoff/$(TOP)/ir/VSS.voltage.csv doc/img/vce_top_drop.png --supply 0.7 --ground --bins 120 --zoom 2
 
 model:
 	$(MAKE) -C model

@@ -128,7 +128,7 @@ DRC judged 36 of 112 windows, as sign-off does by default. The own check
 shift_power reads 3.60 mW and 0.090% VDD, 0.096% VSS in shift.
 
 .. image:: ../doc/img/vce_bank_drop.png
-   :alt: Static drop map of VDD in the bank (run bank_route_03): the worst point, red, at the tag SRAM in the north-west; SRAMs show as white blocks with their one node
+   :alt: Static drop map of VSS in the bank (run bank_route_03): the worst point, red, at the tag SRAM in the north-west; SRAMs show as white blocks with their one node
 
 Not checked here: the flat timing with the top, which has not yet been rebuilt on
 these views. While this run went on, flow/scripts/scan_stitch.tcl was

@@ -26,7 +26,7 @@ top_place_03                top    global      -1.9 (GR)     .            repair
 bank_eco_01                 bank   sign-off    +2.9          0            +6.1        0         0      .          a372248
 top_route_01                top    sign-off    -0.9          -0.9         -10.5       0         0      .          4c52a17
 bank_route_03               bank   sign-off    +21.3         0            +3.7        0         0      5,416      179b0a4
-top_route_02                top    global      +0.15 (GR)    0            +5.0        0         .      .          3c3a6a8
+top_route_02                top    sign-off    -43.6         -58.6        -16.1       0         0      .          3c3a6a8
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 
 The record of each run is in the file of its name.

@@ -102,9 +102,51 @@ No overflow after 5 extra iterations, usage 18.1% (M7 13.5%). In the
 flow's two-corner view after repair: setup +0.15 ps, hold +5.0 ps, with 589
 more hold buffers.
 
-Not done in this record: the detailed route, the final database, sign-off,
-flat timing and the own checks on this top. The west inputs' hold: before
-repair after the tree the lane registers missed hold by up to 130 ps.
-In top_route_01 the same inputs' registers sat 88 ps behind the register
-whose arrival the input budgets count from, which this run's tree was not
-traced for. Repair closed it with hold buffers.
+Detailed route and sign-off
+---------------------------
+
+Detailed routing took 136 minutes on 8 threads (22,085, 4,493, 3,492, 259,
+22, 14, 14 and 0 violations after its passes), 45 minutes longer than in
+top_route_01. ``signoff run signoff/vce_top.toml --record -j 10`` (signoff
+1.6d) and the shift variant's power and drop:
+
+==========================  ======================  ======================
+Figure                      top_route_01            top_route_02
+==========================  ======================  ======================
+setup, SS, func             -0.9 ps (1)             -43.6 ps (5)
+hold, FF, func              -10.5 ps (149)          -16.1 ps (11)
+hold, FF, shift             -1.0 ps (2)             -4.0 ps (5)
+pins over 320 ps, SS        206                     1 (324 ps)
+clock pins over 60 ps, TT   61 (98.8 ps)            5 (69.6 ps)
+static drop, func           25.9% / 13.5%           0.87% / 1.10%
+static drop, shift          2.63% / 1.26%           0.25% / 0.25%
+power, func / shift         291.5 / 23.2 mW         294.0 / 23.9 mW
+level check                 fails                   passes
+DRC                         passes                  27 markers, M9.W.5
+cells (own count)           42,830                  46,561
+checks passed               24                      23, ir and levels failing only on stale pending rows
+==========================  ======================  ======================
+
+The setup misses run from the miss arbiter's ``last_grant`` into bank 3's
+``miss_ready`` pin, and the hold misses at FF from the scan retiming flops
+into PUB 3's scan inputs; neither was traced further. The five clock pins
+over 60 ps at TT are the shift phase generator's flops, whose clock the
+balance leaves as the tree built it. The DRC markers are the new grid's M9
+straps, 5.25 um wide where the deck allows 2 um, which the scratch solve
+and global routing did not check: each pad needs several narrower straps,
+and the top a new run from its floorplan.
+
+The own checks (run_all.py) on this top and the bank of bank_route_03 pass
+except the flat clock skew: clk 123 ps at SS, the top's window having come
+out at 49 ps on estimates and the bank alone spreading 70.7 ps once routed.
+shift_top fell from 142 to 77 ps now that no delay stands ahead of a
+partition clock mux. The chains are 26 of 672 to 688 flops and the shift
+simulation passes on the final netlists.
+
+.. image:: ../doc/img/vce_top_drop.png
+   :alt: Static drop map of VSS in the top (run top_route_02): the worst points, red, at PUB 0 in the south-east corner; the banks show as white blocks
+
+Before repair after the tree the lane registers missed hold by up to 130 ps
+on the west inputs. In top_route_01 the same inputs' registers sat 88 ps
+behind the register whose arrival the input budgets count from, which this
+run's tree was not traced for. Repair closed it with hold buffers.

@@ -11,19 +11,21 @@ implemented in ASAP7 at 800 MHz as a top level, `vce_top`, holding four
 hardened copies of `vce_bank`, with 44 SRAM macros and staggered scan shift
 clocks.
 
-![Routed top level (run top_route_01): four banks in one column, the lanes and crossbar in the west strip, the PUB macros and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
-
 The design is **not signed off**. The bank is signed off: `signoff run`
-ends in SIGNOFF PASS on its outline at RTL freeze (run bank_route_03). The top's last complete
-sign-off run (top_route_01) was of the previous flow on the bank's older
-views and failed on slack, slew, clock-pin slew, static drop and the level
-check. The top has since been rebuilt on the bank's final views with a new
-power grid, scan enable tree, fill repeaters, regional scan stitching and a
-tighter clock balance (run top_route_02); its figures at global route are
-below, and its sign-off is open. A design review of the late architecture
-changes found that a miss whose victim way is valid sends its request after
-16 cycles, against the requirement's 10 (doc/design_review.rst, row T6);
-that needs an RTL change and is open.
+ends in SIGNOFF PASS on its outline at RTL freeze (run bank_route_03). The
+top was rebuilt on the bank's final views with a new power grid and bump
+pattern, a scan enable tree, fill repeaters, regional scan stitching and a
+tighter clock balance, and routed to GDS with no router violation (run
+top_route_02). Its sign-off run passes 23 checks, static drop (0.87% and
+1.10% against 1.6%) and the level check among them, and fails on setup
+(-43.6 ps on 5 endpoints) and hold (-16.1 ps) at the top, one pin 4 ps over
+the slew limit, five clock pins over 60 ps at TT, 27 DRC markers of M9's
+width limit from the new grid, and the flat clock skew (123 ps). A design
+review of the late architecture changes found that a miss whose victim way
+is valid sends its request after 16 cycles, against the requirement's 10
+(doc/design_review.rst, row T6); that needs an RTL change and is open.
+
+![Routed top level (run top_route_02): four banks in one column, the lanes and crossbar in the west strip, the PUB macros and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
 ## Targets and results
 
@@ -39,20 +41,21 @@ estimates.
 | Slew, bank | 320 ps, clock pins 60 ps | no pin over; clock pins at most 55.3 ps | same run |
 | Static drop, bank | 0.8% (func), 0.8% (shift) | func 0.59% VDD, 0.63% VSS at 64.8 mW; shift 0.090% VDD, 0.096% VSS at 3.60 mW (own check) | sign-off, bank_route_03; own check shift_power |
 | Bank outline | at most 10,500 um2 | 151.2 x 69.39 um, 10,492 um2; 54.7% used | sign-off goals; own check |
-| Core clock, top | 1.25 ns at SS, slack at least 0 | top_route_02 at global route: setup +0.2 ps, hold +5.0 ps (flow's two-corner view); last sign-off (top_route_01): setup -0.9 ps, hold -10.5 ps | flow log, top_route_02; sign-off, top_route_01 |
-| Slew, top | 320 ps, clock pins 60 ps at TT | top_route_01: 206 pins over at SS, 61 clock pins over at TT; top_route_02 at global route: no pin over at SS | sign-off, top_route_01; global route, top_route_02 |
-| Static drop, top | 1.6% (func and shift) | new grid in a solve with sign-off's powers on the routed top of top_route_01: 0.97% VDD, 1.09% VSS (func), 0.34% and 0.47% (shift); last sign-off (top_route_01, old grid): 25.9% and 13.5% | scratch solve; sign-off, top_route_01 |
-| Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.500) | floorplan, top_route_02 |
+| Core clock, top | 1.25 ns at SS, slack at least 0 | setup -43.6 ps at SS (5 of 15,934 endpoints, the miss arbiter into bank 3's miss_ready); hold -16.1 ps at FF in func (11 endpoints), -4.0 ps in shift (5) | sign-off, run top_route_02, 3c3a6a8 |
+| Slew, top | 320 ps, clock pins 60 ps at TT | 1 pin at 324 ps (206 over in top_route_01); 5 clock pins over at TT, worst 69.6 ps at a shift phase generator flop (61 in top_route_01) | sign-off, top_route_02 |
+| Static drop, top | 1.6% (func and shift) | func 0.87% VDD, 1.10% VSS at 294.0 mW with the banks at their own run's power; shift 0.25% and 0.25% at 23.9 mW (25.9% and 13.5% in top_route_01) | sign-off, top_route_02 |
+| Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_route_02 |
+| DRC and LVS, top | no error beyond a stock block's | LVS passes; DRC fails on 27 markers of M9.W.5: the new grid's M9 straps are 5.25 um wide against 2 um | sign-off, top_route_02 |
 | Flat timing | slack at SS and FF, func and shift | top_route_01 with the bank of bank_eco_01: setup -20.8 ps at SS, hold -3.4 ps at FF; not yet run on top_route_02 | own check |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, 2153aef |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, 2153aef |
 | Miss latency | at most 10 cycles | 9 with an invalid way to fill; 16 with a valid victim (open) | testbench run latency; directed test of the review, row T6 |
 | Cells, bank | 24,000 planned | 21,687 placed (17,102 synthesized) | own check, bank_route_03 |
-| Cells, top's own | 43,000 (estimate derived again from its state bits) | 42,830 routed (35,411 synthesized), top_route_01 | own check |
-| Clock skew | 100 ps per domain and phase | bank alone 70.7 ps at SS (bank_route_03, up from 52 ps: its balance held on placement estimates only); top_route_01: clk 115 ps (the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 35 ps); shift_top 142 ps; others 15 to 75 ps | own check |
-| Scan chains | at most 800 flops, within 10% | 26 chains of 672 to 688 flops (2.4% apart) | own check, top_route_01; the regional stitching gave the same lengths in a trial at global route |
-| Mutants | 26 of 30, 14 of 20 | bank 30/30 and 20/20 (bank_route_03); top 29/30 and 19/20 on the testbench of a8d10f0 | sign-off |
-| Coverage | 90% of lines and branches | 100% at both levels | sign-off, bank_route_03, and the top's bench on the current testbench |
+| Cells, top's own | 43,000 (estimate derived again from its state bits) | 46,561 placed (+8.3%), 35,411 synthesized | own check, top_route_02 |
+| Clock skew | 100 ps per domain and phase | clk 123 ps flat at SS (the bank alone 70.7 ps, up from 52 ps, because its balance held on placement estimates only); shift_top 77 ps (142 ps in top_route_01); shift_bank0 to 3 71 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 11 ps | own check, top_route_02 |
+| Scan chains | at most 800 flops, within 10% | 26 chains of 672 to 688 flops (2.4% apart), stitched by region; shift simulation of all 26 on the final netlists passes (17,636 bits) | own checks, top_route_02 |
+| Mutants | 26 of 30, 14 of 20 | bank 30/30 and 20/20 (bank_route_03); top 29/30 and 19/20 (top_route_02) | sign-off |
+| Coverage | 90% of lines and branches | 100% at both levels | sign-off, bank_route_03 and top_route_02 |
 
 ## RTL freeze
 
@@ -83,17 +86,27 @@ Closed:
 - The bank (bank_route_03): outline at RTL freeze, an SRAM power grid that
   took the drop from 1.95% to 0.59%, a balanced clock tree, routed to GDS,
   timing ECO on the routed database, and SIGNOFF PASS.
-- The top's power grid and bumps, the scan enable tree, the fill repeaters,
-  regional scan stitching and the tighter clock balance, judged at global
-  route (top_route_02: 0 overflow, no slew miss).
+- The top (top_route_02): built on the bank's final views (the level check
+  passes), routed to GDS with no router violation, static drop 0.87% and
+  1.10% in func and 0.25% in shift against 1.6%, one pin over the slew
+  limit where there were 206, LVS, equivalence, crossings, gate-level
+  simulation, bench, coverage and mutants passing.
 - Own checks that stand for targets the command does not measure, each seen
   to fail on a bad input.
 
 Open, each listed with its figure in signoff/pending:
 
-- the top's sign-off on top_route_02: slack, slew, clock-pin slew, drop and
-  levels stand at their top_route_01 figures until it has run;
-- flat timing and flat clock skew on top_route_02;
+- the top's slack: setup -43.6 ps at SS from the miss arbiter into bank 3's
+  `miss_ready`, hold -16.1 ps at FF from the scan retiming flops into PUB 3's
+  scan inputs; the top's ECO stage has not yet run on it;
+- one pin at 324 ps, and five clock pins of the shift phase generator over
+  60 ps at TT;
+- DRC: the new grid's M9 straps are 5.25 um wide and M9 allows 2 um, so the
+  grid needs several narrower straps under each pad and the top a new run
+  from its floorplan;
+- flat clock skew of 123 ps: the top's balance overshoots its 30 ps window,
+  and the bank alone spreads 70.7 ps once routed;
+- flat timing on top_route_02;
 - miss latency with a valid victim, 16 cycles against 10 (review row T6),
   which needs an RTL change;
 - the bank's shift-mode power in sign-off (a 'tool:' row); the own check
