@@ -137,7 +137,12 @@ and global routing did not check: each pad needs several narrower straps,
 and the top a new run from its floorplan.
 
 The own checks (run_all.py) on this top and the bank of bank_route_03 pass
-except the flat clock skew: clk 123 ps at SS, the top's window having come
+except flat timing and the flat clock skew. Flat timing reads setup -113.3
+ps at SS in func (48 endpoints) from the miss arbiter's ``last_grant``
+through ``u_bank3/miss_ready`` into the clock gates of the bank's request
+queue entries, where the top's own view reads -43.6 ps at the pin; the rest
+lies inside the bank and was not traced. Flat hold is -16.1 ps at FF in
+func (152 endpoints) and -4.0 ps in shift. The flat clock skew: clk 123 ps at SS, the top's window having come
 out at 49 ps on estimates and the bank alone spreading 70.7 ps once routed.
 shift_top fell from 142 to 77 ps now that no delay stands ahead of a
 partition clock mux. The chains are 26 of 672 to 688 flops and the shift

@@ -46,7 +46,7 @@ estimates.
 | Static drop, top | 1.6% (func and shift) | func 0.87% VDD, 1.10% VSS at 294.0 mW with the banks at their own run's power; shift 0.25% and 0.25% at 23.9 mW (25.9% and 13.5% in top_route_01) | sign-off, top_route_02 |
 | Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_route_02 |
 | DRC and LVS, top | no error beyond a stock block's | LVS passes; DRC fails on 27 markers of M9.W.5: the new grid's M9 straps are 5.25 um wide against 2 um | sign-off, top_route_02 |
-| Flat timing | slack at SS and FF, func and shift | top_route_01 with the bank of bank_eco_01: setup -20.8 ps at SS, hold -3.4 ps at FF; not yet run on top_route_02 | own check |
+| Flat timing | slack at SS and FF, func and shift | setup -113.3 ps at SS in func (48 endpoints, the miss arbiter through bank 3's miss_ready into its request queue's clock gates); hold -16.1 ps at FF in func, -4.0 ps in shift; shift setup met | own check, top_route_02 with the bank of bank_route_03 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, 2153aef |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, 2153aef |
 | Miss latency | at most 10 cycles | 9 with an invalid way to fill; 16 with a valid victim (open) | testbench run latency; directed test of the review, row T6 |
@@ -106,7 +106,9 @@ Open, each listed with its figure in signoff/pending:
   from its floorplan;
 - flat clock skew of 123 ps: the top's balance overshoots its 30 ps window,
   and the bank alone spreads 70.7 ps once routed;
-- flat timing on top_route_02;
+- flat timing: setup -113.3 ps at SS through bank 3's `miss_ready`, of which
+  the top's own view accounts for 43.6 ps; the rest lies inside the bank and
+  was not traced;
 - miss latency with a valid victim, 16 cycles against 10 (review row T6),
   which needs an RTL change;
 - the bank's shift-mode power in sign-off (a 'tool:' row); the own check
