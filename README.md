@@ -167,8 +167,8 @@ The project needs these tools, installed on the machine:
 
 It ends with a line `ci: N passed, N failed`. From a fresh clone with an
 empty build folder, an empty HOME and an empty environment apart from PATH,
-on 6 of this machine's cores, it took 19.5 minutes and ended `ci: 4 passed,
-0 failed` (commit a8d10f0).
+on 6 of this machine's cores, it took 19.4 minutes and ended `ci: 4 passed,
+0 failed` (commit 3f30f13).
 
 ## Sign-off
 
