@@ -17,8 +17,8 @@ PUB signalling empty again after an answer of 0. Their results are those of
 the top-level testbench on commit a811615, together with a probe of the bank
 ports and the directed tests named in the rows, run on the same RTL. The
 bank-level testbench and the models were not run in that round. T4 found no
-fault, and the fixes of the other rows are proposals that the specification
-does not carry yet.
+fault. The specification now states the rules of T1, T2, T3, T5 and T7, which
+the RTL already kept. T6 needs an RTL change and is open.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,10 @@ does not carry yet.
        of R3 no longer fill the MSHR file.
      - unclear specification
      - Admission says 24, as Cells and area now does. The R3 case becomes
-       ``MSHR_DEPTH`` + 4 misses, which the review run already sends.
+       ``MSHR_DEPTH`` + 4 misses, which the review run already sends. The
+       interface gives the 24 MSHRs and their numbers in section Bank
+       partition ``vce_bank``, and that admission never holds a replay in
+       section Updates and replays.
      - review run (``MSHR_DEPTH`` + 4 misses to distinct sets of bank 1),
        sweep run (``MSHR_DEPTH`` - 2 misses in every bank, then a pend on
        each), ordering run (bank 1 out of MSHRs behind a lane head)
@@ -204,7 +207,8 @@ does not carry yet.
        parenthesis goes from the protocol chapter's rule, and the interface
        reads "or a replay of the chain is in B0". The RTL is safe as it stands,
        because its PUB signals empty two cycles after the last replay is taken,
-       when an unheld replay has left B0.
+       when an unheld replay has left B0. The interface states it in
+       section Fills, replays and release.
      - every run with a miss, through its data checks. The text's case is not
        reached at the top's ports, so it is not covered there. A directed test
        needs a PUB that signals one cycle after the take.
@@ -224,7 +228,8 @@ does not carry yet.
      - unclear specification
      - The PUB applies an answer of 1 before a first pend of the same MSHR in
        one cycle. The other choice is that a released MSHR is allocated no
-       earlier than e + 2, which is what the RTL was seen to do.
+       earlier than e + 2, which is what the RTL was seen to do. The interface
+       states the first in section Fills, replays and release.
      - not covered. The earliest first pend of a released MSHR seen at the bank
        ports came one cycle after its answer (ordering run, random seed 1).
        Directed test: hold the fills of ``MSHR_DEPTH`` - 2 misses to distinct
@@ -264,7 +269,8 @@ does not carry yet.
      - unclear specification
      - The B2 bypass also counts the way of an allocation in B3 or B4 of the
        same set as a way with an active MSHR for the victim choice, as the
-       admission rule already counts it.
+       admission rule already counts it. The interface states the outcome in
+       section Miss requests and pends.
      - sweep run (four lanes miss on four lines of one cold set in one cycle),
        review run (five misses to one set). Directed test: after a flush, miss
        on two lines of one set at gaps of 0 to 3 cycles, then on two more, then
@@ -311,7 +317,8 @@ does not carry yet.
      - unclear specification
      - An answer is outstanding from the cycle of ``rpl_empty_valid`` through
        the cycle of ``rpl_release_valid``, so the PUB signals again at e + 2 at
-       the earliest, as in the worked example.
+       the earliest, as in the worked example. The interface states it in
+       section Fills, replays and release.
      - every run with a miss; ordering run (protocol case 1, one vertex in
        every cycle while its chain replays)
      - bench passes. At the bank ports the PUB never signalled in an answer

@@ -32,13 +32,13 @@ Shift clocks
 ~~~~~~~~~~~~
 
 In test mode the TAP must provide ``scan_clk`` at exactly one eighth of
-``clk`` and locked to it. It is high for four ``clk`` periods and low for
-four, and both of its edges must lie within 0.3 ns of a rising ``clk`` edge at
-the pins. The simplest source is the chip's PLL with ``scan_clk`` as its
-reference. ``clk`` keeps running at 800 MHz for the whole test session, and
-its duty cycle must stay between 40% and 60%, because the shift phases are
-made from both of its edges and an error in its high time shortens every
-other gap between phases.
+``clk``, locked to it with rising edges aligned. It is high for four ``clk``
+periods and low for four, and both of its edges must lie within 0.3 ns of a
+rising ``clk`` edge at the pins. The simplest source is the chip's PLL with
+``scan_clk`` as its reference. ``clk`` keeps running at 800 MHz for the whole
+test session, and its duty cycle must stay between 40% and 60%, because the
+shift phases are made from both of its edges and an error in its high time
+shortens every other gap between phases.
 
 The block samples ``scan_clk`` on the falling ``clk`` edge that follows each
 aligned rising edge by 0.625 ns, and steps it down a chain of flops on both
@@ -58,10 +58,11 @@ Shift clock       Registers                     After ``scan_clk``
 
 The phases follow each other at 1.875 ns (three ``clk`` half-periods), and
 the gap from ``shift_bank3`` to the next period's ``shift_top`` is 2.5 ns, so
-every gap is above the required 1.5 ns at any corner. The least gap measured
-on the routed top, tree delays included, was 1,800 ps at SS (run
-top_route_01). A capture cycle clocks the partitions once each, in the order
-of the table. The derivation is in Dunsmuir-VCE plan, section Shift phases and
+every gap is above the required 1.5 ns at any corner. The gaps are measured
+at the outputs of the partition clock muxes, so the trees below them are not
+included, and the least gap on the routed top of run top_route_01 was
+1,800 ps. A capture cycle clocks the partitions once each, in the order of
+the table. The derivation is in Dunsmuir-VCE plan, section Shift phases and
 gaps.
 
 Resets
@@ -75,7 +76,7 @@ while it is asserted.
 ==============  ===================  ====================================
 Reset           Minimum length       Clocks that must run
 ==============  ===================  ====================================
-``rst_n``       32 ``clk`` cycles    ``clk``
+``rst_n``       32 ``clk`` cycles    ``clk`` and ``clk_axi_phase``
 ``axi_rst_n``   16 ``clk`` cycles    ``clk`` and ``clk_axi_phase``
 ==============  ===================  ====================================
 
@@ -86,16 +87,18 @@ reset ports reach only the first stage of their synchronizers, within one
 
 The memory fabric must reset its port to the block with ``rst_n``. It
 discards all outstanding requests and fills, restores its credit counts, and
-must have finished when ``rst_n`` rises.
+must have finished when ``rst_n`` rises. Every test session must end with
+both resets, as described under Test access.
 
 Memory fabric
 -------------
 
 The three east channels carry no ready signal. Every transfer (a request or a
-beat) needs one credit, and every one-cycle pulse on a credit port returns
-one. After every core reset both ends start from the initial counts of
-Dunsmuir-VCE interface, section Credits, which are 8 requests, 8 writeback
-beats and 4 fill beats. The block relies on the fabric for these rules:
+beat) needs one credit, and every cycle in which a credit port is high
+returns one, so credits may come back in consecutive cycles. After every
+core reset both ends start from the initial counts of Dunsmuir-VCE
+interface, section Credits, which are 8 requests, 8 writeback beats and 4
+fill beats. The block relies on the fabric for these rules:
 
 * It never holds more credits than the initial count.
 * It returns a request credit once it has taken the request.
@@ -134,10 +137,23 @@ captures.
 after a rising edge, so the tester can strobe it in the last 4 ns before the
 next one.
 
+A test session leaves shifted data in every register of the block, the reset
+synchronizers, credit counters, MSHRs, valid bits and CTRL included, and the
+functional outputs show such data for the whole session. The session must
+therefore end with both resets before the block is used again. The tester
+holds ``scan_en`` and ``scan_clk`` low and returns ``test_mode`` to 0. The
+chip then asserts ``rst_n`` and ``axi_rst_n`` for at least their minimum
+lengths with ``clk`` and ``clk_axi_phase`` running, and the fabric resets its
+port with ``rst_n``, which also drops anything that it took from the block's
+outputs during the session. The lengths count from the first ``clk`` cycle
+with ``test_mode`` at 0, because the reset synchronizers are clocked through
+the partition clock muxes, which pass ``clk`` only then. The lanes and the
+AXI master may start once the resets have been released, as after any reset.
+
 The kit's scan flops have only an inverting output, so a chain may return
 ``scan_in`` inverted. The chain map gives each chain's length with both
 retiming bits counted, and its parity. On the routed top of run
-top_route_01 the chains hold 672 to 688 bits. The map that comes with the
+top_route_02 the chains hold 672 to 688 bits. The map that comes with the
 views is generated from the delivered database and is the one to use.
 
 =================  ==============================================================
@@ -239,12 +255,19 @@ view obstructs all of them over the whole outline, so chip routing must go
 around it.
 
 The block has one VDD and one VSS, both always on. It is fed from bumps alone.
-The bumps stand on a 50 um grid that covers the whole outline, and VDD and VSS
-alternate along both the rows and the columns, so every bump's four
-neighbours are of the other rail. The chip must place its bumps on exactly
-these sites. Their coordinates are the supply sources of the top's sign-off
-configuration (the sources of its power table), and the M9 straps beneath them
-are the VDD and VSS pins of the LEF view.
+The bumps stand on a 50 um checkerboard that covers the whole outline, in
+columns at x = 41.692 + 50k um (k = 0 to 3) and rows at y = 25 + 50j um
+(j = 0 to 6), measured from the outline's lower left corner. A bump is VDD
+where k + j is odd and VSS where it is even, so VDD and VSS alternate along
+both the rows and the columns, and each rail has 14 bumps. Three columns
+cross the banks, one of them over their middle, and the fourth crosses the
+east strip. The chip must place its bumps on exactly these sites.
+
+Each bump's 16 um pad lands on the top's M9 supply straps of its own net,
+which run north to south beside its column, on the west side for VDD and on
+the east side for VSS. These M9 straps are the VDD and VSS pins of the LEF
+view. The top's sign-off configuration gives each bump as feed points along
+the strap under its pad (the sources of its power table).
 
 The static drop is signed off from the bumps inward, banks included, and the
 chip's own drop above the bumps is not part of it. The limit is 3% per rail
@@ -259,8 +282,11 @@ and in ``shift`` each counts at 0.1 mW.
 The figures measured so far are listed below, at the typical corner
 (0.7 V). The top's figures count each bank at the power of its own run, since
 the bank's views carry no power. They all rest on the SRAM power figures
-above, so they are estimates, and the top's predate the redesign of its grid
-and bump pattern.
+above, so they are estimates. The kit's SRAM views already carry the
+internal power of their clock pins, and sign-off adds the figures above to
+it, so part of the SRAM power is counted twice and the drops err high. The
+top's figures were measured on M9 straps wider than the deck allows, and
+they will change when the straps are narrowed.
 
 .. list-table::
    :header-rows: 1
@@ -289,18 +315,18 @@ and bump pattern.
      - own check shift_power on the database of bank_route_03
    * - top, banks included
      - ``func``
-     - 291.5 mW
-     - 25.9%
-     - 13.5%
+     - 294.0 mW
+     - 0.87%
+     - 1.10%
      - 1.6%
-     - top_route_01, sign-off, banks at 64.7 mW
+     - top_route_02, sign-off
    * - top, banks included
      - ``shift``
-     - 23.2 mW
-     - 2.63%
-     - 1.26%
+     - 23.9 mW
+     - 0.25%
+     - 0.25%
      - 1.6%
-     - top_route_01, sign-off, banks at 3.56 mW
+     - top_route_02, sign-off
 
 Hand-off views
 --------------
@@ -323,7 +349,10 @@ vce_top/vce_top_{slow,typ,fast}.lib    timing model at SS (0.63 V, 100 C), TT (0
 vce_top/vce_top.v                      netlist after scan insertion, with the banks as
                                        instances of ``vce_bank``
 vce_top/vce_top_{SS,TT,FF}.spef        extracted parasitics of the top, banks excluded
-vce_top/vce_top_{func,shift}.sdc       constraints of each mode
+vce_top/vce_top_{func,shift}.sdc       constraints of each mode, which call sign-off's
+                                       own procedures, and beside them the same
+                                       constraints as sign-off resolved them
+                                       (``_resolved.sdc``), readable by any timer
 vce_bank/                              the same views of the bank
 chains/vce_top_chains.csv, .txt        chain map of the block, and of the bank alone
                                        in chains/vce_bank_chains.csv
@@ -359,6 +388,11 @@ corner with twice the derate of the logic (10%). Every arc that passes an SRAM
 pin, in the Liberty views and in the timing reports, is therefore an
 estimate. The kit has no layout for these macros, so the GDS holds them as
 empty cells and sign-off's DRC and LVS take them as their LEF pins.
+
+The bank's LEF view gives each of its M6 supply straps as pieces 2.7 um
+long, because sign-off draws a block's current at the middle of each pin
+shape, and a whole strap would put a bank's current on one line across its
+middle. The bank's database and GDS keep whole straps.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 are the same extraction. The top's timing reports time the banks through

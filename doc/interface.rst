@@ -175,9 +175,12 @@ Miss latency
 
 The latency of a miss is the number of ``clk`` rising edges from the edge that
 takes the update at the west pins to the edge where ``mem_req_valid`` is high
-with its request. Without contention (no other update in the way, a free
-MSHR, an invalid way to fill, request credits available, and no writeback of
-the line in flight) it is 9. The requirement is at most 10.
+with its request. Without contention it must be at most 10, whether the
+victim way is invalid or holds a valid line that must be written back.
+Contention here is another update in the way, no free MSHR, no request
+credit, or a writeback of the line in flight, and for a valid victim also a
+busy writeback buffer or an older update to the victim's way still in the
+bank. With an invalid way to fill the latency is 9.
 
 AXI4-Lite registers (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,6 +361,15 @@ update offered in the first cycle where it is high is accepted. Likewise the
 AXI ready outputs rise at most four ``clk_axi`` edges after the later of the
 two resets ends, and a request offered then is accepted.
 
+A test session leaves shifted data in every register of both domains, the
+reset synchronizers, the credit counters and CTRL included, so function
+resumes after a session only through both resets. Once ``test_mode`` is back
+at 0, ``rst_n`` and ``axi_rst_n`` must each be asserted for at least its
+minimum length, counted from the first ``clk`` cycle with ``test_mode`` at 0,
+and the fabric resets its port with ``rst_n`` as after any core reset. From
+the rise of ``test_mode`` until the resets take effect, the functional
+outputs may take any value.
+
 Where requests meet
 -------------------
 
@@ -400,9 +412,11 @@ Bank partition ``vce_bank``
 
 The top holds four identical banks. Each caches 4 ways by 32 sets of
 64-byte lines, reduces updates into them and handles its own misses with
-``MSHR_DEPTH`` MSHRs. Its ports are listed below. Every bank output comes
-from a register or from logic fed only by bank registers: no path runs
-combinationally from a bank input to a bank output.
+``MSHR_DEPTH`` (24) MSHRs, numbered 0 to 23 in the MSHR field of
+``mem_req_tag`` and on every MSHR port of the bank. Its ports are listed
+below. Every bank output comes from a register or from logic fed only by
+bank registers: no path runs combinationally from a bank input to a bank
+output.
 
 ==========================  =====  =====  ==============================================
 Port                        Dir    Width  Meaning
@@ -474,7 +488,8 @@ counting every crossbar update already admitted and not yet past its
 decision as a possible miss, it still has a free MSHR, two free PUB slots and
 a way in the update's set without an active MSHR. Only the distinct lines
 among those updates count against the set's ways. An admitted update never
-waits after its decision.
+waits after its decision. Admission does not apply to replays, so a bank
+whose MSHRs are all active still takes the replays that will release them.
 
 Miss requests and pends
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -482,9 +497,12 @@ Miss requests and pends
 When an update misses, the bank allocates an MSHR, chooses a victim way,
 invalidates it and sends the update to the PUB with ``pend_first`` = 1. The
 victim is an invalid way without an active MSHR if there is one, and
-otherwise the least recently used way without an active MSHR. Victims are
-read into the writeback buffer in the order in which their MSHRs were
-allocated. If the victim way held a valid
+otherwise the least recently used way without an active MSHR. A way has an
+active MSHR from the decision of the miss that takes it, so no later miss in
+the same set chooses it while the MSHR is active. This holds for a miss
+decided in the very next cycle too, and when the set has other invalid
+ways, as after a flush. Victims are read into the writeback buffer in the
+order in which their MSHRs were allocated. If the victim way held a valid
 line, the bank reads it into its writeback buffer once no older update to
 that way is still in its pipeline, and only then offers the line request on
 ``miss_*``. With an invalid victim the request follows the decision at once.
@@ -514,18 +532,28 @@ The PUB then replays the MSHR's chain, one entry per cycle, oldest first,
 through ``rpl_*``. The bank applies each replay as a hit on the MSHR's way.
 Pends that arrive during the replay are appended and replayed in turn.
 
-When the PUB holds no entry of the chain, has sent every replay of it, and
-has appended every pend of it presented in the cycle before, it pulses
-``rpl_empty_valid``. The bank answers one cycle later with one
-``rpl_release_valid`` pulse for that MSHR. It answers
-``rpl_release_ok`` = 0 if, in the cycle of ``rpl_empty_valid``, a pend of
-the chain is presented or decided, or a replay of the chain still waits at
-the bank input. The PUB then appends and replays any pend that follows and
-signals empty again, whether or not a pend has followed. With
-``rpl_release_ok`` = 1 the MSHR is free from the next cycle, later updates
+When the PUB holds no entry of the chain, has sent every replay of it, has
+appended every pend of it presented in the cycle before, and has no answer
+for it outstanding, it pulses ``rpl_empty_valid``, in a cycle we call e.
+The bank answers in cycle e + 1 with one ``rpl_release_valid`` pulse for that
+MSHR. An answer is outstanding from the cycle of ``rpl_empty_valid`` through
+the cycle of ``rpl_release_valid``, so the PUB signals the same chain again
+in cycle e + 2 at the earliest.
+
+The bank answers ``rpl_release_ok`` = 0 if, in cycle e, a pend of the chain
+is presented or decided, or a replay of the chain is in B0, the bank's input
+stage, whether or not the bank holds it there. A replay taken at the edge
+that ends cycle c is in B0 in cycle c + 1. After an answer of 0 the PUB
+appends and replays any pend that follows and signals empty again, whether
+or not a pend has followed.
+
+With ``rpl_release_ok`` = 1 the MSHR is free from cycle e + 1, later updates
 of the line hit, and the bank presents no further pend for it until it is
-allocated again; the PUB then frees the chain's reserved slot. The protocol
-chapter gives the cycle conventions behind this rule and a worked example.
+allocated again. The PUB then frees the chain's reserved slot. The MSHR can
+be allocated again at once, so a first pend for it can be presented in
+cycle e + 1, the cycle of the answer. The PUB applies the answer first, and
+that pend starts a new chain. The protocol chapter gives the cycle
+conventions behind these rules and a worked example.
 
 Writebacks
 ~~~~~~~~~~

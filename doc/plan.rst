@@ -179,7 +179,7 @@ it, while the update is already safe in the PUB. Replays need none of these
 resources, have a port of their own, and are taken first.
 
 With all-hit traffic the rule never binds. Only a few updates are counted at
-any time, and a bank has 16 MSHRs, 128 PUB slots and four ways in every set.
+any time, and a bank has 24 MSHRs, 128 PUB slots and four ways in every set.
 Had the writeback buffer been part of the rule, a bank with its single buffer
 could take a new update only every fourth cycle.
 
