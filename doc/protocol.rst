@@ -480,6 +480,12 @@ vertex            one vertex from one lane and from all four  one update per thr
                   lanes, on add and min                       the flush image
 latency           one miss at a time in every bank from       at most 10 cycles from the west pins to
                   every lane                                  the line request
+victim_latency    four lines of one set cached in order,      at most 10 cycles from the west pins to
+                  20 idle cycles, then a fifth line of that   the line request, and the first line
+                  set with every credit available, in every   written back. The check victim_latency
+                  bank from every lane                        runs it apart from the twelve runs. On
+                                                              the current design it fails, with 16
+                                                              cycles against 10 in all 16 cases
 random            the reference model's stimulus files for    memory against the reference model's
                   seeds 1 to 3, with credits and fills held   results, and the counters
                   in turn

@@ -263,6 +263,74 @@
   endtask
 
   //----------------------------------------------------------------------
+  // Miss latency with a valid victim, without contention
+
+  task automatic test_victim_latency();
+    logic [27:0] set_lines[$];
+    logic [27:0] line;
+    logic [31:0] value;
+    longint taken;
+    longint earlier;
+    int mark;
+    int latency;
+    int worst;
+    int measured;
+    int over;
+
+    worst = 0;
+    measured = 0;
+    over = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_lines.delete();
+        for (int way = 0; way < CACHE_WAYS; way++)
+          set_lines.push_back(line_at(bank, 4 * lane + bank, 900 + 8 * (4 * bank + lane) + way));
+        line = line_at(bank, 4 * lane + bank, 900 + 8 * (4 * bank + lane) + CACHE_WAYS);
+        warm_in_order(set_lines);
+        cycles(20);
+        if (request_credits != REQUEST_CREDITS || writeback_credits != WRITEBACK_CREDITS
+            || fill_credits != FILL_BEAT_CREDITS)
+          fail($sformatf("bank %0d lane %0d: credits %0d, %0d and %0d before the fifth line", bank, lane,
+                         request_credits, writeback_credits, fill_credits));
+
+        // Fifth line of the full set
+        value = random_value();
+        earlier = requests_seen;
+        mark = writeback_log.size();
+        taken_log.delete();
+        keep_taken_log = 1'b1;
+        offer(lane, vertex_of(line, lane), value, cycle + 3);
+        wait_requests(1, 200);
+        taken = taken_cycle(vertex_of(line, lane), value);
+        keep_taken_log = 1'b0;
+        if (requests_seen != earlier + 1 || last_request_line != line || taken < 0) begin
+          fail($sformatf("bank %0d lane %0d: the miss of line %h does not give one request for it", bank, lane,
+                         line));
+        end else begin
+          latency = int'(last_request_cycle - taken);
+          $display("victim latency bank %0d lane %0d: %0d cycles", bank, lane, latency);
+          measured++;
+          if (latency > 10)
+            over++;
+          if (latency > worst)
+            worst = latency;
+        end
+        wait_idle();
+        if (writeback_log.size() == mark)
+          fail($sformatf("bank %0d lane %0d: the victim %h was not written back", bank, lane, set_lines[0]));
+        else if (writeback_log.size() != mark + 1 || writeback_log[mark] != set_lines[0])
+          fail($sformatf("bank %0d lane %0d: %0d lines written back, the first %h, expected only the victim %h",
+                         bank, lane, writeback_log.size() - mark, writeback_log[mark], set_lines[0]));
+      end
+    end
+
+    $display("FIGURE victim_latency_cycles %0d", worst);
+    if (over > 0)
+      fail($sformatf("victim latency over 10 cycles in %0d of %0d cases, worst %0d", over, measured, worst));
+    flush_and_check("victim latency");
+  endtask
+
+  //----------------------------------------------------------------------
   // Random traffic from the reference model's files
 
   logic [95:0] stimulus [0:16383];

@@ -1190,6 +1190,7 @@ module vce_top_tb;
       "workload": test_workload();
       "vertex": test_vertex();
       "latency": test_latency();
+      "victim_latency": test_victim_latency();
       "random": test_random();
       "review": test_review();
       "ordering": test_ordering();

@@ -24,6 +24,7 @@ checks = [
     ("scan_chains", ["python3", f"{CHECKS}/scan_chains.py", top_map]),
     ("shift_sim", ["python3", f"{CHECKS}/shift_sim.py", "vce_top", top_map, top_netlist, bank_netlist]),
     ("xprop_sim/rtl", ["python3", f"{CHECKS}/xprop_sim.py"]),
+    ("victim_latency", ["python3", f"{CHECKS}/victim_latency.py"]),
     ("xprop_sim/netlist", ["python3", f"{CHECKS}/xprop_sim.py", top_netlist, bank_netlist]),
     ("slvt_share", odb + [f"{CHECKS}/slvt_share.py", top_db, f"{bank_db}*4"]),
     ("hold_buffers", odb + [f"{CHECKS}/hold_buffers.py", top_db, f"{bank_db}*4"]),
