@@ -80,7 +80,7 @@ bank-final: bank-route
 # The repairs run in one session and the route in another, which starts
 # again from the repaired database when the router stops at a pin without
 # access, up to four times.
-eco = bash -c "$(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco && \
+eco = bash -c "$(ECO_PREPARE_$(1)) $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco && \
 	rm -f build/$(1)/results/asap7/$(1)/eco/6_eco_pins.txt && \
 	for attempt in 1 2 3 4; do $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
 	RUN_LOG_NAME_STEM=6_eco_route_\$$attempt && break; test \$$attempt -lt 4 || exit 1; done && \
@@ -162,8 +162,13 @@ top-final: top-route
 	$(call stage,$(TOP),final,route,6_final.gds) --inputs $(TOP_COMMON) $(TOP_ROUTE) \
 		-- $(call orfs,$(TOP)) do-finish do-gds
 
-# Timing ECO on the routed top
-TOP_ECO = $(TOP_FLOW)/eco.mk $(ECO_SCRIPTS)
+# ECO on the routed top: timing, the M9 straps and the shift phase clock.
+# Its sessions read copies of the bank's views that limit the slew at each
+# bank input (see eco.mk).
+TOP_ECO = $(TOP_FLOW)/eco.mk $(ECO_SCRIPTS) $(TOP_FLOW)/eco_grid.tcl $(TOP_FLOW)/eco_clock.tcl scripts/slew_limited_views.py
+BANK_INPUT_SLEW = 100
+ECO_PREPARE_vce_top = $(PYTHON) scripts/slew_limited_views.py --limit $(BANK_INPUT_SLEW) \
+	--out build/$(TOP)/results/asap7/$(TOP)/eco/bank_views $(BANK_VIEWS)/vce_bank_slow.lib $(BANK_VIEWS)/vce_bank_fast.lib &&
 
 .PHONY: top-eco
 top-eco: top-final
@@ -172,9 +177,9 @@ top-eco: top-final
 
 # Views of the top for chip integration, one corner a session
 .PHONY: top-abstract handoff
-top-abstract: top-final
-	$(call stage,$(TOP),abstract,final,vce_top.lef) --inputs $(TOP_COMMON) $(TOP_SDC) flow/scripts/abstract.tcl \
-		-- bash -c "for corner in slow fast typ; do $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+top-abstract: top-eco
+	$(call stage,$(TOP),abstract,eco,../eco/vce_top.lef) --inputs $(TOP_COMMON) $(TOP_SDC) flow/scripts/abstract.tcl \
+		-- bash -c "for corner in slow fast typ; do $(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 		VIEW_CORNER=\$$corner CORNERS=\$$corner ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done"
 
 # Hand-off to chip integration from the final database of each level: the
@@ -182,14 +187,14 @@ top-abstract: top-final
 # corner, SDC per mode, sign-off reports, static drop and the chain map
 HANDOFF = build/handoff
 handoff: bank-abstract top-abstract
-	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --bank-views $(BANK_VIEWS) --top-views $(call results,$(TOP))
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --bank-views $(BANK_VIEWS) --top $(call results,$(TOP))/../eco
 
 # Sign-off, outside CI: every level to GDS, a full run of signoff for each
 # (functional power and drop), the shift mode's power and drop as a variant,
 # the flat timing and the project's own checks. Every step runs, and the
 # target fails if any did.
 .PHONY: signoff
-signoff: bank-eco bank-abstract top-final
+signoff: bank-eco bank-abstract top-eco
 	status=0; \
 	signoff run signoff/vce_bank.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/vce_bank.toml -D power=shift -D variant=-shift --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/vce_bank_shift_power || status=1; \
@@ -216,9 +221,9 @@ ci-flow: bank-gp
 # functional mode from the sign-off runs
 PICTURE_HEIGHT = 600
 .PHONY: pictures
-pictures: bank-eco top-final
+pictures: bank-eco top-eco
 	mkdir -p doc/img
-	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(TOP))/6_final.odb doc/img/vce_top.png $(PICTURE_HEIGHT)
+	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(TOP))/../eco/6_final.odb doc/img/vce_top.png $(PICTURE_HEIGHT)
 	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(BANK))/../eco/6_final.odb doc/img/vce_bank.png $(PICTURE_HEIGHT)
 	$(PYTHON) scripts/drop_picture.py build/signoff/$(BANK)/ir/VSS.voltage.csv doc/img/vce_bank_drop.png --supply 0.7 --ground
 	$(PYTHON) scripts/drop_picture.py build/signoff/$(TOP)/ir/VSS.voltage.csv doc/img/vce_top_drop.png --supply 0.7 --ground --bins 120 --zoom 2

@@ -8,10 +8,13 @@ import sys
 
 
 # The previous stage's key is part of this one, so a change redoes every later stage.
+# The checkout's own path is left out, so that a build made in another
+# checkout of the same files is taken as it is.
 def key_of(previous, command, inputs):
+    root = str(pathlib.Path.cwd())
     digest = hashlib.sha256()
     digest.update(previous.encode())
-    digest.update(b"\0".join(word.encode() for word in command))
+    digest.update(b"\0".join(word.replace(root, "<root>").encode() for word in command))
     for name in sorted(set(inputs)):
         path = pathlib.Path(name)
         digest.update(b"\0" + name.encode() + b"\0")

@@ -93,46 +93,74 @@ reason = "the engine answers only OKAY (0) or SLVERR (2), so the low bit of both
 
 [files]
 synth = "build/vce_top/results/asap7/vce_top/base/1_2_yosys.v"
-odb = "build/vce_top/results/asap7/vce_top/base/6_final.odb"
-gds = "build/vce_top/results/asap7/vce_top/base/6_final.gds"
+odb = "build/vce_top/results/asap7/vce_top/eco/6_final.odb"
+gds = "build/vce_top/results/asap7/vce_top/eco/6_final.gds"
 
 # Supply sources: the bumps, 50 um apart in columns at x = 41.692 + 50k um
 # (one over the banks' middle) and rows at y = 25 + 50j um, with VDD where
-# k + j is odd and VSS where it is even. Each 16 um pad covers one whole
-# 5.25 um M9 strap of its own net, 3.125 um west of its column for VDD and
-# east of it for VSS, and is given as three points along that strap.
+# k + j is odd and VSS where it is even. Each 16 um pad covers two 2 um M9
+# straps of its own net, 1.25 um apart, west of its column for VDD and east
+# of it for VSS, and is given as three points along each.
 [power]
 sources.VDD = [
-  ["M9", 38.567, 69.75], ["M9", 38.567, 75.00], ["M9", 38.567, 80.25],
-  ["M9", 38.567, 169.75], ["M9", 38.567, 175.00], ["M9", 38.567, 180.25],
-  ["M9", 38.567, 269.75], ["M9", 38.567, 275.00], ["M9", 38.567, 280.25],
-  ["M9", 88.567, 19.75], ["M9", 88.567, 25.00], ["M9", 88.567, 30.25],
-  ["M9", 88.567, 119.75], ["M9", 88.567, 125.00], ["M9", 88.567, 130.25],
-  ["M9", 88.567, 219.75], ["M9", 88.567, 225.00], ["M9", 88.567, 230.25],
-  ["M9", 88.567, 319.75], ["M9", 88.567, 325.00], ["M9", 88.567, 330.25],
-  ["M9", 138.567, 69.75], ["M9", 138.567, 75.00], ["M9", 138.567, 80.25],
-  ["M9", 138.567, 169.75], ["M9", 138.567, 175.00], ["M9", 138.567, 180.25],
-  ["M9", 138.567, 269.75], ["M9", 138.567, 275.00], ["M9", 138.567, 280.25],
-  ["M9", 188.567, 19.75], ["M9", 188.567, 25.00], ["M9", 188.567, 30.25],
-  ["M9", 188.567, 119.75], ["M9", 188.567, 125.00], ["M9", 188.567, 130.25],
-  ["M9", 188.567, 219.75], ["M9", 188.567, 225.00], ["M9", 188.567, 230.25],
-  ["M9", 188.567, 319.75], ["M9", 188.567, 325.00], ["M9", 188.567, 330.25],
+  ["M9", 36.942, 69.75], ["M9", 36.942, 75.00], ["M9", 36.942, 80.25],
+  ["M9", 40.192, 69.75], ["M9", 40.192, 75.00], ["M9", 40.192, 80.25],
+  ["M9", 36.942, 169.75], ["M9", 36.942, 175.00], ["M9", 36.942, 180.25],
+  ["M9", 40.192, 169.75], ["M9", 40.192, 175.00], ["M9", 40.192, 180.25],
+  ["M9", 36.942, 269.75], ["M9", 36.942, 275.00], ["M9", 36.942, 280.25],
+  ["M9", 40.192, 269.75], ["M9", 40.192, 275.00], ["M9", 40.192, 280.25],
+  ["M9", 86.942, 19.75], ["M9", 86.942, 25.00], ["M9", 86.942, 30.25],
+  ["M9", 90.192, 19.75], ["M9", 90.192, 25.00], ["M9", 90.192, 30.25],
+  ["M9", 86.942, 119.75], ["M9", 86.942, 125.00], ["M9", 86.942, 130.25],
+  ["M9", 90.192, 119.75], ["M9", 90.192, 125.00], ["M9", 90.192, 130.25],
+  ["M9", 86.942, 219.75], ["M9", 86.942, 225.00], ["M9", 86.942, 230.25],
+  ["M9", 90.192, 219.75], ["M9", 90.192, 225.00], ["M9", 90.192, 230.25],
+  ["M9", 86.942, 319.75], ["M9", 86.942, 325.00], ["M9", 86.942, 330.25],
+  ["M9", 90.192, 319.75], ["M9", 90.192, 325.00], ["M9", 90.192, 330.25],
+  ["M9", 136.942, 69.75], ["M9", 136.942, 75.00], ["M9", 136.942, 80.25],
+  ["M9", 140.192, 69.75], ["M9", 140.192, 75.00], ["M9", 140.192, 80.25],
+  ["M9", 136.942, 169.75], ["M9", 136.942, 175.00], ["M9", 136.942, 180.25],
+  ["M9", 140.192, 169.75], ["M9", 140.192, 175.00], ["M9", 140.192, 180.25],
+  ["M9", 136.942, 269.75], ["M9", 136.942, 275.00], ["M9", 136.942, 280.25],
+  ["M9", 140.192, 269.75], ["M9", 140.192, 275.00], ["M9", 140.192, 280.25],
+  ["M9", 186.942, 19.75], ["M9", 186.942, 25.00], ["M9", 186.942, 30.25],
+  ["M9", 190.192, 19.75], ["M9", 190.192, 25.00], ["M9", 190.192, 30.25],
+  ["M9", 186.942, 119.75], ["M9", 186.942, 125.00], ["M9", 186.942, 130.25],
+  ["M9", 190.192, 119.75], ["M9", 190.192, 125.00], ["M9", 190.192, 130.25],
+  ["M9", 186.942, 219.75], ["M9", 186.942, 225.00], ["M9", 186.942, 230.25],
+  ["M9", 190.192, 219.75], ["M9", 190.192, 225.00], ["M9", 190.192, 230.25],
+  ["M9", 186.942, 319.75], ["M9", 186.942, 325.00], ["M9", 186.942, 330.25],
+  ["M9", 190.192, 319.75], ["M9", 190.192, 325.00], ["M9", 190.192, 330.25],
 ]
 sources.VSS = [
-  ["M9", 44.817, 19.75], ["M9", 44.817, 25.00], ["M9", 44.817, 30.25],
-  ["M9", 44.817, 119.75], ["M9", 44.817, 125.00], ["M9", 44.817, 130.25],
-  ["M9", 44.817, 219.75], ["M9", 44.817, 225.00], ["M9", 44.817, 230.25],
-  ["M9", 44.817, 319.75], ["M9", 44.817, 325.00], ["M9", 44.817, 330.25],
-  ["M9", 94.817, 69.75], ["M9", 94.817, 75.00], ["M9", 94.817, 80.25],
-  ["M9", 94.817, 169.75], ["M9", 94.817, 175.00], ["M9", 94.817, 180.25],
-  ["M9", 94.817, 269.75], ["M9", 94.817, 275.00], ["M9", 94.817, 280.25],
-  ["M9", 144.817, 19.75], ["M9", 144.817, 25.00], ["M9", 144.817, 30.25],
-  ["M9", 144.817, 119.75], ["M9", 144.817, 125.00], ["M9", 144.817, 130.25],
-  ["M9", 144.817, 219.75], ["M9", 144.817, 225.00], ["M9", 144.817, 230.25],
-  ["M9", 144.817, 319.75], ["M9", 144.817, 325.00], ["M9", 144.817, 330.25],
-  ["M9", 194.817, 69.75], ["M9", 194.817, 75.00], ["M9", 194.817, 80.25],
-  ["M9", 194.817, 169.75], ["M9", 194.817, 175.00], ["M9", 194.817, 180.25],
-  ["M9", 194.817, 269.75], ["M9", 194.817, 275.00], ["M9", 194.817, 280.25],
+  ["M9", 43.192, 19.75], ["M9", 43.192, 25.00], ["M9", 43.192, 30.25],
+  ["M9", 46.442, 19.75], ["M9", 46.442, 25.00], ["M9", 46.442, 30.25],
+  ["M9", 43.192, 119.75], ["M9", 43.192, 125.00], ["M9", 43.192, 130.25],
+  ["M9", 46.442, 119.75], ["M9", 46.442, 125.00], ["M9", 46.442, 130.25],
+  ["M9", 43.192, 219.75], ["M9", 43.192, 225.00], ["M9", 43.192, 230.25],
+  ["M9", 46.442, 219.75], ["M9", 46.442, 225.00], ["M9", 46.442, 230.25],
+  ["M9", 43.192, 319.75], ["M9", 43.192, 325.00], ["M9", 43.192, 330.25],
+  ["M9", 46.442, 319.75], ["M9", 46.442, 325.00], ["M9", 46.442, 330.25],
+  ["M9", 93.192, 69.75], ["M9", 93.192, 75.00], ["M9", 93.192, 80.25],
+  ["M9", 96.442, 69.75], ["M9", 96.442, 75.00], ["M9", 96.442, 80.25],
+  ["M9", 93.192, 169.75], ["M9", 93.192, 175.00], ["M9", 93.192, 180.25],
+  ["M9", 96.442, 169.75], ["M9", 96.442, 175.00], ["M9", 96.442, 180.25],
+  ["M9", 93.192, 269.75], ["M9", 93.192, 275.00], ["M9", 93.192, 280.25],
+  ["M9", 96.442, 269.75], ["M9", 96.442, 275.00], ["M9", 96.442, 280.25],
+  ["M9", 143.192, 19.75], ["M9", 143.192, 25.00], ["M9", 143.192, 30.25],
+  ["M9", 146.442, 19.75], ["M9", 146.442, 25.00], ["M9", 146.442, 30.25],
+  ["M9", 143.192, 119.75], ["M9", 143.192, 125.00], ["M9", 143.192, 130.25],
+  ["M9", 146.442, 119.75], ["M9", 146.442, 125.00], ["M9", 146.442, 130.25],
+  ["M9", 143.192, 219.75], ["M9", 143.192, 225.00], ["M9", 143.192, 230.25],
+  ["M9", 146.442, 219.75], ["M9", 146.442, 225.00], ["M9", 146.442, 230.25],
+  ["M9", 143.192, 319.75], ["M9", 143.192, 325.00], ["M9", 143.192, 330.25],
+  ["M9", 146.442, 319.75], ["M9", 146.442, 325.00], ["M9", 146.442, 330.25],
+  ["M9", 193.192, 69.75], ["M9", 193.192, 75.00], ["M9", 193.192, 80.25],
+  ["M9", 196.442, 69.75], ["M9", 196.442, 75.00], ["M9", 196.442, 80.25],
+  ["M9", 193.192, 169.75], ["M9", 193.192, 175.00], ["M9", 193.192, 180.25],
+  ["M9", 196.442, 169.75], ["M9", 196.442, 175.00], ["M9", 196.442, 180.25],
+  ["M9", 193.192, 269.75], ["M9", 193.192, 275.00], ["M9", 193.192, 280.25],
+  ["M9", 196.442, 269.75], ["M9", 196.442, 275.00], ["M9", 196.442, 280.25],
 ]
 
 [vars]

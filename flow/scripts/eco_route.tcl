@@ -37,9 +37,9 @@ foreach pin [lsort -unique $pins] {
 }
 puts "ECO: [llength $pins] pins without access from earlier attempts, $unrouted more nets unrouted"
 
+# The repair session left global-route guides in the database for every net,
+# the changed ones included, so the router works from those.
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-global_route -end_incremental
 
 set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
 if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {

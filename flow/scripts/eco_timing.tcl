@@ -45,6 +45,13 @@ foreach net [$block getNets] {
   set wired([$net getName]) [net_pins $net]
 }
 
+# Edits of a level's own, ahead of the repairs
+if {[info exists ::env(ECO_EDIT_TCL)]} {
+  foreach script $::env(ECO_EDIT_TCL) {
+    source $script
+  }
+}
+
 # Repair
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental

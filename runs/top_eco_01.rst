@@ -1,0 +1,91 @@
+top_eco_01: ECO on the routed top of top_route_02
+===================================================
+
+The routed top of top_route_02 (with the bank of bank_route_03) missed
+sign-off on five items that need no new floorplan or tree: setup at the
+bank 3 ``miss_ready`` pin, hold into PUB 3's scan inputs, one pin over the
+slew limit, five clock pins of the shift phase generator over 60 ps at TT,
+and 27 DRC markers of M9.W.5. ``make top-eco`` now carries a fix for each,
+as edits and repairs on the routed database (flow of this commit, 8
+threads).
+
+Causes
+------
+
+The setup miss is a weak driver on a long wire. An AND3x1 in the east strip
+at (173, 104) um drives ``miss_ready[3]`` to bank 3's pin at (167, 221) um,
+29.3 fF of wire, and its output slews 484 ps at SS::
+
+    30.2901  484.1417  220.9206 1275.2079 ^ _46414_/Y (AND3x1_ASAP7_75t_R)
+             502.6139   54.1459 1329.3538 ^ u_bank3/miss_ready (vce_bank)
+                                 -43.6481   slack (VIOLATED)
+
+No repair saw it, because the bank's views carry no slew limit on their
+inputs (``write_timing_model`` writes none, and the kit's cells put theirs
+on inputs only). The same holds for every wire into a bank: 76 bank pins
+read over 200 ps at SS, 644 ps at worst (``u_bank0/scan_in[0]``), and the
+one pin that sign-off flagged (``_49990_/Y``, 324 ps) drives bank 1's
+``scan_in[2]``. The views were written with ideal input slews, so a slow
+pin also makes the bank's own delays longer than its view says, which is
+the rest of flat timing's -113.3 ps behind the top's -43.6 ps.
+
+The shift phase generator's flops hang on a trunk net of clk
+(``clknet_1_1__leaf_clk``), 38 um from its BUFx24 and beside the partition
+clock muxes. The M9 straps are 5.25 um wide against the deck's 2 um.
+
+Edits and repairs
+-----------------
+
+- ``flow/vce_top/eco_grid.tcl`` redraws each M9 strap as two 2 um straps
+  along its edges, 1.25 um apart, with a V8 array of 8 by 17 cuts where each
+  crosses an M8 strap, and splits the M9 supply pins to match; the bump
+  sources in the sign-off configuration name both straps under each pad::
+
+      ECO grid: 28 block vias, 70 M9 straps of 2 um, 7980 V8 arrays
+
+- ``flow/vce_top/eco_clock.tcl`` gives the generator's flops a BUFx4f of
+  their own beside them on each clock net that they share with other loads::
+
+      ECO clock: clkbuf_shift_phase at 177.282 149.688 for 5 phase generator flops
+
+- The ECO's sessions read copies of the bank's views that limit each data
+  input to 100 ps (``scripts/slew_limited_views.py``, 396 inputs), so that
+  the top's repairs keep every wire into a bank fast::
+
+      [INFO RSZ-0034] Found 352 slew violations.
+      [INFO RSZ-0038] Inserted 422 buffers in 352 nets.
+      [INFO RSZ-0051] Resized 7 instances: 1 up, 0 up match, 0 down, 6 VT
+      [INFO RSZ-0032] Inserted 86 hold buffers.
+      ECO: 457 routed nets unrouted
+
+Setup after the repairs read +10.8 ps and hold +5.0 ps in the flow's view,
+with the changed nets timed without wires.
+
+Route
+-----
+
+The route did not finish in this session. Each attempt runs in a session of
+its own from the repaired database; the router's first pass rerouted across
+the whole block (5,434 violations after it, for 457 changed nets), and each
+attempt stopped on a scan pin without an access point (DRT-1231):
+
+========  ============================================  =========================
+Attempt   Stopped at                                    Pass
+========  ============================================  =========================
+1         ``u_fill_path.fill_data[236]/SE``             first, at 10 to 20%
+2         ``u_pub1.g_chain[23].tail_slot[6]/SE``,       first, after 90%
+          ``u_pub2.free_map[25]/SE``
+3         ``u_pub3.g_chain[22].head_slot[1]/SI``        third (1,839 violations)
+4         ``u_axi_regs.axi_bvalid/SI``                  third
+========  ============================================  =========================
+
+Each attempt unrouted the nets of the pins that earlier ones named, and took
+about 30 to 60 minutes. The fifth attempt, started by hand with global
+routing left out of the route session (the repair session stores guides for
+every net), is recorded below.
+
+Not traced to a cause: the pins are SE and SI pins of SDFH flops. For
+``fill_data[236]`` all 46 cells within 3 um are unchanged by the ECO, no
+grid via stands over the pin's access point, and each of the five pins has
+one stored access point; ``pin_access`` on the repaired database, with the
+routed wires in place, kept one for each.
