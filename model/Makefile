@@ -14,7 +14,8 @@ MODELS = protocol pipeline
 PROTOCOL_FAULTS = HOLD_UNTIL_CREDIT FLUSH_WAITS_CREDIT VICTIM_IN_ORDER \
 	FABRIC_PORT_RESET RELEASE_AFTER_OLDER_DECIDED INVALID_FIRST
 PIPELINE_FAULTS = SAME_VERTEX_SPACING FORWARD_B9_B10 BYPASS_ALLOCATIONS BYPASS_RELEASE \
-	VICTIM_WAITS_FOR_WRITES FILL_BUBBLE ANSWER_SEES_B0 ANSWER_SEES_B2 PEND_FREE_HISTORY
+	VICTIM_WAITS_FOR_WRITES OWN_VICTIM_WAITS_FOR_WRITES FILL_BUBBLE ANSWER_SEES_B0 ANSWER_SEES_B2 \
+	PEND_FREE_HISTORY
 
 .PHONY: all counterexamples clean $(MODELS)
 

@@ -17,6 +17,7 @@ const
   BYPASS_ALLOCATIONS: true;
   BYPASS_RELEASE: true;
   VICTIM_WAITS_FOR_WRITES: true;
+  OWN_VICTIM_WAITS_FOR_WRITES: true;
   FILL_BUBBLE: true;
   ANSWER_SEES_B0: true;
   ANSWER_SEES_B2: true;
@@ -342,6 +343,7 @@ var present_mshr: mshr_t;
 var present_first: boolean;
 var victim_go: boolean;
 var victim_mshr: mshr_t;
+var own_read: boolean;
 var fill_go: boolean;
 var fill_done: boolean;
 var empty_go: boolean;
@@ -472,6 +474,24 @@ begin
       endfor;
       assert operand = stage[6].seq "update reduced onto a stale value or out of order";
       stage[6].value := stage[6].seq + 1;
+    endif;
+  endif;
+
+  -- A miss with no victim queued ahead reads its own in B3, where it leaves
+  -- the macros unused, once no update to the way is in B4 to B8
+  own_read := false;
+  if stage[4].full & victim_count = 0 & !wb_full then
+    if stage[4].decision = MISS then
+      own_read := stage[4].victim_valid;
+      if OWN_VICTIM_WAITS_FOR_WRITES then
+        for k: 5..9 do
+          if writes(k) then
+            if stage[k].way = stage[4].way then
+              own_read := false;
+            endif;
+          endif;
+        endfor;
+      endif;
     endif;
   endif;
 
@@ -606,7 +626,13 @@ begin
       mshr[m].line := line_of(stage[4].vertex);
       mshr[m].way := w;
       mshr[m].beats := 0;
-      if stage[4].victim_valid then
+      if own_read then
+        wb_full := true;
+        wb_line := stage[4].victim_line;
+        wb_data := data[w];
+        undefine data[w];
+        mshr[m].state := REQUEST;
+      elsif stage[4].victim_valid then
         mshr[m].state := VICTIM;
         mshr[m].victim := stage[4].victim_line;
         victim_queue[victim_count] := m;

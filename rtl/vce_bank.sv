@@ -344,6 +344,7 @@ module vce_bank
   logic [WAYS-1:0]       b2_pinned;
   logic                  b2_same_line;
   logic                  b2_same_set;
+  logic [WAYS*TAG_BITS-1:0] b2_tags;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -374,6 +375,7 @@ module vce_bank
     b2_pinned <= lookup_pinned;
     b2_same_line <= b1_same_line;
     b2_same_set <= b1_same_set;
+    b2_tags <= tags;
   end
 
   // B3 state seen by the decision
@@ -523,6 +525,7 @@ module vce_bank
   logic [VERTEX_BITS-1:0]     b8_vertex;
   logic [VALUE_BITS-1:0]      b8_result;
   logic                       fill_write;
+  logic                       b3_victim_read;
 
   vce_data_array u_data (
     .clk           (clk),
@@ -532,6 +535,7 @@ module vce_bank
     .read_word     (b3_word),
     .select_word   (b4_word),
     .selected_data (b4_data),
+    .line_read     (b3_victim_read),
     .victim_read   (victim_read),
     .victim_set    (victim_set),
     .victim_way    (victim_read_way),
@@ -633,6 +637,46 @@ module vce_bank
     b7_vertex <= b6_vertex;
   end
 
+  // Victim of a miss, for a read in its B3 cycle
+  // A miss leaves the data macros unused in B3, so its victim is read there.
+  // Older updates now in B3 to B7 will be in B4 to B8 at that read and not
+  // yet written, so a victim way that one of them writes is left to the
+  // sequencer.
+  logic [WAYS-1:0]     ways_written;
+  logic                b3_victim;
+  logic [TAG_BITS-1:0] b3_victim_tag;
+
+  always_comb begin
+    ways_written = '0;
+    if (b3_hit & (b3_set == b2_line[SET_BITS-1:0])) begin
+      ways_written[b3_way] = 1'b1;
+    end
+    if (b4_valid & (b4_set == b2_line[SET_BITS-1:0])) begin
+      ways_written[b4_way] = 1'b1;
+    end
+    if (b5_valid & (b5_vertex[VERTEX_BITS-1 -: SET_BITS] == b2_line[SET_BITS-1:0])) begin
+      ways_written[b5_vertex[WORD_BITS +: WAY_BITS]] = 1'b1;
+    end
+    if (b6_valid & (b6_vertex[VERTEX_BITS-1 -: SET_BITS] == b2_line[SET_BITS-1:0])) begin
+      ways_written[b6_vertex[WORD_BITS +: WAY_BITS]] = 1'b1;
+    end
+    if (b7_valid & (b7_vertex[VERTEX_BITS-1 -: SET_BITS] == b2_line[SET_BITS-1:0])) begin
+      ways_written[b7_vertex[WORD_BITS +: WAY_BITS]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b3_victim <= 1'b0;
+    end else begin
+      b3_victim <= b2_miss & victim_valid & ~ways_written[victim_way];
+    end
+  end
+
+  always_ff @(posedge b3_clk) begin
+    b3_victim_tag <= b2_tags[victim_way*TAG_BITS +: TAG_BITS];
+  end
+
   // Forwarding, B8 to B10
   vce_forward u_forward (
     .clk          (clk),
@@ -708,6 +752,10 @@ module vce_bank
     .tags              (tags),
     .victim_read       (victim_read),
     .line_data         (line_data),
+    .b3_victim         (b3_victim),
+    .b3_set            (b3_set),
+    .b3_victim_tag     (b3_victim_tag),
+    .b3_victim_read    (b3_victim_read),
     .fill_valid        (fill_valid),
     .fill_ready        (fill_ready),
     .fill_mshr         (fill_mshr),

@@ -1,8 +1,10 @@
 // The sequencer moves lines in and out of the bank. Misses queue for their
 // line request in allocation order, and one with a valid victim first has the
-// victim read into the writeback buffer, in a bubble that it makes by holding
-// B0 for a cycle. Fill beats are written in cycles without a pipeline write to
-// their macros, and the flush walk and the release answer live here as well.
+// victim read into the writeback buffer. The read takes the miss's own B3
+// cycle when nothing stands in its way, and otherwise a bubble that the
+// sequencer makes by holding B0 for a cycle. Fill beats are written in cycles
+// without a pipeline write to their macros, and the flush walk and the release
+// answer live here as well.
 module vce_bank_seq
   import vce_pkg::*;
 (
@@ -44,6 +46,10 @@ module vce_bank_seq
   input  logic [WAYS*TAG_BITS-1:0]     tags,
   output logic                         victim_read,
   input  logic [2*BEAT_BITS-1:0]       line_data,
+  input  logic                         b3_victim,
+  input  logic [SET_BITS-1:0]          b3_set,
+  input  logic [TAG_BITS-1:0]          b3_victim_tag,
+  output logic                         b3_victim_read,
 
   // Fill beats
   input  logic                         fill_valid,
@@ -114,7 +120,7 @@ module vce_bank_seq
   // nothing is queued ahead of it, which gives the three-cycle path from B0.
   assign direct = alloc & ~alloc_victim & queue_empty & miss_open;
   assign push = alloc & ~direct;
-  assign pop = ~queue_empty & (~head_victim | victim_saved) & miss_open;
+  assign pop = ~queue_empty & (~head_victim | victim_saved | b3_victim_read) & miss_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,6 +189,16 @@ module vce_bank_seq
     miss_mshr <= direct ? alloc_index : head_index;
   end
 
+  // Victim read in B3
+  // A miss alone in the queue reads its victim in its own B3 cycle if the
+  // writeback buffer is free, and its request is loaded at that read's edge.
+  // The line shows on wb_valid an edge later, in the first cycle in which a
+  // younger request of the victim's line can stand on miss_valid, so the
+  // top's hold on that line still sees it.
+  logic buffer_loading;
+
+  assign b3_victim_read = b3_victim & (queue_count == MSHR_BITS'(1)) & ~wb_valid & ~buffer_loading;
+
   // Victim reader
   // Step 0 holds B0, so the tag macro is free at its end and B3 is empty in
   // step 3, when all eight data macros are read. Older hits to the victim
@@ -197,19 +213,22 @@ module vce_bank_seq
   logic                victim_clk;
 
   assign reader_busy = |step;
-  assign head_pending = ~queue_empty & head_victim & ~victim_saved
+  assign head_pending = ~queue_empty & head_victim & ~victim_saved & ~b3_victim_read
                       & ~(b4_valid & (b4_set == head_line[SET_BITS-1:0]) & (b4_way == head_way));
-  assign start = ~reader_busy & ~wb_valid & ((flushing & walk_pending & walk_way_valid) | head_pending);
+  assign start = ~reader_busy & ~wb_valid & ~buffer_loading
+               & ((flushing & walk_pending & walk_way_valid) | head_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= '0;
       victim_saved <= 1'b0;
+      buffer_loading <= 1'b0;
     end else begin
       step <= {step[3:0], start};
+      buffer_loading <= b3_victim_read;
       if (pop) begin
         victim_saved <= 1'b0;
-      end else if (step[4] & ~flushing) begin
+      end else if ((step[4] & ~flushing) | b3_victim_read) begin
         victim_saved <= 1'b1;
       end
     end
@@ -256,7 +275,7 @@ module vce_bank_seq
     if (!rst_n) begin
       wb_valid <= 1'b0;
       wb_last <= 1'b0;
-    end else if (step[4]) begin
+    end else if (step[4] | buffer_loading) begin
       wb_valid <= 1'b1;
       wb_last <= 1'b0;
     end else if (wb_valid & wb_ready) begin
@@ -269,18 +288,18 @@ module vce_bank_seq
 
   vce_clock_gate u_wb_line_gate (
     .clk         (clk),
-    .enable      (step[1]),
+    .enable      (step[1] | b3_victim_read),
     .test_enable (scan_en),
     .gated_clk   (wb_line_clk)
   );
 
   always_ff @(posedge wb_line_clk) begin
-    wb_line <= {victim_tag, victim_set};
+    wb_line <= step[1] ? {victim_tag, victim_set} : {b3_victim_tag, b3_set};
   end
 
   vce_clock_gate u_wb_buffer_gate (
     .clk         (clk),
-    .enable      (step[4]),
+    .enable      (step[4] | buffer_loading),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );

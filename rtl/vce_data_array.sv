@@ -1,8 +1,9 @@
 // The data array keeps the 16 words of a line in eight macros, macro m
 // holding words 2m and 2m+1 of every line at address {set, way}. The
 // pipeline reads one macro in B3 and writes one masked word from B8. A victim
-// read takes all eight macros in a cycle without a pipeline read, and a fill
-// beat writes four of them in a cycle without a pipeline write to those four.
+// read takes all eight macros in a cycle without a pipeline read, at the
+// sequencer's address or, for a miss in B3, at the pipeline's. A fill beat
+// writes four of them in a cycle without a pipeline write to those four.
 module vce_data_array
   import vce_pkg::*;
 (
@@ -15,6 +16,9 @@ module vce_data_array
   input  logic [WORD_BITS-1:0]        read_word,
   input  logic [WORD_BITS-1:0]        select_word,
   output logic [VALUE_BITS-1:0]       selected_data,
+
+  // Whole line at the pipeline's address in B3
+  input  logic                        line_read,
 
   // Victim read of a whole line
   input  logic                        victim_read,
@@ -65,7 +69,7 @@ module vce_data_array
 
     vce_ram_128x64 u_ram (
       .clk           (clk),
-      .read_enable   (pipe_read | victim_read),
+      .read_enable   (pipe_read | victim_read | line_read),
       .read_address  (read_address),
       .read_data     (line_data[m*ENTRY_BITS +: ENTRY_BITS]),
       .write_enable  (pipe_write | beat_write),
