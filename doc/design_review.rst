@@ -18,7 +18,8 @@ the top-level testbench on commit a811615, together with a probe of the bank
 ports and the directed tests named in the rows, run on the same RTL. The
 bank-level testbench and the models were not run in that round. T4 found no
 fault. The specification now states the rules of T1, T2, T3, T5 and T7, which
-the RTL already kept. T6 needs an RTL change and is open.
+the RTL already kept. T6 needed an RTL change, which was made later, and
+its row gives the directed test's figures before and after that change.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +78,8 @@ the RTL already kept. T6 needs an RTL change and is open.
        line. With writeback credits at zero, the new line's fill can also
        overwrite a victim that was never read.
      - breaks function
-     - The victim is read once no older update to its ``{set, way}`` is left in
-       B3 to B8, and the line request leaves only after that read.
+     - The victim is read once no older update to its ``{set, way}`` is left
+       unwritten, and the line request leaves no earlier than that read.
      - review run (hit then miss on one set, with three ways held by MSHRs),
        random run with credit starvation, protocol model (data)
      - bench passes; models pass
@@ -290,17 +291,26 @@ the RTL already kept. T6 needs an RTL change and is open.
        ``wb_valid`` at 11 and ``miss_valid`` at 12.
      - breaks a requirement's figure
      - The interface gives the latency with a valid victim and holds it to
-       10. The victim is then read in the miss's own B3 cycle when no older
-       update to its way is in B4 to B8, and the request is offered at the
-       next edge. That gives 10 and uses the spare cycle of the plan's latency
+       10. The bank reads the victim in the miss's own B3 cycle when the miss
+       is alone in the request queue, the writeback buffer is free and no
+       older update to the victim's way is in B4 to B8, and it loads the
+       request at the read's edge. Every other case keeps the read in a
+       bubble. That gives 10 and uses the spare cycle of the plan's latency
        table.
-     - not covered, since the latency run misses only in sets with invalid
-       ways. Directed test: for each bank and lane, bring four lines of one
-       set into the cache in order, wait 20 idle cycles, and offer a fifth
-       line of that set with every credit available. Expected:
+     - not covered by the twelve runs, since the latency run misses only in
+       sets with invalid ways. Directed test, now the testbench run
+       victim_latency with its own check: for each bank and lane, bring four
+       lines of one set into the cache in order, wait 20 idle cycles, and
+       offer a fifth line of that set with every credit available. Expected:
        ``mem_req_valid`` with its line at most 10 edges after the edge that
        takes the update, and the first line written back.
-     - directed test fails: 16 cycles in all 16 bank and lane cases
+     - fixed in the RTL by the commit "Bank: read a miss's valid victim in
+       its own B3 cycle". The directed test failed before it with 16 cycles
+       in all 16 bank and lane cases, and passes after it with 10 in all 16.
+       At the ports of bank 0 ``miss_valid`` now rises 6 edges after the
+       west edge and ``wb_valid`` 7 (12 and 11 before). The invalid-way case
+       stays at 9. The bench at both levels and the models pass (run
+       t6_victim_read). The changed bank has not been placed or routed.
    * - T7
      - Worked were an answer of 0 for a pend in B3 (the pend is appended and
        replayed before the next signal), for a pend decided in B2 (its pend

@@ -177,10 +177,11 @@ The latency of a miss is the number of ``clk`` rising edges from the edge that
 takes the update at the west pins to the edge where ``mem_req_valid`` is high
 with its request. Without contention it must be at most 10, whether the
 victim way is invalid or holds a valid line that must be written back.
-Contention here is another update in the way, no free MSHR, no request
-credit, or a writeback of the line in flight, and for a valid victim also a
-busy writeback buffer or an older update to the victim's way still in the
-bank. With an invalid way to fill the latency is 9.
+Contention here is another update or an older line request in the way, no
+free MSHR, no request credit, or a writeback of the line in flight, and for a
+valid victim also a busy writeback buffer or an older update to the victim's
+way still in the bank. With an invalid way to fill the latency is 9, and
+with a valid victim it is 10.
 
 AXI4-Lite registers (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,10 +503,13 @@ active MSHR from the decision of the miss that takes it, so no later miss in
 the same set chooses it while the MSHR is active. This holds for a miss
 decided in the very next cycle too, and when the set has other invalid
 ways, as after a flush. Victims are read into the writeback buffer in the
-order in which their MSHRs were allocated. If the victim way held a valid
-line, the bank reads it into its writeback buffer once no older update to
-that way is still in its pipeline, and only then offers the line request on
-``miss_*``. With an invalid victim the request follows the decision at once.
+order in which their MSHRs were allocated. With an invalid victim the
+request follows the decision at once. With a valid victim the line request
+is offered on ``miss_*`` from the edge of the victim read at the earliest,
+and ``wb_valid`` shows the victim line from the next edge. A request of the
+victim's line must not stand on ``miss_valid`` before the edge at which
+``wb_valid`` shows that line, because the top holds a request only against
+the writebacks that it can see (section Writebacks).
 ``miss_valid`` stays high with its line and MSHR until ``miss_ready`` takes
 it. The top offers ``miss_ready`` from its registers alone, round robin among
 the banks whose ``miss_valid`` was high at the previous edge, so a new request
@@ -561,7 +565,10 @@ Writebacks
 The bank offers a line from its writeback buffer as two beats, first (words
 0 to 7) then last (words 8 to 15), with ``wb_line`` held. ``wb_valid`` with
 ``wb_line`` also tells the top that a writeback of that line is still inside
-the bank, so the top can hold a request of the same line.
+the bank, so the top can hold a request of the same line. It rises at the
+edge after the victim read, and the line then shows until its last beat is
+taken. The top compares a request with every bank's ``wb_line`` in the cycle
+in which it takes it.
 
 Flush
 ~~~~~

@@ -118,7 +118,8 @@ B1     tag macros read at the set, valid and LRU flops read, MSHR CAM on the
 B2     four 23-bit tag compares, hit way, and the decision: hit, pend on an
        active MSHR, or miss
 B3     hit: data macro read at ``{set, way}``. Miss: MSHR allocated, victim
-       chosen, pend sent to the PUB
+       chosen, pend sent to the PUB, and a valid victim read when nothing
+       stands in its way
 B4     read data registered, vertex compared with B7 to B9
 B5     forwarding mux, FP stage 1
 B6     FP stage 2
@@ -193,12 +194,24 @@ as the first pend of a new chain. We treat all valid lines as dirty, because a
 line is only in the cache to be updated, so a valid victim is always written
 back.
 
-The victim is read into the bank's writeback buffer once no older update to its
-``{set, way}`` remains in B3 to B8, so all older hits are in the writeback. The
-line request leaves only after that read, so the fill of the new line can never
-overwrite a victim that has not been saved. With an invalid victim the request
-follows the decision at once. Later updates to the line while its MSHR is
-active go to the PUB as pends, in order.
+A miss does not read the data macros in B3, so we read its victim there. The
+bank does this when the miss is alone in its request queue, the writeback
+buffer is free, and no older update that writes the victim's ``{set, way}`` is
+in B4 to B8. None of those has written by the read's edge, since B8 writes at
+that same edge and the macro returns the old word. The line request is loaded
+at the read's edge, and the line enters the writeback buffer at the next. In
+every other case the miss waits until it heads the queue, and the sequencer
+holds B0 for a cycle to make a gap in B3, where it reads the victim once no
+older update to its ``{set, way}`` remains in B3 to B8. The request then leaves
+after the line is in the buffer. Either way all older hits are in the
+writeback, and the request leaves no earlier than the victim read, so the fill
+of the new line can never overwrite a victim that has not been saved. With an
+invalid victim the request follows the decision at once. Later updates to the
+line while its MSHR is active go to the PUB as pends, in order.
+
+After a read in B3 the request is out for one cycle before ``wb_valid`` shows
+the victim. No request of the victim's line can be offered in that cycle, which
+the protocol chapter shows under Line request hold.
 
 Pending-update buffer and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,8 +245,8 @@ many beats as the fabric has credits, and a credit goes back when a bank takes
 the head beat. A beat writes four data macros (the first beat macros 0 to 3,
 the last beat macros 4 to 7). The bank writes it in a cycle without a pipeline
 write to those macros, so the two never meet on one macro. A victim read,
-which reads all eight macros at once, is slotted the same way between pipeline
-reads.
+which reads all eight macros at once, takes a miss's own B3 cycle or a gap made
+in B3, so it never meets a pipeline read either.
 
 Writebacks leave through two chains of 256-bit stages, one from ``u_bank0``
 up through ``u_bank1`` and one from ``u_bank3`` down through ``u_bank2``. They
@@ -625,28 +638,34 @@ edge that takes the update at the west pins to the edge where
 ``mem_req_valid`` is high with its request. Without contention each edge loads
 one register on the way.
 
-====  ===========================================================
-Edge  Register loaded
-====  ===========================================================
-0     lane register (the update crosses the west pins)
-1     crossbar output register
-2     B0
-3     B1 (tag macros read)
-4     B2 (decision)
-5     bank miss output register (B3)
-6     miss arbiter's record of the banks' requests
-7     miss arbiter register
-8     east output register, ``mem_req_valid`` goes high
-9     the fabric takes the request
-====  ===========================================================
+====  ========================================  ========================================
+Edge  Invalid way                               Valid victim
+====  ========================================  ========================================
+0     lane register (the update crosses the     lane register
+      west pins)
+1     crossbar output register                  crossbar output register
+2     B0                                        B0
+3     B1 (tag macros read)                      B1 (tag macros read)
+4     B2 (decision)                             B2 (decision, victim's tags kept)
+5     bank miss output register (B3)            B3 (victim's tag and check)
+6     miss arbiter's record of the requests     bank miss output register and
+                                                ``wb_line`` (victim read)
+7     miss arbiter register                     arbiter's record, ``wb_valid`` rises
+8     east output register, ``mem_req_valid``   miss arbiter register
+      goes high
+9     the fabric takes the request              east output register
+10                                              the fabric takes the request
+====  ========================================  ========================================
 
-The latency is 9 edges against a limit of 10. The arbiter's record of the
-requests at edge 6 was added after the top's first clock tree: with the
-round robin on the banks' live ``miss_valid``, one bank's output reached
-another bank's ``miss_ready`` through the arbiter in the same cycle, which
-both port budgets cannot allow (setup -199 ps at SS, run top_cts_01). The
-spare cycle is kept for a repeater register, should the route from a bank's
-east edge to the miss arbiter need one.
+The latency is 9 edges with an invalid way and 10 with a valid victim, against
+a limit of 10. The arbiter's record of the requests was added after the top's
+first clock tree: with the round robin on the banks' live ``miss_valid``, one
+bank's output reached another bank's ``miss_ready`` through the arbiter in the
+same cycle, which both port budgets cannot allow (setup -199 ps at SS, run
+top_cts_01). That left one spare cycle, kept for a repeater register should the
+route from a bank's east edge to the miss arbiter need one. The victim read in
+B3 now takes it, so such a register would bring a miss with a valid victim to
+11 edges, over the limit.
 
 Throughput
 ~~~~~~~~~~

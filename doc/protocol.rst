@@ -25,8 +25,8 @@ MSHR states
 State         Meaning
 ============  ==============================================================
 FREE          not allocated
-VICTIM        allocated in B3 with a valid victim, waiting for the victim
-              read into the writeback buffer
+VICTIM        allocated in B3 with a valid victim that was not read in that
+              cycle, waiting for the victim read into the writeback buffer
 REQUEST       the line request is offered on ``miss_*``
 ISSUED        the request was taken by the miss arbiter, and fill beats are
               expected (``fill_mshr`` names this MSHR)
@@ -180,10 +180,27 @@ Victim choice and victim reads
 
 The victim is an invalid way without an active MSHR if there is one, and
 otherwise the least recently used way without an active MSHR. Hits and
-replays both update the LRU state in B3. MSHRs in VICTIM read their victims
-into the writeback buffer in the order in which they were allocated, in a
-cycle without a B3 read, and only once no hit or replay to that {set, way}
-is in B3 to B8. The line request is offered only after the victim read.
+replays both update the LRU state in B3. Victims are read into the
+writeback buffer in the order in which their MSHRs were allocated.
+
+A miss leaves the data macros unused in its own B3 cycle, so the bank reads
+a valid victim there when three things hold: the miss is alone in the
+request queue, the writeback buffer is neither full nor being loaded, and no
+older hit or replay to the victim's {set, way} is in B4 to B8. Those updates
+have not written at the read's edge. B8 writes at that very edge, and the
+macro then returns the old word, so B8 must be part of the check. B2 makes
+the check a cycle early on B3 to B7 and registers it with the victim's tag.
+At the read's edge the bank loads the line request (if its miss register is
+free or being taken) and ``wb_line``, and the line enters the writeback
+buffer at the next edge, when ``wb_valid`` rises. For example, with the
+update crossing the west pins at edge 0, the miss is in B3 after edge 5,
+``miss_valid`` rises at edge 6 and ``wb_valid`` at edge 7.
+
+Every other miss with a valid victim waits in VICTIM until it heads the
+request queue. The sequencer then holds B0 for a cycle to free B3, and
+reads the victim in a cycle without a B3 read once no hit or replay to that
+{set, way} is in B3 to B8. The line request follows once the line is in the
+writeback buffer.
 
 Allocation order matters because the line of a victim can miss again while
 the victim still sits unread in the data array. If a younger MSHR saved its
@@ -219,11 +236,19 @@ The miss arbiter holds a request of line L while any of these is true:
 * a beat of L is in the top's writeback path or east output register;
 * a beat of L has been sent and its credit has not returned.
 
-Because the bank offers ``miss_valid`` only after the victim read, and a beat
-enters the top's path in the cycle it leaves the buffer, there is no cycle
-in which a writeback of L is in the engine and invisible to the compare. The
-third condition is why a writeback credit must mean that the beat is visible
-to later reads.
+The arbiter compares a request when it takes it from ``miss_*`` and again in
+every cycle it holds it. A victim is inside the bank but not yet on
+``wb_valid`` for one cycle, from the edge of its read to the next. No
+request of L can stand on ``miss_valid`` in that cycle. After a read in B3
+the bank's single miss register holds either the miss's own request, which
+is for its new line, or an older request that the miss still waits behind.
+A request of L can only come from a younger miss, so it is loaded at the
+edge where ``wb_valid`` rises at the earliest. After a bubble read the
+miss's own request follows ``wb_valid``, and younger ones come later still.
+A beat enters the top's path in the cycle it leaves the buffer, so there is
+no cycle in which a writeback of L is in the engine, invisible to the
+compare, and a request of L can be taken. The third condition is why a
+writeback credit must mean that the beat is visible to later reads.
 
 Chain creation
 ~~~~~~~~~~~~~~
@@ -284,7 +309,7 @@ error, in about 80 s. The runs below used two threads.
 Model        States      Rules fired  Time
 ===========  ==========  ===========  ======
 protocol     1,337,091   5,103,938    27 s
-pipeline     2,196,229   5,991,369    194 s
+pipeline     2,234,523   6,137,285    190 s
 ===========  ==========  ===========  ======
 
 Protocol model
@@ -318,7 +343,10 @@ ways, three lines, four vertices (words 0 and 8 of the first line and word 0
 of the others), two MSHRs, five PUB slots and four updates. In every cycle
 the crossbar may offer an update of any vertex, the fabric may deliver a
 fill beat for any issued MSHR, the writeback buffer may drain to memory,
-and the PUB may delay an empty signal by one cycle.
+and the PUB may delay an empty signal by one cycle. A miss reads its
+victim in B3 whenever no MSHR waits in VICTIM and the writeback buffer is
+free, which covers the RTL's narrower case of a miss alone in the request
+queue.
 
 It leaves out the top's credits and miss arbiter (a request leaves as soon
 as no writeback of its line is in the buffer, and a drained writeback is
@@ -371,7 +399,7 @@ C9     allocation bypass in B2      two MSHRs for one line
 C10    release bypass in B2         a pend presented for an MSHR already
        (pipeline)                   released
 C11    victim read after writes     the victim was read before an older
-       (pipeline)                   hit to its way had written
+       (pipeline, either read)      hit to its way had written
 C12    fill bubble (pipeline)       a fill beat took the write port from a
                                     B8 write, which was lost
 C13    answer 0 for a replay in B0  the release came while the last replay
@@ -401,7 +429,8 @@ C1 and C13
 C2
   Cache A to D in set 0 with B least recently used after A. Send E and
   then B on consecutive cycles of lane 0 while hits to other vertices of
-  bank 0 keep B3 busy, so both victim reads wait. Expected: B's request
+  bank 0 keep B3 busy. E reads its victim, B, in its own B3 cycle, and B's
+  victim read waits for the writeback buffer. Expected: B's request
   leaves only after both beats of B's writeback have left and their credits
   returned, and B's final value counts every update.
 
@@ -483,9 +512,8 @@ latency           one miss at a time in every bank from       at most 10 cycles 
 victim_latency    four lines of one set cached in order,      at most 10 cycles from the west pins to
                   20 idle cycles, then a fifth line of that   the line request, and the first line
                   set with every credit available, in every   written back. The check victim_latency
-                  bank from every lane                        runs it apart from the twelve runs. On
-                                                              the current design it fails, with 16
-                                                              cycles against 10 in all 16 cases
+                  bank from every lane                        runs it apart from the twelve runs. It
+                                                              gives 10 cycles in all 16 cases
 random            the reference model's stimulus files for    memory against the reference model's
                   seeds 1 to 3, with credits and fills held   results, and the counters
                   in turn

@@ -21,9 +21,9 @@ its victim's tag and one flag into B3. The flag is set when no older update
 in B3 to B7 writes the victim's ``{set, way}``. Those updates are in B4 to
 B8 at the read, and none of them has written yet (B8 writes at the read's
 own edge, which returns the old word). In B3 the data array reads the whole
-line at the pipeline's address, and the miss register and ``wb_line`` load
-at that edge. The line enters the writeback buffer and ``wb_valid`` rises
-one edge later.
+line at the pipeline's address, and ``wb_line`` loads at that edge, as does
+the miss register when it is free or being taken. The line enters the
+writeback buffer and ``wb_valid`` rises one edge later.
 
 The bank takes this path only while the miss is alone in the request queue
 and the writeback buffer is neither full nor being loaded. Victims are
@@ -43,10 +43,14 @@ address). The port lists of ``vce_bank`` and ``vce_top`` are unchanged.
 Results
 -------
 
-The latency was measured with a directed test of the top testbench that
+The latency was measured with the testbench run victim_latency, which
 fills a set of each bank in order, waits 20 idle cycles, and offers a fifth
-line of that set on each lane with every credit available. The invalid-way
-figure comes from the latency run.
+line of that set on each lane with every credit available. Its own check
+runs it apart from the twelve runs of the bench::
+
+    PASS  victim_latency: worst 10 cycles against 10, 0 of 16 cases over, build 120 s, run 1 s
+
+The invalid-way figure comes from the latency run.
 
 =======================================================  ==========  ==========
 Figure                                                   Before      After
@@ -75,10 +79,12 @@ second edge of any reset::
         note: survivor 104 (control): rtl/vce_bank_seq.sv:222: u_forward.rst_n
         stuck at 1 in 'if (!rst_n) begin', in the logic of u_seq.buffer_loading
 
-The pipeline model reads the victim in B3 under the same conditions. A new
-switch, ``OWN_VICTIM_WAITS_FOR_WRITES``, leaves out the check of B4 to B8
-on that path, and ``make counterexamples`` then gives an error trace, as it
-still does for ``VICTIM_WAITS_FOR_WRITES`` on the queued path::
+The pipeline model reads the victim in B3 whenever no MSHR waits for its
+victim read and the writeback buffer is free, which includes the RTL's
+narrower case of a miss alone in the request queue. A new switch,
+``OWN_VICTIM_WAITS_FOR_WRITES``, leaves out the check of B4 to B8 on that
+path, and ``make counterexamples`` then gives an error trace, as it still
+does for ``VICTIM_WAITS_FOR_WRITES`` on the queued path::
 
     == pipeline
         2234523 states, 6137285 rules fired in 161s.
@@ -99,10 +105,10 @@ valid bit already does.
 Not checked
 -----------
 
-The directed test ran outside the testbench and is not yet one of its runs.
-Fifteen further random cases, aimed at full sets and at hits on the victim
-way just before a miss, passed outside the testbench on the old and the new
-RTL.
+The testbench run victim_latency is not one of the twelve runs of the bench
+check, so the bank-level bench does not run it. Fifteen further random
+cases, aimed at full sets and at hits on the victim way just before a miss,
+passed outside the testbench on the old and the new RTL.
 Gate-level simulation, equivalence, place and route, and timing were not
 run. The spare cycle of the miss latency is now taken by a miss with a valid
 victim, so a repeater register between a bank and the miss arbiter would
