@@ -82,10 +82,14 @@ bank-final: bank-route
 # access, up to four times.
 eco = bash -c "$(ECO_PREPARE_$(1)) $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco && \
 	rm -f build/$(1)/results/asap7/$(1)/eco/6_eco_pins.txt && \
-	for attempt in 1 2 3 4; do $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
-	RUN_LOG_NAME_STEM=6_eco_route_\$$attempt && break; test \$$attempt -lt 4 || exit 1; done && \
+	for attempt in $(ECO_ATTEMPTS_$(1)); do $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+	RUN_LOG_NAME_STEM=6_eco_route_\$$attempt && break; test \$$attempt -lt $(lastword $(ECO_ATTEMPTS_$(1))) || exit 1; done && \
 	$(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk do-6_report do-gds"
 ECO_SCRIPTS = flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl
+# The top's route stopped four times on scan pins without access before it
+# finished (run top_eco_01).
+ECO_ATTEMPTS_vce_bank = 1 2 3 4
+ECO_ATTEMPTS_vce_top = 1 2 3 4 5 6
 
 BANK_ECO = $(BANK_FLOW)/eco.mk $(ECO_SCRIPTS)
 

@@ -27,7 +27,7 @@ bank_eco_01                 bank   sign-off    +2.9          0            +6.1  
 top_route_01                top    sign-off    -0.9          -0.9         -10.5       0         0      .          4c52a17
 bank_route_03               bank   sign-off    +21.3         0            +3.7        0         0      5,416      179b0a4
 top_route_02                top    sign-off    -43.6         -58.6        -16.1       0         0      .          3c3a6a8
-top_eco_01                  top    ECO         -4.4 (flow)   0            +3.3        .         .      .          5fe5b4e
+top_eco_01                  top    sign-off    +8.8          0            -2.8        0         0      .          5fe5b4e
 bank_route_04               bank   sign-off    +22.4         0            +9.4        0         0      .          f7a4b4d
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 

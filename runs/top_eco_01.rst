@@ -64,8 +64,7 @@ with the changed nets timed without wires.
 Route
 -----
 
-The route did not finish in this session. Each attempt runs in a session of
-its own from the repaired database; the router's first pass rerouted across
+Each route attempt runs in a session of its own from the repaired database; the router's first pass rerouted across
 the whole block (5,434 violations after it, for 457 changed nets), and each
 attempt stopped on a scan pin without an access point (DRT-1231):
 
@@ -80,12 +79,60 @@ Attempt   Stopped at                                    Pass
 ========  ============================================  =========================
 
 Each attempt unrouted the nets of the pins that earlier ones named, and took
-about 30 to 60 minutes. The fifth attempt, started by hand with global
-routing left out of the route session (the repair session stores guides for
-every net), is recorded below.
+30 to 60 minutes. The fifth, started by hand with the same script and
+without global routing in the route session (the repair session stores
+guides for every net; the router's passes gave the same counts), routed
+clean in 87 minutes (5,434, 1,825, 1,763, 15 and 0 violations after its
+passes). ``make top-eco`` now allows six attempts.
 
-Not traced to a cause: the pins are SE and SI pins of SDFH flops. For
-``fill_data[236]`` all 46 cells within 3 um are unchanged by the ECO, no
-grid via stands over the pin's access point, and each of the five pins has
-one stored access point; ``pin_access`` on the repaired database, with the
+That session then stopped in its Vt-swap step with a garbled line ("can't
+read routed_db]"), because the route script had been edited while the
+session was still reading it. The step's commands, unchanged, were run again
+in a session of their own on the routed database, and the report and GDS
+steps of the recipe followed::
+
+    worst slack max -4.4
+    worst slack min 3.3
+    ECO: 10 cells swapped to a faster Vt
+
+In that session's two-corner view the swaps took setup to +11.1 ps and hold
+to -3.8 ps. The swap step does not look at hold.
+
+Not traced to a cause: the stopping pins are SE and SI pins of SDFH flops.
+For ``fill_data[236]`` all 46 cells within 3 um are unchanged by the ECO, no
+via of the grid lies within its cell, and each of the five pins has one
+stored access point; ``pin_access`` on the repaired database, with the
 routed wires in place, kept one for each.
+
+Sign-off
+--------
+
+``signoff run signoff/vce_top.toml -j 8`` (signoff 1.6d) on the ECO's
+result, from a checkout of 5fe5b4e (the RTL of 2153aef) with the bank of
+bank_route_03:
+
+==========================  ======================  ======================
+Figure                      top_route_02            top_eco_01
+==========================  ======================  ======================
+setup, SS, func             -43.6 ps (5)            +8.8 ps
+hold, FF, func              -16.1 ps (11)           -2.8 ps (1)
+hold, FF, shift             -4.0 ps (5)             +3.3 ps
+pins over 320 ps, SS        1 (324 ps)              0 (296.5 ps)
+clock pins at TT            69.6 ps (5 over 60)     41.6 ps
+static drop, func           0.87% / 1.10%           1.10% / 1.33%
+power, func                 294.0 mW                294.1 mW
+DRC                         27 markers, M9.W.5      passes
+==========================  ======================  ======================
+
+Every check passes except hold, on one input path::
+
+    hold/func/FF: -0.002826 ns (at least 0), up_data[183] to
+    g_lane[2].u_lane.g_slot[0].id_q[23]$_DFF_P_/D; 1 of 15932 endpoints miss
+
+and the record, whose setup figure moved by more than its band. The rows of
+electrical, clocks and DRC came out of the pending list, which sign-off then
+flagged as stale. Drop rose with the narrower M9 (64% of the layer where it
+was 84%) and stays under 1.6%. The hold miss follows the Vt swaps, which do
+not look at hold; a swap step that checks hold and keeps back the swaps that
+break it is the next change. The shift mode's power and drop and the own
+checks on this top were started after this record was written.

@@ -11,19 +11,20 @@ implemented in ASAP7 at 800 MHz as a top level, `vce_top`, holding four
 hardened copies of `vce_bank`, with 44 SRAM macros and staggered scan shift
 clocks.
 
-The design is **not signed off**. The bank is signed off: `signoff run`
-ends in SIGNOFF PASS on its outline at RTL freeze (run bank_route_03). The
-top was rebuilt on the bank's final views with a new power grid and bump
-pattern, a scan enable tree, fill repeaters, regional scan stitching and a
-tighter clock balance, and routed to GDS with no router violation (run
-top_route_02). Its sign-off run passes 23 checks, static drop (0.87% and
-1.10% against 1.6%) and the level check among them, and fails on setup
-(-43.6 ps on 5 endpoints) and hold (-16.1 ps) at the top, one pin 4 ps over
-the slew limit, five clock pins over 60 ps at TT, 27 DRC markers of M9's
-width limit from the new grid, and the flat clock skew (123 ps). A design
-review of the late architecture changes found that a miss whose victim way
-is valid sends its request after 16 cycles, against the requirement's 10
-(doc/design_review.rst, row T6); that needs an RTL change and is open.
+The design is **not signed off**. The RTL on main has one
+change after freeze, for review row T6: a miss whose victim way is valid now
+reads the victim in its own B3 cycle and sends its line request 10 cycles
+after the west edge, where it took 16 (the requirement is 10). The bank of
+that RTL has been built again to GDS with its ECO (run bank_route_04) and
+ends in SIGNOFF PASS (28 checks: setup +22.4 ps, hold +9.4 ps, static drop
+0.59% and 0.63% against 0.8%). The top has not yet been built on it. The top's last
+routed layout (run top_route_02, on the bank of bank_route_03 and the RTL of
+2153aef) passes 23 sign-off checks, among them static drop (0.87% and 1.10%
+against 1.6%) and the level check, and misses setup by 43.6 ps, hold by
+16.1 ps, one pin's slew, five clock pins' slew at TT, M9's width limit and
+the flat clock skew. An ECO on that layout (run top_eco_01) closes all of
+these in sign-off but one hold path (-2.8 ps at FF on one input) and the
+flat clock skew, which sign-off does not judge.
 
 ![Routed top level (run top_route_02): four banks in one column, the lanes and crossbar in the west strip, the PUB macros and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
@@ -33,85 +34,86 @@ Figures are from the run and commit named in each row. Sign-off figures come
 from `signoff run` with extracted parasitics; "own check" figures from
 `python3 signoff/checks/run_all.py` or the named script on the same
 databases. Figures that rest on the kit's typical-only SRAM views are
-estimates.
+estimates. Rows of the top are of the RTL of 2153aef, before the T6 change.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, bank | 1.25 ns at SS, slack at least 0 | setup +21.3 ps at SS, hold +3.7 ps at FF, func and shift | sign-off, run bank_route_03, 179b0a4 |
-| Slew, bank | 320 ps, clock pins 60 ps | no pin over; clock pins at most 55.3 ps | same run |
-| Static drop, bank | 0.8% (func), 0.8% (shift) | func 0.59% VDD, 0.63% VSS at 64.8 mW; shift 0.090% VDD, 0.096% VSS at 3.60 mW (own check) | sign-off, bank_route_03; own check shift_power |
-| Bank outline | at most 10,500 um2 | 151.2 x 69.39 um, 10,492 um2; 54.7% used | sign-off goals; own check |
-| Core clock, top | 1.25 ns at SS, slack at least 0 | setup -43.6 ps at SS (5 of 15,934 endpoints, the miss arbiter into bank 3's miss_ready); hold -16.1 ps at FF in func (11 endpoints), -4.0 ps in shift (5) | sign-off, run top_route_02, 3c3a6a8 |
-| Slew, top | 320 ps, clock pins 60 ps at TT | 1 pin at 324 ps (206 over in top_route_01); 5 clock pins over at TT, worst 69.6 ps at a shift phase generator flop (61 in top_route_01) | sign-off, top_route_02 |
-| Static drop, top | 1.6% (func and shift) | func 0.87% VDD, 1.10% VSS at 294.0 mW with the banks at their own run's power; shift 0.25% and 0.25% at 23.9 mW (25.9% and 13.5% in top_route_01) | sign-off, top_route_02 |
+| Core clock, bank | 1.25 ns at SS, slack at least 0 | setup +22.4 ps at SS, hold +9.4 ps at FF, func and shift | sign-off, run bank_route_04, f7a4b4d |
+| Slew, bank | 320 ps, clock pins 60 ps | no pin over; clock pins at most 59.7 ps at TT | same run |
+| Static drop, bank | 0.8% (func), 0.8% (shift) | func 0.59% VDD, 0.63% VSS at 65.0 mW (bank_route_04); shift 0.090% VDD, 0.096% VSS at 3.60 mW on the bank of bank_route_03 (own check, not yet run on bank_route_04) | sign-off, bank_route_04; own check shift_power |
+| Bank outline | at most 10,500 um2 | 151.2 x 69.39 um, 10,492 um2; 55.2% used after the ECO | sign-off goals, bank_route_04 |
+| Cells, bank | 24,000 planned | 17,557 synthesized (bank_route_04); 21,687 placed in bank_route_03, not yet counted on bank_route_04 | sign-off record; own check |
+| Core clock, top | 1.25 ns at SS, slack at least 0 | setup +8.8 ps at SS; hold -2.8 ps at FF in func on 1 of 15,932 endpoints (up_data[183] into lane 2), +3.3 ps in shift (top_route_02: -43.6, -16.1 and -4.0 ps) | sign-off, run top_eco_01, 5fe5b4e |
+| Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 296.5 ps); clock pins at most 41.6 ps at TT (top_route_02: 1 pin at 324 ps, 5 clock pins up to 69.6 ps, and 76 wires into the banks over 200 ps that sign-off does not see) | sign-off, top_eco_01 |
+| Static drop, top | 1.6% (func and shift) | func 1.10% VDD, 1.33% VSS at 294.1 mW with the banks at their own run's power (0.87% and 1.10% with the 5.25 um M9 straps of top_route_02); shift 0.25% and 0.25% at 23.9 mW in top_route_02, not yet measured on top_eco_01 | sign-off, top_eco_01 and top_route_02 |
 | Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_route_02 |
-| DRC and LVS, top | no error beyond a stock block's | LVS passes; DRC fails on 27 markers of M9.W.5: the new grid's M9 straps are 5.25 um wide against 2 um | sign-off, top_route_02 |
-| Flat timing | slack at SS and FF, func and shift | setup -113.3 ps at SS in func (48 endpoints, the miss arbiter through bank 3's miss_ready into its request queue's clock gates); hold -16.1 ps at FF in func, -4.0 ps in shift; shift setup met | own check, top_route_02 with the bank of bank_route_03 |
-| Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, 2153aef |
-| One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, 2153aef |
-| Miss latency | at most 10 cycles | 9 with an invalid way to fill; 16 with a valid victim (open) | testbench run latency; directed test of the review, row T6 |
-| Cells, bank | 24,000 planned | 21,687 placed (17,102 synthesized) | own check, bank_route_03 |
+| DRC and LVS, top | no error beyond a stock block's | both pass (top_route_02 had 27 markers of M9.W.5) | sign-off, top_eco_01 |
+| Flat timing | slack at SS and FF, func and shift | setup -113.3 ps at SS in func (48 endpoints, the miss arbiter through bank 3's miss_ready, slewing 502 ps, into its request queue's clock gates); hold -16.1 ps at FF in func, -4.0 ps in shift; shift setup met | own check, top_route_02 with the bank of bank_route_03 |
+| Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, f7a4b4d |
+| One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, f7a4b4d |
+| Miss latency | at most 10 cycles | 9 with an invalid way to fill, 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change) | testbench runs latency and victim_latency, own check victim_latency, f7a4b4d |
 | Cells, top's own | 43,000 (estimate derived again from its state bits) | 46,561 placed (+8.3%), 35,411 synthesized | own check, top_route_02 |
-| Clock skew | 100 ps per domain and phase | clk 123 ps flat at SS (the bank alone 70.7 ps, up from 52 ps, because its balance held on placement estimates only); shift_top 77 ps (142 ps in top_route_01); shift_bank0 to 3 71 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 11 ps | own check, top_route_02 |
+| Clock skew | 100 ps per domain and phase | clk 123 ps flat at SS: the banks' clock pins arrive 52 ps apart (bank 3 first, bank 0 last), each bank spreads 71 ps inside, and the 26 scan retiming flops of the top arrive 35 ps before its other registers; shift_top 77 ps; shift_bank0 to 3 71 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 11 ps | own check, top_route_02 |
 | Scan chains | at most 800 flops, within 10% | 26 chains of 672 to 688 flops (2.4% apart), stitched by region; shift simulation of all 26 on the final netlists passes (17,636 bits) | own checks, top_route_02 |
-| Mutants | 26 of 30, 14 of 20 | bank 30/30 and 20/20 (bank_route_03); top 29/30 and 19/20 (top_route_02) | sign-off |
-| Coverage | 90% of lines and branches | 100% at both levels | sign-off, bank_route_03 and top_route_02 |
+| Mutants | 26 of 30, 14 of 20 | bank 30/30 and 19/20, top 29/30 and 19/20 (f7a4b4d) | sign-off, bench runs |
+| Coverage | 90% of lines and branches | 100% at both levels | sign-off, f7a4b4d |
 
 ## RTL freeze
 
-The RTL is frozen at commit 2153aef. The top's first clock tree called for
-one change: the miss arbiter now offers `miss_ready` from registers only,
+The RTL was frozen at commit 2153aef. The top's first clock tree called for
+one change: the miss arbiter offers `miss_ready` from registers only,
 because one bank's `miss_valid` reached another bank's `miss_ready` in the
-same cycle (setup -199 ps at SS, run top_cts_01); the miss latency went from 8
-to 9 cycles. Later RTL changes need a reason from a report, a review or a
-failing test. The review of the late architecture changes gives one (row T6):
-the victim of a miss is read only after the miss reaches the head of the
-request queue, five steps that hold B0, so a miss with a valid victim takes
-16 cycles. The fix proposed there reads the victim in the miss's own B3
-cycle; it changes the bank's pipeline and the protocol model, and has not
-been made.
+same cycle (setup -199 ps at SS, run top_cts_01); the miss latency went from
+8 to 9 cycles. The review of the late architecture changes called for a
+second (row T6): a miss with a valid victim took 16 cycles because its
+victim was read only once it headed the request queue. The bank now reads
+the victim in the miss's own B3 cycle when the miss is alone in the queue,
+the writeback buffer is free and no older update in B4 to B8 writes the
+victim way (runs/t6_victim_read.rst), and a request leaves after 10 cycles.
+That uses the spare cycle of the plan's latency table. The bank grew by 117
+flops.
 
 ## Status
 
 Closed:
 
 - Specification (doc/), with the interface, the plan, the protocol chapter,
-  the integration notes and the design review table, including a review of
-  the five architecture changes made after the plan's review (rows T1 to T7).
-- Protocol and pipeline models (`make model`, outside CI), both passing on
-  0348c5c.
-- RTL of both levels at full size, frozen, and the self-checking testbench
-  with its Python reference model, with mutants and 100% line and branch
-  coverage in CI.
-- The bank (bank_route_03): outline at RTL freeze, an SRAM power grid that
-  took the drop from 1.95% to 0.59%, a balanced clock tree, routed to GDS,
-  timing ECO on the routed database, and SIGNOFF PASS.
-- The top (top_route_02): built on the bank's final views (the level check
-  passes), routed to GDS with no router violation, static drop 0.87% and
-  1.10% in func and 0.25% in shift against 1.6%, one pin over the slew
-  limit where there were 206, LVS, equivalence, crossings, gate-level
-  simulation, bench, coverage and mutants passing.
+  the integration notes and the design review table. The specification now
+  states the rules of review rows T1, T2, T3, T5 and T7, which the RTL
+  already kept, and both resets after a test session.
+- Protocol and pipeline models (`make model`, outside CI), both passing
+  (pipeline 2,234,523 states with the B3 victim read).
+- RTL of both levels at full size with the T6 change, and the
+  self-checking testbench with its Python reference model, with mutants and
+  100% line and branch coverage in CI. The testbench run victim_latency and
+  its own check hold the valid-victim case to 10 cycles.
+- The bank of the T6 RTL (bank_route_04): outline at RTL freeze, an SRAM
+  power grid, a balanced clock tree, routed to GDS, timing ECO on the routed
+  database, and SIGNOFF PASS.
 - Own checks that stand for targets the command does not measure, each seen
   to fail on a bad input.
 
 Open, each listed with its figure in signoff/pending:
 
-- the top's slack: setup -43.6 ps at SS from the miss arbiter into bank 3's
-  `miss_ready`, hold -16.1 ps at FF from the scan retiming flops into PUB 3's
-  scan inputs; the top's ECO stage has not yet run on it;
-- one pin at 324 ps, and five clock pins of the shift phase generator over
-  60 ps at TT;
-- DRC: the new grid's M9 straps are 5.25 um wide and M9 allows 2 um, so the
-  grid needs several narrower straps under each pad and the top a new run
-  from its floorplan;
-- flat clock skew of 123 ps: the top's balance overshoots its 30 ps window,
-  and the bank alone spreads 70.7 ps once routed;
-- flat timing: setup -113.3 ps at SS through bank 3's `miss_ready`, of which
-  the top's own view accounts for 43.6 ps; the rest lies inside the bank and
-  was not traced;
-- miss latency with a valid victim, 16 cycles against 10 (review row T6),
-  which needs an RTL change;
-- the bank's shift-mode power in sign-off (a 'tool:' row); the own check
+- The top on the T6 bank: it must be built again from synthesis on the new
+  bank's views; its figures here are those of top_route_02, whose detailed
+  routing alone took 136 minutes at 8 threads.
+- The top's hold: -2.8 ps at FF on one input path after the ECO of
+  top_eco_01, whose last step swaps Vt for setup without looking at hold.
+  The ECO closed setup (+8.8 ps), slew, clock-pin slew and M9's width limit
+  (wires into the banks held under 100 ps, a clock buffer of their own for
+  the phase generator's flops, M9 straps of 2 um). Its route stopped four
+  times on scan pins without an access point (DRT-1231) and finished at the
+  fifth attempt.
+- The top's sign-off record: its setup figure moved beyond the record's
+  band, and it was not written again ahead of the top's rebuild.
+- Flat clock skew of 123 ps: the banks' clock pins arrive 52 ps apart and a
+  bank spreads 71 ps inside; the next top needs its bank pins balanced
+  against each other on routed parasitics.
+- Flat timing: setup -113.3 ps through bank 3's `miss_ready` on
+  top_route_02, caused by an AND3x1 slewing 502 ps into the pin, which the
+  ECO buffers; the own checks had not yet been run on top_eco_01.
+- The bank's shift-mode power in sign-off (a 'tool:' row); the own check
   shift_power stands in.
 
 Known weaknesses:
@@ -122,10 +124,16 @@ Known weaknesses:
   simulation on the stitched netlist would show it), and the core reset
   synchronizer's second stage in PUB 0's append register (its input is
   cleared by the same reset within the minimum length). Port traces of the
-  whole shift and resets runs are identical with and without each.
-- The miss-latency directed test of the review (row T6) is not yet part of
-  the testbench.
-
+  whole shift and resets runs are identical with and without each. In the
+  bank, the reset of the new `buffer_loading` register survives: its input
+  is 0 from the second reset edge, so no test can see it.
+- The B3 victim read leaves one edge in which the request is out and
+  `wb_valid` does not yet show the victim. It is safe because a younger
+  request of the victim's line reaches `miss_valid` no earlier than that
+  edge; the argument was checked by reasoning, a probe over 28 runs and the
+  bench, not by a model, since both models read a victim in one step.
+- The plan's spare latency cycle is used: a register between a bank and the
+  miss arbiter would make the valid-victim case 11.
 - The power files add the plan's SRAM figures (1.5 mW a 128x64 macro in
   func) on top of the kit's views, which already carry the clock pins'
   internal power (about 4.4 mW a macro on the workload), so part of the SRAMs'
@@ -133,13 +141,15 @@ Known weaknesses:
 - The corrected estimate of the top's cells is calibrated on its own
   synthesis (cells per state bit), so the own check bounds later growth
   rather than predicting the count.
-- The review's findings T1, T2, T3, T5 and T7 are wordings that the
-  specification does not carry yet; the RTL was found safe in each.
-- The top's clock balance overshoots: chains slower than their steps left
-  the top's sinks 49 ps apart on placement estimates against a 30 ps window.
-- The ECO's route can stop at a pin without access on a net that the ECO
-  did not touch; the route then starts again from the repaired database with
-  that net unrouted, which routed the bank clean at the second attempt.
+- The bank's views carry no slew limit on their inputs, so sign-off at the
+  top does not see a slow wire into a bank; the top's ECO reads copies that
+  add a 100 ps limit.
+- The ECO's route restarts the router over the whole block (5,434
+  violations after the first pass at the top for 457 changed nets), and can
+  stop on a scan pin without an access point on a net that the ECO did not
+  touch; it then starts again from the repaired database with that net
+  unrouted. That routed the bank clean at the second attempt twice, and the
+  top at the fifth.
 
 ## Tools
 
@@ -167,8 +177,8 @@ The project needs these tools, installed on the machine:
 
 It ends with a line `ci: N passed, N failed`. From a fresh clone with an
 empty build folder, an empty HOME and an empty environment apart from PATH,
-on 6 of this machine's cores, it took 19.4 minutes and ended `ci: 4 passed,
-0 failed` (commit 3f30f13).
+on 6 of this machine's cores, it took 22 minutes and ended `ci: 4 passed,
+0 failed` (commit edeb895).
 
 ## Sign-off
 
@@ -189,7 +199,11 @@ writes into build/power/ between the two levels' runs. The ECO's repairs
 and its route run in separate sessions (flow/scripts/eco_timing.tcl and
 eco_route.tcl), and the route starts again from the repaired database when
 the router stops at a pin without access. `make top-eco` runs the same
-scripts on the routed top and has not yet completed a run. `make handoff`
+scripts on the routed top, after the top's own edits (flow/vce_top/
+eco_grid.tcl redraws the M9 straps at 2 um, eco_clock.tcl buffers the shift
+phase generator's clock), and its sessions read copies of the bank's views
+that limit each bank input to 100 ps. It ran once, on the top of
+top_route_02 (run top_eco_01), and its route finished at the fifth attempt. `make handoff`
 runs `scripts/handoff.py`, which collects under build/handoff/ the top's GDS
 with the final bank merged in, the netlists, the bank's LEF and Liberty per
 corner, SPEF per corner, SDC per mode (also as sign-off resolved it), the
