@@ -45,7 +45,7 @@ estimates. Rows of the top are of the RTL of 2153aef, before the T6 change.
 | Cells, bank | 24,000 planned | 17,557 synthesized (bank_route_04); 21,687 placed in bank_route_03, not yet counted on bank_route_04 | sign-off record; own check |
 | Core clock, top | 1.25 ns at SS, slack at least 0 | setup +8.8 ps at SS; hold -2.8 ps at FF in func on 1 of 15,932 endpoints (up_data[183] into lane 2), +3.3 ps in shift (top_route_02: -43.6, -16.1 and -4.0 ps) | sign-off, run top_eco_01, 5fe5b4e |
 | Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 296.5 ps); clock pins at most 41.6 ps at TT (top_route_02: 1 pin at 324 ps, 5 clock pins up to 69.6 ps, and 76 wires into the banks over 200 ps that sign-off does not see) | sign-off, top_eco_01 |
-| Static drop, top | 1.6% (func and shift) | func 1.10% VDD, 1.33% VSS at 294.1 mW with the banks at their own run's power (0.87% and 1.10% with the 5.25 um M9 straps of top_route_02); shift 0.25% and 0.25% at 23.9 mW in top_route_02, not yet measured on top_eco_01 | sign-off, top_eco_01 and top_route_02 |
+| Static drop, top | 1.6% (func and shift) | func 1.10% VDD, 1.33% VSS at 294.1 mW with the banks at their own run's power (0.87% and 1.10% with the 5.25 um M9 straps of top_route_02); shift 0.25% VDD and 0.25% VSS at 23.9 mW | sign-off, top_eco_01 (shift as a variant) |
 | Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_route_02 |
 | DRC and LVS, top | no error beyond a stock block's | both pass (top_route_02 had 27 markers of M9.W.5) | sign-off, top_eco_01 |
 | Flat timing | slack at SS and FF, func and shift | setup -113.3 ps at SS in func (48 endpoints, the miss arbiter through bank 3's miss_ready, slewing 502 ps, into its request queue's clock gates); hold -16.1 ps at FF in func, -4.0 ps in shift; shift setup met | own check, top_route_02 with the bank of bank_route_03 |
