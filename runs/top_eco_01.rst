@@ -135,5 +135,18 @@ flagged as stale. Drop rose with the narrower M9 (64% of the layer where it
 was 84%) and stays under 1.6%. The hold miss follows the Vt swaps, which do
 not look at hold; a swap step that checks hold and keeps back the swaps that
 break it is the next change. In shift, as a variant, the top draws 23.9 mW
-and drops 0.25% on both rails. The own checks on this top were started
-after this record was written.
+and drops 0.25% on both rails. The own checks (``python3
+signoff/checks/run_all.py`` on the same checkout) pass but for three: flat
+timing, clock skew and the victim latency of the old RTL. Flat timing now
+meets setup, where top_route_02 missed it by 113.3 ps::
+
+    FAIL  flat_timing: in ps func SS WNS 23.2 WHS 14.8, shift SS WNS 375.3 WHS 17.1,
+          func FF WNS 342.8 WHS -12.2, shift FF WNS 508.6 WHS 3.3;
+          failing: hold func FF -12.2 ps (36 endpoints, TNS -130.5 ps)
+
+The flat hold miss was not traced. Flat clk skew reads 121 ps, and the
+shift phase generator's group 27 ps, since this run buffered the clock of 5
+of its 9 flops; eco_clock.tcl now buffers them on every clock net that they
+share. That generalisation was made after this run had started, so the
+committed script adds one more clock buffer (for the other 4 flops) than
+this run did.

@@ -48,12 +48,12 @@ estimates. Rows of the top are of the RTL of 2153aef, before the T6 change.
 | Static drop, top | 1.6% (func and shift) | func 1.10% VDD, 1.33% VSS at 294.1 mW with the banks at their own run's power (0.87% and 1.10% with the 5.25 um M9 straps of top_route_02); shift 0.25% VDD and 0.25% VSS at 23.9 mW | sign-off, top_eco_01 (shift as a variant) |
 | Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_route_02 |
 | DRC and LVS, top | no error beyond a stock block's | both pass (top_route_02 had 27 markers of M9.W.5) | sign-off, top_eco_01 |
-| Flat timing | slack at SS and FF, func and shift | setup -113.3 ps at SS in func (48 endpoints, the miss arbiter through bank 3's miss_ready, slewing 502 ps, into its request queue's clock gates); hold -16.1 ps at FF in func, -4.0 ps in shift; shift setup met | own check, top_route_02 with the bank of bank_route_03 |
+| Flat timing | slack at SS and FF, func and shift | setup +23.2 ps at SS in func (-113.3 ps on top_route_02, through bank 3's miss_ready slewing 502 ps); hold -12.2 ps at FF in func (36 endpoints, not traced); shift met | own check, top_eco_01 with the bank of bank_route_03 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, f7a4b4d |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, f7a4b4d |
 | Miss latency | at most 10 cycles | 9 with an invalid way to fill, 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change) | testbench runs latency and victim_latency, own check victim_latency, f7a4b4d |
 | Cells, top's own | 43,000 (estimate derived again from its state bits) | 46,561 placed (+8.3%), 35,411 synthesized | own check, top_route_02 |
-| Clock skew | 100 ps per domain and phase | clk 123 ps flat at SS: the banks' clock pins arrive 52 ps apart (bank 3 first, bank 0 last), each bank spreads 71 ps inside, and the 26 scan retiming flops of the top arrive 35 ps before its other registers; shift_top 77 ps; shift_bank0 to 3 71 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 11 ps | own check, top_route_02 |
+| Clock skew | 100 ps per domain and phase | clk 121 ps flat at SS: the banks' clock pins arrive 52 ps apart (bank 3 first, bank 0 last), each bank spreads 71 ps inside, and the 26 scan retiming flops of the top arrive 35 ps before its other registers; shift_top 77 ps; shift_bank0 to 3 71 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 27 ps (11 ps before the ECO buffered 5 of them) | own check, top_eco_01 |
 | Scan chains | at most 800 flops, within 10% | 26 chains of 672 to 688 flops (2.4% apart), stitched by region; shift simulation of all 26 on the final netlists passes (17,636 bits) | own checks, top_route_02 |
 | Mutants | 26 of 30, 14 of 20 | bank 30/30 and 19/20, top 29/30 and 19/20 (f7a4b4d) | sign-off, bench runs |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, f7a4b4d |
@@ -107,12 +107,12 @@ Open, each listed with its figure in signoff/pending:
   fifth attempt.
 - The top's sign-off record: its setup figure moved beyond the record's
   band, and it was not written again ahead of the top's rebuild.
-- Flat clock skew of 123 ps: the banks' clock pins arrive 52 ps apart and a
+- Flat clock skew of 121 ps (top_eco_01): the banks' clock pins arrive 52 ps apart and a
   bank spreads 71 ps inside; the next top needs its bank pins balanced
   against each other on routed parasitics.
-- Flat timing: setup -113.3 ps through bank 3's `miss_ready` on
-  top_route_02, caused by an AND3x1 slewing 502 ps into the pin, which the
-  ECO buffers; the own checks had not yet been run on top_eco_01.
+- Flat timing: hold -12.2 ps at FF in func on 36 endpoints of top_eco_01,
+  not traced. Setup is met (+23.2 ps, from -113.3 ps on top_route_02) now
+  that the wires into the banks are fast.
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
   shift_power stands in.
 
