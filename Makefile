@@ -84,7 +84,7 @@ eco = bash -c "$(ECO_PREPARE_$(1)) $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2
 	rm -f build/$(1)/results/asap7/$(1)/eco/6_eco_pins.txt && \
 	for attempt in $(ECO_ATTEMPTS_$(1)); do $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
 	RUN_LOG_NAME_STEM=6_eco_route_\$$attempt && break; test \$$attempt -lt $(lastword $(ECO_ATTEMPTS_$(1))) || exit 1; done && \
-	$(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk do-6_report do-gds"
+	$(ECO_FINISH_$(1))$(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk do-6_report do-gds"
 ECO_SCRIPTS = flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl
 # The top's route stopped four times on scan pins without access before it
 # finished (run top_eco_01).
@@ -169,7 +169,14 @@ top-final: top-route
 # ECO on the routed top: timing, the M9 straps and the shift phase clock.
 # Its sessions read copies of the bank's views that limit the slew at each
 # bank input (see eco.mk).
-TOP_ECO = $(TOP_FLOW)/eco.mk $(ECO_SCRIPTS) $(TOP_FLOW)/eco_grid.tcl $(TOP_FLOW)/eco_clock.tcl scripts/slew_limited_views.py
+TOP_ECO = $(TOP_FLOW)/eco.mk $(ECO_SCRIPTS) flow/scripts/eco_hold_guard.tcl $(TOP_FLOW)/eco_grid.tcl $(TOP_FLOW)/eco_clock.tcl scripts/slew_limited_views.py
+# The route session's Vt swaps for setup do not look at hold; at the top they
+# left hold at -2.8 ps (run top_eco_01). A session of its own gives a swapped
+# cell its earlier master back where its hold slack is under the margin. The
+# bank's recipe does not run it: the signed-off bank was built without it,
+# and its hold passed.
+ECO_FINISH_vce_top = $(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_guard.tcl \
+	RUN_LOG_NAME_STEM=6_eco_hold && 
 BANK_INPUT_SLEW = 100
 ECO_PREPARE_vce_top = $(PYTHON) scripts/slew_limited_views.py --limit $(BANK_INPUT_SLEW) \
 	--out build/$(TOP)/results/asap7/$(TOP)/eco/bank_views $(BANK_VIEWS)/vce_bank_slow.lib $(BANK_VIEWS)/vce_bank_fast.lib &&
