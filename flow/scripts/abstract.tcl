@@ -22,8 +22,105 @@ if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
 
 # write_timing_model counts the clock's source latency into the arcs
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+set view_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner $view_file
+
+# Hold view
+# write_timing_model gives each output one clock-to-output arc, from the
+# latest path, and the level above times hold on it too. At FF the bank's
+# wb_data[150] read 566 ps on its latest path and 246 ps on its earliest, so
+# the top's flow and sign-off saw no hold miss on the wires out of a bank,
+# and flat timing read -11.2 ps there (run top_eco_01). The fast view serves
+# hold, so its output arcs are moved to the earliest path: each output's
+# cell_rise and cell_fall tables shift so that, at the constraints' load,
+# they give the earliest arrival that the timer reads. The written tables
+# lie 21 to 28 ps under the timer's latest arrival for wb_data[150], so a
+# shift by the earliest less the latest arrival would come out that much
+# early. Setup at FF, which the fast view then times from the earliest path,
+# is read in the flat timing.
+proc port_arrival {port min_max edge} {
+  set ends [find_timing_paths -path_delay $min_max -${edge}_to $port]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+}
+
+# The value of a one-axis table at a load, linear between its points
+proc table_at {group load} {
+  if {![regexp {index_1\("([^"]*)"\)} $group -> index]
+      || ![regexp {values\("([^"]*)"\)} $group -> values]} {
+    error "hold view: no one-axis table in $group"
+  }
+  set index [lmap value [split $index ,] { string trim $value }]
+  set values [lmap value [split $values ,] { string trim $value }]
+  set last [expr {[llength $index] - 1}]
+  for {set i 0} {$i < $last - 1 && $load > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  set x0 [lindex $index $i]
+  set x1 [lindex $index [expr {$i + 1}]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr {$i + 1}]]
+  expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}
+}
+
+# The table moved so that it gives the arrival at the load
+proc moved_table {group load arrival} {
+  set delta [expr {$arrival - [table_at $group $load]}]
+  regexp -indices {values\("([^"]*)"\)} $group -> span
+  lassign $span first last
+  set values [lmap value [split [string range $group $first $last] ,] {
+    format %.5f [expr {[string trim $value] + $delta}]
+  }]
+  string replace $group $first $last [join $values ", "]
+}
+
+if {$view_corner eq "fast"} {
+  set file [open $view_file]
+  set text [read $file]
+  close $file
+  set moved 0
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+    set earliest {}
+    foreach edge {rise fall} {
+      set arrival [port_arrival $port min $edge]
+      if {$arrival eq ""} {
+        set earliest {}
+        break
+      }
+      lappend earliest $edge $arrival
+    }
+    if {[llength $earliest] == 0} {
+      puts "Hold view: $name has no clocked path, left as written"
+      continue
+    }
+    set start [string first "pin(\"$name\")" $text]
+    if {$start < 0} {
+      error "hold view: no pin $name in $view_file"
+    }
+    set end [string first "pin(" $text [expr {$start + 1}]]
+    if {$end < 0} {
+      set end [string length $text]
+    }
+    set block [string range $text $start [expr {$end - 1}]]
+    foreach {edge arrival} $earliest {
+      set at [string first "cell_$edge\(" $block]
+      if {$at < 0} {
+        error "hold view: no cell_$edge arc for $name"
+      }
+      set close [string first "\}" $block $at]
+      set group [moved_table [string range $block $at $close] $load $arrival]
+      set block [string replace $block $at $close $group]
+    }
+    set text [string replace $text $start [expr {$end - 1}] $block]
+    incr moved
+  }
+  set file [open $view_file w]
+  puts -nonewline $file $text
+  close $file
+  puts "Hold view: $moved output arcs moved to their earliest path"
+}
 
 # Supply pins in pieces
 # Sign-off draws a hardened block's current at the middle of each of its pin
