@@ -387,11 +387,12 @@ Each output has one clock-to-output arc per view. In the slow and typical
 views it follows the output's latest path. The fast view serves hold, so its
 output arcs follow the earliest path instead, moved to the timer's earliest
 arrival at the constraints' load of 5 fF; setup read at FF from the fast view
-is therefore optimistic, and is read in flat timing. The written tables of
-the latest path lie 21 to 28 ps under the timer's latest arrival for the
-bank's ``wb_data[150]``, so the slow view is somewhat optimistic for setup
-at a bank's outputs; the top's flat timing reads those paths from both
-netlists.
+is therefore optimistic, and is read in flat timing. At FF, the tables that
+write_timing_model wrote for the latest path of the bank's ``wb_data[150]``
+lie 21 to 28 ps under the timer's latest arrival (at 1.44 and 23 fF); the
+same offset was not measured at SS, where it would make the slow view
+optimistic for setup at a bank's outputs. The top's flat timing reads those
+paths from both netlists.
 
 The kit's SRAM macros have a typical Liberty view only, which is used at every
 corner with twice the derate of the logic (10%). Every arc that passes an SRAM
