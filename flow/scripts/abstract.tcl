@@ -25,19 +25,20 @@ set_clock_latency -source 0 [all_clocks]
 set view_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner $view_file
 
-# Hold view
-# write_timing_model gives each output one clock-to-output arc, from the
-# latest path, and the level above times hold on it too. At FF the bank's
-# wb_data[150] read 566 ps on its latest path and 246 ps on its earliest, so
-# the top's flow and sign-off saw no hold miss on the wires out of a bank,
-# and flat timing read -11.2 ps there (run top_eco_01). The fast view serves
-# hold, so its output arcs are moved to the earliest path: each output's
-# cell_rise and cell_fall tables shift so that, at the constraints' load,
-# they give the earliest arrival that the timer reads. The written tables
-# lie 21 to 28 ps under the timer's latest arrival for wb_data[150], so a
-# shift by the earliest less the latest arrival would come out that much
-# early. Setup at FF, which the fast view then times from the earliest path,
-# is read in the flat timing.
+# Output arcs
+# write_timing_model gives each output one clock-to-output arc, and its
+# tables leave out the wire inside the block between the output's driver and
+# its pin. At SS the bank's rpl_ready read 753 ps (rise) in the view and
+# 866 ps in the timer, wb_valid 458 and 541 ps, wb_data[150] 779 and 820 ps,
+# since those drivers see 22 to 27 fF of wire. The arc also comes from the
+# latest path, and the level above times hold on it too: at FF wb_data[150]
+# read 533 ps in the view against 246 ps on its earliest path, so the top saw
+# no hold miss on the wires out of a bank, and flat timing read -11.2 ps
+# there (run top_eco_01). Each output's cell_rise and cell_fall tables are
+# therefore moved so that, at the constraints' load, they give the timer's
+# arrival: the latest in the slow and typical views, which serve setup, and
+# the earliest in the fast view, which serves hold. Setup at FF, which the
+# fast view then times from the earliest path, is read in the flat timing.
 proc port_arrival {port min_max edge} {
   set ends [find_timing_paths -path_delay $min_max -${edge}_to $port]
   if {[llength $ends] == 0} {
@@ -50,7 +51,7 @@ proc port_arrival {port min_max edge} {
 proc table_at {group load} {
   if {![regexp {index_1\("([^"]*)"\)} $group -> index]
       || ![regexp {values\("([^"]*)"\)} $group -> values]} {
-    error "hold view: no one-axis table in $group"
+    error "output arcs: no one-axis table in $group"
   }
   set index [lmap value [split $index ,] { string trim $value }]
   set values [lmap value [split $values ,] { string trim $value }]
@@ -71,56 +72,61 @@ proc moved_table {group load arrival} {
   set values [lmap value [split [string range $group $first $last] ,] {
     format %.5f [expr {[string trim $value] + $delta}]
   }]
-  string replace $group $first $last [join $values ", "]
+  list [string replace $group $first $last [join $values ", "]] $delta
 }
 
-if {$view_corner eq "fast"} {
-  set file [open $view_file]
-  set text [read $file]
-  close $file
-  set moved 0
-  foreach port [get_ports -filter "direction == output"] {
-    set name [get_full_name $port]
-    set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
-    set earliest {}
-    foreach edge {rise fall} {
-      set arrival [port_arrival $port min $edge]
-      if {$arrival eq ""} {
-        set earliest {}
-        break
-      }
-      lappend earliest $edge $arrival
+set arc_path [expr {$view_corner eq "fast" ? "min" : "max"}]
+set file [open $view_file]
+set text [read $file]
+close $file
+set moved 0
+set largest 0.0
+foreach port [get_ports -filter "direction == output"] {
+  set name [get_full_name $port]
+  set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+  set arrivals {}
+  foreach edge {rise fall} {
+    set arrival [port_arrival $port $arc_path $edge]
+    if {$arrival eq ""} {
+      set arrivals {}
+      break
     }
-    if {[llength $earliest] == 0} {
-      puts "Hold view: $name has no clocked path, left as written"
-      continue
-    }
-    set start [string first "pin(\"$name\")" $text]
-    if {$start < 0} {
-      error "hold view: no pin $name in $view_file"
-    }
-    set end [string first "pin(" $text [expr {$start + 1}]]
-    if {$end < 0} {
-      set end [string length $text]
-    }
-    set block [string range $text $start [expr {$end - 1}]]
-    foreach {edge arrival} $earliest {
-      set at [string first "cell_$edge\(" $block]
-      if {$at < 0} {
-        error "hold view: no cell_$edge arc for $name"
-      }
-      set close [string first "\}" $block $at]
-      set group [moved_table [string range $block $at $close] $load $arrival]
-      set block [string replace $block $at $close $group]
-    }
-    set text [string replace $text $start [expr {$end - 1}] $block]
-    incr moved
+    lappend arrivals $edge $arrival
   }
-  set file [open $view_file w]
-  puts -nonewline $file $text
-  close $file
-  puts "Hold view: $moved output arcs moved to their earliest path"
+  if {[llength $arrivals] == 0} {
+    puts "Output arcs: $name has no clocked path, left as written"
+    continue
+  }
+  set start [string first "pin(\"$name\")" $text]
+  if {$start < 0} {
+    error "output arcs: no pin $name in $view_file"
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  set block [string range $text $start [expr {$end - 1}]]
+  foreach {edge arrival} $arrivals {
+    set at [string first "cell_$edge\(" $block]
+    if {$at < 0} {
+      error "output arcs: no cell_$edge arc for $name"
+    }
+    set close [string first "\}" $block $at]
+    lassign [moved_table [string range $block $at $close] $load $arrival] group delta
+    set block [string replace $block $at $close $group]
+    if {abs($delta) > abs($largest)} {
+      set largest $delta
+      set largest_at "$name $edge"
+    }
+  }
+  set text [string replace $text $start [expr {$end - 1}] $block]
+  incr moved
 }
+set file [open $view_file w]
+puts -nonewline $file $text
+close $file
+puts [format "Output arcs: %d outputs moved to the %s path, by up to %.1f ps (%s)" \
+  $moved [expr {$arc_path eq "min" ? "earliest" : "latest"}] $largest $largest_at]
 
 # Supply pins in pieces
 # Sign-off draws a hardened block's current at the middle of each of its pin
