@@ -383,16 +383,15 @@ periods long. The test ports' arcs are those of the functional mode, and
 and is checked by the block's own sign-off in ``shift``. The views carry no
 power.
 
-Each output has one clock-to-output arc per view. In the slow and typical
-views it follows the output's latest path. The fast view serves hold, so its
-output arcs follow the earliest path instead, moved to the timer's earliest
-arrival at the constraints' load of 5 fF; setup read at FF from the fast view
-is therefore optimistic, and is read in flat timing. At FF, the tables that
-write_timing_model wrote for the latest path of the bank's ``wb_data[150]``
-lie 21 to 28 ps under the timer's latest arrival (at 1.44 and 23 fF); the
-same offset was not measured at SS, where it would make the slow view
-optimistic for setup at a bank's outputs. The top's flat timing reads those
-paths from both netlists.
+Each output has one clock-to-output arc per view. write_timing_model's
+tables leave out the wire inside the block between an output's driver and
+its pin (at SS the bank's ``rpl_ready`` read 753 ps in its table and 866 ps
+in the timer), and they follow the latest path only. Each output's delay
+tables are therefore moved so that, at the constraints' load of 5 fF, they
+give the timer's arrival: the latest in the slow and typical views, the
+earliest in the fast view, which serves hold. Away from 5 fF they keep the
+written slope, and the output transition tables are left as written. Setup
+read at FF from the fast view is optimistic, and is read in flat timing.
 
 The kit's SRAM macros have a typical Liberty view only, which is used at every
 corner with twice the derate of the logic (10%). Every arc that passes an SRAM
