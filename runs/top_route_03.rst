@@ -89,6 +89,7 @@ with both corners loaded::
     worst slack min -6.4
     tns max -720.7
 
-Setup is 71 ps worse than at global route, where top_route_02 lost 45 ps
-the same way (-43.6 ps in sign-off); the ECO (run top_eco_02) repairs it on
-extracted wires.
+Setup is 71 ps worse than at global route. top_route_02 read +0.2 ps at
+global route in the same view and -43.6 ps in sign-off once routed, mostly
+on wires into the banks, which no repair before the ECO sees (run
+top_eco_01). The ECO (run top_eco_02) repairs on extracted wires.
