@@ -16,15 +16,19 @@ change after freeze, for review row T6: a miss whose victim way is valid now
 reads the victim in its own B3 cycle and sends its line request 10 cycles
 after the west edge, where it took 16 (the requirement is 10). The bank of
 that RTL has been built again to GDS with its ECO (run bank_route_04) and
-ends in SIGNOFF PASS (28 checks: setup +22.4 ps, hold +9.4 ps, static drop
-0.59% and 0.63% against 0.8%). The top has not yet been built on it. The top's last
-routed layout (run top_route_02, on the bank of bank_route_03 and the RTL of
-2153aef) passes 23 sign-off checks, among them static drop (0.87% and 1.10%
-against 1.6%) and the level check, and misses setup by 43.6 ps, hold by
-16.1 ps, one pin's slew, five clock pins' slew at TT, M9's width limit and
-the flat clock skew. An ECO on that layout (run top_eco_01) closes all of
-these in sign-off but one hold path (-2.8 ps at FF on one input) and the
-flat clock skew, which sign-off does not judge.
+ends in SIGNOFF PASS (setup +22.4 ps, hold +9.4 ps, static drop 0.59% and
+0.63% against 0.8%). The bank's timing views were found to hide the top's
+misses at the bank pins: each output's clock-to-output arc came from the
+latest path alone, up to 334 ps late for hold at FF, and left out the wire
+from the output's driver to its pin, up to 102 ps early for setup at SS. The
+views now give the timer's arrivals (runs/top_route_03.rst). The top has
+been built again on the T6 bank with those views and routed with no
+violations (run top_route_03); its ECO on that layout (run top_eco_02) had
+not finished at this README's commit, so it has no sign-off figures yet.
+The top's sign-off figures below are still those of the ECO on the earlier
+top (run top_eco_01, on the RTL of 2153aef and the bank of bank_route_03),
+which passes every sign-off check but one hold path (-2.8 ps at FF) and the
+sign-off record.
 
 ![Routed top level (run top_route_02): four banks in one column, the lanes and crossbar in the west strip, the PUB macros and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
@@ -48,7 +52,7 @@ estimates. Rows of the top are of the RTL of 2153aef, before the T6 change.
 | Static drop, top | 1.6% (func and shift) | func 1.10% VDD, 1.33% VSS at 294.1 mW with the banks at their own run's power (0.87% and 1.10% with the 5.25 um M9 straps of top_route_02); shift 0.25% VDD and 0.25% VSS at 23.9 mW | sign-off, top_eco_01 (shift as a variant) |
 | Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_route_02 |
 | DRC and LVS, top | no error beyond a stock block's | both pass (top_route_02 had 27 markers of M9.W.5) | sign-off, top_eco_01 |
-| Flat timing | slack at SS and FF, func and shift | setup +23.2 ps at SS in func (-113.3 ps on top_route_02, through bank 3's miss_ready slewing 502 ps); hold -12.2 ps at FF in func (36 endpoints, not traced); shift met | own check, top_eco_01 with the bank of bank_route_03 |
+| Flat timing | slack at SS and FF, func and shift | setup +23.2 ps at SS in func (-113.3 ps on top_route_02, through bank 3's miss_ready slewing 502 ps); hold -12.2 ps at FF in func (36 endpoints: one input path, the rest from the banks' writeback buffers into the top's writeback stages, which the bank's fast view gave about 300 ps too late; views corrected from e4dfb08); shift met | own check, top_eco_01 with the bank of bank_route_03 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, f7a4b4d |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, f7a4b4d |
 | Miss latency | at most 10 cycles | 9 with an invalid way to fill, 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change) | testbench runs latency and victim_latency, own check victim_latency, f7a4b4d |
@@ -92,27 +96,36 @@ Closed:
   database, and SIGNOFF PASS.
 - Own checks that stand for targets the command does not measure, each seen
   to fail on a bad input.
+- The bank's timing views: each output's arcs give the timer's latest
+  arrival in the slow and typical views and its earliest in the fast view
+  (flow/scripts/abstract.tcl), so the top's flow repairs hold and setup at
+  the bank pins itself; its hold repair after global route met its 5 ps
+  margin with them (run top_route_03).
 
 Open, each listed with its figure in signoff/pending:
 
-- The top on the T6 bank: it must be built again from synthesis on the new
-  bank's views; its figures here are those of top_route_02, whose detailed
-  routing alone took 136 minutes at 8 threads.
+- The top on the T6 bank: built again from its clock tree on the corrected
+  bank views and routed with no violations (run top_route_03: setup
+  -69.4 ps and hold -6.4 ps in the flow's view before its ECO). Its ECO
+  (run top_eco_02) had not finished at this README's commit: its repairs
+  read +10.2 ps of setup and +5.0 ps of hold in the flow's view, and its
+  first route attempt stopped in its third pass on a scan pin without an
+  access point (DRT-1231). The top's figures here are those of top_eco_01.
 - The top's hold: -2.8 ps at FF on one input path after the ECO of
-  top_eco_01, whose last step swaps Vt for setup without looking at hold.
-  The ECO closed setup (+8.8 ps), slew, clock-pin slew and M9's width limit
-  (wires into the banks held under 100 ps, a clock buffer of their own for
-  the phase generator's flops, M9 straps of 2 um). Its route stopped four
-  times on scan pins without an access point (DRT-1231) and finished at the
-  fifth attempt.
+  top_eco_01, whose last step swapped Vt for setup without looking at hold.
+  `make top-eco` now runs a session after the route that takes back any
+  swap that leaves less than 5 ps of hold; on the database of top_eco_01 it
+  took back 1 of 10 swaps and moved the flow's view to setup +7.3 ps and
+  hold +3.3 ps.
 - The top's sign-off record: its setup figure moved beyond the record's
   band, and it was not written again ahead of the top's rebuild.
-- Flat clock skew of 121 ps (top_eco_01): the banks' clock pins arrive 52 ps apart and a
-  bank spreads 71 ps inside; the next top needs its bank pins balanced
-  against each other on routed parasitics.
+- Flat clock skew of 121 ps (top_eco_01): the banks' clock pins arrive 52 ps
+  apart and a bank spreads 71 ps inside. On the new top's tree the banks'
+  pins read 422 to 467 ps at SS with placement wires (bank 0 first, bank 3
+  last); they need balancing against each other on routed parasitics.
 - Flat timing: hold -12.2 ps at FF in func on 36 endpoints of top_eco_01,
-  not traced. Setup is met (+23.2 ps, from -113.3 ps on top_route_02) now
-  that the wires into the banks are fast.
+  caused by the bank's fast view (above), which top_route_03 corrects.
+  Setup is met (+23.2 ps, from -113.3 ps on top_route_02).
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
   shift_power stands in.
 
@@ -144,6 +157,11 @@ Known weaknesses:
 - The bank's views carry no slew limit on their inputs, so sign-off at the
   top does not see a slow wire into a bank; the top's ECO reads copies that
   add a 100 ps limit.
+- The bank's views give each output's delay at the constraints' load of
+  5 fF as the timer reads it, and keep write_timing_model's slope away from
+  it; their output transition tables are left as written, so the slew at a
+  bank pin that drives a long wire inside the bank is read low at the top.
+  The fast view times setup from the earliest path.
 - The ECO's route restarts the router over the whole block (5,434
   violations after the first pass at the top for 457 changed nets), and can
   stop on a scan pin without an access point on a net that the ECO did not
@@ -202,8 +220,11 @@ the router stops at a pin without access. `make top-eco` runs the same
 scripts on the routed top, after the top's own edits (flow/vce_top/
 eco_grid.tcl redraws the M9 straps at 2 um, eco_clock.tcl buffers the shift
 phase generator's clock), and its sessions read copies of the bank's views
-that limit each bank input to 100 ps. It ran once, on the top of
-top_route_02 (run top_eco_01), and its route finished at the fifth attempt. `make handoff`
+that limit each bank input to 100 ps, and a last session takes back any Vt
+swap that leaves a cell with less than 5 ps of hold
+(flow/scripts/eco_hold_guard.tcl). It ran on the top of top_route_02 (run
+top_eco_01, before the hold guard), where its route finished at the fifth
+attempt, and on the top of top_route_03 (run top_eco_02). `make handoff`
 runs `scripts/handoff.py`, which collects under build/handoff/ the top's GDS
 with the final bank merged in, the netlists, the bank's LEF and Liberty per
 corner, SPEF per corner, SDC per mode (also as sign-off resolved it), the
