@@ -34,3 +34,29 @@ Setup after the repairs read +10.2 ps and hold +5.0 ps in the flow's view,
 with the changed nets timed without wires. All nine of the phase
 generator's flops now have a clock buffer of their own (5 of 9 in
 top_eco_01).
+
+Route
+-----
+
+Each attempt runs in a session of its own from the repaired database, with
+the nets of the pins that earlier attempts named unrouted first. Both
+attempts so far went the same way through their first passes (7,336 and
+7,337 violations after the first, 2,003 after the second, about 20 minutes
+a pass on 8 threads) and stopped in the third on a scan pin without an
+access point (DRT-1231):
+
+========  ===========================================  ===================
+Attempt   Stopped at                                   Pass
+========  ===========================================  ===================
+1         ``u_pub2.g_chain[17].tail_slot[6]/SI``       third, after 1 h
+2         ``u_pub3.rpl_mshr[0]/SE``                    third, after 1.5 h
+========  ===========================================  ===================
+
+The router's pin access had found an access point for every pin
+(``#stdCellPinNoAp = 0``) at the start of each attempt. No cell within
+0.3 um of either flop in its row was moved or added by the ECO. With the
+five pins of top_eco_01, all seven are SE or SI pins of SDFHx1 flops (five
+in R0, two in MX); two flops stand at x = 192.078 um and two at
+x = 202.284 um, and three of the seven sit under a pair of the core's M5
+straps. The cause is not found. Attempt 3 started at the end of the
+session that wrote this record, and its outcome is not known here.
