@@ -109,8 +109,9 @@ Open, each listed with its figure in signoff/pending:
   -69.4 ps and hold -6.4 ps in the flow's view before its ECO). Its ECO
   (run top_eco_02) had not finished at this README's commit: its repairs
   read +10.2 ps of setup and +5.0 ps of hold in the flow's view, and its
-  first route attempt stopped in its third pass on a scan pin without an
-  access point (DRT-1231). The top's figures here are those of top_eco_01.
+  first two route attempts stopped in their third pass, after 1 and 1.5
+  hours, each on a different scan pin without an access point (DRT-1231).
+  The top's figures here are those of top_eco_01.
 - The top's hold: -2.8 ps at FF on one input path after the ECO of
   top_eco_01, whose last step swapped Vt for setup without looking at hold.
   `make top-eco` now runs a session after the route that takes back any
