@@ -81,15 +81,20 @@ bank-final: bank-route
 # again from the repaired database when the router stops at a pin without
 # access, up to four times.
 eco = bash -c "$(ECO_PREPARE_$(1)) $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco && \
-	rm -f build/$(1)/results/asap7/$(1)/eco/6_eco_pins.txt && \
+	$(ECO_UNROUTE_$(1))rm -f build/$(1)/results/asap7/$(1)/eco/6_eco_pins.txt && \
 	for attempt in $(ECO_ATTEMPTS_$(1)); do $(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
 	RUN_LOG_NAME_STEM=6_eco_route_\$$attempt && break; test \$$attempt -lt $(lastword $(ECO_ATTEMPTS_$(1))) || exit 1; done && \
 	$(ECO_FINISH_$(1))$(call orfs,$(1)) DESIGN_CONFIG=$(CURDIR)/$(2)/eco.mk do-6_report do-gds"
 ECO_SCRIPTS = flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl
-# The top's route stopped four times on scan pins without access before it
-# finished (run top_eco_01).
 ECO_ATTEMPTS_vce_bank = 1 2 3 4
-ECO_ATTEMPTS_vce_top = 1 2 3 4 5 6
+# The top's incremental route stopped on scan pins without access in eight of
+# nine attempts (runs top_eco_01 and top_eco_02). Its route is therefore a
+# full route on the repair session's guides (flow/vce_top/eco_unroute.tcl),
+# in one attempt: with every net unrouted, a second attempt would repeat the
+# first.
+ECO_ATTEMPTS_vce_top = 1
+ECO_UNROUTE_vce_top = $(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco.mk run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco_unroute.tcl \
+	RUN_LOG_NAME_STEM=6_eco_unroute && 
 
 BANK_ECO = $(BANK_FLOW)/eco.mk $(ECO_SCRIPTS)
 
@@ -169,7 +174,7 @@ top-final: top-route
 # ECO on the routed top: timing, the M9 straps and the shift phase clock.
 # Its sessions read copies of the bank's views that limit the slew at each
 # bank input (see eco.mk).
-TOP_ECO = $(TOP_FLOW)/eco.mk $(ECO_SCRIPTS) flow/scripts/eco_hold_guard.tcl $(TOP_FLOW)/eco_grid.tcl $(TOP_FLOW)/eco_clock.tcl scripts/slew_limited_views.py
+TOP_ECO = $(TOP_FLOW)/eco.mk $(ECO_SCRIPTS) $(TOP_FLOW)/eco_unroute.tcl flow/scripts/eco_hold_guard.tcl $(TOP_FLOW)/eco_grid.tcl $(TOP_FLOW)/eco_clock.tcl scripts/slew_limited_views.py
 # The route session's Vt swaps for setup do not look at hold; at the top they
 # left hold at -2.8 ps (run top_eco_01). A session of its own gives a swapped
 # cell its earlier master back where its hold slack is under the margin. The

@@ -58,5 +58,19 @@ The router's pin access had found an access point for every pin
 five pins of top_eco_01, all seven are SE or SI pins of SDFHx1 flops (five
 in R0, two in MX); two flops stand at x = 192.078 um and two at
 x = 202.284 um, and three of the seven sit under a pair of the core's M5
-straps. The cause is not found. Attempt 3 started at the end of the
-session that wrote this record, and its outcome is not known here.
+straps. Attempt 3 (the nets of both named pins unrouted) was stopped in its first
+pass when its session ended, so it has no outcome.
+
+Pin access on the repaired database, run again alone (``pin_access`` on
+M2 to M7, as the router sets it up) and read back from the database: every
+signal pin of the 6,912 SDFH flops has a preferred access point, the two
+named pins included (``u_pub2.g_chain[17].tail_slot[6]/SI``, R0 at
+192.078 um; ``u_pub3.rpl_mshr[0]/SE``, MX at 180.468 um). What the
+router's worker misses in its third pass, and only there in all nine
+attempts of top_eco_01 and top_eco_02, is therefore not the pin access
+itself; the cause is not found. The nets that it names are nets that the
+incremental route had kept from the routed database.
+
+The ECO's route of the top is therefore a full route on the repair
+session's guides, which the router ran without a stop in top_route_01 to
+top_route_03: run top_eco_03.
