@@ -22,6 +22,28 @@ vce_bank,setup_slack_ns,0.022363
 vce_bank,synth_cells,17557
 vce_bank,timed_endpoints,17789
 vce_bank,wire_length_um,218898
+vce_bank-shift,bench_bank_vertex_updates_per_cycle,1.3303
+vce_bank-shift,bench_cycles,4323
+vce_bank-shift,bench_hit_updates_per_cycle,4
+vce_bank-shift,bench_line_stream_updates_per_cycle,4
+vce_bank-shift,bench_miss_latency_cycles,9
+vce_bank-shift,bench_pinned_set_updates_per_cycle,1
+vce_bank-shift,bench_shift_end_ns,4475.62
+vce_bank-shift,bench_shift_start_ns,874.375
+vce_bank-shift,bench_vertex_updates_per_cycle,0.3333
+vce_bank-shift,bench_workload_end_ns,1620.62
+vce_bank-shift,bench_workload_start_ns,370.625
+vce_bank-shift,cell_area_um2,3020.04
+vce_bank-shift,core_area_um2,10020
+vce_bank-shift,die_area_um2,10491.8
+vce_bank-shift,excepted_endpoints,0
+vce_bank-shift,exceptions,2
+vce_bank-shift,hold_slack_ns,0.009405
+vce_bank-shift,period_ns,1.25
+vce_bank-shift,setup_slack_ns,0.022363
+vce_bank-shift,synth_cells,17557
+vce_bank-shift,timed_endpoints,17789
+vce_bank-shift,wire_length_um,218898
 vce_top,bench_bank_vertex_updates_per_cycle,1.3303
 vce_top,bench_cycles,1629
 vce_top,bench_hit_updates_per_cycle,4
