@@ -191,11 +191,24 @@ top-eco: top-final
 	$(call stage,$(TOP),eco,final,../eco/6_final.gds) --inputs $(TOP_COMMON) $(TOP_TIMING) $(TOP_SDC) $(TOP_TREE) $(TOP_ROUTE) $(TOP_ECO) \
 		-- $(call eco,$(TOP),$(TOP_FLOW))
 
+# Hold ECO on the routed top (results in eco_hold/): the ECO's full route
+# changed every wire and left two hold misses at FF (run top_eco_03), which
+# a Vt swap mends without a new route (flow/scripts/eco_hold_vt.tcl). This is
+# the top's final database.
+TOP_FINAL = build/$(TOP)/results/asap7/$(TOP)/eco_hold
+TOP_HOLD = $(TOP_FLOW)/eco.mk $(TOP_FLOW)/eco_hold.mk flow/scripts/eco_hold_vt.tcl
+.PHONY: top-hold
+top-hold: top-eco
+	$(call stage,$(TOP),hold,eco,../eco_hold/6_final.gds) --inputs $(TOP_COMMON) $(TOP_TIMING) $(TOP_SDC) $(TOP_HOLD) \
+		-- bash -c "mkdir -p $(foreach kind,results logs objects reports,build/$(TOP)/$(kind)/asap7/$(TOP)/eco_hold) && \
+		$(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_vt.tcl RUN_LOG_NAME_STEM=6_hold && \
+		$(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk do-6_report do-gds"
+
 # Views of the top for chip integration, one corner a session
 .PHONY: top-abstract handoff
-top-abstract: top-eco
-	$(call stage,$(TOP),abstract,eco,../eco/vce_top.lef) --inputs $(TOP_COMMON) $(TOP_SDC) flow/scripts/abstract.tcl \
-		-- bash -c "for corner in slow fast typ; do $(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+top-abstract: top-hold
+	$(call stage,$(TOP),abstract,hold,../eco_hold/vce_top.lef) --inputs $(TOP_COMMON) $(TOP_SDC) flow/scripts/abstract.tcl \
+		-- bash -c "for corner in slow fast typ; do $(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 		VIEW_CORNER=\$$corner CORNERS=\$$corner ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done"
 
 # Hand-off to chip integration from the final database of each level: the
@@ -203,14 +216,14 @@ top-abstract: top-eco
 # corner, SDC per mode, sign-off reports, static drop and the chain map
 HANDOFF = build/handoff
 handoff: bank-abstract top-abstract
-	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --bank-views $(BANK_VIEWS) --top $(call results,$(TOP))/../eco
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --bank-views $(BANK_VIEWS) --top $(TOP_FINAL)
 
 # Sign-off, outside CI: every level to GDS, a full run of signoff for each
 # (functional power and drop), the shift mode's power and drop as a variant,
 # the flat timing and the project's own checks. Every step runs, and the
 # target fails if any did.
 .PHONY: signoff
-signoff: bank-eco bank-abstract top-eco
+signoff: bank-eco bank-abstract top-hold
 	status=0; \
 	signoff run signoff/vce_bank.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/vce_bank.toml -D power=shift -D variant=-shift --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/vce_bank_shift_power || status=1; \
@@ -237,9 +250,9 @@ ci-flow: bank-gp
 # functional mode from the sign-off runs
 PICTURE_HEIGHT = 600
 .PHONY: pictures
-pictures: bank-eco top-eco
+pictures: bank-eco top-hold
 	mkdir -p doc/img
-	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(TOP))/../eco/6_final.odb doc/img/vce_top.png $(PICTURE_HEIGHT)
+	openroad -python -no_splash -exit scripts/layout_picture.py $(TOP_FINAL)/6_final.odb doc/img/vce_top.png $(PICTURE_HEIGHT)
 	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(BANK))/../eco/6_final.odb doc/img/vce_bank.png $(PICTURE_HEIGHT)
 	$(PYTHON) scripts/drop_picture.py build/signoff/$(BANK)/ir/VSS.voltage.csv doc/img/vce_bank_drop.png --supply 0.7 --ground
 	$(PYTHON) scripts/drop_picture.py build/signoff/$(TOP)/ir/VSS.voltage.csv doc/img/vce_top_drop.png --supply 0.7 --ground --bins 120 --zoom 2

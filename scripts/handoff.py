@@ -26,8 +26,10 @@ def results(level, variant):
     return f"build/{level}/results/asap7/{level}/{variant}"
 
 
-# The top's ECO result is its final database once the ECO has written a GDS.
-top_default = results(TOP, "eco") if (ROOT / results(TOP, "eco") / "6_final.gds").is_file() else results(TOP, "base")
+# The top's final database is that of its hold ECO (eco_hold/), which follows
+# its timing ECO (eco/); the latest of them that has written a GDS.
+top_default = next((results(TOP, variant) for variant in ("eco_hold", "eco", "base")
+                    if (ROOT / results(TOP, variant) / "6_final.gds").is_file()), results(TOP, "base"))
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", default="build/handoff")
