@@ -106,8 +106,20 @@ foreach port [get_ports -filter "direction == output"] {
     set end [string length $text]
   }
   set block [string range $text $start [expr {$end - 1}]]
+  # The clock-to-output arc: an output can also have a combinational arc
+  # ahead of it (the top's scan_out from test_mode), which stays as written.
+  if {![regexp -indices {timing_type : (rising|falling)_edge} $block clocked]} {
+    error "output arcs: no clock-to-output arc for $name"
+  }
+  set arc [string last "timing (" $block [lindex $clocked 0]]
+  if {$arc < 0} {
+    set arc [string last "timing(" $block [lindex $clocked 0]]
+  }
+  if {$arc < 0} {
+    error "output arcs: no timing group around the clocked arc of $name"
+  }
   foreach {edge arrival} $arrivals {
-    set at [string first "cell_$edge\(" $block]
+    set at [string first "cell_$edge\(" $block $arc]
     if {$at < 0} {
       error "output arcs: no cell_$edge arc for $name"
     }
