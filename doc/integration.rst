@@ -60,8 +60,8 @@ The phases follow each other at 1.875 ns (three ``clk`` half-periods), and
 the gap from ``shift_bank3`` to the next period's ``shift_top`` is 2.5 ns, so
 every gap is above the required 1.5 ns at any corner. The gaps are measured
 at the outputs of the partition clock muxes, so the trees below them are not
-included, and the least gap on the routed top of run top_route_01 was
-1,800 ps. A capture cycle clocks the partitions once each, in the order of
+included, and the least gap on the routed top of run top_eco_03 was
+1,773 ps at SS (own check shift_phases). A capture cycle clocks the partitions once each, in the order of
 the table. The derivation is in Dunsmuir-VCE plan, section Shift phases and
 gaps.
 
@@ -153,7 +153,7 @@ AXI master may start once the resets have been released, as after any reset.
 The kit's scan flops have only an inverting output, so a chain may return
 ``scan_in`` inverted. The chain map gives each chain's length with both
 retiming bits counted, and its parity. On the routed top of run
-top_route_02 the chains hold 672 to 688 bits. The map that comes with the
+top_eco_03 the chains hold 688 to 702 bits. The map that comes with the
 views is generated from the delivered database and is the one to use.
 
 =================  ==============================================================
@@ -285,8 +285,9 @@ the bank's views carry no power. They all rest on the SRAM power figures
 above, so they are estimates. The kit's SRAM views already carry the
 internal power of their clock pins, and sign-off adds the figures above to
 it, so part of the SRAM power is counted twice and the drops err high. The
-top's figures were measured on M9 straps wider than the deck allows, and
-they will change when the straps are narrowed.
+top's figures were measured on its final database, with the M9 straps of
+2 um that the deck allows. At 1.25 times the power the drops scale to about
+0.79% in a bank and 1.68% at the top (VSS), 2.47% in all against 3%.
 
 .. list-table::
    :header-rows: 1
@@ -301,39 +302,39 @@ they will change when the straps are narrowed.
      - Run
    * - bank
      - ``func``
-     - 64.8 mW
+     - 65.0 mW
      - 0.59%
      - 0.63%
      - 0.8%
-     - bank_route_03, sign-off
+     - bank_route_04, sign-off
    * - bank
      - ``shift``
-     - 3.60 mW
+     - 3.65 mW
      - 0.090%
      - 0.096%
      - 0.8%
-     - own check shift_power on the database of bank_route_03
+     - own check shift_power on the database of bank_route_04
    * - top, banks included
      - ``func``
-     - 294.0 mW
-     - 0.87%
+     - 295.5 mW
      - 1.10%
+     - 1.34%
      - 1.6%
-     - top_route_02, sign-off
+     - top_eco_03, sign-off
    * - top, banks included
      - ``shift``
-     - 23.9 mW
-     - 0.25%
-     - 0.25%
+     - 24.2 mW
+     - 0.30%
+     - 0.26%
      - 1.6%
-     - top_route_02, sign-off
+     - top_eco_03, sign-off
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views from the final database of each level
-(the bank after its timing ECO, and the top after its own ECO once that has
-run) into build/handoff/. It fails, naming what is missing, when a view or
+(the bank after its timing ECO, and the top after its timing ECO and its
+hold ECO) into build/handoff/. It fails, naming what is missing, when a view or
 report is absent, older than its database, or from a sign-off run that judged
 another database.
 
@@ -383,7 +384,9 @@ periods long. The test ports' arcs are those of the functional mode, and
 and is checked by the block's own sign-off in ``shift``. The views carry no
 power.
 
-Each output has one clock-to-output arc per view. write_timing_model's
+Each output has one clock-to-output arc per view; the top's ``scan_out``
+pins also have their combinational arc from ``test_mode``, which is left as
+written. write_timing_model's
 tables leave out the wire inside the block between an output's driver and
 its pin (at SS the bank's ``rpl_ready`` read 753 ps in its table and 866 ps
 in the timer), and they follow the latest path only. Each output's delay
@@ -412,7 +415,9 @@ cell delays, so glitch power is left out.
 Status
 ------
 
-The block is not yet signed off. The open items and their latest figures are
-listed in the README's section Status. The drop figures above, the chain
-lengths and the least phase gap come from the runs named beside them and will
-change with the next routed top, while the rules in these notes stay.
+The bank and the top each end in SIGNOFF PASS on their final databases (runs
+bank_route_04 and top_eco_03). The design as a whole is not signed off: the
+open items and their latest figures are listed in the README's section
+Status and in the release notes. The drop figures above, the chain lengths
+and the least phase gap come from the runs named beside them, while the
+rules in these notes stay.

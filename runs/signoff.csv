@@ -50,21 +50,21 @@ vce_top,bench_hit_updates_per_cycle,4
 vce_top,bench_line_stream_updates_per_cycle,4
 vce_top,bench_miss_latency_cycles,9
 vce_top,bench_pinned_set_updates_per_cycle,1
-vce_top,bench_shift_end_ns,4478.12
-vce_top,bench_shift_start_ns,876.875
+vce_top,bench_shift_end_ns,4475.62
+vce_top,bench_shift_start_ns,874.375
 vce_top,bench_vertex_updates_per_cycle,0.3333
 vce_top,bench_workload_end_ns,1620.62
 vce_top,bench_workload_start_ns,370.625
-vce_top,cell_area_um2,7002.95
+vce_top,cell_area_um2,7197.4
 vce_top,core_area_um2,73652.3
 vce_top,die_area_um2,74854
 vce_top,excepted_endpoints,8
 vce_top,exceptions,7
-vce_top,hold_slack_ns,-0.016097
+vce_top,hold_slack_ns,0.001807
 vce_top,max_delays_ns,1.25
 vce_top,period_ns,1.25
-vce_top,power_mw,293.99
-vce_top,setup_slack_ns,-0.043648
+vce_top,power_mw,295.462
+vce_top,setup_slack_ns,0.011101
 vce_top,synth_cells,35411
 vce_top,timed_endpoints,39938
-vce_top,wire_length_um,479709
+vce_top,wire_length_um,490294

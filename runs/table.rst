@@ -30,6 +30,8 @@ top_route_02                top    sign-off    -43.6         -58.6        -16.1 
 top_eco_01                  top    sign-off    +8.8          0            -2.8        0         0      .          5fe5b4e
 bank_route_04               bank   sign-off    +22.4         0            +9.4        0         0      .          f7a4b4d
 top_route_03                top    detailed    -69.4 (flow)  -720.7       -6.4 (flow) 0         0      .          e4dfb08
+top_eco_02                  top    detailed    +10.2 (flow)  .            +5.0 (flow) 0         2,003  .          e4dfb08
+top_eco_03                  top    sign-off    +11.1         0            +1.8        0         0      .          f68f4ef
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 
 The record of each run is in the file of its name.

@@ -11,26 +11,20 @@ implemented in ASAP7 at 800 MHz as a top level, `vce_top`, holding four
 hardened copies of `vce_bank`, with 44 SRAM macros and staggered scan shift
 clocks.
 
-The design is **not signed off**. The RTL on main has one
-change after freeze, for review row T6: a miss whose victim way is valid now
-reads the victim in its own B3 cycle and sends its line request 10 cycles
-after the west edge, where it took 16 (the requirement is 10). The bank of
-that RTL has been built again to GDS with its ECO (run bank_route_04) and
-ends in SIGNOFF PASS (setup +22.4 ps, hold +9.4 ps, static drop 0.59% and
-0.63% against 0.8%). The bank's timing views were found to hide the top's
-misses at the bank pins: each output's clock-to-output arc came from the
-latest path alone, up to 334 ps late for hold at FF, and left out the wire
-from the output's driver to its pin, up to 102 ps early for setup at SS. The
-views now give the timer's arrivals (runs/top_route_03.rst). The top has
-been built again on the T6 bank with those views and routed with no
-violations (run top_route_03); its ECO on that layout (run top_eco_02) had
-not finished at this README's commit, so it has no sign-off figures yet.
-The top's sign-off figures below are still those of the ECO on the earlier
-top (run top_eco_01, on the RTL of 2153aef and the bank of bank_route_03),
-which passes every sign-off check but one hold path (-2.8 ps at FF) and the
-sign-off record.
+Both levels end in SIGNOFF PASS from `signoff run` on their final
+databases: the bank of run bank_route_04 after its ECO (setup +22.4 ps at
+SS, hold +9.4 ps at FF, static drop 0.63% against 0.8%), and the top of run
+top_eco_03 after its ECO and its hold ECO (setup +11.1 ps at SS, hold
++1.8 ps at FF, static drop 1.34% against 1.6%, 295.5 mW). The design as a
+whole is **not signed off**: the bank's shift-mode power and drop cannot be
+judged by the command (a 'tool:' row, with an own check in its stead, so
+the bank's shift variant ends in SIGNOFF FAIL under `--release`), flat
+timing across the hierarchy and one own floorplan check are open, and the
+figures come from this checkout's build, not from one `make signoff` on a
+clean checkout (see Status and doc/release.rst). The RTL on main has two
+changes after freeze (section RTL freeze).
 
-![Routed top level (run top_route_02): four banks in one column, the lanes and crossbar in the west strip, the PUB macros and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
+![Routed top level (run top_eco_03, after its hold ECO): four banks in one column, the lanes and crossbar in the west strip, the PUB macros and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
 ## Targets and results
 
@@ -38,27 +32,27 @@ Figures are from the run and commit named in each row. Sign-off figures come
 from `signoff run` with extracted parasitics; "own check" figures from
 `python3 signoff/checks/run_all.py` or the named script on the same
 databases. Figures that rest on the kit's typical-only SRAM views are
-estimates. Rows of the top are of the RTL of 2153aef, before the T6 change.
+estimates. Both levels are of the RTL with the T6 change. The top's sign-off figures come from runs on the checkout of f68f4ef (signoff 1.6d).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock, bank | 1.25 ns at SS, slack at least 0 | setup +22.4 ps at SS, hold +9.4 ps at FF, func and shift | sign-off, run bank_route_04, f7a4b4d |
 | Slew, bank | 320 ps, clock pins 60 ps | no pin over; clock pins at most 59.7 ps at TT | same run |
-| Static drop, bank | 0.8% (func), 0.8% (shift) | func 0.59% VDD, 0.63% VSS at 65.0 mW (bank_route_04); shift 0.090% VDD, 0.096% VSS at 3.60 mW on the bank of bank_route_03 (own check, not yet run on bank_route_04) | sign-off, bank_route_04; own check shift_power |
+| Static drop, bank | 0.8% (func), 0.8% (shift) | func 0.59% VDD, 0.63% VSS at 65.0 mW; shift 0.090% VDD, 0.096% VSS at 3.65 mW (own check; sign-off cannot judge it, a 'tool:' row) | sign-off, bank_route_04; own check shift_power on bank_route_04 |
 | Bank outline | at most 10,500 um2 | 151.2 x 69.39 um, 10,492 um2; 55.2% used after the ECO | sign-off goals, bank_route_04 |
-| Cells, bank | 24,000 planned | 17,557 synthesized (bank_route_04); 21,687 placed in bank_route_03, not yet counted on bank_route_04 | sign-off record; own check |
-| Core clock, top | 1.25 ns at SS, slack at least 0 | setup +8.8 ps at SS; hold -2.8 ps at FF in func on 1 of 15,932 endpoints (up_data[183] into lane 2), +3.3 ps in shift (top_route_02: -43.6, -16.1 and -4.0 ps) | sign-off, run top_eco_01, 5fe5b4e |
-| Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 296.5 ps); clock pins at most 41.6 ps at TT (top_route_02: 1 pin at 324 ps, 5 clock pins up to 69.6 ps, and 76 wires into the banks over 200 ps that sign-off does not see) | sign-off, top_eco_01 |
-| Static drop, top | 1.6% (func and shift) | func 1.10% VDD, 1.33% VSS at 294.1 mW with the banks at their own run's power (0.87% and 1.10% with the 5.25 um M9 straps of top_route_02); shift 0.25% VDD and 0.25% VSS at 23.9 mW | sign-off, top_eco_01 (shift as a variant) |
-| Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_route_02 |
-| DRC and LVS, top | no error beyond a stock block's | both pass (top_route_02 had 27 markers of M9.W.5) | sign-off, top_eco_01 |
-| Flat timing | slack at SS and FF, func and shift | setup +23.2 ps at SS in func (-113.3 ps on top_route_02, through bank 3's miss_ready slewing 502 ps); hold -12.2 ps at FF in func (36 endpoints: one input path, the rest from the banks' writeback buffers into the top's writeback stages, which the bank's fast view gave about 300 ps too late; views corrected from e4dfb08); shift met | own check, top_eco_01 with the bank of bank_route_03 |
+| Cells, bank | 24,000 planned | 21,735 placed (-9.4%), 17,557 synthesized | own check cell_estimate and sign-off, bank_route_04 |
+| Core clock, top | 1.25 ns at SS, slack at least 0 | setup +11.1 ps at SS in func, +332 ps in shift; hold +1.8 ps at FF in func and shift (-8.1 ps on 2 endpoints before the hold ECO) | sign-off, run top_eco_03 after its hold ECO, f68f4ef |
+| Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 301.6 ps at SS); clock pins at most 44.5 ps at TT | sign-off, top_eco_03, f68f4ef |
+| Static drop, top | 1.6% (func and shift) | func 1.10% VDD, 1.34% VSS at 295.5 mW with the banks at their own run's power; shift 0.30% VDD, 0.26% VSS at 24.2 mW | sign-off, top_eco_03, f68f4ef (shift as a variant) |
+| Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_eco_03 |
+| DRC and LVS, top | no error beyond a stock block's | both pass | sign-off, top_eco_03, f68f4ef |
+| Flat timing | slack at SS and FF, func and shift | setup -5.5 ps at SS in func on 2 endpoints (TNS -6.8 ps), from the miss arbiter through a bank's miss_ready input into the bank's miss clock gate; hold +1.0 ps at FF in func; shift met (hold +1.8 ps at FF) | own check, top_eco_03 with the bank of bank_route_04 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, f7a4b4d |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, f7a4b4d |
 | Miss latency | at most 10 cycles | 9 with an invalid way to fill, 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change) | testbench runs latency and victim_latency, own check victim_latency, f7a4b4d |
-| Cells, top's own | 43,000 (estimate derived again from its state bits) | 46,561 placed (+8.3%), 35,411 synthesized | own check, top_route_02 |
-| Clock skew | 100 ps per domain and phase | clk 121 ps flat at SS: the banks' clock pins arrive 52 ps apart (bank 3 first, bank 0 last), each bank spreads 71 ps inside, and the 26 scan retiming flops of the top arrive 35 ps before its other registers; shift_top 77 ps; shift_bank0 to 3 71 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 27 ps (11 ps before the ECO buffered 5 of them) | own check, top_eco_01 |
-| Scan chains | at most 800 flops, within 10% | 26 chains of 672 to 688 flops (2.4% apart), stitched by region; shift simulation of all 26 on the final netlists passes (17,636 bits) | own checks, top_route_02 |
+| Cells, top's own | 43,000 (estimate derived again from its state bits) | 48,304 placed (+12.3%), 35,411 synthesized; 135,244 placed at both levels with four banks, against the requirements' about 112,000 | own check, top_eco_03 |
+| Clock skew | 100 ps per domain and phase | clk 85 ps flat at SS (18,058 registers, the banks' included); clk_axi 8 ps; shift_top 85 ps; shift_bank0 to 2 47 ps, shift_bank3 72 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 27 ps | own check, top_eco_03 with the bank of bank_route_04 |
+| Scan chains | at most 800 flops, within 10% | 26 chains of 688 to 702 flops (2.0% apart), stitched by region; shift simulation of all 26 on the final netlists passes (18,104 bits) | own checks, top_eco_03 |
 | Mutants | 26 of 30, 14 of 20 | bank 30/30 and 19/20, top 29/30 and 19/20 (f7a4b4d) | sign-off, bench runs |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, f7a4b4d |
 
@@ -96,41 +90,56 @@ Closed:
   database, and SIGNOFF PASS.
 - Own checks that stand for targets the command does not measure, each seen
   to fail on a bad input.
-- The bank's timing views: each output's arcs give the timer's latest
-  arrival in the slow and typical views and its earliest in the fast view
-  (flow/scripts/abstract.tcl), so the top's flow repairs hold and setup at
-  the bank pins itself; its hold repair after global route met its 5 ps
-  margin with them (run top_route_03).
+- The bank's timing views: each output's clock-to-output arc gives the
+  timer's latest arrival in the slow and typical views and its earliest in
+  the fast view (flow/scripts/abstract.tcl), so the top's flow repairs hold
+  and setup at the bank pins itself.
+- The top of the T6 RTL (run top_eco_03): rebuilt from its clock tree on the
+  corrected bank views, routed with no violations, its timing ECO (repairs,
+  then a full route on the repair session's guides, Vt swaps and the hold
+  guard) and a hold ECO by Vt swaps on the routed database
+  (`make top-hold`), and SIGNOFF PASS in func, with the shift mode's power
+  and drop passing as a variant. The sign-off record of the top and of the
+  top's shift variant were written on this database.
+- Flat clock skew: 85 ps at SS for clk with the banks' registers (121 ps on
+  top_eco_01), shift_top 85 ps.
+- The own checks pass but two (below).
 
 Open, each listed with its figure in signoff/pending:
 
-- The top on the T6 bank: built again from its clock tree on the corrected
-  bank views and routed with no violations (run top_route_03: setup
-  -69.4 ps and hold -6.4 ps in the flow's view before its ECO). Its ECO
-  (run top_eco_02) had not finished at this README's commit: its repairs
-  read +10.2 ps of setup and +5.0 ps of hold in the flow's view, and its
-  first two route attempts stopped in their third pass, after 1 and 1.5
-  hours, each on a different scan pin without an access point (DRT-1231).
-  The top's figures here are those of top_eco_01.
-- The top's hold: -2.8 ps at FF on one input path after the ECO of
-  top_eco_01, whose last step swapped Vt for setup without looking at hold.
-  `make top-eco` now runs a session after the route that takes back any
-  swap that leaves less than 5 ps of hold; on the database of top_eco_01 it
-  took back 1 of 10 swaps and moved the flow's view to setup +7.3 ps and
-  hold +3.3 ps.
-- The top's sign-off record: its setup figure moved beyond the record's
-  band, and it was not written again ahead of the top's rebuild.
-- Flat clock skew of 121 ps (top_eco_01): the banks' clock pins arrive 52 ps
-  apart and a bank spreads 71 ps inside. On the new top's tree the banks'
-  pins read 422 to 467 ps at SS with placement wires (bank 0 first, bank 3
-  last); they need balancing against each other on routed parasitics.
-- Flat timing: hold -12.2 ps at FF in func on 36 endpoints of top_eco_01,
-  caused by the bank's fast view (above), which top_route_03 corrects.
-  Setup is met (+23.2 ps, from -113.3 ps on top_route_02).
+- Flat timing: setup -5.5 ps at SS in func on 2 endpoints, from the miss
+  arbiter's registers through a bank's `miss_ready` input into the bank's
+  miss clock gate (a clock-gating check); the top's own sign-off, with the
+  bank's views, reads +11.1 ps. The fix is the bank's budget on that input,
+  which needs a bank rebuild and then a top rebuild. Hold is met flat
+  (+1.0 ps at FF).
+- Plain channels at the top: the strip north of PUB 3's chain SRAM at the
+  east edge (8.4 by 86.4 um) holds no cell, against the 12 um limit of the
+  project's own check; not traced to a cause in the placement of
+  top_route_03.
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
-  shift_power stands in.
+  shift_power stands in. Under `--release` the bank's shift variant ends in
+  SIGNOFF FAIL on power and ir for this reason.
+- No `make signoff` from a clean checkout has been run: it rebuilds both
+  levels from synthesis, and its runs take longer than one working session
+  here (the top's route and the full route of its ECO take over four hours
+  together). The figures
+  come from this checkout's build, whose stages are keyed on the content of
+  the committed files they read.
 
 Known weaknesses:
+
+- The top's hold margin at FF is 1.8 ps in sign-off, on the path from the
+  core reset synchronizer's output flop into the writeback stage's valid
+  flop; the flow's view read the same figure, so the margin is real but
+  thin.
+- Sign-off takes each bank's power for the top from the bank's latest full
+  run on the same GDS under build/signoff, and its levels check reads that
+  run too. A run of the bank's shift variant placed there (which has no
+  power figure) made the top count the banks at 0 mW (35.3 mW in all) and
+  fail levels; `make signoff` writes the variant's power run into
+  build/signoff/vce_bank_shift_power, which is not a full run, and the top's
+  final run here had only the bank's full run beside it.
 
 - Two of the top's mutants survive and cannot be seen at the ports in RTL: a
   clock gate's test enable held at 0 (the bank's RTL has no scan path, and a
@@ -163,12 +172,17 @@ Known weaknesses:
   it; their output transition tables are left as written, so the slew at a
   bank pin that drives a long wire inside the bank is read low at the top.
   The fast view times setup from the earliest path.
-- The ECO's route restarts the router over the whole block (5,434
-  violations after the first pass at the top for 457 changed nets), and can
-  stop on a scan pin without an access point on a net that the ECO did not
-  touch; it then starts again from the repaired database with that net
-  unrouted. That routed the bank clean at the second attempt twice, and the
-  top at the fifth.
+- The ECO's incremental route restarts the router over the whole block
+  (5,434 violations after the first pass at the top for 457 changed nets),
+  and can stop on a scan pin without an access point on a net that the ECO
+  did not touch; it then starts again from the repaired database with that
+  net unrouted. That routed the bank clean at the second attempt twice, and
+  the top at the fifth (top_eco_01), but stopped in all three attempts of
+  top_eco_02, each time in the third pass. The cause is not found: the pin
+  access gives each of those pins an access point. The top's ECO therefore
+  routes every net again from the repair session's guides
+  (flow/vce_top/eco_unroute.tcl), which is not an ECO route of the changed
+  nets alone and costs a full detailed route (about two hours).
 
 ## Tools
 
@@ -216,16 +230,23 @@ power of the bank's own full sign-off run in func, and in shift at the
 figure of the own check shift_power, which `scripts/bank_shift_power.py`
 writes into build/power/ between the two levels' runs. The ECO's repairs
 and its route run in separate sessions (flow/scripts/eco_timing.tcl and
-eco_route.tcl), and the route starts again from the repaired database when
-the router stops at a pin without access. `make top-eco` runs the same
+eco_route.tcl), and the bank's route starts again from the repaired database
+when the router stops at a pin without access. At the top, a session between
+them unroutes every net and keeps the guides (flow/vce_top/eco_unroute.tcl),
+so that the top's ECO route is a full route. `make top-eco` runs the same
 scripts on the routed top, after the top's own edits (flow/vce_top/
 eco_grid.tcl redraws the M9 straps at 2 um, eco_clock.tcl buffers the shift
 phase generator's clock), and its sessions read copies of the bank's views
 that limit each bank input to 100 ps, and a last session takes back any Vt
 swap that leaves a cell with less than 5 ps of hold
-(flow/scripts/eco_hold_guard.tcl). It ran on the top of top_route_02 (run
-top_eco_01, before the hold guard), where its route finished at the fifth
-attempt, and on the top of top_route_03 (run top_eco_02). `make handoff`
+(flow/scripts/eco_hold_guard.tcl). `make top-hold` then gives cells on the
+worst path of each hold miss that the ECO leaves the next slower Vt of the
+same cell, which changes no wire (flow/scripts/eco_hold_vt.tcl, results in
+eco_hold/), and its result is the top's final database. The ECO ran on the
+top of top_route_03 (runs top_eco_02 and top_eco_03) and before that on the
+top of top_route_02 (run top_eco_01, before the hold guard), where its
+route finished at the fifth
+attempt. `make handoff`
 runs `scripts/handoff.py`, which collects under build/handoff/ the top's GDS
 with the final bank merged in, the netlists, the bank's LEF and Liberty per
 corner, SPEF per corner, SDC per mode (also as sign-off resolved it), the
