@@ -1,0 +1,108 @@
+Dunsmuir-VCE release 1.0
+========================
+
+Release 1.0 is the commit of the repository that adds these notes. Its RTL
+is that of the RTL freeze with the two changes that the README's section RTL
+freeze gives (``miss_ready`` from registers, and the B3 victim read of
+review row T6). Its layouts are the final databases of runs bank_route_04
+(the bank after its timing ECO) and top_eco_03 (the top after its timing ECO
+and its hold ECO), built by the flow of commit f68f4ef; the commits after it
+change the views' output-arc step for outputs with more than one arc (the
+bank's views came out byte for byte the same), documents, run records and
+the pending list.
+
+Status
+------
+
+**Release 1.0 is not signed off.**
+
+- ``signoff run`` ends in SIGNOFF PASS on the bank (29 checks), on the top
+  (29 checks) and on the top's shift variant (29 checks). With
+  ``--release``, on the same databases, the bank (29 checks), the top (30)
+  and the top's shift variant (30) end in SIGNOFF PASS.
+- The bank's shift variant ends in SIGNOFF FAIL under ``--release`` on power
+  and ir: the command compares the top bench's core clock with the bank's
+  shift period and does not compute the bank's shift power (a 'tool:' row in
+  signoff/pending). The project's own check shift_power measures it in its
+  stead: 3.65 mW, drop 0.090% on VDD and 0.096% on VSS against 0.8%.
+- Two of the project's own checks fail (below).
+- No ``make signoff`` from a clean checkout was run for this release. It
+  rebuilds both levels from synthesis, and its runs take longer than one
+  working session here (the top's route and the full route of its ECO take
+  over four hours together). The figures below come from the build of this
+  repository's checkout, in which each stage is redone when the content of
+  the committed files that it reads changes; the stage keys of the bank and
+  of the top were current for f68f4ef when the runs were made.
+
+Figures
+-------
+
+From ``signoff run`` (signoff 1.6d) on the checkout of f68f4ef, and from
+``python3 signoff/checks/run_all.py`` on the same databases.
+
+==========================  ========================  ===========================  ==========================
+Target                      Required                  Bank (bank_route_04)         Top (top_eco_03)
+==========================  ========================  ===========================  ==========================
+setup at SS, func           slack at least 0          +22.4 ps                     +11.1 ps
+hold at FF, func            slack at least 0          +9.4 ps                      +1.8 ps
+hold at FF, shift           slack at least 0          +9.4 ps                      +1.8 ps
+slew                        320 ps                    no pin over                  no pin over (301.6 ps)
+clock pins at TT            60 ps                     59.7 ps                      44.5 ps
+static drop, func           0.8% bank, 1.6% top       0.59% / 0.63% at 65.0 mW     1.10% / 1.34% at 295.5 mW
+static drop, shift          0.8% bank, 1.6% top       0.090% / 0.096% at 3.65 mW   0.30% / 0.26% at 24.2 mW
+                                                      (own check)
+outline                     10,500 / 75,000 um2       10,492 um2                   74,854 um2
+DRC and LVS                 pass                      pass                         pass
+cells placed                24,000 / 43,000 planned   21,735                       48,304 (135,244 in all)
+==========================  ========================  ===========================  ==========================
+
+Drops are VDD / VSS at the typical corner, with each bank counted at the
+power of its own run in the top's figures. At 1.25 times the power they
+scale to 0.79% (bank) and 1.68% (top) on VSS, 2.47% in all against 3%.
+Throughput, latency, mutants and coverage are in the README's targets table.
+
+Own checks: flat clock skew 85 ps at SS for ``clk`` (limit 100 ps), scan
+chains of 688 to 702 flops (2.0% apart) with all 26 shifted on the final
+netlists, SLVT 8.6%, hold buffers 6.87% of the cell area, the shift phases
+at least 1,773 ps apart.
+
+Open items
+----------
+
+Each stands in signoff/pending with its figure and cause.
+
+flat_timing
+   Setup -5.5 ps at SS in func on 2 endpoints (TNS -6.8 ps), from the miss
+   arbiter's registers through bank 3's and bank 0's ``miss_ready`` input
+   into the bank's miss clock gate (a clock-gating check with 76 ps of
+   setup). The top's own sign-off, which times the banks by their views,
+   reads +11.1 ps on the same database. Attempts: the bank's views were
+   corrected to give the timer's arrivals at each output (run
+   top_route_03), which closed the flat hold miss of top_eco_01 (-12.2 ps,
+   now +1.0 ps). The input side of the budget on ``miss_ready`` is not yet
+   corrected; it needs a bank rebuild and then a top rebuild.
+
+plain_channels
+   The strip north of PUB 3's chain SRAM at the top's east edge (8.4 by
+   86.4 um) holds no cell, against the project's 12 um limit for a channel
+   without cells. It was already empty on the routed top of top_route_03;
+   the check passed on top_eco_01. Not traced to a cause.
+
+vce_bank-shift:power and vce_bank-shift:ir
+   The command's power check compares the top bench's 1.25 ns core clock
+   with the bank's 10 ns shift mode, although the bank's clock pin runs at
+   the shift phase in that run, and gives no power or drop. Tried with
+   signoff 1.6d on the banks of bank_route_02, bank_route_03 and
+   bank_route_04, last in the variant's release run: same message. The own
+   check shift_power stands in.
+
+Hand-off
+--------
+
+``make handoff`` collects the hand-off under build/handoff/ from the final
+databases and the sign-off runs named above; doc/integration.rst lists its
+files and what the views model. Made from the runs above, it holds 56
+files; its summary gives each level's worst slacks per mode and corner and
+each rail's drop beside its limit, also at 1.25 times the power. Nothing
+built is committed; the layout and drop pictures in doc/img/ come from the
+same databases and runs.

@@ -104,6 +104,11 @@ Closed:
 - Flat clock skew: 85 ps at SS for clk with the banks' registers (121 ps on
   top_eco_01), shift_top 85 ps.
 - The own checks pass but two (below).
+- Hand-off (`make handoff`, 56 files under build/handoff/) from the final
+  databases and their sign-off runs, and the release notes of 1.0
+  (doc/release.rst), which is not signed off.
+- `signoff run --release` ends in SIGNOFF PASS on the bank, the top and the
+  top's shift variant.
 
 Open, each listed with its figure in signoff/pending:
 
