@@ -32,6 +32,7 @@ bank_route_04               bank   sign-off    +22.4         0            +9.4  
 top_route_03                top    detailed    -69.4 (flow)  -720.7       -6.4 (flow) 0         0      .          e4dfb08
 top_eco_02                  top    detailed    +10.2 (flow)  .            +5.0 (flow) 0         2,003  .          e4dfb08
 top_eco_03                  top    sign-off    +11.1         0            +1.8        0         0      .          f68f4ef
+release_1_0                 both   release     +11.1 (top)   0            +1.8 (top)  0         0      .          f68f4ef
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 
 The record of each run is in the file of its name.
