@@ -4,7 +4,7 @@ release_1_0: the release bars on each level and variant
 ``signoff run --release`` (signoff 1.6d) on the final databases of runs
 bank_route_04 and top_eco_03 (after its hold ECO), each with its own
 ``--out``: the bank's on checkouts of 5077f32 and ea498d0, the top's on
-f807558 and 967ffd3. The bank's design and flow files are the same in all
+f68f4ef (with the pending list that f807558 committed) and 967ffd3. The bank's design and flow files are the same in all
 of them, and the top's are those of f68f4ef. The verdict lines::
 
     vce_bank        SIGNOFF PASS vce_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -215,8 +215,8 @@ The project needs these tools, installed on the machine:
 
 It ends with a line `ci: N passed, N failed`. From a fresh clone with an
 empty build folder, an empty HOME and an empty environment apart from PATH,
-on 6 of this machine's cores, it took 21 minutes and ended `ci: 4
-passed, 0 failed` (commit e004d16).
+on 3 of this machine's cores, it took 33 minutes and ended `ci: 4 passed,
+0 failed` (commit 967ffd3).
 
 ## Sign-off
 
