@@ -191,17 +191,27 @@ top-eco: top-final
 	$(call stage,$(TOP),eco,final,../eco/6_final.gds) --inputs $(TOP_COMMON) $(TOP_TIMING) $(TOP_SDC) $(TOP_TREE) $(TOP_ROUTE) $(TOP_ECO) \
 		-- $(call eco,$(TOP),$(TOP_FLOW))
 
-# Hold ECO on the routed top (results in eco_hold/): the ECO's full route
-# changed every wire and left two hold misses at FF (run top_eco_03), which
-# a Vt swap mends without a new route (flow/scripts/eco_hold_vt.tcl). This is
-# the top's final database.
+# Vt-swap ECO on the routed top (results in eco_hold/), which changes no
+# wire. First the flat timing of both levels (the top's ECO result and the
+# bank's final views, one joined SPEF) asks for faster Vts on the top's side
+# of setup paths into the banks that the bank views time too kindly
+# (scripts/flat_vt_eco.py; run top_eco_03 read -5.5 ps flat and +11.1 ps in
+# the top's own view). Then the ECO's full route, which changed every wire,
+# leaves hold misses at FF (two in run top_eco_03) that slower Vts mend
+# (flow/scripts/eco_hold_vt.tcl). This is the top's final database.
 TOP_FINAL = build/$(TOP)/results/asap7/$(TOP)/eco_hold
 TOP_HOLD = $(TOP_FLOW)/eco.mk $(TOP_FLOW)/eco_hold.mk flow/scripts/eco_hold_vt.tcl
+TOP_FLAT = scripts/flat_vt_eco.py flow/scripts/flat_vt_swaps.tcl constraints/vce_top_shift.sdc \
+	signoff/checks/session.tcl signoff/checks/arrivals.py signoff/checks/flat_timing.py $(BANK_VIEWS)/6_final.v $(BANK_VIEWS)/6_final.spef
+TOP_FLAT_SWAPS = $(TOP_FINAL)/flat_swaps.txt
 .PHONY: top-hold
 top-hold: top-eco
-	$(call stage,$(TOP),hold,eco,../eco_hold/6_final.gds) --inputs $(TOP_COMMON) $(TOP_TIMING) $(TOP_SDC) $(TOP_HOLD) \
+	$(call stage,$(TOP),hold,eco,../eco_hold/6_final.gds) --inputs $(TOP_COMMON) $(TOP_TIMING) $(TOP_SDC) $(TOP_HOLD) $(TOP_FLAT) \
 		-- bash -c "mkdir -p $(foreach kind,results logs objects reports,build/$(TOP)/$(kind)/asap7/$(TOP)/eco_hold) && \
-		$(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_vt.tcl RUN_LOG_NAME_STEM=6_hold && \
+		$(PYTHON) scripts/flat_vt_eco.py --top build/$(TOP)/results/asap7/$(TOP)/eco --bank $(BANK_VIEWS) --out $(TOP_FLAT_SWAPS) \
+		--logs build/$(TOP)/logs/asap7/$(TOP)/eco_hold/flat --dont-use '$(DONT_USE_CELLS)' --threads $(NUM_CORES) && \
+		$(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_vt.tcl RUN_LOG_NAME_STEM=6_hold \
+		FLAT_SWAPS=$(CURDIR)/$(TOP_FLAT_SWAPS) && \
 		$(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk do-6_report do-gds"
 
 # Views of the top for chip integration, one corner a session

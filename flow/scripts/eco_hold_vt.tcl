@@ -9,6 +9,10 @@
 # slack at or above the setup margin (or where it was, if it was below), and
 # adds no other hold miss. Inputs: HOLD_SOURCE, the folder of the ECO's
 # results (6_1_fill.odb, and 6_final.spef, its final extraction).
+#
+# FLAT_SWAPS, where set, names the list of faster Vts that the flat timing of
+# both levels asked for (scripts/flat_vt_eco.py, "instance from to" a line).
+# Those swaps are made first, and the hold swaps leave their cells alone.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HOLD_SOURCE)/6_1_fill.odb
@@ -63,6 +67,42 @@ proc slower {master} {
   return ""
 }
 
+# Flat setup swaps, each into a master of the same footprint
+set swaps {}
+set tried [dict create]
+if {[info exists ::env(FLAT_SWAPS)]} {
+  set setup_top [worst max]
+  set hold_top [worst min]
+  set handle [open $::env(FLAT_SWAPS)]
+  set flat 0
+  while {[gets $handle line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 3} {
+      error "hold ECO: unread line in $::env(FLAT_SWAPS): $line"
+    }
+    lassign $line name from to
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      error "hold ECO: no instance $name for a flat swap"
+    }
+    if {[get_property $cell ref_name] ne $from} {
+      error "hold ECO: $name is [get_property $cell ref_name], not $from"
+    }
+    set old [[ord::get_db] findMaster $from]
+    set new [[ord::get_db] findMaster $to]
+    if {$new eq "NULL" || [$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight]} {
+      error "hold ECO: $to has another footprint than $from ($name)"
+    }
+    replace_cell $cell $to
+    lappend swaps [list [[sta::sta_to_db_inst $cell] getName] $from $to]
+    dict set tried [get_full_name $cell] 1
+    incr flat
+  }
+  close $handle
+  puts [format "Hold ECO: %d flat setup swaps, worst setup %.1f -> %.1f ps, worst hold %.1f -> %.1f ps (the top's own view)" \
+    $flat $setup_top [worst max] $hold_top [worst min]]
+}
+
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set setup_start [worst max]
 set setup_floor [expr {min($setup_start, $setup_margin)}]
@@ -99,8 +139,6 @@ proc endpoint_hold {name} {
   get_property [lindex $paths 0] slack
 }
 
-set swaps {}
-set tried [dict create]
 for {set round 1} {$round <= 50} {incr round} {
   set kept 0
   foreach record [miss_records] {
