@@ -60,7 +60,7 @@ The phases follow each other at 1.875 ns (three ``clk`` half-periods), and
 the gap from ``shift_bank3`` to the next period's ``shift_top`` is 2.5 ns, so
 every gap is above the required 1.5 ns at any corner. The gaps are measured
 at the outputs of the partition clock muxes, so the trees below them are not
-included, and the least gap on the routed top of run top_eco_03 was
+included, and the least gap on the routed top of run top_eco_04 was
 1,773 ps at SS (own check shift_phases). A capture cycle clocks the partitions once each, in the order of
 the table. The derivation is in Dunsmuir-VCE plan, section Shift phases and
 gaps.
@@ -153,7 +153,7 @@ AXI master may start once the resets have been released, as after any reset.
 The kit's scan flops have only an inverting output, so a chain may return
 ``scan_in`` inverted. The chain map gives each chain's length with both
 retiming bits counted, and its parity. On the routed top of run
-top_eco_03 the chains hold 688 to 702 bits. The map that comes with the
+top_eco_04 the chains hold 688 to 702 bits. The map that comes with the
 views is generated from the delivered database and is the one to use.
 
 =================  ==============================================================
@@ -320,21 +320,21 @@ top's figures were measured on its final database, with the M9 straps of
      - 1.10%
      - 1.34%
      - 1.6%
-     - top_eco_03, sign-off
+     - top_eco_04, sign-off
    * - top, banks included
      - ``shift``
      - 24.2 mW
      - 0.30%
      - 0.26%
      - 1.6%
-     - top_eco_03, sign-off
+     - top_eco_04, sign-off
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views from the final database of each level
 (the bank after its timing ECO, and the top after its timing ECO and its
-hold ECO) into build/handoff/. It fails, naming what is missing, when a view or
+Vt-swap ECO) into build/handoff/. It fails, naming what is missing, when a view or
 report is absent, older than its database, or from a sign-off run that judged
 another database.
 
@@ -396,6 +396,18 @@ earliest in the fast view, which serves hold. Away from 5 fF they keep the
 written slope, and the output transition tables are left as written. Setup
 read at FF from the fast view is optimistic, and is read in flat timing.
 
+The input constraints are scalars, written without the constraints' derates
+(5% on cells and wires, 10% on the SRAMs) and at an ideal input slew. On the
+bank's ``miss_ready``, whose path inside ends at a clock gate's enable, the
+slow view's setup is 317.7 ps, which a session on the bank without the
+derates and with ideal slews gives to 0.01 ps, and the bank's own timing with
+the derates and its port driver gives 359.3 ps. A timer that reads the views therefore has
+more time at an input than the block does, by about the derate on the
+block's side of the path. The top times both levels flat for this, and its
+flow gives the paths into the banks their Vts from the flat timing (run
+top_eco_04). A chip that reads the top's views should add its own derate on
+the top's side, or time the top flat from its netlists and SPEF as above.
+
 The kit's SRAM macros have a typical Liberty view only, which is used at every
 corner with twice the derate of the logic (10%). Every arc that passes an SRAM
 pin, in the Liberty views and in the timing reports, is therefore an
@@ -416,7 +428,7 @@ Status
 ------
 
 The bank and the top each end in SIGNOFF PASS on their final databases (runs
-bank_route_04 and top_eco_03). The design as a whole is not signed off: the
+bank_route_04 and top_eco_04). The design as a whole is not signed off: the
 open items and their latest figures are listed in the README's section
 Status and in the release notes. The drop figures above, the chain lengths
 and the least phase gap come from the runs named beside them, while the

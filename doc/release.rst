@@ -5,11 +5,10 @@ Release 1.0 is the commit of the repository that adds these notes. Its RTL
 is that of the RTL freeze with the two changes that the README's section RTL
 freeze gives (``miss_ready`` from registers, and the B3 victim read of
 review row T6). Its layouts are the final databases of runs bank_route_04
-(the bank after its timing ECO) and top_eco_03 (the top after its timing ECO
-and its hold ECO), built by the flow of commit f68f4ef; the commits after it
-change the views' output-arc step for outputs with more than one arc (the
-bank's views came out byte for byte the same), documents, run records and
-the pending list.
+(the bank after its timing ECO) and top_eco_04 (the routed top of run
+top_eco_03 after its timing ECO, then flat Vt swaps and its hold ECO),
+built by the flow of commit 2bd4798; the commits after it change documents,
+run records and the pending list.
 
 Status
 ------
@@ -25,23 +24,26 @@ Status
   shift period and does not compute the bank's shift power (a 'tool:' row in
   signoff/pending). The project's own check shift_power measures it in its
   stead: 3.65 mW, drop 0.090% on VDD and 0.096% on VSS against 0.8%.
-- Two of the project's own checks fail (below).
+- One of the project's own checks fails (below). Flat timing, open in the
+  first notes of 1.0 at -5.5 ps of setup, is met since run top_eco_04.
 - No ``make signoff`` from a clean checkout was run for this release. It
   rebuilds both levels from synthesis, and its runs take longer than one
   working session here (the top's route and the full route of its ECO take
   over four hours together). The figures below come from the build of this
   repository's checkout, in which each stage is redone when the content of
   the committed files that it reads changes; the stage keys of the bank and
-  of the top were current for f68f4ef when the runs were made.
+  of the top were current for 2bd4798 when the runs were made.
 
 Figures
 -------
 
-From ``signoff run`` (signoff 1.6d) on the checkout of f68f4ef, and from
+From ``signoff run`` (signoff 1.6d): for the top on the checkout of
+2bd4798, for the bank the runs that the README's targets table and
+runs/release_1_0.rst name. The own checks come from
 ``python3 signoff/checks/run_all.py`` on the same databases.
 
 ==========================  ========================  ===========================  ==========================
-Target                      Required                  Bank (bank_route_04)         Top (top_eco_03)
+Target                      Required                  Bank (bank_route_04)         Top (top_eco_04)
 ==========================  ========================  ===========================  ==========================
 setup at SS, func           slack at least 0          +22.4 ps                     +11.1 ps
 hold at FF, func            slack at least 0          +9.4 ps                      +1.8 ps
@@ -61,7 +63,8 @@ power of its own run in the top's figures. At 1.25 times the power they
 scale to 0.79% (bank) and 1.68% (top) on VSS, 2.47% in all against 3%.
 Throughput, latency, mutants and coverage are in the README's targets table.
 
-Own checks: flat clock skew 85 ps at SS for ``clk`` (limit 100 ps), scan
+Own checks: flat timing +10.8 ps of setup at SS and +1.0 ps of hold at FF
+in func (both met in shift), flat clock skew 85 ps at SS for ``clk`` (limit 100 ps), scan
 chains of 688 to 702 flops (2.0% apart) with all 26 shifted on the final
 netlists, SLVT 8.6%, hold buffers 6.87% of the cell area, the shift phases
 at least 1,773 ps apart.
@@ -71,30 +74,21 @@ Open items
 
 Each stands in signoff/pending with its figure and cause.
 
-flat_timing
-   Setup -5.5 ps at SS in func on 2 endpoints (TNS -6.8 ps), from the miss
-   arbiter's registers through bank 3's and bank 0's ``miss_ready`` input
-   into the bank's miss clock gate (a clock-gating check with 76 ps of
-   setup). The top's own sign-off, which times the banks by their views,
-   reads +11.1 ps on the same database. Attempts: the bank's views were
-   corrected to give the timer's arrivals at each output (run
-   top_route_03), which closed the flat hold miss of top_eco_01 (-12.2 ps,
-   now +1.0 ps). The input side of the budget on ``miss_ready`` is not yet
-   corrected; it needs a bank rebuild and then a top rebuild.
-
 plain_channels
    The strip north of PUB 3's chain SRAM at the top's east edge (8.4 by
    86.4 um) holds no cell, against the project's 12 um limit for a channel
    without cells. It was already empty on the routed top of top_route_03;
-   the check passed on top_eco_01. Not traced to a cause.
+   the check passed on top_eco_01. No blockage covers the strip and the
+   rows run through it; why the placer left it is not traced. Attempts:
+   none, since closing it needs a new top placement and a full route.
 
 vce_bank-shift:power and vce_bank-shift:ir
    The command's power check compares the top bench's 1.25 ns core clock
    with the bank's 10 ns shift mode, although the bank's clock pin runs at
    the shift phase in that run, and gives no power or drop. Tried with
    signoff 1.6d on the banks of bank_route_02, bank_route_03 and
-   bank_route_04, last in the variant's release run: same message. The own
-   check shift_power stands in.
+   bank_route_04, in the variant's release run and once more on
+   2026-12-27: same message. The own check shift_power stands in.
 
 Hand-off
 --------

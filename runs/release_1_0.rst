@@ -24,3 +24,18 @@ it; a full run of the variant with ``--record`` wrote one, and the run above
 came after it. The top's runs came after the bank's variant runs had been
 moved out of build/signoff, since sign-off takes each bank's power for the
 top from the bank's latest full run on the same GDS (see run top_eco_03).
+
+Top after run top_eco_04
+------------------------
+
+After the flat Vt swaps of run top_eco_04, the top's release runs were made
+again on its new final database, on the checkout of 2bd4798 (signoff 1.6d,
+``-j 5`` and ``-j 4``, each with its own ``--out``), with only the bank's
+full run beside them under build/signoff::
+
+    vce_top         SIGNOFF PASS vce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    vce_top-shift   SIGNOFF PASS vce_top-shift: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The bank's runs above stand, since the bank did not change. Its shift
+variant was tried once more on 2026-12-27 with ``--only power,ir``: same
+message.

@@ -33,6 +33,8 @@ top_route_03                top    detailed    -69.4 (flow)  -720.7       -6.4 (
 top_eco_02                  top    detailed    +10.2 (flow)  .            +5.0 (flow) 0         2,003  .          e4dfb08
 top_eco_03                  top    sign-off    +11.1         0            +1.8        0         0      .          f68f4ef
 release_1_0                 both   release     +11.1 (top)   0            +1.8 (top)  0         0      .          f68f4ef
+top_eco_04                  top    sign-off    +11.1         0            +1.8        0         0      .          2bd4798
+release_1_0 (top_eco_04)    top    release     +11.1         0            +1.8        0         0      .          2bd4798
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 
 The record of each run is in the file of its name.

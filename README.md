@@ -14,17 +14,18 @@ clocks.
 Both levels end in SIGNOFF PASS from `signoff run` on their final
 databases: the bank of run bank_route_04 after its ECO (setup +22.4 ps at
 SS, hold +9.4 ps at FF, static drop 0.63% against 0.8%), and the top of run
-top_eco_03 after its ECO and its hold ECO (setup +11.1 ps at SS, hold
-+1.8 ps at FF, static drop 1.34% against 1.6%, 295.5 mW). The design as a
-whole is **not signed off**: the bank's shift-mode power and drop cannot be
-judged by the command (a 'tool:' row, with an own check in its stead, so
-the bank's shift variant ends in SIGNOFF FAIL under `--release`), flat
-timing across the hierarchy and one own floorplan check are open, and the
-figures come from this checkout's build, not from one `make signoff` on a
-clean checkout (see Status and doc/release.rst). The RTL on main has two
+top_eco_04, the routed top of top_eco_03 after flat Vt swaps and its hold
+ECO (setup +11.1 ps at SS, hold +1.8 ps at FF, static drop 1.34% against
+1.6%, 295.5 mW). Flat timing across the hierarchy now meets at SS and FF in
+both modes (setup +10.8 ps, hold +1.0 ps). The design as a whole is **not
+signed off**: the bank's shift-mode power and drop cannot be judged by the
+command (a 'tool:' row, with an own check in its stead, so the bank's shift
+variant ends in SIGNOFF FAIL under `--release`), one own floorplan check is
+open, and the figures come from this checkout's build, not from one `make
+signoff` on a clean checkout (see Status and doc/release.rst). The RTL on main has two
 changes after freeze (section RTL freeze).
 
-![Routed top level (run top_eco_03, after its hold ECO): four banks in one column, the lanes and crossbar in the west strip, the PUB macros and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
+![Routed top level (run top_eco_03, after its hold ECO; the Vt swaps of top_eco_04 move no shape): four banks in one column, the lanes and crossbar in the west strip, the PUB macros and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ Figures are from the run and commit named in each row. Sign-off figures come
 from `signoff run` with extracted parasitics; "own check" figures from
 `python3 signoff/checks/run_all.py` or the named script on the same
 databases. Figures that rest on the kit's typical-only SRAM views are
-estimates. Both levels are of the RTL with the T6 change. The top's sign-off figures come from runs on the checkout of f68f4ef (signoff 1.6d).
+estimates. Both levels are of the RTL with the T6 change. The top's sign-off figures come from runs on the checkout of 2bd4798 (signoff 1.6d).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -41,18 +42,18 @@ estimates. Both levels are of the RTL with the T6 change. The top's sign-off fig
 | Static drop, bank | 0.8% (func), 0.8% (shift) | func 0.59% VDD, 0.63% VSS at 65.0 mW; shift 0.090% VDD, 0.096% VSS at 3.65 mW (own check; sign-off cannot judge it, a 'tool:' row) | sign-off, bank_route_04; own check shift_power on bank_route_04 |
 | Bank outline | at most 10,500 um2 | 151.2 x 69.39 um, 10,492 um2; 55.2% used after the ECO | sign-off goals, bank_route_04 |
 | Cells, bank | 24,000 planned | 21,735 placed (-9.4%), 17,557 synthesized | own check cell_estimate and sign-off, bank_route_04 |
-| Core clock, top | 1.25 ns at SS, slack at least 0 | setup +11.1 ps at SS in func, +332 ps in shift; hold +1.8 ps at FF in func and shift (-8.1 ps on 2 endpoints before the hold ECO) | sign-off, run top_eco_03 after its hold ECO, f68f4ef |
-| Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 301.6 ps at SS); clock pins at most 44.5 ps at TT | sign-off, top_eco_03, f68f4ef |
-| Static drop, top | 1.6% (func and shift) | func 1.10% VDD, 1.34% VSS at 295.5 mW with the banks at their own run's power; shift 0.30% VDD, 0.26% VSS at 24.2 mW | sign-off, top_eco_03, f68f4ef (shift as a variant) |
-| Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_eco_03 |
-| DRC and LVS, top | no error beyond a stock block's | both pass | sign-off, top_eco_03, f68f4ef |
-| Flat timing | slack at SS and FF, func and shift | setup -5.5 ps at SS in func on 2 endpoints (TNS -6.8 ps), from the miss arbiter through a bank's miss_ready input into the bank's miss clock gate; hold +1.0 ps at FF in func; shift met (hold +1.8 ps at FF) | own check, top_eco_03 with the bank of bank_route_04 |
+| Core clock, top | 1.25 ns at SS, slack at least 0 | setup +11.1 ps at SS in func, +351 ps in shift; hold +1.8 ps at FF in func and shift (-8.1 ps on 2 endpoints before the hold swap) | sign-off, run top_eco_04, 2bd4798 |
+| Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 301.6 ps at SS); clock pins at most 44.5 ps at TT | sign-off, top_eco_04, 2bd4798 |
+| Static drop, top | 1.6% (func and shift) | func 1.10% VDD, 1.34% VSS at 295.5 mW with the banks at their own run's power; shift 0.30% VDD, 0.26% VSS at 24.2 mW | sign-off, top_eco_04, 2bd4798 (shift as a variant) |
+| Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_eco_04 |
+| DRC and LVS, top | no error beyond a stock block's | both pass | sign-off, top_eco_04, 2bd4798 |
+| Flat timing | slack at SS and FF, func and shift | setup +10.8 ps at SS in func (-5.5 ps on top_eco_03, before the flat Vt swaps), +317.5 ps in shift; hold +1.0 ps at FF in func, +1.8 ps in shift | own check, top_eco_04 with the bank of bank_route_04, 2bd4798 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, f7a4b4d |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, f7a4b4d |
 | Miss latency | at most 10 cycles | 9 with an invalid way to fill, 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change) | testbench runs latency and victim_latency, own check victim_latency, f7a4b4d |
-| Cells, top's own | 43,000 (estimate derived again from its state bits) | 48,304 placed (+12.3%), 35,411 synthesized; 135,244 placed at both levels with four banks, against the requirements' about 112,000 | own check, top_eco_03 |
-| Clock skew | 100 ps per domain and phase | clk 85 ps flat at SS (18,058 registers, the banks' included); clk_axi 8 ps; shift_top 85 ps; shift_bank0 to 2 47 ps, shift_bank3 72 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 27 ps | own check, top_eco_03 with the bank of bank_route_04 |
-| Scan chains | at most 800 flops, within 10% | 26 chains of 688 to 702 flops (2.0% apart), stitched by region; shift simulation of all 26 on the final netlists passes (18,104 bits) | own checks, top_eco_03 |
+| Cells, top's own | 43,000 (estimate derived again from its state bits) | 48,304 placed (+12.3%), 35,411 synthesized; 135,244 placed at both levels with four banks, against the requirements' about 112,000 | own check, top_eco_04 |
+| Clock skew | 100 ps per domain and phase | clk 85 ps flat at SS (18,058 registers, the banks' included); clk_axi 8 ps; shift_top 85 ps; shift_bank0 to 2 47 ps, shift_bank3 72 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 27 ps | own check, top_eco_04 with the bank of bank_route_04 |
+| Scan chains | at most 800 flops, within 10% | 26 chains of 688 to 702 flops (2.0% apart), stitched by region; shift simulation of all 26 on the final netlists passes (18,104 bits) | own checks, top_eco_04 |
 | Mutants | 26 of 30, 14 of 20 | bank 30/30 and 19/20, top 29/30 and 19/20 (f7a4b4d) | sign-off, bench runs |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, f7a4b4d |
 
@@ -94,16 +95,23 @@ Closed:
   timer's latest arrival in the slow and typical views and its earliest in
   the fast view (flow/scripts/abstract.tcl), so the top's flow repairs hold
   and setup at the bank pins itself.
-- The top of the T6 RTL (run top_eco_03): rebuilt from its clock tree on the
-  corrected bank views, routed with no violations, its timing ECO (repairs,
-  then a full route on the repair session's guides, Vt swaps and the hold
-  guard) and a hold ECO by Vt swaps on the routed database
-  (`make top-hold`), and SIGNOFF PASS in func, with the shift mode's power
-  and drop passing as a variant. The sign-off record of the top and of the
-  top's shift variant were written on this database.
+- The top of the T6 RTL (runs top_eco_03 and top_eco_04): rebuilt from its
+  clock tree on the corrected bank views, routed with no violations, its
+  timing ECO (repairs, then a full route on the repair session's guides, Vt
+  swaps and the hold guard) and a Vt-swap ECO on the routed database
+  (`make top-hold`: faster Vts from the flat timing of both levels, then
+  slower ones for hold), and SIGNOFF PASS in func, with the shift mode's
+  power and drop passing as a variant. The sign-off record of the top and of
+  the top's shift variant were written on this database.
+- Flat timing: setup +10.8 ps at SS and hold +1.0 ps at FF in func, both
+  met in shift (run top_eco_04). On top_eco_03 the path from the miss
+  arbiter into a bank's miss clock gate read -5.5 ps flat and +11.1 ps in
+  the top's own view, whose bank views leave out the sign-off derates at
+  their inputs (see Known weaknesses); four faster Vts on the top's side of
+  the path closed it without a new route.
 - Flat clock skew: 85 ps at SS for clk with the banks' registers (121 ps on
   top_eco_01), shift_top 85 ps.
-- The own checks pass but two (below).
+- The own checks pass but one (below).
 - Hand-off (`make handoff`, 56 files under build/handoff/) from the final
   databases and their sign-off runs, and the release notes of 1.0
   (doc/release.rst), which is not signed off.
@@ -112,16 +120,11 @@ Closed:
 
 Open, each listed with its figure in signoff/pending:
 
-- Flat timing: setup -5.5 ps at SS in func on 2 endpoints, from the miss
-  arbiter's registers through a bank's `miss_ready` input into the bank's
-  miss clock gate (a clock-gating check); the top's own sign-off, with the
-  bank's views, reads +11.1 ps. The fix is the bank's budget on that input,
-  which needs a bank rebuild and then a top rebuild. Hold is met flat
-  (+1.0 ps at FF).
 - Plain channels at the top: the strip north of PUB 3's chain SRAM at the
   east edge (8.4 by 86.4 um) holds no cell, against the 12 um limit of the
-  project's own check; not traced to a cause in the placement of
-  top_route_03.
+  project's own check. No blockage covers it and the rows run through it;
+  why the placer of top_route_03 left it is not traced, and closing it needs
+  a new top placement.
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
   shift_power stands in. Under `--release` the bank's shift variant ends in
   SIGNOFF FAIL on power and ir for this reason.
@@ -134,6 +137,14 @@ Open, each listed with its figure in signoff/pending:
 
 Known weaknesses:
 
+- The Liberty views of both levels give each input one scalar setup and
+  hold constraint, written without the constraints' derates and at an ideal
+  input slew: on the bank's `miss_ready` the slow view's setup is 317.7 ps,
+  where the bank's own timing gives 359.3 ps. A timer that reads the views
+  is therefore kind at the inputs; the top's flow and its own check time
+  both levels flat for this, and the integration notes tell chip
+  integration to do the same or add a derate. The views' writer was not
+  changed.
 - The top's hold margin at FF is 1.8 ps in sign-off, on the path from the
   core reset synchronizer's output flop into the writeback stage's valid
   flop; the flow's view read the same figure, so the margin is real but
@@ -216,7 +227,7 @@ The project needs these tools, installed on the machine:
 It ends with a line `ci: N passed, N failed`. From a fresh clone with an
 empty build folder, an empty HOME and an empty environment apart from PATH,
 on 3 of this machine's cores, it took 33 minutes and ended `ci: 4 passed,
-0 failed` (commit 967ffd3).
+0 failed` (commit 2bd4798).
 
 ## Sign-off
 
@@ -244,10 +255,15 @@ eco_grid.tcl redraws the M9 straps at 2 um, eco_clock.tcl buffers the shift
 phase generator's clock), and its sessions read copies of the bank's views
 that limit each bank input to 100 ps, and a last session takes back any Vt
 swap that leaves a cell with less than 5 ps of hold
-(flow/scripts/eco_hold_guard.tcl). `make top-hold` then gives cells on the
-worst path of each hold miss that the ECO leaves the next slower Vt of the
-same cell, which changes no wire (flow/scripts/eco_hold_vt.tcl, results in
-eco_hold/), and its result is the top's final database. The ECO ran on the
+(flow/scripts/eco_hold_guard.tcl). `make top-hold` then times both levels
+flat (scripts/flat_vt_eco.py, the same session as the own check
+flat_timing, on the flow's own netlists and extraction) and gives the top's
+cells on flat setup paths under 10 ps the next faster Vt, taking back any
+that lowers a hold path under 5 ps at FF (flow/scripts/flat_vt_swaps.tcl);
+then it gives cells on the worst path of each hold miss that the ECO
+leaves the next slower Vt of the same cell (flow/scripts/eco_hold_vt.tcl,
+results in eco_hold/). Neither changes a wire, since each Vt pair has one
+footprint, and its result is the top's final database. The ECO ran on the
 top of top_route_03 (runs top_eco_02 and top_eco_03) and before that on the
 top of top_route_02 (run top_eco_01, before the hold guard), where its
 route finished at the fifth
