@@ -79,8 +79,11 @@ plain_channels
    86.4 um) holds no cell, against the project's 12 um limit for a channel
    without cells. It was already empty on the routed top of top_route_03;
    the check passed on top_eco_01. No blockage covers the strip and the
-   rows run through it; why the placer left it is not traced. Attempts:
-   none, since closing it needs a new top placement and a full route.
+   rows run through it; global placement put 5 logic cells there and
+   detailed placement none; the likely reason, not traced in the placer, is
+   that nothing draws cells into the 8.4 um
+   column of the PUB SRAMs, whose pins face west. Attempts: none, since
+   closing it needs a new top placement and a full route.
 
 vce_bank-shift:power and vce_bank-shift:ir
    The command's power check compares the top bench's 1.25 ns core clock

@@ -123,8 +123,11 @@ Open, each listed with its figure in signoff/pending:
 - Plain channels at the top: the strip north of PUB 3's chain SRAM at the
   east edge (8.4 by 86.4 um) holds no cell, against the 12 um limit of the
   project's own check. No blockage covers it and the rows run through it;
-  why the placer of top_route_03 left it is not traced, and closing it needs
-  a new top placement.
+  global placement of top_route_03 put 5 logic cells there and detailed
+  placement none; the likely reason, not traced in the placer, is that
+  nothing draws cells into the 8.4 um column of the
+  PUB SRAMs, whose pins face west (the gaps between the other PUB SRAMs pass
+  with 3 and 14 cells). Closing it needs a new top placement.
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
   shift_power stands in. Under `--release` the bank's shift variant ends in
   SIGNOFF FAIL on power and ir for this reason.
