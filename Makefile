@@ -4,6 +4,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 NUM_CORES ?= 8
 FLOW_CPUS ?= 0-7
+# The top's two detailed routes took over two hours each on eight threads
+# (runs top_route_03 and top_eco_03), so the top runs on more. The thread
+# count is part of each stage's key: a run repeats exactly only at the same
+# count, and the top's figures come from runs at this one.
+TOP_CORES ?= 12
+CORES_vce_bank = $(NUM_CORES)
+CORES_vce_top = $(TOP_CORES)
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command
 # line. DFFHQx4 and DFFLQx4 have no scan twin.
@@ -14,7 +21,7 @@ ORFS_vce_top = BANK_VIEWS=$(CURDIR)/$(BANK_VIEWS)
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_$(1))' $(ORFS_$(1))
+	NUM_CORES=$(CORES_$(1)) DONT_USE_CELLS='$(DONT_USE_$(1))' $(ORFS_$(1))
 results = build/$(1)/results/asap7/$(1)/base
 rtl = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
@@ -209,17 +216,20 @@ top-hold: top-eco
 	$(call stage,$(TOP),hold,eco,../eco_hold/6_final.gds) --inputs $(TOP_COMMON) $(TOP_TIMING) $(TOP_SDC) $(TOP_HOLD) $(TOP_FLAT) \
 		-- bash -c "mkdir -p $(foreach kind,results logs objects reports,build/$(TOP)/$(kind)/asap7/$(TOP)/eco_hold) && \
 		$(PYTHON) scripts/flat_vt_eco.py --top build/$(TOP)/results/asap7/$(TOP)/eco --bank $(BANK_VIEWS) --out $(TOP_FLAT_SWAPS) \
-		--logs build/$(TOP)/logs/asap7/$(TOP)/eco_hold/flat --dont-use '$(DONT_USE_CELLS)' --threads $(NUM_CORES) && \
+		--logs build/$(TOP)/logs/asap7/$(TOP)/eco_hold/flat --dont-use '$(DONT_USE_CELLS)' --threads $(TOP_CORES) && \
 		$(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_vt.tcl RUN_LOG_NAME_STEM=6_hold \
 		FLAT_SWAPS=$(CURDIR)/$(TOP_FLAT_SWAPS) && \
 		$(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk do-6_report do-gds"
 
-# Views of the top for chip integration, one corner a session
+# Views of the top for chip integration, one corner a session. The three
+# sessions run side by side, since each times every input of the top six
+# times for its input constraints.
 .PHONY: top-abstract handoff
 top-abstract: top-hold
 	$(call stage,$(TOP),abstract,hold,../eco_hold/vce_top.lef) --inputs $(TOP_COMMON) $(TOP_SDC) flow/scripts/abstract.tcl \
 		-- bash -c "for corner in slow fast typ; do $(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
-		VIEW_CORNER=\$$corner CORNERS=\$$corner ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done"
+		VIEW_CORNER=\$$corner CORNERS=\$$corner ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_\$$corner NUM_CORES=4 & done; \
+		status=0; for corner in slow fast typ; do wait -n || status=1; done; exit \$$status"
 
 # Hand-off to chip integration from the final database of each level: the
 # top's GDS with the final bank merged in, netlists, LEF and Liberty, SPEF per

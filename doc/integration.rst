@@ -396,17 +396,22 @@ earliest in the fast view, which serves hold. Away from 5 fF they keep the
 written slope, and the output transition tables are left as written. Setup
 read at FF from the fast view is optimistic, and is read in flat timing.
 
-The input constraints are scalars, written without the constraints' derates
-(5% on cells and wires, 10% on the SRAMs) and at an ideal input slew. On the
-bank's ``miss_ready``, whose path inside ends at a clock gate's enable, the
-slow view's setup is 317.7 ps, which a session on the bank without the
-derates and with ideal slews gives to 0.01 ps, and the bank's own timing with
-the derates and its port driver gives 359.3 ps. A timer that reads the views therefore has
-more time at an input than the block does, by about the derate on the
-block's side of the path. The top times both levels flat for this, and its
-flow gives the paths into the banks their Vts from the flat timing (run
-top_eco_04). A chip that reads the top's views should add its own derate on
-the top's side, or time the top flat from its netlists and SPEF as above.
+write_timing_model writes each input's setup and hold constraint as one
+number, timed without the constraints' derates (5% on cells and wires, 10% on
+the SRAMs) and at an ideal input slew. On the bank's ``miss_ready``, whose
+path inside ends at a clock gate's enable, that gave 317.7 ps of setup in the
+slow view, where the derated timer gives 350.4 ps at 5 ps of slew, and the
+top met its own view while flat timing missed (run top_eco_03). The views'
+writer therefore writes each input's constraints again, as tables over the
+input's slew (5, 20, 50, 100 and 200 ps), from the derated timer of the same
+session: for the worst path from the input to a register, with the input
+arriving at a and the path's slack s, setup is T - s - a and hold a - s, with
+the clock's uncertainty left to the level above. Without the derates and at
+an ideal slew the same sums give what write_timing_model wrote, and the
+writer stops if any differs by more than 0.5 ps. The bank's views of the
+current flow are written this way; the top of runs top_eco_03 and top_eco_04
+was built on the scalar views, and its flow gave the paths into the banks
+their Vts from flat timing instead.
 
 The kit's SRAM macros have a typical Liberty view only, which is used at every
 corner with twice the derate of the logic (10%). Every arc that passes an SRAM

@@ -430,6 +430,15 @@ fill broadcast, the writeback chains, the miss arbiter and, at mid-height, the
 east pins and the clock control. The north band holds the AXI4-Lite registers,
 the flush controller and the test port logic with the scan retiming flops.
 
+The PUB macros stand in one column against the core's east edge, with their
+pins facing west. PUB 0 stands on the core's south edge and PUB 3 on its north
+edge, so that neither leaves a gap to the core's edge. With PUB 3 just above
+PUB 2 (runs top_route_03 to top_eco_04), the 8.4 um column from PUB 3 to the
+core's north edge held no cell, a channel without cells 86.4 um wide. PUB 3
+now sits in the north band, 21 um above bank 3, and the gap between PUB 2 and
+PUB 3 lies beside bank 3's east pins. PUB 1 sits low in bank 1's height and
+PUB 2 high in bank 2's, which leaves mid-height clear for the east pins.
+
 Inside a bank the ten macros stand in one row along the north edge, in mirrored
 pairs whose pin edges face a shared channel. The tag pair is at the west end,
 where the lookup starts, and the four data pairs follow toward the east. The

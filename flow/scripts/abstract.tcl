@@ -134,6 +134,141 @@ foreach port [get_ports -filter "direction == output"] {
   set text [string replace $text $start [expr {$end - 1}] $block]
   incr moved
 }
+# Input constraints
+# write_timing_model times the setup and hold constraints of the inputs
+# without the derates and at an ideal input slew, and writes each as one
+# number. In the slow view the bank's miss_ready read 317.7 ps of setup, the
+# derated timer about 350 ps at an ideal slew, and the top met the view while
+# flat timing missed (run top_eco_03). Each input's constraints are therefore
+# written again as tables over the input's slew: the written number, moved by
+# what the derates and the slew change on the worst path from the input to a
+# register. With the input arriving at a and the path's slack s, setup moves
+# by the change of -(s + a) and hold by the change of a - s, from the timer
+# without derates at an ideal slew to the derated timer at each slew. The
+# clock's uncertainty, which the level above applies itself, is left out.
+# On a path that a clock of a port captures, the written setup is T - s - a
+# and hold a - s without derates (T the period); each such number is compared
+# with them first.
+set input_slews {5 20 50 100 200}
+set data_inputs [all_inputs -no_clocks]
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+# Paths from an input through to an output are arcs of their own.
+set_false_path -to [all_outputs]
+
+# The worst path from an input to a register: -(s + a) for setup and a - s
+# for hold, and the period of its capturing clock where that is a clock of a
+# port (0 for a generated clock)
+proc input_terms {port min_max edge} {
+  set paths [find_timing_paths -path_delay $min_max -${edge}_from $port]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set arrival [get_property [lindex [get_property $path points] 0] arrival]
+  set clock [get_property $path endpoint_clock]
+  set period 0
+  if {$clock ne "" && ![get_property $clock is_generated]} {
+    set period [get_property $clock period]
+  }
+  if {$min_max eq "max"} {
+    return [list [expr {-($slack + $arrival)}] $period]
+  }
+  return [list [expr {$arrival - $slack}] $period]
+}
+
+array unset derated
+foreach slew $input_slews {
+  set_input_transition $slew $data_inputs
+  foreach port $data_inputs {
+    foreach min_max {max min} {
+      foreach edge {rise fall} {
+        lappend derated([get_full_name $port],$min_max,$edge) [lindex [input_terms $port $min_max $edge] 0]
+      }
+    }
+  }
+}
+unset_timing_derate
+set_input_transition 0 $data_inputs
+array unset plain
+foreach port $data_inputs {
+  foreach min_max {max min} {
+    foreach edge {rise fall} {
+      set plain([get_full_name $port],$min_max,$edge) [input_terms $port $min_max $edge]
+    }
+  }
+}
+
+set template "  lu_table_template(vce_input_slew) {\n    variable_1 : constrained_pin_transition;\n    index_1(\"[join [lmap slew $input_slews { format %.5f $slew }] {, }]\");\n  }\n"
+set at [string first "  lu_table_template(" $text]
+if {$at < 0} {
+  error "input constraints: no table template in $view_file"
+}
+set text "[string range $text 0 [expr {$at - 1}]]$template[string range $text $at end]"
+set rewritten 0
+set compared 0
+set input_largest 0.0
+set input_largest_at ""
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  set start [string first "pin(\"$name\")" $text]
+  if {$start < 0} {
+    error "input constraints: no pin $name in $view_file"
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  set block [string range $text $start [expr {$end - 1}]]
+  foreach {type min_max} {setup_rising max hold_rising min} {
+    set type_at [string first "timing_type : $type;" $block]
+    if {$type_at < 0} {
+      if {[lindex $plain($name,$min_max,rise) 0] ne ""} {
+        error "input constraints: $name has a $min_max path but no $type group"
+      }
+      continue
+    }
+    foreach edge {rise fall} {
+      set at [string first "${edge}_constraint(scalar)" $block $type_at]
+      set close [string first "\}" $block $at]
+      if {$at < 0 || ![regexp {values\("([^"]*)"\)} [string range $block $at $close] -> old]} {
+        error "input constraints: no scalar ${edge}_constraint in the $type group of $name"
+      }
+      lassign $plain($name,$min_max,$edge) term period
+      set terms $derated($name,$min_max,$edge)
+      if {$term eq "" || "" in $terms} {
+        error "input constraints: $name has a $type group but no $min_max path ($edge)"
+      }
+      if {$min_max eq "max" && $period > 0} {
+        set sum [expr {$period + $term}]
+        incr compared
+      } elseif {$min_max eq "min" && $period > 0} {
+        set sum $term
+        incr compared
+      } else {
+        set sum $old
+      }
+      if {abs($sum - $old) > 0.5} {
+        error [format "input constraints: %s %s %s reads %.2f ps in the view and %.2f ps in the timer without derates" \
+          $name $type $edge $old $sum]
+      }
+      set values [lmap value $terms { expr {$old + $value - $term} }]
+      set group "${edge}_constraint(vce_input_slew) \{\n          index_1(\"[join [lmap slew $input_slews { format %.5f $slew }] {, }]\");\n          values(\"[join [lmap value $values { format %.5f $value }] {, }]\");\n        \}"
+      set block [string replace $block $at $close $group]
+      set move [expr {[lindex $values 0] - $old}]
+      if {abs($move) > abs($input_largest)} {
+        set input_largest $move
+        set input_largest_at "$name $type $edge"
+      }
+    }
+    incr rewritten
+  }
+  set text [string replace $text $start [expr {$end - 1}] $block]
+}
+puts [format "Input constraints: %d groups written from the derated timer at %s ps of slew; at %s ps moved by up to %+.1f ps (%s); %d of their %d numbers compared with the timer without derates, the rest are on paths that a generated clock captures" \
+  $rewritten [join $input_slews /] [lindex $input_slews 0] $input_largest $input_largest_at $compared [expr {2 * $rewritten}]]
+
 set file [open $view_file w]
 puts -nonewline $file $text
 close $file

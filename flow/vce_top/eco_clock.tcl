@@ -36,3 +36,67 @@ dict for {net pins} $shared {
   puts "ECO clock: clkbuf_shift_phase_$buffers at $x $y for [llength $pins] phase generator flops on $net"
   incr buffers
 }
+
+# Selects of cloned partition clock muxes
+# The tree builder may clone a partition clock mux (clone_N_...) to drive a
+# far group of its registers. In run top_route_04 it cloned u_mux_top for the
+# 86 lane and crossbar registers of the west strip, and the clone's A2 pin
+# stayed on the select_n net of the mux's inverter in the east strip: 659 ps
+# of slew at global route, against 320, which the repairs there left as it
+# was (the select is held constant in the flow's constraints). Each clone
+# therefore gets a select inverter of its own beside it
+# (clone_N_...u_select_inv, which the constraints' patterns for the muxes'
+# select pins match), fed from the clone's B2 pin, whose net repair has
+# already carried to it. The B2 net and the select that the mux's inverter
+# reads are traced back through buffers to a net that they share, so the
+# clone's function stays the mux's.
+set clone_inverters 0
+
+# A net and the nets that feed it through buffers, up to the first other driver
+proc buffered_from {net} {
+  set nets [list $net]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $nets
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend nets $net
+  }
+}
+
+foreach clone [$block getInsts] {
+  set name [$clone getName]
+  if {![regexp {^(clone_[0-9]+_)(.*u_clock_ctrl\.u_mux_[a-z0-9]+)\.u_mux$} $name -> prefix mux]} continue
+  set inverter [$block findInst $mux.u_select_inv]
+  if {$inverter eq "NULL"} {
+    error "ECO clock: no select inverter $mux.u_select_inv for $name"
+  }
+  set select [[$inverter findITerm A] getNet]
+  set select_n [[$inverter findITerm Y] getNet]
+  if {[[$clone findITerm A2] getNet] ne $select_n} continue
+  set chain [buffered_from $select]
+  set reached 0
+  foreach net [buffered_from [[$clone findITerm B2] getNet]] {
+    if {$net in $chain} {
+      set reached 1
+      break
+    }
+  }
+  if {!$reached} {
+    error "ECO clock: the B2 pin of $name and $mux's select meet at no net through buffers"
+  }
+  set own [odb::dbInst_create $block [$inverter getMaster] $prefix$mux.u_select_inv]
+  set own_net [odb::dbNet_create $block $prefix$mux.select_n]
+  [$own findITerm A] connect [[$clone findITerm B2] getNet]
+  [$own findITerm Y] connect $own_net
+  [$clone findITerm A2] disconnect
+  [$clone findITerm A2] connect $own_net
+  lassign [$clone getLocation] x y
+  $own setLocation $x $y
+  $own setPlacementStatus PLACED
+  puts [format "ECO clock: %s at %.3f %.3f for the select of %s" [$own getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $name]
+  incr clone_inverters
+}
+global_connect

@@ -6,8 +6,11 @@
 # east edge at that bank's height, in R0 with its pins toward the strip's
 # logic. PUB 1 sits low in bank 1's height and PUB 2 high in bank 2's, which
 # leaves the middle of the east edge clear for the east pins. PUB 0 stands on
-# the core's south edge and PUB 3 just above PUB 2: centred on bank 0, PUB 0
-# left an empty 17 um channel to the core's edge.
+# the core's south edge and PUB 3 on its north edge: centred on bank 0, PUB 0
+# left an empty 17 um channel to the core's edge, and PUB 3 just above PUB 2
+# left the 8.4 um column above it to the core's north edge without a cell
+# (86.4 um, runs top_route_03 to top_eco_04), since nothing there draws the
+# placer east of the SRAMs' pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -62,9 +65,11 @@ foreach pub $pubs bottom $bank_y index {0 1 2 3} {
     0 { set pub_y $bottom }
     1 { set pub_y $bottom }
     2 { set pub_y [expr {$bottom + $bank_height - $pub_height}] }
-    default { set pub_y [expr {$bottom + 2 * $halo}] }
+    default { set pub_y [expr {(([$core yMax] - $pub_height) / $pin_track) * $pin_track}] }
   }
-  set pub_y [expr {(($pub_y + $pin_track - 1) / $pin_track) * $pin_track}]
+  if {$index != 3} {
+    set pub_y [expr {(($pub_y + $pin_track - 1) / $pin_track) * $pin_track}]
+  }
   place_macro -macro_name [$pub getName] -orientation R0 \
     -location [list [expr {double($pub_x) / $dbu}] [expr {double($pub_y) / $dbu}]] -exact
 }

@@ -120,6 +120,12 @@ Closed:
 
 Open, each listed with its figure in signoff/pending:
 
+- The flow on main no longer builds the top of the figures above. It moves
+  PUB 3's SRAM to the core's north edge (plain channels), writes the bank
+  views' input constraints from the derated timer, and gives a cloned
+  partition clock mux its own select inverter in the top's ECO. The top
+  built by it is run top_route_04 (see runs/table.rst for how far it got).
+
 - Plain channels at the top: the strip north of PUB 3's chain SRAM at the
   east edge (8.4 by 86.4 um) holds no cell, against the 12 um limit of the
   project's own check. No blockage covers it and the rows run through it;
