@@ -5,9 +5,11 @@ PYTHON ?= python3
 NUM_CORES ?= 8
 FLOW_CPUS ?= 0-7
 # The top's two detailed routes took over two hours each on eight threads
-# (runs top_route_03 and top_eco_03), so the top runs on more. The thread
-# count is part of each stage's key: a run repeats exactly only at the same
-# count, and the top's figures come from runs at this one.
+# (runs top_route_03 and top_eco_03), so the top runs on twelve; its route
+# took as long on twelve (run top_route_04), since the router's later passes
+# keep few threads busy. The thread count is part of each stage's key: a run
+# repeats exactly only at the same count, and the top's figures come from
+# runs at this one.
 TOP_CORES ?= 12
 CORES_vce_bank = $(NUM_CORES)
 CORES_vce_top = $(TOP_CORES)

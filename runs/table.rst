@@ -35,6 +35,7 @@ top_eco_03                  top    sign-off    +11.1         0            +1.8  
 release_1_0                 both   release     +11.1 (top)   0            +1.8 (top)  0         0      .          f68f4ef
 top_eco_04                  top    sign-off    +11.1         0            +1.8        0         0      .          2bd4798
 release_1_0 (top_eco_04)    top    release     +11.1         0            +1.8        0         0      .          2bd4798
+top_route_04                top    detailed    -9.1 (flow)   -9.1         -6.6 (flow) 0         0      .          273c0cc
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 
 The record of each run is in the file of its name.

@@ -51,6 +51,11 @@ dict for {net pins} $shared {
 # reads are traced back through buffers to a net that they share, so the
 # clone's function stays the mux's.
 set clone_inverters 0
+# The repair session's incremental global route starts after these edits, so
+# the new select nets are routed globally here (without it run top_route_04's
+# ECO stopped before its route, a net without a guide).
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 
 # A net and the nets that feed it through buffers, up to the first other driver
 proc buffered_from {net} {
@@ -100,3 +105,4 @@ foreach clone [$block getInsts] {
   incr clone_inverters
 }
 global_connect
+global_route -end_incremental

@@ -146,14 +146,16 @@ Open, each listed with its figure in signoff/pending:
 
 Known weaknesses:
 
-- The Liberty views of both levels give each input one scalar setup and
-  hold constraint, written without the constraints' derates and at an ideal
-  input slew: on the bank's `miss_ready` the slow view's setup is 317.7 ps,
-  where the bank's own timing gives 359.3 ps. A timer that reads the views
-  is therefore kind at the inputs; the top's flow and its own check time
-  both levels flat for this, and the integration notes tell chip
-  integration to do the same or add a derate. The views' writer was not
-  changed.
+- The views that the top of the figures above was built on gave each bank
+  input one scalar setup and hold constraint, written without the
+  constraints' derates and at an ideal input slew: on the bank's
+  `miss_ready` the slow view's setup was 317.7 ps, where the derated timer
+  gives 350.4 ps. The top's flow and its own check time both levels flat for
+  this. The views' writer on main now gives each input's constraints as
+  tables over its slew from the derated timer (commit 273c0cc); the top built
+  on those views is run top_route_04. The top's own views come from the same
+  writer, and at the top (628 inputs) its input timing took over 1 h 50 min
+  for one corner in a trial on the top of top_eco_04, without finishing.
 - The top's hold margin at FF is 1.8 ps in sign-off, on the path from the
   core reset synchronizer's output flop into the writeback stage's valid
   flop; the flow's view read the same figure, so the margin is real but
@@ -236,7 +238,8 @@ The project needs these tools, installed on the machine:
 It ends with a line `ci: N passed, N failed`. From a fresh clone with an
 empty build folder, an empty HOME and an empty environment apart from PATH,
 on 3 of this machine's cores, it took 33 minutes and ended `ci: 4 passed,
-0 failed` (commit 2bd4798).
+0 failed` (commit 2bd4798); on commit 273c0cc, on 3 cores that a detailed
+route of the top shared, it took 51 minutes and ended the same.
 
 ## Sign-off
 
