@@ -121,11 +121,14 @@ Closed:
 Open, each listed with its figure in signoff/pending:
 
 - The flow on main no longer builds the top of the figures above. It moves
-  PUB 3's SRAM to the core's north edge (plain channels), writes the bank
-  views' input constraints from the derated timer, and gives a cloned
-  partition clock mux its own select inverter in the top's ECO. The top
-  built by it is run top_route_04 (see runs/table.rst for how far it got).
-
+  PUB 3's SRAM to the core's north edge, writes the bank views' input
+  constraints from the derated timer, and gives a cloned partition clock mux
+  its own select inverter in the top's ECO. The top that it builds is runs
+  top_route_04 (routed to 0 violations; plain channels pass at placement)
+  and top_eco_05, whose ECO route was running when this README was last
+  written: it has no sign-off run yet, and the top's views for chip
+  integration have not been written from it (see Known weaknesses). The
+  hand-off and release 1.0 are those of top_eco_04.
 - Plain channels at the top: the strip north of PUB 3's chain SRAM at the
   east edge (8.4 by 86.4 um) holds no cell, against the 12 um limit of the
   project's own check. No blockage covers it and the rows run through it;
@@ -133,7 +136,11 @@ Open, each listed with its figure in signoff/pending:
   placement none; the likely reason, not traced in the placer, is that
   nothing draws cells into the 8.4 um column of the
   PUB SRAMs, whose pins face west (the gaps between the other PUB SRAMs pass
-  with 3 and 14 cells). Closing it needs a new top placement.
+  with 3 and 14 cells). The new top placement (PUB 3 on the core's north
+  edge, run top_route_04) passes the check at placement (widest channel
+  without cells 0.11 um), but the gaps between PUB 0 and PUB 1 and between
+  PUB 2 and PUB 3 hold only 3 and 2 cells; it is not yet judged on that
+  top's final database.
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
   shift_power stands in. Under `--release` the bank's shift variant ends in
   SIGNOFF FAIL on power and ir for this reason.
@@ -154,8 +161,12 @@ Known weaknesses:
   this. The views' writer on main now gives each input's constraints as
   tables over its slew from the derated timer (commit 273c0cc); the top built
   on those views is run top_route_04. The top's own views come from the same
-  writer, and at the top (628 inputs) its input timing took over 1 h 50 min
-  for one corner in a trial on the top of top_eco_04, without finishing.
+  writer, whose search of each input's paths re-times that input's fanout: a
+  trial on the top of top_eco_04 (628 inputs) ran 3 h 30 min on the slow
+  corner without finishing and was stopped. A variant that reads each
+  input's slack and arrival from the timer in place of the searches failed
+  on the bank (an input with paths read no slack), and was not kept. `make
+  handoff` of the new top therefore waits on the top's views.
 - The top's hold margin at FF is 1.8 ps in sign-off, on the path from the
   core reset synchronizer's output flop into the writeback stage's valid
   flop; the flow's view read the same figure, so the margin is real but
