@@ -163,7 +163,8 @@ Known weaknesses:
   on those views is run top_route_04. The top's own views come from the same
   writer, whose search of each input's paths re-times that input's fanout: a
   trial on the top of top_eco_04 (628 inputs) ran 3 h 30 min on the slow
-  corner without finishing and was stopped. A variant that reads each
+  corner, on cores that other runs shared, without finishing and was
+  stopped. A variant that reads each
   input's slack and arrival from the timer in place of the searches failed
   on the bank (an input with paths read no slack), and was not kept. `make
   handoff` of the new top therefore waits on the top's views.
