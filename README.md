@@ -250,8 +250,9 @@ The project needs these tools, installed on the machine:
 It ends with a line `ci: N passed, N failed`. From a fresh clone with an
 empty build folder, an empty HOME and an empty environment apart from PATH,
 on 3 of this machine's cores, it took 33 minutes and ended `ci: 4 passed,
-0 failed` (commit 2bd4798); on commit 273c0cc, on 3 cores that a detailed
-route of the top shared, it took 51 minutes and ended the same.
+0 failed` (commit 2bd4798); on commits 273c0cc and 0e64582, on 3 cores
+beside a detailed route of the top, it took 51 and 45 minutes and ended the
+same.
 
 ## Sign-off
 
