@@ -103,3 +103,15 @@ files; its summary gives each level's worst slacks per mode and corner and
 each rail's drop beside its limit, also at 1.25 times the power. Nothing
 built is committed; the layout and drop pictures in doc/img/ come from the
 same databases and runs.
+
+After 1.0
+---------
+
+The flow on main after 1.0 builds a different top: PUB 3's SRAM on the
+core's north edge, the bank views' input constraints written as tables from
+the derated timer, and a select inverter of its own for a partition clock
+mux that the tree builder clones (runs top_route_04 and top_eco_05). That
+top had not been signed off when these notes were last written, and its own
+timing views had not been written. Release 1.0 and its hand-off remain
+those of commit 2bd4798 and the runs above; the figures above are not the
+figures of the flow on main.
