@@ -8,8 +8,9 @@ repair session's guides, a full detailed route on those guides, the hold
 guard, then the flow's report and GDS. ``make top-hold`` (flat Vt swaps and
 hold swaps) follows it.
 
-This record was written while the ECO's detailed route was running. It gives
-the repair session; what follows the route is not in it yet.
+This record gives the ECO's sessions up to its hold guard, in the flow's
+view; the hold stage and a sign-off run had not been done when it was last
+written.
 
 Repair session
 --------------
@@ -50,5 +51,29 @@ hold                    160 endpoints                      148 buffers; +5.0 ps
 
 The repair session of top_eco_02 on top_route_03 found 51 setup endpoints
 (from -69.4 ps), 384 nets over their slew or capacitance limits (453
-buffers) and 155 hold endpoints (145 buffers). Sign-off figures follow once
-the route, the hold stage and a sign-off run have been done.
+buffers) and 155 hold endpoints (145 buffers).
+
+Route and hold guard
+--------------------
+
+The full route on the repair session's guides took 1 h 44 min on 12 threads
+(peak 23.5 GB), against 2 h 11 min on 8 threads in top_eco_03. Violations
+after each pass::
+
+    23750  4826  4203  190  6  1  0
+
+The route session's own extraction, both corners loaded, then its Vt swaps
+for setup, then the hold guard (flow/scripts/eco_hold_guard.tcl), which
+gives a swapped cell its earlier master back where its hold slack is under
+its margin:
+
+==========================  =========  ========
+Step                        Setup, ps  Hold, ps
+==========================  =========  ========
+routed                      +6.5       +3.1
+7 Vt swaps for setup        +10.4      +0.7
+2 of the 7 taken back       +7.5       +3.1
+==========================  =========  ========
+
+The two taken back were hold buffers (``hold6071`` at 0.7 ps and
+``hold6080`` at 3.5 ps of hold slack), returned to HB4xp67.

@@ -125,8 +125,9 @@ Open, each listed with its figure in signoff/pending:
   constraints from the derated timer, and gives a cloned partition clock mux
   its own select inverter in the top's ECO. The top that it builds is runs
   top_route_04 (routed to 0 violations; plain channels pass at placement)
-  and top_eco_05, whose ECO route was running when this README was last
-  written: it has no sign-off run yet, and the top's views for chip
+  and top_eco_05 (its ECO routed to 0 violations, setup +7.5 ps and hold
+  +3.1 ps in the flow's view), whose hold stage was running when this README
+  was last written: it has no sign-off run yet, and the top's views for chip
   integration have not been written from it (see Known weaknesses). The
   hand-off and release 1.0 are those of top_eco_04.
 - Plain channels at the top: the strip north of PUB 3's chain SRAM at the
