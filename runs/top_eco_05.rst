@@ -8,9 +8,8 @@ repair session's guides, a full detailed route on those guides, the hold
 guard, then the flow's report and GDS. ``make top-hold`` (flat Vt swaps and
 hold swaps) follows it.
 
-This record gives the ECO's sessions up to its hold guard, in the flow's
-view; the hold stage and a sign-off run had not been done when it was last
-written.
+This record gives the ECO's sessions and the hold stage in the flow's view,
+and the sign-off run on the final database (below).
 
 Repair session
 --------------
@@ -77,3 +76,71 @@ routed                      +6.5       +3.1
 
 The two taken back were hold buffers (``hold6071`` at 0.7 ps and
 ``hold6080`` at 3.5 ps of hold slack), returned to HB4xp67.
+
+Hold stage
+----------
+
+``make top-hold`` first timed both levels flat (the top's ECO result with
+the bank of bank_route_04, one joined SPEF) and proposed faster Vts on the
+top's side of setup paths under its 10 ps margin::
+
+    FLATECO start wns 5.13 swaps 0
+    FLATECO end wns 10.03 added 7 swaps 7 under_margin 0
+
+(func at SS; shift at SS read +410.3 ps and took none, and the check at FF
+kept all 7 with hold at +3.1 ps in both modes). All seven are port input
+buffers (``input683`` and six more, BUFx2 L to SL) on paths into the
+``waits_for`` registers of the crossbar's lanes 2 and 3, which do not pass a
+bank; why flat timing reads them 2.4 ps worse than the top's own view was
+not traced. On top_eco_03 the same step started from -5.5 ps,
+where the top's own view read +11.1 ps; here flat timing read +5.1 ps where
+the top's own view read +7.5 ps. The hold swaps then found nothing to do::
+
+    Hold ECO: 7 flat setup swaps, worst setup 7.5 -> 12.4 ps, worst hold 3.1 -> 3.1 ps (the top's own view)
+    Hold ECO: 7 swaps, worst setup 12.4 ps, worst hold 3.1 ps, 0 endpoints under 0
+
+Sign-off
+--------
+
+``signoff run signoff/vce_top.toml`` (signoff 1.6d) on the final database,
+from the checkout of commit a087164, with the bank's full run of
+bank_route_04 beside it::
+
+    SIGNOFF PASS vce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=============================  ==================================================
+Figure                         Value
+=============================  ==================================================
+setup, func, SS                +11.5 ps (``up_data[166]`` to the crossbar's
+                               ``waits_for[2]`` of lane 2, slot 0)
+hold, func, FF                 +3.1 ps (``u_fill_path.input_entry[160]`` to
+                               ``g_queue[2].stored[160]``)
+setup, shift, SS               +410.3 ps
+slew                           0 pins over; worst 286.7 ps at SS
+clock pins at TT               at most 45.7 ps
+power, func                    295.1 mW (banks at 65.03 mW each, their own run)
+static drop, func              VSS 1.34% at PUB 0's SRAM, VDD 1.06% at PUB 1's
+power and drop, shift          24.2 mW; VSS 0.37%, VDD 0.38% (variant, --only
+                               power,ir)
+die                            74,854 um2 (goal at most 75,000)
+record                         26 of 26 items within the record
+=============================  ==================================================
+
+Own checks (``python3 signoff/checks/run_all.py``) on the same databases:
+chain maps, scan chains (26 of 688 to 702 flops), shift simulation (18,104
+bits), both four-state simulations, victim latency, SLVT share (8.5%), hold
+buffers (6.89%), bank utilization, outline, cell estimates and
+**plain_channels/vce_top** pass; the last reads::
+
+    PASS  plain_channels/vce_top: 8 macros, widest channel without cells 0.11 um, limit 12 um
+
+**clock_skew fails**::
+
+    FAIL  clock_skew: worst skew func clk 88 ps (18058 registers, SS), ... shift shift_top 130 ps (6886 registers, SS); limit 100 ps; failing: shift shift_top 130 ps at SS
+
+In shift, the top's registers take ``shift_top`` through ``u_mux_top`` and,
+in the west strip, through its clone, whose B1 pin is reached by the net
+from the phase generator in the east strip, buffered by repair as data (the
+flow's constraints time the func mode, in which that pin is constant). On
+top_eco_04, without a clone, shift_top read 85 ps.
+

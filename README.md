@@ -13,19 +13,21 @@ clocks.
 
 Both levels end in SIGNOFF PASS from `signoff run` on their final
 databases: the bank of run bank_route_04 after its ECO (setup +22.4 ps at
-SS, hold +9.4 ps at FF, static drop 0.63% against 0.8%), and the top of run
-top_eco_04, the routed top of top_eco_03 after flat Vt swaps and its hold
-ECO (setup +11.1 ps at SS, hold +1.8 ps at FF, static drop 1.34% against
-1.6%, 295.5 mW). Flat timing across the hierarchy now meets at SS and FF in
-both modes (setup +10.8 ps, hold +1.0 ps). The design as a whole is **not
-signed off**: the bank's shift-mode power and drop cannot be judged by the
-command (a 'tool:' row, with an own check in its stead, so the bank's shift
-variant ends in SIGNOFF FAIL under `--release`), one own floorplan check is
-open, and the figures come from this checkout's build, not from one `make
-signoff` on a clean checkout (see Status and doc/release.rst). The RTL on main has two
-changes after freeze (section RTL freeze).
+SS, hold +9.4 ps at FF, static drop 0.63% against 0.8%), and the top that
+the flow on main builds, run top_eco_05 on the routed top of top_route_04
+(setup +11.5 ps at SS, hold +3.1 ps at FF, static drop 1.34% against 1.6%,
+295.1 mW). That top closes the plain channel check that the top of release
+1.0 (run top_eco_04) missed, but its shift_top clock reads 130 ps of skew in
+the own check, against 100 ps. The design as a whole is **not signed off**:
+the bank's shift-mode power and drop cannot be judged by the command (a
+'tool:' row, with an own check in its stead, so the bank's shift variant
+ends in SIGNOFF FAIL under `--release`), one own clock check is open, the
+new top has had no `--release` run and no hand-off, and the figures come
+from this checkout's build, not from one `make signoff` on a clean checkout
+(see Status and doc/release.rst). The RTL on main has two changes after
+freeze (section RTL freeze).
 
-![Routed top level (run top_eco_03, after its hold ECO; the Vt swaps of top_eco_04 move no shape): four banks in one column, the lanes and crossbar in the west strip, the PUB macros and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
+![Routed top level (run top_eco_05, after its hold stage): four banks in one column, the lanes and crossbar in the west strip, the PUB macros against the east edge with PUB 3 on the north edge and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
 ## Targets and results
 
@@ -33,7 +35,7 @@ Figures are from the run and commit named in each row. Sign-off figures come
 from `signoff run` with extracted parasitics; "own check" figures from
 `python3 signoff/checks/run_all.py` or the named script on the same
 databases. Figures that rest on the kit's typical-only SRAM views are
-estimates. Both levels are of the RTL with the T6 change. The top's sign-off figures come from runs on the checkout of 2bd4798 (signoff 1.6d).
+estimates. Both levels are of the RTL with the T6 change. The top's sign-off figures come from runs on the checkout of a087164 (signoff 1.6d), on the top of run top_eco_05; release 1.0's figures (top_eco_04, 2bd4798) are in doc/release.rst.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -42,18 +44,18 @@ estimates. Both levels are of the RTL with the T6 change. The top's sign-off fig
 | Static drop, bank | 0.8% (func), 0.8% (shift) | func 0.59% VDD, 0.63% VSS at 65.0 mW; shift 0.090% VDD, 0.096% VSS at 3.65 mW (own check; sign-off cannot judge it, a 'tool:' row) | sign-off, bank_route_04; own check shift_power on bank_route_04 |
 | Bank outline | at most 10,500 um2 | 151.2 x 69.39 um, 10,492 um2; 55.2% used after the ECO | sign-off goals, bank_route_04 |
 | Cells, bank | 24,000 planned | 21,735 placed (-9.4%), 17,557 synthesized | own check cell_estimate and sign-off, bank_route_04 |
-| Core clock, top | 1.25 ns at SS, slack at least 0 | setup +11.1 ps at SS in func, +351 ps in shift; hold +1.8 ps at FF in func and shift (-8.1 ps on 2 endpoints before the hold swap) | sign-off, run top_eco_04, 2bd4798 |
-| Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 301.6 ps at SS); clock pins at most 44.5 ps at TT | sign-off, top_eco_04, 2bd4798 |
-| Static drop, top | 1.6% (func and shift) | func 1.10% VDD, 1.34% VSS at 295.5 mW with the banks at their own run's power; shift 0.30% VDD, 0.26% VSS at 24.2 mW | sign-off, top_eco_04, 2bd4798 (shift as a variant) |
-| Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_eco_04 |
-| DRC and LVS, top | no error beyond a stock block's | both pass | sign-off, top_eco_04, 2bd4798 |
+| Core clock, top | 1.25 ns at SS, slack at least 0 | setup +11.5 ps at SS in func, +410.3 ps in shift; hold +3.1 ps at FF in func and shift | sign-off, run top_eco_05, a087164 |
+| Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 286.7 ps at SS); clock pins at most 45.7 ps at TT | sign-off, top_eco_05, a087164 |
+| Static drop, top | 1.6% (func and shift) | func 1.06% VDD, 1.34% VSS at 295.1 mW with the banks at their own run's power; shift 0.38% VDD, 0.37% VSS at 24.2 mW | sign-off, top_eco_05, a087164 (shift as a variant) |
+| Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_eco_05 |
+| DRC and LVS, top | no error beyond a stock block's | both pass | sign-off, top_eco_05, a087164 |
 | Flat timing | slack at SS and FF, func and shift | setup +10.8 ps at SS in func (-5.5 ps on top_eco_03, before the flat Vt swaps), +317.5 ps in shift; hold +1.0 ps at FF in func, +1.8 ps in shift | own check, top_eco_04 with the bank of bank_route_04, 2bd4798 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, f7a4b4d |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, f7a4b4d |
 | Miss latency | at most 10 cycles | 9 with an invalid way to fill, 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change) | testbench runs latency and victim_latency, own check victim_latency, f7a4b4d |
-| Cells, top's own | 43,000 (estimate derived again from its state bits) | 48,304 placed (+12.3%), 35,411 synthesized; 135,244 placed at both levels with four banks, against the requirements' about 112,000 | own check, top_eco_04 |
-| Clock skew | 100 ps per domain and phase | clk 85 ps flat at SS (18,058 registers, the banks' included); clk_axi 8 ps; shift_top 85 ps; shift_bank0 to 2 47 ps, shift_bank3 72 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 27 ps | own check, top_eco_04 with the bank of bank_route_04 |
-| Scan chains | at most 800 flops, within 10% | 26 chains of 688 to 702 flops (2.0% apart), stitched by region; shift simulation of all 26 on the final netlists passes (18,104 bits) | own checks, top_eco_04 |
+| Cells, top's own | 43,000 (estimate derived again from its state bits) | 48,079 placed (+11.8%), 35,411 synthesized; 135,019 placed at both levels with four banks, against the requirements' about 112,000 | own check, top_eco_05 |
+| Clock skew | 100 ps per domain and phase | **shift_top 130 ps at SS (missed)**; clk 88 ps flat at SS (18,058 registers, the banks' included); clk_axi 18 ps; shift_bank0 to 2 47 ps, shift_bank3 57 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 63 ps (top_eco_04: shift_top 85 ps, clk 85 ps) | own check, top_eco_05 with the bank of bank_route_04 |
+| Scan chains | at most 800 flops, within 10% | 26 chains of 688 to 702 flops (2.0% apart), stitched by region; shift simulation of all 26 on the final netlists passes (18,104 bits) | own checks, top_eco_05 |
 | Mutants | 26 of 30, 14 of 20 | bank 30/30 and 19/20, top 29/30 and 19/20 (f7a4b4d) | sign-off, bench runs |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, f7a4b4d |
 
@@ -103,6 +105,11 @@ Closed:
   slower ones for hold), and SIGNOFF PASS in func, with the shift mode's
   power and drop passing as a variant. The sign-off record of the top and of
   the top's shift variant were written on this database.
+- The top that the flow on main builds (runs top_route_04 and top_eco_05):
+  rebuilt from synthesis on the bank views with derated input constraints,
+  with PUB 3 on the core's north edge, routed with no violations, its ECO
+  and hold stage as above, and SIGNOFF PASS in func (30 checks, the record
+  included) with the shift mode's power and drop passing as a variant.
 - Flat timing: setup +10.8 ps at SS and hold +1.0 ps at FF in func, both
   met in shift (run top_eco_04). On top_eco_03 the path from the miss
   arbiter into a bank's miss clock gate read -5.5 ps flat and +11.1 ps in
@@ -111,6 +118,12 @@ Closed:
   the path closed it without a new route.
 - Flat clock skew: 85 ps at SS for clk with the banks' registers (121 ps on
   top_eco_01), shift_top 85 ps.
+- Plain channels at the top: PUB 3's SRAM on the core's north edge (run
+  top_route_04) leaves no channel without cells (widest 0.11 um on the final
+  database of top_eco_05), where the top of top_eco_04 left an 8.4 by 86.4 um
+  strip above it. The gaps between PUB 0 and PUB 1 and between PUB 2 and
+  PUB 3 hold only a few cells (3 and 2 at placement), so the check passes
+  there by a small margin.
 - The own checks pass but one (below).
 - Hand-off (`make handoff`, 56 files under build/handoff/) from the final
   databases and their sign-off runs, and the release notes of 1.0
@@ -120,28 +133,16 @@ Closed:
 
 Open, each listed with its figure in signoff/pending:
 
-- The flow on main no longer builds the top of the figures above. It moves
-  PUB 3's SRAM to the core's north edge, writes the bank views' input
-  constraints from the derated timer, and gives a cloned partition clock mux
-  its own select inverter in the top's ECO. The top that it builds is runs
-  top_route_04 (routed to 0 violations; plain channels pass at placement)
-  and top_eco_05 (its ECO routed to 0 violations, setup +7.5 ps and hold
-  +3.1 ps in the flow's view), whose hold stage was running when this README
-  was last written: it has no sign-off run yet, and the top's views for chip
-  integration have not been written from it (see Known weaknesses). The
-  hand-off and release 1.0 are those of top_eco_04.
-- Plain channels at the top: the strip north of PUB 3's chain SRAM at the
-  east edge (8.4 by 86.4 um) holds no cell, against the 12 um limit of the
-  project's own check. No blockage covers it and the rows run through it;
-  global placement of top_route_03 put 5 logic cells there and detailed
-  placement none; the likely reason, not traced in the placer, is that
-  nothing draws cells into the 8.4 um column of the
-  PUB SRAMs, whose pins face west (the gaps between the other PUB SRAMs pass
-  with 3 and 14 cells). The new top placement (PUB 3 on the core's north
-  edge, run top_route_04) passes the check at placement (widest channel
-  without cells 0.11 um), but the gaps between PUB 0 and PUB 1 and between
-  PUB 2 and PUB 3 hold only 3 and 2 cells; it is not yet judged on that
-  top's final database.
+- Clock skew of shift_top on the top of top_eco_05: 130 ps at SS against
+  100 ps (own check clock_skew; 85 ps on top_eco_04). The tree builder
+  cloned the top's partition clock mux for the west strip's 86 lane and
+  crossbar registers; in shift their phase comes through the clone, whose
+  shift input the flow times as data, since its constraints time the func
+  mode. Not yet traced further, and no fix was tried.
+- The top of top_eco_05 has had no `signoff run --release`, and the top's
+  own timing views and the hand-off have not been made from it: the views'
+  writer is too slow at the top (see Known weaknesses). Release 1.0 and its
+  hand-off are those of top_eco_04 (doc/release.rst).
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
   shift_power stands in. Under `--release` the bank's shift variant ends in
   SIGNOFF FAIL on power and ir for this reason.
@@ -154,8 +155,8 @@ Open, each listed with its figure in signoff/pending:
 
 Known weaknesses:
 
-- The views that the top of the figures above was built on gave each bank
-  input one scalar setup and hold constraint, written without the
+- The views that the top of release 1.0 (top_eco_04) was built on gave each
+  bank input one scalar setup and hold constraint, written without the
   constraints' derates and at an ideal input slew: on the bank's
   `miss_ready` the slow view's setup was 317.7 ps, where the derated timer
   gives 350.4 ps. The top's flow and its own check time both levels flat for
@@ -169,9 +170,9 @@ Known weaknesses:
   input's slack and arrival from the timer in place of the searches failed
   on the bank (an input with paths read no slack), and was not kept. `make
   handoff` of the new top therefore waits on the top's views.
-- The top's hold margin at FF is 1.8 ps in sign-off, on the path from the
-  core reset synchronizer's output flop into the writeback stage's valid
-  flop; the flow's view read the same figure, so the margin is real but
+- The top's hold margin at FF is 3.1 ps in sign-off on top_eco_05 (1.8 ps
+  on top_eco_04), on the path from the fill path's input register into its
+  queue; the flow's view read the same figure, so the margin is real but
   thin.
 - Sign-off takes each bank's power for the top from the bank's latest full
   run on the same GDS under build/signoff, and its levels check reads that
