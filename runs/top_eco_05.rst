@@ -138,9 +138,14 @@ buffers (6.89%), bank utilization, outline, cell estimates and
 
     FAIL  clock_skew: worst skew func clk 88 ps (18058 registers, SS), ... shift shift_top 130 ps (6886 registers, SS); limit 100 ps; failing: shift shift_top 130 ps at SS
 
-In shift, the top's registers take ``shift_top`` through ``u_mux_top`` and,
-in the west strip, through its clone, whose B1 pin is reached by the net
-from the phase generator in the east strip, buffered by repair as data (the
-flow's constraints time the func mode, in which that pin is constant). On
-top_eco_04, without a clone, shift_top read 85 ps.
+The check's own lines for shift_top::
+
+    shift SS shift_top: 6886 registers, late arrivals 1388.4 to 1518.7 ps, skew 130.3 ps (u_crossbar.g_lane[2].g_slot[0].waits_for[1]$_DFF_P_/CLK to u_pub2.free_map[14]$_SDFF_PN1_/CLK)
+    shift TT shift_top: 6886 registers, late arrivals 1203.3 to 1293.0 ps, skew 89.7 ps (g_lane[3].u_lane.head_slot$_SDFF_PN0_/CLK to u_pub2.free_map[14]$_SDFF_PN1_/CLK)
+    shift FF shift_top: 6886 registers, late arrivals 1093.4 to 1161.8 ps, skew 68.4 ps (g_lane[3].u_lane.head_slot$_SDFF_PN0_/CLK to u_pub2.free_map[14]$_SDFF_PN1_/CLK)
+
+The earliest registers are in the west strip, which the clone of
+``u_mux_top`` serves, and the latest is a free-map register of PUB 2. On
+top_eco_04, without a clone, shift_top read 85 ps. Whether the clone is the
+cause was not traced, and no fix was tried.
 

@@ -133,12 +133,12 @@ Closed:
 
 Open, each listed with its figure in signoff/pending:
 
-- Clock skew of shift_top on the top of top_eco_05: 130 ps at SS against
-  100 ps (own check clock_skew; 85 ps on top_eco_04). The tree builder
-  cloned the top's partition clock mux for the west strip's 86 lane and
-  crossbar registers; in shift their phase comes through the clone, whose
-  shift input the flow times as data, since its constraints time the func
-  mode. Not yet traced further, and no fix was tried.
+- Clock skew of shift_top on the top of top_eco_05: 130.3 ps at SS against
+  100 ps (own check clock_skew; 89.7 ps at TT, 68.4 ps at FF; 85 ps at SS
+  on top_eco_04), from a crossbar register in the west strip at 1,388 ps to
+  PUB 2's free map at 1,519 ps. The tree builder cloned the top's partition
+  clock mux for the west strip's 86 lane and crossbar registers, which may
+  be why they arrive early; this was not traced, and no fix was tried.
 - The top of top_eco_05 has had no `signoff run --release`, and the top's
   own timing views and the hand-off have not been made from it: the views'
   writer is too slow at the top (see Known weaknesses). Release 1.0 and its
