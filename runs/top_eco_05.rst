@@ -134,7 +134,12 @@ buffers (6.89%), bank utilization, outline, cell estimates and
 
     PASS  plain_channels/vce_top: 8 macros, widest channel without cells 0.11 um, limit 12 um
 
-**clock_skew fails**::
+Flat timing (both levels' netlists, one joined SPEF per corner)::
+
+    PASS  flat_timing: in ps func SS WNS 10.0 WHS 16.0, shift SS WNS 410.3 WHS 16.0, func FF WNS 358.7 WHS 3.1, shift FF WNS 491.6 WHS 3.1
+
+and the bank's shift-mode power and drop (shift_power) and the phase spacing
+(shift_phases) pass too: 18 of 19 checks. **clock_skew fails**::
 
     FAIL  clock_skew: worst skew func clk 88 ps (18058 registers, SS), ... shift shift_top 130 ps (6886 registers, SS); limit 100 ps; failing: shift shift_top 130 ps at SS
 

@@ -49,7 +49,7 @@ estimates. Both levels are of the RTL with the T6 change. The top's sign-off fig
 | Static drop, top | 1.6% (func and shift) | func 1.06% VDD, 1.34% VSS at 295.1 mW with the banks at their own run's power; shift 0.38% VDD, 0.37% VSS at 24.2 mW | sign-off, top_eco_05, a087164 (shift as a variant) |
 | Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_eco_05 |
 | DRC and LVS, top | no error beyond a stock block's | both pass | sign-off, top_eco_05, a087164 |
-| Flat timing | slack at SS and FF, func and shift | setup +10.8 ps at SS in func (-5.5 ps on top_eco_03, before the flat Vt swaps), +317.5 ps in shift; hold +1.0 ps at FF in func, +1.8 ps in shift | own check, top_eco_04 with the bank of bank_route_04, 2bd4798 |
+| Flat timing | slack at SS and FF, func and shift | setup +10.0 ps at SS in func (+5.1 ps before the flat Vt swaps; top_eco_03 read -5.5 ps), +410.3 ps in shift; hold +3.1 ps at FF in func and shift | own check, top_eco_05 with the bank of bank_route_04, a087164 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, f7a4b4d |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, f7a4b4d |
 | Miss latency | at most 10 cycles | 9 with an invalid way to fill, 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change) | testbench runs latency and victim_latency, own check victim_latency, f7a4b4d |
@@ -110,8 +110,10 @@ Closed:
   with PUB 3 on the core's north edge, routed with no violations, its ECO
   and hold stage as above, and SIGNOFF PASS in func (30 checks, the record
   included) with the shift mode's power and drop passing as a variant.
-- Flat timing: setup +10.8 ps at SS and hold +1.0 ps at FF in func, both
-  met in shift (run top_eco_04). On top_eco_03 the path from the miss
+- Flat timing: setup +10.0 ps at SS and hold +3.1 ps at FF in func, both
+  met in shift (run top_eco_05; top_eco_04 read +10.8 and +1.0 ps). With
+  the derated bank views, flat timing read +5.1 ps before the flat Vt swaps
+  where the top's own view read +7.5 ps. On top_eco_03 the path from the miss
   arbiter into a bank's miss clock gate read -5.5 ps flat and +11.1 ps in
   the top's own view, whose bank views leave out the sign-off derates at
   their inputs (see Known weaknesses); four faster Vts on the top's side of
@@ -124,7 +126,7 @@ Closed:
   strip above it. The gaps between PUB 0 and PUB 1 and between PUB 2 and
   PUB 3 hold only a few cells (3 and 2 at placement), so the check passes
   there by a small margin.
-- The own checks pass but one (below).
+- The own checks pass but one (below): 18 of 19 on top_eco_05.
 - Hand-off (`make handoff`, 56 files under build/handoff/) from the final
   databases and their sign-off runs, and the release notes of 1.0
   (doc/release.rst), which is not signed off.
