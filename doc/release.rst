@@ -111,7 +111,9 @@ The flow on main after 1.0 builds a different top: PUB 3's SRAM on the
 core's north edge, the bank views' input constraints written as tables from
 the derated timer, and a select inverter of its own for a partition clock
 mux that the tree builder clones (runs top_route_04 and top_eco_05). That
-top had not been signed off when these notes were last written, and its own
-timing views had not been written. Release 1.0 and its hand-off remain
-those of commit 2bd4798 and the runs above; the figures above are not the
-figures of the flow on main.
+top ends in SIGNOFF PASS (30 checks, commit a087164) and passes the plain
+channel check, but its shift_top clock reads 130 ps of skew against 100 ps
+in the own check clock_skew; it has had no ``--release`` run, and its own
+timing views and a hand-off have not been made from it. Release 1.0 and its
+hand-off remain those of commit 2bd4798 and the runs above; the figures
+above are not the figures of the flow on main, which the README gives.
