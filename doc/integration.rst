@@ -433,7 +433,10 @@ Status
 ------
 
 The bank and the top each end in SIGNOFF PASS on their final databases (runs
-bank_route_04 and top_eco_04). The design as a whole is not signed off: the
+bank_route_04 and top_eco_04, the hand-off of release 1.0). The top that the
+flow on main builds (run top_eco_05) ends in SIGNOFF PASS too, but it has no
+hand-off yet, and its views will carry the input constraint tables described
+above. The design as a whole is not signed off: the
 open items and their latest figures are listed in the README's section
 Status and in the release notes. The drop figures above, the chain lengths
 and the least phase gap come from the runs named beside them, while the
