@@ -225,7 +225,10 @@ top-hold: top-eco
 
 # Views of the top for chip integration, one corner a session. The three
 # sessions run side by side, since each times every input of the top six
-# times for its input constraints.
+# times for its input constraints. A trial on the top of run top_eco_04 ran
+# 3 h 30 min on the slow corner, on shared cores, without finishing and was
+# stopped, so no view of the current top has been written, and the hand-off
+# does not wait for them (doc/integration.rst).
 .PHONY: top-abstract handoff
 top-abstract: top-hold
 	$(call stage,$(TOP),abstract,hold,../eco_hold/vce_top.lef) --inputs $(TOP_COMMON) $(TOP_SDC) flow/scripts/abstract.tcl \
@@ -235,9 +238,10 @@ top-abstract: top-hold
 
 # Hand-off to chip integration from the final database of each level: the
 # top's GDS with the final bank merged in, netlists, LEF and Liberty, SPEF per
-# corner, SDC per mode, sign-off reports, static drop and the chain map
+# corner, SDC per mode, sign-off reports, static drop and the chain map. The
+# top's own views are left out (see top-abstract), and its summary says so.
 HANDOFF = build/handoff
-handoff: bank-abstract top-abstract
+handoff: bank-abstract top-hold
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --bank-views $(BANK_VIEWS) --top $(TOP_FINAL)
 
 # Sign-off, outside CI: every level to GDS, a full run of signoff for each
