@@ -228,7 +228,7 @@ top-hold: top-eco
 # times for its input constraints. A trial on the top of run top_eco_04 ran
 # 3 h 30 min on the slow corner, on shared cores, without finishing and was
 # stopped, so no view of the current top has been written, and the hand-off
-# does not wait for them (doc/integration.rst).
+# does not wait for them (the integration notes, section Hand-off views).
 .PHONY: top-abstract handoff
 top-abstract: top-hold
 	$(call stage,$(TOP),abstract,hold,../eco_hold/vce_top.lef) --inputs $(TOP_COMMON) $(TOP_SDC) flow/scripts/abstract.tcl \
