@@ -343,10 +343,6 @@ File                                   Contents
 =====================================  ===================================================
 vce_top/vce_top.gds                    layout of ``vce_top`` with the final bank merged
                                        into its four instances
-vce_top/vce_top.lef                    outline, pins, obstructions on every layer, and
-                                       the M9 supply straps as VDD and VSS pins
-vce_top/vce_top_{slow,typ,fast}.lib    timing model at SS (0.63 V, 100 C), TT (0.7 V,
-                                       25 C) and FF (0.77 V, 0 C)
 vce_top/vce_top.v                      netlist after scan insertion, with the banks as
                                        instances of ``vce_bank``
 vce_top/vce_top_{SS,TT,FF}.spef        extracted parasitics of the top, banks excluded
@@ -354,7 +350,12 @@ vce_top/vce_top_{func,shift}.sdc       constraints of each mode, which call sign
                                        own procedures, and beside them the same
                                        constraints as sign-off resolved them
                                        (``_resolved.sdc``), readable by any timer
-vce_bank/                              the same views of the bank
+vce_bank/                              the same files of the bank, and its abstract:
+                                       vce_bank.lef (outline, pins, obstructions, the
+                                       M6 supply straps as pins) and
+                                       vce_bank_{slow,typ,fast}.lib, timing models at
+                                       SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+                                       (0.77 V, 0 C)
 chains/vce_top_chains.csv, .txt        chain map of the block, and of the bank alone
                                        in chains/vce_bank_chains.csv
 LEVEL/reports/timing/                  worst setup and hold paths of each mode at SS
@@ -369,11 +370,21 @@ SHA256SUMS                             checksums of every file
 To time the block flat, read both netlists, link ``vce_top``, and read the
 top's SPEF and the bank's SPEF once for each bank instance under its path.
 
+The hand-off has no LEF or Liberty of the top itself. ``make top-abstract``
+writes them with the same writer as the bank's, but its search of each
+input's worst path re-times that input's fanout, and a trial on the top of
+run top_eco_04 (628 inputs) ran 3 h 30 min on the slow corner without
+finishing. ``make handoff`` therefore does not wait for them, and its
+summary says that they are left out. Until they are written, the chip has
+no abstract to place and time the block as one cell, and times it flat from
+the netlists and SPEF above.
+
 What the views model and leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty views are written from the routed and extracted database, one
-corner per session, with the functional constraints and undriven ports. They
+The Liberty views (the bank's in this hand-off, and the top's where
+``make top-abstract`` writes them) are written from the routed and extracted
+database, one corner per session, with the functional constraints and undriven ports. They
 model ``func`` only. Their arcs refer to ``clk``, apart from those of
 ``scan_out`` from ``test_mode``, and hold the clock tree's insertion delay,
 which the clock pin also gives as its tree path. The AXI4-Lite

@@ -151,6 +151,6 @@ The check's own lines for shift_top::
 
 The earliest registers are in the west strip, which the clone of
 ``u_mux_top`` serves, and the latest is a free-map register of PUB 2. On
-top_eco_04, without a clone, shift_top read 85 ps. Whether the clone is the
-cause was not traced, and no fix was tried.
+top_eco_04, without a clone, shift_top read 85 ps. The cause was traced
+after this record, and its fix is run top_eco_06.
 

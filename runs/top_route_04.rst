@@ -65,8 +65,9 @@ held 91.
 Global route
 ------------
 
-The tree builder cloned the top's partition clock mux ``u_mux_top`` for the
-86 lane and crossbar registers of the west strip
+The tree builder cloned the top's partition clock mux ``u_mux_top`` for
+870 lane and crossbar registers of the west strip (counted on the netlist;
+this record first gave 86)
 (``clone_1_u_clock_ctrl.u_mux_top.u_mux`` at x 9.5 um). The flow's view after
 global routing and its repairs (two corners loaded):
 
