@@ -39,8 +39,8 @@ dict for {net pins} $shared {
 
 # Selects of cloned partition clock muxes
 # The tree builder may clone a partition clock mux (clone_N_...) to drive a
-# far group of its registers. In run top_route_04 it cloned u_mux_top for the
-# 86 lane and crossbar registers of the west strip, and the clone's A2 pin
+# far group of its registers. In run top_route_04 it cloned u_mux_top for 870
+# lane and crossbar registers of the west strip, and the clone's A2 pin
 # stayed on the select_n net of the mux's inverter in the east strip: 659 ps
 # of slew at global route, against 320, which the repairs there left as it
 # was (the select is held constant in the flow's constraints). Each clone
@@ -103,6 +103,66 @@ foreach clone [$block getInsts] {
   puts [format "ECO clock: %s at %.3f %.3f for the select of %s" [$own getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $name]
   incr clone_inverters
+}
+
+# Shift clock inputs of cloned partition clock muxes
+# A clone's A1 pin takes clk through the delay buffers that the tree builder
+# put ahead of it to balance the clone's registers with the mux's, but its B1
+# pin takes the shift clock through repair buffers only. On the top of run
+# top_eco_05 the clone of u_mux_top received clk 224.6 ps after the mux at SS
+# and its shift clock 169.8 ps after, so the clone's output, and its 870
+# registers, came 46 ps less late on shift_top than on clk, and shift_top's
+# skew read 130 ps at SS against 88 ps for clk. Each
+# clone's B1 pin therefore gets buffers of the tree's delay cell beside it,
+# one at a time, until its lag behind the mux on B1 comes within half a
+# buffer of its lag on A1. Both pins carry arrivals of clk (B1 through the
+# shift phase generator's flop), so the lags are read in this session, as the
+# latest rising arrivals at the slow corner.
+proc latest_rise {pin} {
+  sta::redirect_string_begin
+  sta::report_arrival -scene slow [get_pins $pin]
+  set text [sta::redirect_string_end]
+  set latest ""
+  foreach line [split $text "\n"] {
+    if {[regexp {\(\S+ [v^]\) r \S+:([-0-9.]+)} $line -> late]} {
+      if {$latest eq "" || $late > $latest} {
+        set latest $late
+      }
+    }
+  }
+  if {$latest eq ""} {
+    error "ECO clock: no rising arrival at $pin in: $text"
+  }
+  return $latest
+}
+
+set shift_buffers 0
+foreach clone [$block getInsts] {
+  set name [$clone getName]
+  if {![regexp {^(clone_[0-9]+_)(.*u_clock_ctrl\.u_mux_[a-z0-9]+)\.u_mux$} $name -> prefix mux]} continue
+  set lag_clk [expr {[latest_rise $name/A1] - [latest_rise $mux.u_mux/A1]}]
+  set lag_shift [expr {[latest_rise $name/B1] - [latest_rise $mux.u_mux/B1]}]
+  set start $lag_shift
+  lassign [$clone getLocation] x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  set step 0.0
+  set count 0
+  while {$lag_clk - $lag_shift > $step / 2} {
+    if {$count == 8} {
+      error [format "ECO clock: %s still lags %.1f ps on B1 against %.1f ps on A1 after %d buffers" $name $lag_shift $lag_clk $count]
+    }
+    set net [[[$block findInst $name] findITerm B1] getNet]
+    insert_buffer -net [$net getName] -load_pins [get_pins $name/B1] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -location [list $x $y] -buffer_name ${prefix}shift_delay_$count -net_name ${prefix}shift_delay_net_$count
+    set lag [expr {[latest_rise $name/B1] - [latest_rise $mux.u_mux/B1]}]
+    set step [expr {$lag - $lag_shift}]
+    set lag_shift $lag
+    incr count
+    incr shift_buffers
+  }
+  puts [format "ECO clock: %s lags the mux by %.1f ps on A1 and %.1f ps on B1, %.1f ps before its %d shift clock buffers" \
+    $name $lag_clk $lag_shift $start $count]
 }
 global_connect
 global_route -end_incremental
