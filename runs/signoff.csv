@@ -55,19 +55,19 @@ vce_top,bench_shift_start_ns,874.375
 vce_top,bench_vertex_updates_per_cycle,0.3333
 vce_top,bench_workload_end_ns,1620.62
 vce_top,bench_workload_start_ns,370.625
-vce_top,cell_area_um2,7197.4
+vce_top,cell_area_um2,7144.17
 vce_top,core_area_um2,73652.3
 vce_top,die_area_um2,74854
 vce_top,excepted_endpoints,8
 vce_top,exceptions,7
-vce_top,hold_slack_ns,0.001807
+vce_top,hold_slack_ns,0.003443
 vce_top,max_delays_ns,1.25
 vce_top,period_ns,1.25
-vce_top,power_mw,295.462
-vce_top,setup_slack_ns,0.011101
+vce_top,power_mw,295.149
+vce_top,setup_slack_ns,0.008576
 vce_top,synth_cells,35411
 vce_top,timed_endpoints,39938
-vce_top,wire_length_um,490294
+vce_top,wire_length_um,486000
 vce_top-shift,bench_bank_vertex_updates_per_cycle,1.3303
 vce_top-shift,bench_cycles,4323
 vce_top-shift,bench_hit_updates_per_cycle,4
@@ -79,16 +79,16 @@ vce_top-shift,bench_shift_start_ns,874.375
 vce_top-shift,bench_vertex_updates_per_cycle,0.3333
 vce_top-shift,bench_workload_end_ns,1620.62
 vce_top-shift,bench_workload_start_ns,370.625
-vce_top-shift,cell_area_um2,7197.4
+vce_top-shift,cell_area_um2,7144.17
 vce_top-shift,core_area_um2,73652.3
 vce_top-shift,die_area_um2,74854
 vce_top-shift,excepted_endpoints,8
 vce_top-shift,exceptions,7
-vce_top-shift,hold_slack_ns,0.001807
+vce_top-shift,hold_slack_ns,0.003443
 vce_top-shift,max_delays_ns,1.25
 vce_top-shift,period_ns,1.25
-vce_top-shift,power_mw,24.2214
-vce_top-shift,setup_slack_ns,0.011101
+vce_top-shift,power_mw,24.2029
+vce_top-shift,setup_slack_ns,0.008576
 vce_top-shift,synth_cells,35411
 vce_top-shift,timed_endpoints,39938
-vce_top-shift,wire_length_um,490294
+vce_top-shift,wire_length_um,486000
