@@ -60,8 +60,9 @@ The phases follow each other at 1.875 ns (three ``clk`` half-periods), and
 the gap from ``shift_bank3`` to the next period's ``shift_top`` is 2.5 ns, so
 every gap is above the required 1.5 ns at any corner. The gaps are measured
 at the outputs of the partition clock muxes, so the trees below them are not
-included, and the least gap on the routed top of run top_eco_04 was
-1,773 ps at SS (own check shift_phases). A capture cycle clocks the partitions once each, in the order of
+included, and the least gap on the routed top of run top_eco_06 was
+1,736 ps at SS, from ``shift_bank1`` to ``shift_bank2`` (own check
+shift_phases; 1,773 ps on top_eco_04). A capture cycle clocks the partitions once each, in the order of
 the table. The derivation is in Dunsmuir-VCE plan, section Shift phases and
 gaps.
 
@@ -153,7 +154,7 @@ AXI master may start once the resets have been released, as after any reset.
 The kit's scan flops have only an inverting output, so a chain may return
 ``scan_in`` inverted. The chain map gives each chain's length with both
 retiming bits counted, and its parity. On the routed top of run
-top_eco_04 the chains hold 688 to 702 bits. The map that comes with the
+top_eco_06 the chains hold 688 to 702 bits. The map that comes with the
 views is generated from the delivered database and is the one to use.
 
 =================  ==============================================================
@@ -316,18 +317,18 @@ top's figures were measured on its final database, with the M9 straps of
      - own check shift_power on the database of bank_route_04
    * - top, banks included
      - ``func``
-     - 295.5 mW
-     - 1.10%
+     - 295.1 mW
+     - 1.06%
      - 1.34%
      - 1.6%
-     - top_eco_04, sign-off
+     - top_eco_06, sign-off
    * - top, banks included
      - ``shift``
      - 24.2 mW
-     - 0.30%
-     - 0.26%
+     - 0.38%
+     - 0.37%
      - 1.6%
-     - top_eco_04, sign-off
+     - top_eco_06, sign-off (shift variant)
 
 Hand-off views
 --------------
@@ -443,12 +444,11 @@ cell delays, so glitch power is left out.
 Status
 ------
 
-The bank and the top each end in SIGNOFF PASS on their final databases (runs
-bank_route_04 and top_eco_04, the hand-off of release 1.0). The top that the
-flow on main builds (run top_eco_05) ends in SIGNOFF PASS too, but it has no
-hand-off yet, and its views will carry the input constraint tables described
-above. The design as a whole is not signed off: the
-open items and their latest figures are listed in the README's section
-Status and in the release notes. The drop figures above, the chain lengths
-and the least phase gap come from the runs named beside them, while the
-rules in these notes stay.
+The bank and the top each end in SIGNOFF PASS on their final databases
+(runs bank_route_04 and top_eco_06, release 1.1; release 1.0 was the top of
+run top_eco_04). The hand-off of 1.1 carries the bank's views but none of
+the top itself (section Hand-off views). The design as a whole is not
+signed off: the open items and their latest figures are listed in the
+README's section Status and in the release notes. The drop figures above,
+the chain lengths and the least phase gap come from the runs named beside
+them, while the rules in these notes stay.

@@ -58,4 +58,4 @@ while its port timing moved by a few picoseconds. Moving the top onto the
 ECO's views is the next step.
 
 .. image:: ../doc/img/vce_bank.png
-   :alt: The bank after its ECO: the macro row along the north edge with its pin channels, and the cells below; filler cells are not drawn
+   :alt: The bank after its ECO, as make pictures last drew it, from run bank_route_04: the macro row along the north edge with its pin channels, and the cells below; filler cells are not drawn

@@ -128,7 +128,7 @@ DRC judged 36 of 112 windows, as sign-off does by default. The own check
 shift_power reads 3.60 mW and 0.090% VDD, 0.096% VSS in shift.
 
 .. image:: ../doc/img/vce_bank_drop.png
-   :alt: Static drop map of VSS in the bank (run bank_route_03): the worst point, red, at the tag SRAM in the north-west; SRAMs show as white blocks with their one node
+   :alt: Static drop map of VSS in the bank, as make pictures last drew it, from run bank_route_04 (this record's run bank_route_03 had its worst point at a tag SRAM too): the worst point, red, at the tag SRAM in the north-west; SRAMs show as white blocks with their one node
 
 Not checked here: the flat timing with the top, which has not yet been rebuilt on
 these views. While this run went on, flow/scripts/scan_stitch.tcl was

@@ -38,6 +38,9 @@ release_1_0 (top_eco_04)    top    release     +11.1         0            +1.8  
 top_route_04                top    detailed    -9.1 (flow)   -9.1         -6.6 (flow) 0         0      .          273c0cc
 top_eco_05                  top    ECO route   +7.5 (flow)   0            +3.1 (flow) 0         0      .          b1b97b2
 top_eco_05 (sign-off)       top    sign-off    +11.5         0            +3.1        0         0      .          a087164
+top_eco_06                  top    ECO route   +7.8 (flow)   0            +3.4 (flow) 0         0      .          1a81a08
+top_eco_06 (sign-off)       top    sign-off    +8.6          0            +3.4        0         0      .          1a81a08
+release_1_1                 top    release     +8.6          0            +3.4        0         0      .          1a81a08
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 
 The record of each run is in the file of its name.

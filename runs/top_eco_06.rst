@@ -168,3 +168,23 @@ The own clock skew check on the views of that sign-off run
 shift_top went from 130.3 to 76.9 ps at SS (89.7 to 60.2 at TT, 68.4 to
 49.1 at FF); the west strip's registers are no longer the earliest. clk
 reads 89.1 ps, against 88.4 ps on top_eco_05.
+
+All own checks (``python3 signoff/checks/run_all.py``) on the same
+databases, beside the two release runs::
+
+    19 passed, 0 failed
+
+among them::
+
+    PASS  flat_timing: in ps func SS WNS 11.3 WHS 15.7, shift SS WNS 408.4 WHS 15.7, func FF WNS 356.2 WHS 3.4, shift FF WNS 490.6 WHS 3.4
+    PASS  shift_phases: ... SS 1851/1854/1736/1948/2350; TT 1839/1870/1778/1916/2408; FF 1836/1877/1802/1900/2437; least 1500
+    PASS  plain_channels/vce_top: 8 macros, widest channel without cells 0.11 um, limit 12 um
+    PASS  cell_estimate/vce_top: 48083 cells (taps, fill and macros aside), +11.8% against 43000, tolerance 25%
+    PASS  shift_power: vce_bank shift 3.65 mW, drop VDD 0.090%, VSS 0.096% against 0.8%
+
+Flat timing reads setup 2.7 ps better than sign-off's own view of the top
+(+11.3 against +8.6 ps) on the same path, ``up_data[123]`` into lane 3's
+``waits_for[2]``; on top_eco_05 it read 1.5 ps worse. Why the two differ
+was not traced. The least gap
+between shift phases fell from 1,773 ps (top_eco_04) to 1,736 ps, against
+1,500 ps.

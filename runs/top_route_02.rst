@@ -149,7 +149,7 @@ partition clock mux. The chains are 26 of 672 to 688 flops and the shift
 simulation passes on the final netlists.
 
 .. image:: ../doc/img/vce_top_drop.png
-   :alt: Static drop map of VSS in the top (run top_route_02): the worst points, red, at PUB 0 in the south-east corner; the banks show as white blocks
+   :alt: Static drop map of VSS in the top, as make pictures last drew it, from run top_eco_06 (this record's run top_route_02 had its worst points at PUB 0 too): the worst points, red, at PUB 0 in the south-east corner; the banks show as white blocks
 
 Before repair after the tree the lane registers missed hold by up to 130 ps
 on the west inputs. In top_route_01 the same inputs' registers sat 88 ps

@@ -13,21 +13,19 @@ clocks.
 
 Both levels end in SIGNOFF PASS from `signoff run` on their final
 databases: the bank of run bank_route_04 after its ECO (setup +22.4 ps at
-SS, hold +9.4 ps at FF, static drop 0.63% against 0.8%), and the top that
-the flow on main builds, run top_eco_05 on the routed top of top_route_04
-(setup +11.5 ps at SS, hold +3.1 ps at FF, static drop 1.34% against 1.6%,
-295.1 mW). That top closes the plain channel check that the top of release
-1.0 (run top_eco_04) missed, but its shift_top clock reads 130 ps of skew in
-the own check, against 100 ps. The design as a whole is **not signed off**:
-the bank's shift-mode power and drop cannot be judged by the command (a
-'tool:' row, with an own check in its stead, so the bank's shift variant
-ends in SIGNOFF FAIL under `--release`), one own clock check is open, the
-new top has had no `--release` run and no hand-off, and the figures come
-from this checkout's build, not from one `make signoff` on a clean checkout
-(see Status and doc/release.rst). The RTL on main has two changes after
-freeze (section RTL freeze).
+SS, hold +9.4 ps at FF, static drop 0.63% against 0.8%), and the top of run
+top_eco_06, which the flow on main builds (setup +8.6 ps at SS, hold +3.4 ps
+at FF, static drop 1.34% against 1.6%, 295.1 mW), in func and as its shift
+variant; with `--release` the top and its shift variant end in SIGNOFF
+PASS too (30 checks each), and all 19 own checks pass. The design as a whole is **not signed off**: the
+bank's shift-mode power and drop cannot be judged by the command (a 'tool:'
+row, with an own check in its stead, so the bank's shift variant ends in
+SIGNOFF FAIL under `--release`), the figures come from this checkout's
+build, not from one `make signoff` on a clean checkout, and the hand-off has
+no timing views of the top itself (see Status and doc/release.rst). The RTL
+on main has two changes after freeze (section RTL freeze).
 
-![Routed top level (run top_eco_05, after its hold stage): four banks in one column, the lanes and crossbar in the west strip, the PUB macros against the east edge with PUB 3 on the north edge and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
+![Routed top level (run top_eco_06, after its hold stage): four banks in one column, the lanes and crossbar in the west strip, the PUB macros against the east edge with PUB 3 on the north edge and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
 ## Targets and results
 
@@ -35,7 +33,7 @@ Figures are from the run and commit named in each row. Sign-off figures come
 from `signoff run` with extracted parasitics; "own check" figures from
 `python3 signoff/checks/run_all.py` or the named script on the same
 databases. Figures that rest on the kit's typical-only SRAM views are
-estimates. Both levels are of the RTL with the T6 change. The top's sign-off figures come from runs on the checkout of a087164 (signoff 1.6d), on the top of run top_eco_05; release 1.0's figures (top_eco_04, 2bd4798) are in doc/release.rst.
+estimates. Both levels are of the RTL with the T6 change. The top's sign-off figures come from runs on the checkout of 1a81a08 (signoff 1.6d), on the top of run top_eco_06, and its own-check figures from the same databases; release 1.0's figures (top_eco_04, 2bd4798) are in doc/release.rst.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -44,18 +42,18 @@ estimates. Both levels are of the RTL with the T6 change. The top's sign-off fig
 | Static drop, bank | 0.8% (func), 0.8% (shift) | func 0.59% VDD, 0.63% VSS at 65.0 mW; shift 0.090% VDD, 0.096% VSS at 3.65 mW (own check; sign-off cannot judge it, a 'tool:' row) | sign-off, bank_route_04; own check shift_power on bank_route_04 |
 | Bank outline | at most 10,500 um2 | 151.2 x 69.39 um, 10,492 um2; 55.2% used after the ECO | sign-off goals, bank_route_04 |
 | Cells, bank | 24,000 planned | 21,735 placed (-9.4%), 17,557 synthesized | own check cell_estimate and sign-off, bank_route_04 |
-| Core clock, top | 1.25 ns at SS, slack at least 0 | setup +11.5 ps at SS in func, +410.3 ps in shift; hold +3.1 ps at FF in func and shift | sign-off, run top_eco_05, a087164 |
-| Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 286.7 ps at SS); clock pins at most 45.7 ps at TT | sign-off, top_eco_05, a087164 |
-| Static drop, top | 1.6% (func and shift) | func 1.06% VDD, 1.34% VSS at 295.1 mW with the banks at their own run's power; shift 0.38% VDD, 0.37% VSS at 24.2 mW | sign-off, top_eco_05, a087164 (shift as a variant) |
-| Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_eco_05 |
-| DRC and LVS, top | no error beyond a stock block's | both pass | sign-off, top_eco_05, a087164 |
-| Flat timing | slack at SS and FF, func and shift | setup +10.0 ps at SS in func (+5.1 ps before the flat Vt swaps; top_eco_03 read -5.5 ps), +410.3 ps in shift; hold +3.1 ps at FF in func and shift | own check, top_eco_05 with the bank of bank_route_04, a087164 |
+| Core clock, top | 1.25 ns at SS, slack at least 0 | setup +8.6 ps at SS in func, +408.4 ps in shift; hold +3.4 ps at FF in func and shift | sign-off, run top_eco_06, 1a81a08 |
+| Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 282.9 ps at SS); clock pins at most 46.0 ps at TT | sign-off, top_eco_06, 1a81a08 |
+| Static drop, top | 1.6% (func and shift) | func 1.06% VDD, 1.34% VSS at 295.1 mW with the banks at their own run's power; shift 0.38% VDD, 0.37% VSS at 24.2 mW | sign-off, top_eco_06, 1a81a08 (func and the shift variant) |
+| Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_eco_06 |
+| DRC and LVS, top | no error beyond a stock block's | both pass | sign-off, top_eco_06, 1a81a08 |
+| Flat timing | slack at SS and FF, func and shift | setup +11.3 ps at SS in func (no flat Vt swap was needed; top_eco_03 read -5.5 ps), +408.4 ps in shift; hold +3.4 ps at FF in func and shift | own check, top_eco_06 with the bank of bank_route_04, 1a81a08 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, f7a4b4d |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, f7a4b4d |
 | Miss latency | at most 10 cycles | 9 with an invalid way to fill, 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change) | testbench runs latency and victim_latency, own check victim_latency, f7a4b4d |
-| Cells, top's own | 43,000 (estimate derived again from its state bits) | 48,079 placed (+11.8%), 35,411 synthesized; 135,019 placed at both levels with four banks, against the requirements' about 112,000 | own check, top_eco_05 |
-| Clock skew | 100 ps per domain and phase | **shift_top 130 ps at SS (missed)**; clk 88 ps flat at SS (18,058 registers, the banks' included); clk_axi 18 ps; shift_bank0 to 2 47 ps, shift_bank3 57 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 63 ps (top_eco_04: shift_top 85 ps, clk 85 ps) | own check, top_eco_05 with the bank of bank_route_04 |
-| Scan chains | at most 800 flops, within 10% | 26 chains of 688 to 702 flops (2.0% apart), stitched by region; shift simulation of all 26 on the final netlists passes (18,104 bits) | own checks, top_eco_05 |
+| Cells, top's own | 43,000 (estimate derived again from its state bits) | 48,083 placed (+11.8%), 35,411 synthesized; 135,023 placed at both levels with four banks, against the requirements' about 112,000 | own check, top_eco_06 |
+| Clock skew | 100 ps per domain and phase | shift_top 76.9 ps at SS (130.3 ps on top_eco_05, before its ECO balanced the cloned mux's shift clock); clk 89.1 ps flat at SS (18,058 registers, the banks' included); clk_axi 18 ps; shift_bank0 to 2 47 ps, shift_bank3 57 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 64 ps | own check, top_eco_06 with the bank of bank_route_04 |
+| Scan chains | at most 800 flops, within 10% | 26 chains of 688 to 702 flops (2.0% apart), stitched by region; shift simulation of all 26 on the final netlists passes (18,104 bits) | own checks, top_eco_06 |
 | Mutants | 26 of 30, 14 of 20 | bank 30/30 and 19/20, top 29/30 and 19/20 (f7a4b4d) | sign-off, bench runs |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, f7a4b4d |
 
@@ -105,46 +103,48 @@ Closed:
   slower ones for hold), and SIGNOFF PASS in func, with the shift mode's
   power and drop passing as a variant. The sign-off record of the top and of
   the top's shift variant were written on this database.
-- The top that the flow on main builds (runs top_route_04 and top_eco_05):
+- The top that the flow on main builds (runs top_route_04 and top_eco_06):
   rebuilt from synthesis on the bank views with derated input constraints,
   with PUB 3 on the core's north edge, routed with no violations, its ECO
-  and hold stage as above, and SIGNOFF PASS in func (30 checks, the record
-  included) with the shift mode's power and drop passing as a variant.
-- Flat timing: setup +10.0 ps at SS and hold +3.1 ps at FF in func, both
-  met in shift (run top_eco_05; top_eco_04 read +10.8 and +1.0 ps). With
-  the derated bank views, flat timing read +5.1 ps before the flat Vt swaps
-  where the top's own view read +7.5 ps. On top_eco_03 the path from the miss
+  and hold stage as above, and SIGNOFF PASS in func and as its shift variant
+  (29 checks each, with the record written again). Its ECO gives the shift
+  clock input of the partition clock mux that the tree builder cloned for
+  870 west strip registers the delay that the tree gave its clk input (four
+  delay buffers), which took shift_top's skew from 130.3 to 76.9 ps at SS
+  (run top_eco_06).
+- Flat timing: setup +11.3 ps at SS and hold +3.4 ps at FF in func, both
+  met in shift (run top_eco_06; top_eco_05 read +10.0 and +3.1 ps). With
+  the derated bank views, flat timing asked for no Vt swap on top_eco_06
+  (it read +11.3 ps where the top's own view read +7.8 ps, and sign-off
+  +8.6 ps). On top_eco_03 the path from the miss
   arbiter into a bank's miss clock gate read -5.5 ps flat and +11.1 ps in
   the top's own view, whose bank views leave out the sign-off derates at
   their inputs (see Known weaknesses); four faster Vts on the top's side of
   the path closed it without a new route.
-- Flat clock skew: 85 ps at SS for clk with the banks' registers (121 ps on
-  top_eco_01), shift_top 85 ps.
+- Flat clock skew: 89.1 ps at SS for clk with the banks' registers (121 ps
+  on top_eco_01), shift_top 76.9 ps (130.3 ps on top_eco_05).
 - Plain channels at the top: PUB 3's SRAM on the core's north edge (run
   top_route_04) leaves no channel without cells (widest 0.11 um on the final
-  database of top_eco_05), where the top of top_eco_04 left an 8.4 by 86.4 um
+  database of top_eco_06), where the top of top_eco_04 left an 8.4 by 86.4 um
   strip above it. The gaps between PUB 0 and PUB 1 and between PUB 2 and
   PUB 3 hold only a few cells (3 and 2 at placement), so the check passes
   there by a small margin.
-- The own checks pass but one (below): 18 of 19 on top_eco_05.
-- Hand-off (`make handoff`, 56 files under build/handoff/) from the final
-  databases and their sign-off runs, and the release notes of 1.0
-  (doc/release.rst), which is not signed off.
-- `signoff run --release` ends in SIGNOFF PASS on the bank, the top and the
-  top's shift variant.
+- The own checks: all 19 pass on top_eco_06 (18 of 19 on top_eco_05, where
+  clock_skew failed).
+- Hand-off (`make handoff`, 52 files under build/handoff/) from the final
+  databases of release 1.1 and their sign-off runs, without the top's own
+  views, and the release notes of 1.1 and 1.0 (doc/release.rst); neither
+  release is signed off.
+- `signoff run --release` ends in SIGNOFF PASS on the bank (release 1.0's
+  run), and on the top of top_eco_06 and its shift variant (30 checks each,
+  runs/release_1_1.rst).
 
-Open, each listed with its figure in signoff/pending:
+Open, each listed with its figure in signoff/pending where the command or
+an own check judges it:
 
-- Clock skew of shift_top on the top of top_eco_05: 130.3 ps at SS against
-  100 ps (own check clock_skew; 89.7 ps at TT, 68.4 ps at FF; 85 ps at SS
-  on top_eco_04), from a crossbar register in the west strip at 1,388 ps to
-  PUB 2's free map at 1,519 ps. The tree builder cloned the top's partition
-  clock mux for the west strip's 86 lane and crossbar registers, which may
-  be why they arrive early; this was not traced, and no fix was tried.
-- The top of top_eco_05 has had no `signoff run --release`, and the top's
-  own timing views and the hand-off have not been made from it: the views'
-  writer is too slow at the top (see Known weaknesses). Release 1.0 and its
-  hand-off are those of top_eco_04 (doc/release.rst).
+- The top's own timing views (LEF and Liberty) have not been written for
+  the current top, so the hand-off carries the bank's views only and the
+  chip times the block flat (see Known weaknesses).
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
   shift_power stands in. Under `--release` the bank's shift variant ends in
   SIGNOFF FAIL on power and ir for this reason.
@@ -171,11 +171,19 @@ Known weaknesses:
   stopped. A variant that reads each
   input's slack and arrival from the timer in place of the searches failed
   on the bank (an input with paths read no slack), and was not kept. `make
-  handoff` of the new top therefore waits on the top's views.
-- The top's hold margin at FF is 3.1 ps in sign-off on top_eco_05 (1.8 ps
-  on top_eco_04), on the path from the fill path's input register into its
-  queue; the flow's view read the same figure, so the margin is real but
-  thin.
+  handoff` therefore leaves the top's views out, and its summary says so.
+- The top's hold margin at FF is 3.4 ps in sign-off on top_eco_06 (3.1 ps
+  on top_eco_05, 1.8 ps on top_eco_04), on the path from the fill path's
+  input register into its queue; the flow's view read the same figure, so
+  the margin is real but thin. Its setup margin at SS is 8.6 ps, into the
+  crossbar's ordering records.
+- The ECO balances a cloned partition clock mux's shift clock against its
+  clk input at the slow corner only, by the lags at the mux's inputs, which
+  the repair session, timing func, reads for both (on top_eco_05 the shift
+  clock's shortfall read 54.8 ps at the inputs and 46.3 ps at the output). On
+  top_eco_06 that left shift_top at 76.9 ps at SS, 60.2
+  ps at TT and 49.1 ps at FF; clk, which the clone's tree was balanced for,
+  reads 89.1 ps, with 10.9 ps left to the limit.
 - Sign-off takes each bank's power for the top from the bank's latest full
   run on the same GDS under build/signoff, and its levels check reads that
   run too. A run of the bank's shift variant placed there (which has no
@@ -254,9 +262,9 @@ The project needs these tools, installed on the machine:
 It ends with a line `ci: N passed, N failed`. From a fresh clone with an
 empty build folder, an empty HOME and an empty environment apart from PATH,
 on 3 of this machine's cores, it took 33 minutes and ended `ci: 4 passed,
-0 failed` (commit 2bd4798); on commits 273c0cc and 0e64582, on 3 cores
-beside a detailed route of the top, it took 51 and 45 minutes and ended the
-same.
+0 failed` (commit 2bd4798); on commits 273c0cc, 0e64582 and 9365b91, on 3
+cores beside a detailed route of the top, it took 51, 45 and 56 minutes and
+ended the same.
 
 ## Sign-off
 
