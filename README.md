@@ -190,7 +190,7 @@ Known weaknesses:
   power figure) made the top count the banks at 0 mW (35.3 mW in all) and
   fail levels; `make signoff` writes the variant's power run into
   build/signoff/vce_bank_shift_power, which is not a full run, and the top's
-  final run here had only the bank's full run beside it.
+  final runs here had no run of the bank's shift variant beside them.
 
 - Two of the top's mutants survive and cannot be seen at the ports in RTL: a
   clock gate's test enable held at 0 (the bank's RTL has no scan path, and a
