@@ -223,26 +223,28 @@ top-hold: top-eco
 		FLAT_SWAPS=$(CURDIR)/$(TOP_FLAT_SWAPS) && \
 		$(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk do-6_report do-gds"
 
-# Views of the top for chip integration, one corner a session. The three
-# sessions run side by side, since each times every input of the top six
-# times for its input constraints. A trial on the top of run top_eco_04 ran
-# 3 h 30 min on the slow corner, on shared cores, without finishing and was
-# stopped, so no view of the current top has been written, and the hand-off
-# does not wait for them (the integration notes, section Hand-off views).
+# Views of the top for chip integration, one corner a session: Liberty from
+# write_timing_model, corrected by scripts/view_tables.py from the figures
+# that the session reads from the timer (flow/scripts/top_views.tcl), and the
+# LEF. The bank's writer (flow/scripts/abstract.tcl) searches each input's
+# paths, which re-times that input's fanout: on the top of run top_eco_04
+# (628 inputs) it ran 3 h 30 min on the slow corner without finishing.
+TOP_VIEWS = $(TOP_FINAL)
 .PHONY: top-abstract handoff
 top-abstract: top-hold
-	$(call stage,$(TOP),abstract,hold,../eco_hold/vce_top.lef) --inputs $(TOP_COMMON) $(TOP_SDC) flow/scripts/abstract.tcl \
-		-- bash -c "for corner in slow fast typ; do $(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
-		VIEW_CORNER=\$$corner CORNERS=\$$corner ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=abstract_\$$corner NUM_CORES=4 & done; \
-		status=0; for corner in slow fast typ; do wait -n || status=1; done; exit \$$status"
+	$(call stage,$(TOP),views,hold,../eco_hold/vce_top_typ.lib) --inputs $(TOP_COMMON) $(TOP_SDC) flow/scripts/top_views.tcl scripts/view_tables.py \
+		-- bash -c "rm -f $(addprefix $(TOP_VIEWS)/vce_top,.lef _slow.lib _fast.lib _typ.lib); \
+		for corner in slow fast typ; do $(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl \
+		VIEW_CORNER=\$$corner CORNERS=\$$corner RUN_LOG_NAME_STEM=views_\$$corner \
+		&& $(PYTHON) scripts/view_tables.py $(TOP_VIEWS)/vce_top_\$$corner.model.lib $(TOP_VIEWS)/vce_top_\$$corner.ports.tsv \
+		$(TOP_VIEWS)/vce_top_\$$corner.lib || exit 1; done"
 
 # Hand-off to chip integration from the final database of each level: the
 # top's GDS with the final bank merged in, netlists, LEF and Liberty, SPEF per
-# corner, SDC per mode, sign-off reports, static drop and the chain map. The
-# top's own views are left out (see top-abstract), and its summary says so.
+# corner, SDC per mode, sign-off reports, static drop and the chain map.
 HANDOFF = build/handoff
-handoff: bank-abstract top-hold
-	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --bank-views $(BANK_VIEWS) --top $(TOP_FINAL)
+handoff: bank-abstract top-abstract
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --bank-views $(BANK_VIEWS) --top $(TOP_FINAL) --top-views $(TOP_VIEWS)
 
 # Sign-off, outside CI: every level to GDS, a full run of signoff for each
 # (functional power and drop), the shift mode's power and drop as a variant,

@@ -351,6 +351,9 @@ vce_top/vce_top_{func,shift}.sdc       constraints of each mode, which call sign
                                        own procedures, and beside them the same
                                        constraints as sign-off resolved them
                                        (``_resolved.sdc``), readable by any timer
+vce_top/vce_top.lef                    abstract of the block: outline, pins and
+                                       obstructions
+vce_top/vce_top_{slow,typ,fast}.lib    timing models of the block at SS, TT and FF
 vce_bank/                              the same files of the bank, and its abstract:
                                        vce_bank.lef (outline, pins, obstructions, the
                                        M6 supply straps as pins) and
@@ -371,20 +374,27 @@ SHA256SUMS                             checksums of every file
 To time the block flat, read both netlists, link ``vce_top``, and read the
 top's SPEF and the bank's SPEF once for each bank instance under its path.
 
-The hand-off has no LEF or Liberty of the top itself. ``make top-abstract``
-writes them with the same writer as the bank's, but its search of each
-input's worst path re-times that input's fanout, and a trial on the top of
-run top_eco_04 (628 inputs) ran 3 h 30 min on the slow corner without
-finishing. ``make handoff`` therefore does not wait for them, and its
-summary says that they are left out. Until they are written, the chip has
-no abstract to place and time the block as one cell, and times it flat from
-the netlists and SPEF above.
+The top's views come from ``make top-abstract``, one corner a session. Its
+writer (flow/scripts/top_views.tcl and scripts/view_tables.py) makes the
+same corrections as the bank's, described below, but reads each port's slack
+and arrival from the timer as properties of the port, where the bank's
+writer searches each input's worst path; that search re-times the input's
+fanout, and on the top (628 inputs) it ran 3 h 30 min on one corner without
+finishing. On the bank, the two writers' views agree within 0.0007 ps in
+every table (run top_views_01). Inputs that drive nothing inside the block
+(AXI address bits 1:0, write data bits 31:2 and write strobes 3:1, which
+the register file does not read) have no arcs, and neither has
+``scan_clk``, which the functional constraints hold low. The resets'
+setup arcs hold the clock's latency, as write_timing_model writes them;
+the block's own constraints give each reset a maximum delay of one period
+from its pin that ignores the latency, and no hold check. The views have
+been checked against the timer that wrote them, not by timing a netlist
+that holds the block as one cell against the detailed block.
 
 What the views model and leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty views (the bank's in this hand-off, and the top's where
-``make top-abstract`` writes them) are written from the routed and extracted
+The Liberty views of both levels are written from the routed and extracted
 database, one corner per session, with the functional constraints and undriven ports. They
 model ``func`` only. Their arcs refer to ``clk``, apart from those of
 ``scan_out`` from ``test_mode``, and hold the clock tree's insertion delay,
@@ -420,7 +430,11 @@ session: for the worst path from the input to a register, with the input
 arriving at a and the path's slack s, setup is T - s - a and hold a - s, with
 the clock's uncertainty left to the level above. Without the derates and at
 an ideal slew the same sums give what write_timing_model wrote, and the
-writer stops if any differs by more than 0.5 ps. The bank's views of the
+bank's writer stops if any differs by more than 0.5 ps on a path that a
+clock of a port captures. The top's writer cannot tell the capturing clock
+from a property, so it compares each number at the period of ``clk`` and
+names those that differ: on the top of top_eco_06, the resets' four setup
+numbers, for the reason given under Hand-off views. The bank's views of the
 current flow are written this way; the top of runs top_eco_03 and top_eco_04
 was built on the scalar views, and its flow gave the paths into the banks
 their Vts from flat timing instead.
@@ -446,8 +460,9 @@ Status
 
 The bank and the top each end in SIGNOFF PASS on their final databases
 (runs bank_route_04 and top_eco_06, release 1.1; release 1.0 was the top of
-run top_eco_04). The hand-off of 1.1 carries the bank's views but none of
-the top itself (section Hand-off views). The design as a whole is not
+run top_eco_04). The hand-off of 1.1 carried the bank's views but none of
+the top itself; the top's views were written after it, from the same
+database (run top_views_01, section Hand-off views). The design as a whole is not
 signed off: the open items and their latest figures are listed in the
 README's section Status and in the release notes. The drop figures above,
 the chain lengths and the least phase gap come from the runs named beside

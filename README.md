@@ -20,9 +20,9 @@ variant; with `--release` the top and its shift variant end in SIGNOFF
 PASS too (30 checks each), and all 19 own checks pass. The design as a whole is **not signed off**: the
 bank's shift-mode power and drop cannot be judged by the command (a 'tool:'
 row, with an own check in its stead, so the bank's shift variant ends in
-SIGNOFF FAIL under `--release`), the figures come from this checkout's
-build, not from one `make signoff` on a clean checkout, and the hand-off has
-no timing views of the top itself (see Status and doc/release.rst). The RTL
+SIGNOFF FAIL under `--release`), and the figures come from this checkout's
+build, not from one `make signoff` on a clean checkout (see Status and
+doc/release.rst). The RTL
 on main has two changes after freeze (section RTL freeze).
 
 ![Routed top level (run top_eco_06, after its hold stage): four banks in one column, the lanes and crossbar in the west strip, the PUB macros against the east edge with PUB 3 on the north edge and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
@@ -131,10 +131,17 @@ Closed:
   there by a small margin.
 - The own checks: all 19 pass on top_eco_06 (18 of 19 on top_eco_05, where
   clock_skew failed).
-- Hand-off (`make handoff`, 52 files under build/handoff/) from the final
-  databases of release 1.1 and their sign-off runs, without the top's own
-  views, and the release notes of 1.1 and 1.0 (doc/release.rst); neither
-  release is signed off.
+- Hand-off (`make handoff`, 56 files under build/handoff/) from the final
+  databases of release 1.1 and their sign-off runs, and the release notes
+  of 1.1 and 1.0 (doc/release.rst); neither release is signed off. Release
+  1.1's hand-off had 52 files, without the top's own views.
+- The top's own views (`make top-abstract`, run top_views_01): LEF and
+  Liberty at SS, TT and FF of the top of top_eco_06, one corner a session,
+  in 4 min 20 s for the three. flow/scripts/top_views.tcl reads each port's
+  slack and arrival from the timer as properties, where the bank's writer
+  searches each input's paths (3 h 30 min on one corner of the top without
+  finishing); on the bank the two writers' views agree within 0.0007 ps in
+  every table.
 - `signoff run --release` ends in SIGNOFF PASS on the bank (release 1.0's
   run), and on the top of top_eco_06 and its shift variant (30 checks each,
   runs/release_1_1.rst).
@@ -142,9 +149,6 @@ Closed:
 Open, each listed with its figure in signoff/pending where the command or
 an own check judges it:
 
-- The top's own timing views (LEF and Liberty) have not been written for
-  the current top, so the hand-off carries the bank's views only and the
-  chip times the block flat (see Known weaknesses).
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
   shift_power stands in. Under `--release` the bank's shift variant ends in
   SIGNOFF FAIL on power and ir for this reason.
@@ -164,14 +168,16 @@ Known weaknesses:
   gives 350.4 ps. The top's flow and its own check time both levels flat for
   this. The views' writer on main now gives each input's constraints as
   tables over its slew from the derated timer (commit 273c0cc); the top built
-  on those views is run top_route_04. The top's own views come from the same
-  writer, whose search of each input's paths re-times that input's fanout: a
-  trial on the top of top_eco_04 (628 inputs) ran 3 h 30 min on the slow
-  corner, on cores that other runs shared, without finishing and was
-  stopped. A variant that reads each
-  input's slack and arrival from the timer in place of the searches failed
-  on the bank (an input with paths read no slack), and was not kept. `make
-  handoff` therefore leaves the top's views out, and its summary says so.
+  on those views is run top_route_04.
+- The top's own views are checked only against the timer that wrote them
+  (every output arrival and a sample of 216 input figures against the path
+  search, run top_views_01), and their writer only against the bank's
+  writer on the bank. No netlist that holds the top as one cell has been
+  timed on them against the detailed top. An input that drives nothing (37
+  AXI data, address and strobe bits) or that the constraints hold
+  (scan_clk) gets no figures: the timer gives such a pin a slack that has
+  no path behind it. The resets' setup arcs hold the clock's latency, while
+  the constraints give the resets a maximum delay that ignores it.
 - The top's hold margin at FF is 3.4 ps in sign-off on top_eco_06 (3.1 ps
   on top_eco_05, 1.8 ps on top_eco_04), on the path from the fill path's
   input register into its queue; the flow's view read the same figure, so
@@ -306,10 +312,12 @@ top of top_route_02 (run top_eco_01, before the hold guard), where its
 route finished at the fifth
 attempt. `make handoff`
 runs `scripts/handoff.py`, which collects under build/handoff/ the top's GDS
-with the final bank merged in, the netlists, the bank's LEF and Liberty per
-corner, SPEF per corner, SDC per mode (also as sign-off resolved it), the
-timing, power and drop reports of the sign-off runs and the chain map, and
-fails naming whatever is missing. Only SIGNOFF PASS from `signoff` is
+with the final bank merged in, the netlists, the LEF and Liberty per corner
+of both levels (the top's from `make top-abstract`: flow/scripts/
+top_views.tcl, one corner a session, and scripts/view_tables.py), SPEF per
+corner, SDC per mode (also as sign-off resolved it), the timing, power and
+drop reports of the sign-off runs and the chain map, and fails naming
+whatever is missing. Only SIGNOFF PASS from `signoff` is
 signed off; the own checks cover targets that it does not measure.
 
 The bank's shift-mode power is a 'tool:' row in signoff/pending: sign-off's
