@@ -2,7 +2,7 @@ top_views_01: timing views and abstract of the top of top_eco_06
 ================================================================
 
 ``make top-abstract`` on the final database of run top_eco_06 (after its
-hold stage), on the checkout of this record's commit, pinned to three CPUs
+hold stage), on the checkout of commit c49aceb, pinned to three CPUs
 with 12 threads: the three corners one after another, one corner a session,
 in 4 min 20 s (wall). The bank's views and the top's database are those of
 release 1.1; no stage before it ran again.
