@@ -128,11 +128,25 @@ BANK_VIEW_CONFIG = $(CURDIR)/$(BANK_FLOW)/config.mk
 BANK_VIEW_FOLDER = base
 endif
 BANK_VIEWS = build/$(BANK)/results/asap7/$(BANK)/$(BANK_VIEW_FOLDER)
+
+# Views of a level for the level above, one corner a session
+# (flow/scripts/views.tcl), corrected from the timer's own figures
+# (scripts/view_tables.py) and timed back as one cell against them
+# (scripts/view_check.py). Arguments: level, flow configuration, variables
+# for the session, the folder of the views, options of the two scripts.
+VIEW_SCRIPTS = flow/scripts/views.tcl scripts/view_tables.py scripts/view_check.py
+define views
+rm -f $(4)/$(1).lef $(foreach corner,slow fast typ,$(4)/$(1)_$(corner).lib); \
+for corner in slow fast typ; do $(call orfs,$(1)) DESIGN_CONFIG=$(2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
+VIEW_CORNER=\$$corner CORNERS=\$$corner $(3) RUN_LOG_NAME_STEM=views_\$$corner \
+&& $(PYTHON) scripts/view_tables.py $(4)/$(1)_\$$corner.model.lib $(4)/$(1)_\$$corner.ports.tsv $(4)/$(1)_\$$corner.lib $(5) \
+&& $(PYTHON) scripts/view_check.py --view $(4)/$(1)_\$$corner.lib --ports $(4)/$(1)_\$$corner.ports.tsv --work $(4)/view_check_\$$corner $(5) \
+|| exit 1; done
+endef
+
 bank-abstract: bank-$(BANK_VIEW_STAGE)
-	$(call stage,$(BANK),abstract,$(BANK_VIEW_STAGE),../$(BANK_VIEW_FOLDER)/vce_bank.lef) --inputs $(BANK_COMMON) $(BANK_SDC) flow/scripts/abstract.tcl \
-		-- bash -c "for corner in slow fast typ; do $(call orfs,$(BANK)) DESIGN_CONFIG=$(BANK_VIEW_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
-		VIEW_CORNER=\$$corner CORNERS=\$$corner ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) ABSTRACT_SUPPLY_PIECE=2.7 \
-		RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done"
+	$(call stage,$(BANK),abstract,$(BANK_VIEW_STAGE),../$(BANK_VIEW_FOLDER)/vce_bank_typ.lib) --inputs $(BANK_COMMON) $(BANK_SDC) $(VIEW_SCRIPTS) \
+		-- bash -c "$(call views,$(BANK),$(BANK_VIEW_CONFIG),ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) ABSTRACT_SUPPLY_PIECE=2.7,$(BANK_VIEWS),)"
 
 # Top level
 TOP = vce_top
@@ -223,21 +237,14 @@ top-hold: top-eco
 		FLAT_SWAPS=$(CURDIR)/$(TOP_FLAT_SWAPS) && \
 		$(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk do-6_report do-gds"
 
-# Views of the top for chip integration, one corner a session: Liberty from
-# write_timing_model, corrected by scripts/view_tables.py from the figures
-# that the session reads from the timer (flow/scripts/top_views.tcl), and the
-# LEF. The bank's writer (flow/scripts/abstract.tcl) searches each input's
-# paths, which re-times that input's fanout: on the top of run top_eco_04
-# (628 inputs) it ran 3 h 30 min on the slow corner without finishing.
+# Views of the top for chip integration, as the bank's. The resets' written
+# setup holds the clock's latency, where the constraints give them a maximum
+# delay that ignores it, so their numbers are exempt from the comparisons.
 TOP_VIEWS = $(TOP_FINAL)
 .PHONY: top-abstract handoff
 top-abstract: top-hold
-	$(call stage,$(TOP),views,hold,../eco_hold/vce_top_typ.lib) --inputs $(TOP_COMMON) $(TOP_SDC) flow/scripts/top_views.tcl scripts/view_tables.py \
-		-- bash -c "rm -f $(addprefix $(TOP_VIEWS)/vce_top,.lef _slow.lib _fast.lib _typ.lib); \
-		for corner in slow fast typ; do $(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl \
-		VIEW_CORNER=\$$corner CORNERS=\$$corner RUN_LOG_NAME_STEM=views_\$$corner \
-		&& $(PYTHON) scripts/view_tables.py $(TOP_VIEWS)/vce_top_\$$corner.model.lib $(TOP_VIEWS)/vce_top_\$$corner.ports.tsv \
-		$(TOP_VIEWS)/vce_top_\$$corner.lib || exit 1; done"
+	$(call stage,$(TOP),views,hold,../eco_hold/vce_top_typ.lib) --inputs $(TOP_COMMON) $(TOP_SDC) $(VIEW_SCRIPTS) \
+		-- bash -c "$(call views,$(TOP),$(CURDIR)/$(TOP_FLOW)/eco_hold.mk,ABSTRACT_SOURCE=6_final,$(TOP_VIEWS),--exempt rst_n --exempt axi_rst_n)"
 
 # Hand-off to chip integration from the final database of each level: the
 # top's GDS with the final bank merged in, netlists, LEF and Liberty, SPEF per

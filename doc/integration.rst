@@ -374,22 +374,26 @@ SHA256SUMS                             checksums of every file
 To time the block flat, read both netlists, link ``vce_top``, and read the
 top's SPEF and the bank's SPEF once for each bank instance under its path.
 
-The top's views come from ``make top-abstract``, one corner a session. Its
-writer (flow/scripts/top_views.tcl and scripts/view_tables.py) makes the
-same corrections as the bank's, described below, but reads each port's slack
-and arrival from the timer as properties of the port, where the bank's
-writer searches each input's worst path; that search re-times the input's
-fanout, and on the top (628 inputs) it ran 3 h 30 min on one corner without
-finishing. On the bank, the two writers' views agree within 0.0007 ps in
-every table (run top_views_01). Inputs that drive nothing inside the block
-(AXI address bits 1:0, write data bits 31:2 and write strobes 3:1, which
-the register file does not read) have no arcs, and neither has
-``scan_clk``, which the functional constraints hold low. The resets'
-setup arcs hold the clock's latency, as write_timing_model writes them;
-the block's own constraints give each reset a maximum delay of one period
-from its pin that ignores the latency, and no hold check. The views have
-been checked against the timer that wrote them, not by timing a netlist
-that holds the block as one cell against the detailed block.
+The views of both levels come from one writer, one corner a session
+(``make bank-abstract`` and ``make top-abstract``: flow/scripts/views.tcl,
+scripts/view_tables.py and scripts/view_check.py), which reads each port's
+slack and arrival from the timer as properties of the port. The writer of
+release 1.1's bank views searched each input's worst path instead, which
+re-times the input's fanout; on the top (628 inputs) that ran 3 h 30 min on
+one corner without finishing. The top's views in this hand-off were written
+by the commands of ``make top-abstract`` on release 1.1's database (run
+top_views_01); its bank views are release 1.1's, from the earlier writer
+(see below). Inputs that drive nothing inside the block (AXI address bits
+1:0, write data bits 31:2 and write strobes 3:1, which the register file
+does not read) have no arcs, and neither has ``scan_clk``, which the
+functional constraints hold low. The resets' setup arcs hold the clock's
+latency, as write_timing_model writes them; the block's own constraints
+give each reset a maximum delay of one period from its pin that ignores the
+latency, and no hold check, so a chip that times the resets on the arcs
+reads 400 to 660 ps more slack than the block's own timing. Each view is
+timed back as one cell against the detailed timer at the constraints' 5 ps
+input slew and 5 fF load: every input's setup and hold slack and every
+output's arrival within 0.01 ps, the resets apart.
 
 What the views model and leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,11 +416,26 @@ written. write_timing_model's
 tables leave out the wire inside the block between an output's driver and
 its pin (at SS the bank's ``rpl_ready`` read 753 ps in its table and 866 ps
 in the timer), and they follow the latest path only. Each output's delay
-tables are therefore moved so that, at the constraints' load of 5 fF, they
-give the timer's arrival: the latest in the slow and typical views, the
-earliest in the fast view, which serves hold. Away from 5 fF they keep the
-written slope, and the output transition tables are left as written. Setup
-read at FF from the fast view is optimistic, and is read in flat timing.
+tables are therefore moved so that they give the timer's arrival (the
+latest in the slow and typical views, the earliest in the fast view, which
+serves hold) at the load that a timer reading the view sees when the
+constraints' 5 fF hang on the pin: the 5 fF and the pin's own capacitance,
+which write_timing_model gives the output pin (the wire inside the block,
+up to 34.7 fF on the bank's ``wb_line[11]``) and a timer adds to the net.
+Away from that load they keep the written slope, and the output transition
+tables are left as written. Setup read at FF from the fast view is
+optimistic, and is read in flat timing.
+
+The bank views of releases 1.0 and 1.1, which the top's flow and its
+sign-off read, moved the tables at 5 fF alone, so a timer that reads them
+counts the pin's capacitance twice: in release 1.1's views the bank's
+outputs arrive up to 88 ps late at SS and up to 40 ps late at FF (``wb_line[11]``; 22 outputs over
+10 ps at FF), pessimistic for setup at the top and optimistic for hold.
+The top's flat timing, which reads both levels' netlists and extraction,
+does not rest on the views, and reads hold +3.4 ps at FF on the top of
+top_eco_06. Each view is now timed back as one cell in a wrapper
+(scripts/view_check.py): every input's setup and hold slack and every
+output's arrival must equal the detailed timer's within 0.01 ps.
 
 write_timing_model writes each input's setup and hold constraint as one
 number, timed without the constraints' derates (5% on cells and wires, 10% on

@@ -1,21 +1,21 @@
 top_views_01: timing views and abstract of the top of top_eco_06
 ================================================================
 
-``make top-abstract`` on the final database of run top_eco_06 (after its
-hold stage), on the checkout of commit c49aceb, pinned to three CPUs
-with 12 threads: the three corners one after another, one corner a session,
-in 4 min 20 s (wall). The bank's views and the top's database are those of
-release 1.1; no stage before it ran again.
+The views of the top's final database of run top_eco_06 (after its hold
+stage, release 1.1), LEF and Liberty at SS, TT and FF, one corner a
+session, pinned to three CPUs with 12 threads: 4 min 20 s (wall) for the
+three corners. The bank's views and the top's database are those of
+release 1.1; no stage before the views ran again.
 
 Why a writer of its own
 -----------------------
 
-The bank's writer (flow/scripts/abstract.tcl) reads each input's worst path
-with ``find_timing_paths -from``, which re-times that input's fanout. On the
-top of top_eco_04 (628 inputs) it ran 3 h 30 min on the slow corner without
+The bank's writer of release 1.1 read each input's worst path with
+``find_timing_paths -from``, which re-times that input's fanout. On the top
+of top_eco_04 (628 inputs) it ran 3 h 30 min on the slow corner without
 finishing, so the hand-off of release 1.1 had no views of the top.
 
-flow/scripts/top_views.tcl writes Liberty with write_timing_model and the LEF
+flow/scripts/views.tcl writes Liberty with write_timing_model and the LEF
 (slow corner only), and reads from the timer, into a table, what the
 corrections need: each output's arrival, and each data input's slack and
 arrival with the derates at 5, 20, 50, 100 and 200 ps of input slew and
@@ -23,8 +23,11 @@ without them at an ideal slew. It reads them as properties of the port
 (``slack_max_rise`` and the like, and ``arrival_max_rise`` on the port's pin)
 after ``sta::find_requireds``, since the timer has already timed every path
 through the port. scripts/view_tables.py then moves the output arcs and
-writes the input constraints as slew tables by the same rules as the bank's
-writer (the integration notes, section What the views model and leave out).
+writes the input constraints as slew tables (the integration notes, section
+What the views model and leave out), and scripts/view_check.py times the
+level as one cell of the corrected view and compares (below). The same
+three scripts now write the bank's views too (``make bank-abstract``), in
+place of the bank's own writer.
 
 Checks on the way
 -----------------
@@ -34,10 +37,10 @@ Checks on the way
   hold, at each of the five slews with the derates and at an ideal slew
   without them, 1,584 figures each: none differed by more than 0.0004 ps.
   The property read took 18 ms for all inputs, the searches 38 to 45 s.
-- The new writer against the bank's writer, on the same bank, typical and
-  fast corners (the slow one was not written, so that the bank's LEF in the
-  build stayed untouched): all 3,128 tables of each view agree within
-  0.0007 ps with vce_bank_typ.lib and vce_bank_fast.lib.
+- The first version of the new writer against the bank's writer, on a
+  scratch copy of the same bank, typical and fast corners: all 3,128
+  tables of each view agreed within 0.0007 ps with the bank views of
+  release 1.1.
 - On the top, the first trial stopped at its own guard::
 
       top views: axi_araddr[0] max rise reads slack and arrival -725.1222 725.1222 as properties and none none on its worst path
@@ -47,49 +50,100 @@ Checks on the way
   read a slack of 0 at some slews. The session now gives neither kind any
   figures, and searches them too: 37 inputs drive nothing (AXI address bits
   1:0, write data 31:2, write strobes 3:1, which the register file does not
-  read) and one is held (scan_clk).
+  read) and one is held (scan_clk). On the bank, pend_free[0] and test_mode
+  drive nothing.
 - Each session compares every output's property arrival with its worst path
-  (788 arrivals, rise and fall) and searches every 40th input and every
-  input without figures (216 input figures); all agreed.
+  (788 arrivals at the top, 774 at the bank) and searches every 40th input
+  and every input without figures (216 input figures at the top, 48 at the
+  bank); all agreed.
 - view_tables.py was run once on a table where one input's slack was set
   to ``none`` (``fill_data[255] has a setup_rising group but no max path
   (rise)``) and once with a line it cannot read (``line 2765 is not
   understood``): both stopped with exit status 1.
 
-The tool's lines
-----------------
+Timed back as one cell
+----------------------
 
-Slow corner (SS)::
+scripts/view_check.py builds a wrapper netlist that holds the level as one
+cell of its view, times it in OpenSTA with an ideal clock, each input
+arriving when the detailed timer had it arrive, 5 ps of input slew and
+5 fF on each output, and compares every input's setup and hold slack and
+every output's arrival with the detailed timer's, within 0.01 ps.
 
-    Output arcs: 392 outputs moved to the timer's arrival, by up to +120.0 ps (scan_out[25] fall); 2 without a clocked path left as written: axi_bresp[0] axi_rresp[0]
-    Input constraints: 1154 groups written from the derated timer at 5/20/50/100/200 ps of slew; at 5 ps moved by up to +66.0 ps (axi_araddr[2] setup_rising rise); 2304 of their 2308 numbers equal the timer's without derates at the period of clk, 4 do not (written/timer, ps): axi_rst_n setup_rising rise -599.61/39.21 axi_rst_n setup_rising fall -602.65/36.17 rst_n setup_rising rise -429.86/229.99 rst_n setup_rising fall -464.64/195.20
+On the first top views (commit c49aceb) it failed::
 
-Fast corner (FF)::
+    View check vce_top_slow.lib: 3088 figures (578 inputs, 392 outputs), largest difference +9.440 ps (mem_wb_data[53] rise); ...
+    784 figures differ by more than 0.01 ps or have a path on one side only:
+      output axi_arready rise: view 842.679, detailed 840.897 ps
 
-    Output arcs: 392 outputs moved to the timer's arrival, by up to -119.5 ps (scan_out[10] fall); 2 without a clocked path left as written: axi_bresp[0] axi_rresp[0]
-    Input constraints: 1154 groups written from the derated timer at 5/20/50/100/200 ps of slew; at 5 ps moved by up to +37.9 ps (axi_araddr[2] setup_rising fall); 2304 of their 2308 numbers equal the timer's without derates at the period of clk, 4 do not (written/timer, ps): axi_rst_n setup_rising rise -378.33/21.83 axi_rst_n setup_rising fall -381.16/18.99 rst_n setup_rising rise -294.41/114.93 rst_n setup_rising fall -300.08/109.26
+Every output arrived late: the output arcs had been moved to the timer's
+arrival at the constraints' 5 fF, but write_timing_model gives each output
+pin its own capacitance (the wire inside the block, 3.6 fF on
+``mem_wb_data[53]``), which a timer adds to the load, so the view was read
+at 8.6 fF. view_tables.py now moves each table at the 5 fF plus the pin's
+capacitance. The inputs agreed within 0.001 ps before and after.
 
-Typical corner (TT)::
+The bank views of release 1.1 (written by the bank's writer, and read by
+the top's flow and its sign-off) have the same flaw. The check on them,
+against tables written from bank_route_04 in a scratch session::
 
-    Output arcs: 392 outputs moved to the timer's arrival, by up to +78.3 ps (scan_out[25] fall); 2 without a clocked path left as written: axi_bresp[0] axi_rresp[0]
-    Input constraints: 1154 groups written from the derated timer at 5/20/50/100/200 ps of slew; at 5 ps moved by up to +47.8 ps (axi_araddr[2] setup_rising fall); 2304 of their 2308 numbers equal the timer's without derates at the period of clk, 4 do not (written/timer, ps): axi_rst_n setup_rising rise -460.92/27.07 axi_rst_n setup_rising fall -464.63/23.36 rst_n setup_rising rise -346.40/155.37 rst_n setup_rising fall -359.10/142.67
+    View check vce_bank_slow.lib: 2350 figures (394 inputs, 387 outputs), largest difference +88.488 ps (wb_line[11] rise); not judged: none
+    View check vce_bank_typ.lib: 2350 figures (394 inputs, 387 outputs), largest difference +57.447 ps (wb_line[11] rise); not judged: none
+    View check vce_bank_fast.lib: 2350 figures (394 inputs, 387 outputs), largest difference +40.180 ps (wb_line[11] rise); not judged: none
 
-The four numbers that do not compare are the two resets' setup, which the
-constraints give as a maximum delay of one period from the port that
-ignores the clock's latency: write_timing_model's setup holds the latency
-(about 600 ps at SS), the timer's slack does not. Their tables are moved by
-the same differences as the rest, in which the maximum delay cancels. The
-resets have no hold arc (a false path in the constraints).
+with all 774 output figures of each view over 0.01 ps (33 outputs over
+10 ps at SS, 22 at FF; ``wb_line[11]`` has 34.7 fF of pin capacitance). At
+the top, these views are pessimistic for setup and optimistic for hold on
+paths from a bank's outputs. The top's flat timing (the own check
+flat_timing, both netlists with their extraction) does not read them and
+reads hold +3.4 ps at FF on top_eco_06. The same check passes on the views
+that the new writer makes of the same bank, in a scratch copy::
+
+    View check vce_bank_slow.lib: 2350 figures (394 inputs, 387 outputs), largest difference -0.001 ps (upd_id[13] max_fall); not judged: none
+    View check vce_bank_fast.lib: 2350 figures (394 inputs, 387 outputs), largest difference +0.001 ps (rpl_mshr[0] max_fall); not judged: none
+    View check vce_bank_typ.lib: 2350 figures (394 inputs, 387 outputs), largest difference -0.001 ps (upd_id[11] max_rise); not judged: none
+
+Their LEF is byte-identical to release 1.1's, and their tables differ from
+release 1.1's in the output arcs only (by up to 88.5 ps).
+
+The tool's lines on the top
+---------------------------
+
+Each corner's session, then view_tables.py and view_check.py, for the slow,
+fast and typical corners:
+
+The final views were written by the commands of ``make top-abstract`` run
+by hand on the build of release 1.1, since make would first write the
+bank's views again with the new writer and rebuild the top on them::
+
+    Output arcs: 392 outputs moved to the timer's arrival, by up to +114.9 ps (scan_out[25] fall); 2 without a clocked path left as written: axi_bresp[0] axi_rresp[0]
+    Input constraints: 1154 groups written from the derated timer at 5/20/50/100/200 ps of slew; at 5 ps moved by up to +66.0 ps (axi_araddr[2] setup_rising rise); 2304 of their 2308 numbers equal the timer's without derates at the period of clk; exempt and differing (written/timer, ps): axi_rst_n setup_rising rise -599.61/39.21 axi_rst_n setup_rising fall -602.65/36.17 rst_n setup_rising rise -429.86/229.99 rst_n setup_rising fall -464.64/195.20
+    View check vce_top_slow.lib: 3088 figures (578 inputs, 392 outputs), largest difference -0.001 ps (up_data[72] max_rise); not judged: axi_rst_n max_rise +638.8 axi_rst_n max_fall +638.8 rst_n max_rise +659.8 rst_n max_fall +659.8
+
+    Output arcs: 392 outputs moved to the timer's arrival, by up to -119.8 ps (scan_out[10] fall); 2 without a clocked path left as written: axi_bresp[0] axi_rresp[0]
+    Input constraints: ... exempt and differing (written/timer, ps): axi_rst_n setup_rising rise -378.33/21.83 axi_rst_n setup_rising fall -381.16/18.99 rst_n setup_rising rise -294.41/114.93 rst_n setup_rising fall -300.08/109.26
+    View check vce_top_fast.lib: 3088 figures (578 inputs, 392 outputs), largest difference -0.001 ps (axi_awaddr[3] max_fall); not judged: axi_rst_n max_rise +400.2 axi_rst_n max_fall +400.2 rst_n max_rise +409.3 rst_n max_fall +409.3
+
+    Output arcs: 392 outputs moved to the timer's arrival, by up to +74.7 ps (scan_out[25] fall); 2 without a clocked path left as written: axi_bresp[0] axi_rresp[0]
+    Input constraints: ... exempt and differing (written/timer, ps): axi_rst_n setup_rising rise -460.92/27.07 axi_rst_n setup_rising fall -464.63/23.36 rst_n setup_rising rise -346.40/155.37 rst_n setup_rising fall -359.10/142.67
+    View check vce_top_typ.lib: 3088 figures (578 inputs, 392 outputs), largest difference +0.000 ps (up_data[43] max_fall); not judged: axi_rst_n max_rise +488.0 axi_rst_n max_fall +488.0 rst_n max_rise +501.8 rst_n max_fall +501.8
+
+The resets' numbers are exempt (``--exempt rst_n --exempt axi_rst_n``): the
+constraints give each reset a maximum delay of one period from its port
+that ignores the clock's latency, while write_timing_model's setup holds
+the latency (about 600 ps at SS), so the view's reset slack is 400 to
+660 ps larger than the block's own. The resets have no hold arc (a false
+path in the constraints).
 
 Result
 ------
 
 build/vce_top/results/asap7/vce_top/eco_hold: vce_top.lef (223.398 x 335.07
 um, 1,013 pins) and vce_top_{slow,typ,fast}.lib, which OpenROAD reads back
-(one cell, 1,031 pins counted with the buses). ``make handoff`` now waits
-for them and hands them off: 56 files (52 before).
+(one cell, 1,031 pins counted with the buses). The hand-off was collected
+again with them (scripts/handoff.py with --top-views, as ``make handoff``
+calls it): 56 files, where release 1.1's had 52.
 
-Not done: no timer has timed a netlist that holds the top as one cell from
-these views against the detailed top, so the views are checked only against
-the timer that wrote them, on the top at the constraints' loads, and the
-writer only against the bank's writer on the bank.
+Not done: the views are checked against the timer that wrote them, at the
+constraints' input slew of 5 ps and load of 5 fF; at other slews and loads
+they follow write_timing_model's slopes, which the check does not read.

@@ -6,9 +6,12 @@ The table of ports comes from the view's session (flow/scripts/top_views.tcl).
 Outputs: write_timing_model gives each output one clock-to-output arc, from
 the latest path, and its tables leave out the wire inside the block between
 the output's driver and its pin. Each output's cell_rise and cell_fall tables
-on its clocked arc are moved so that, at the constraints' load, they give the
-timer's arrival (the latest in the slow and typical views, the earliest in
-the fast view, as the session read it). Other arcs stay as written.
+on its clocked arc are moved so that they give the timer's arrival (the
+latest in the slow and typical views, the earliest in the fast view, as the
+session read it) at the load that a timer reading the view then sees: the
+constraints' load outside, and the pin's own capacitance, which
+write_timing_model gives the output pin and a timer adds to its net. Other
+arcs stay as written.
 
 Inputs: write_timing_model writes each setup and hold constraint as one
 number, without the constraints' derates and at an ideal input slew. Each is
@@ -16,10 +19,12 @@ written again as a table over the input's slew: the written number, moved by
 what the derates and the slew change on the input's worst path. With the
 input arriving at a and the path's slack s, setup moves by the change of
 -(s + a) and hold by the change of a - s, from the timer without derates at
-an ideal slew to the derated timer at each slew. Where clk captures the worst
-path, the written setup is T - s - a and hold a - s without derates (T the
-period of clk), and each written number is compared with them; the rest are
-counted apart and named.
+an ideal slew to the derated timer at each slew. Without derates, the
+written setup is T - s - a and hold a - s (T the period of clk) where clk
+captures the worst path under its own period; each written number is
+compared with them, and the script stops if one differs by more than 0.5 ps
+on a port not named with --exempt (such as an input that the constraints
+give a maximum delay that ignores the clock's latency).
 """
 import argparse
 import pathlib
@@ -139,11 +144,17 @@ def move_outputs(text, outputs):
             fail(f"{name} has {len(clocked)} clock-to-output arcs")
         group_start, group_finish, _ = clocked[0]
         group = block[group_start:group_finish]
+        # A timer that reads the view adds the pin's own capacitance to the
+        # load that it sees outside.
+        own = re.search(r"^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;", block[:group_start], re.MULTILINE)
+        if not own:
+            fail(f"no capacitance on the pin {name}")
+        load = entry["load"] + float(own.group(1))
         for edge in ("rise", "fall"):
             table_start, table_end = table_in(group, rf"cell_{edge}\s*\([^)]*\)\s*\{{",
                                               f"no cell_{edge} table on the clocked arc of {name}")
             table = group[table_start:table_end]
-            delta = entry[edge] - table_at(table, entry["load"])
+            delta = entry[edge] - table_at(table, load)
             group = group[:table_start] + with_values(table, [value + delta for value in values_of(table)]) + group[table_end:]
             if abs(delta) > abs(largest):
                 largest, largest_at = delta, f"{name} {edge}"
@@ -156,7 +167,7 @@ def constraint_term(min_max, slack, arrival):
     return -(slack + arrival) if min_max == "max" else arrival - slack
 
 
-def rewrite_inputs(text, inputs, period):
+def rewrite_inputs(text, inputs, period, exempt):
     derated_slews = sorted({slew for entries in inputs.values() for (label, slew) in entries if label == "derated"})
     if not derated_slews:
         fail("the table of ports has no derated input figures")
@@ -192,8 +203,11 @@ def rewrite_inputs(text, inputs, period):
                 expected = period + term if min_max == "max" else term
                 if abs(expected - old) <= 0.5:
                     compared += 1
-                else:
+                elif name in exempt:
                     apart.append(f"{name} {kind} {edge} {old:.2f}/{expected:.2f}")
+                else:
+                    fail(f"{name} {kind} {edge} reads {old:.2f} ps in the view and {expected:.2f} ps "
+                         "in the timer without derates")
                 values = []
                 for slew in derated_slews:
                     derated = entries["derated", slew][min_max, edge]
@@ -216,20 +230,22 @@ def main():
     parser.add_argument("model", help="Liberty from write_timing_model")
     parser.add_argument("ports", help="table of ports from the view's session")
     parser.add_argument("out", help="corrected Liberty")
+    parser.add_argument("--exempt", action="append", default=[],
+                        help="an input whose written numbers may differ from the timer's")
     options = parser.parse_args()
     text = pathlib.Path(options.model).read_text()
     outputs, inputs, period = read_ports(options.ports)
     if not outputs or not inputs:
         fail(f"{options.ports} has {len(outputs)} outputs and {len(inputs)} inputs")
     text, moved, largest, largest_at, left = move_outputs(text, outputs)
-    text, rewritten, compared, apart, in_largest, in_largest_at, slews = rewrite_inputs(text, inputs, period)
+    text, rewritten, compared, apart, in_largest, in_largest_at, slews = rewrite_inputs(text, inputs, period, set(options.exempt))
     pathlib.Path(options.out).write_text(text)
     print(f"Output arcs: {moved} outputs moved to the timer's arrival, by up to {largest:+.1f} ps ({largest_at}); "
           f"{len(left)} without a clocked path left as written{': ' + ' '.join(left) if left else ''}")
     print(f"Input constraints: {rewritten} groups written from the derated timer at "
           f"{'/'.join(f'{slew:g}' for slew in slews)} ps of slew; at {slews[0]:g} ps moved by up to {in_largest:+.1f} ps "
           f"({in_largest_at}); {compared} of their {2 * rewritten} numbers equal the timer's without derates "
-          f"at the period of clk, {len(apart)} do not (written/timer, ps): {' '.join(apart) if apart else 'none'}")
+          f"at the period of clk; exempt and differing (written/timer, ps): {' '.join(apart) if apart else 'none'}")
 
 
 if __name__ == "__main__":

@@ -1,25 +1,34 @@
-# Views of the routed top for chip integration, one corner a session
+# Views of a placed or routed level for the level above, one corner a session
 #
 # With several corners loaded, every view would get the slow corner's
-# clock-to-output and hide hold misses in the chip. The session writes
-# Liberty with write_timing_model and the LEF (slow corner only), and reads
-# from the timer, into a table of its own, what scripts/view_tables.py needs
-# to correct the Liberty: each output's arrival at the constraints' load, and
-# each data input's slack and arrival, with the derates at five input slews
-# and without them at an ideal slew. The timer gives these as properties of
-# the port, since it has timed every path through it; a search of each
-# input's paths (find_timing_paths -from, as the bank's writer does) re-times
-# the input's fanout, and 628 inputs of the top did not finish a corner in
-# 3.5 h that way. The session compares the two on a sample of inputs and on
-# every output, and stops if they differ.
+# clock-to-output and hide hold misses at the level above. The session
+# writes Liberty with write_timing_model and the LEF (slow corner only), and
+# reads from the timer, into a table of its own, what scripts/view_tables.py
+# needs to correct the Liberty: each output's arrival at the constraints'
+# load, and each data input's slack and arrival, with the derates at five
+# input slews and without them at an ideal slew. The timer gives these as
+# properties of the port, since it has timed every path through it. A search
+# of each input's paths (find_timing_paths -from) re-times the input's
+# fanout: the 628 inputs of the top did not finish a corner in 3.5 h that
+# way. The session compares the two on a sample of inputs and on every
+# output, and stops if they differ. scripts/view_check.py then times the
+# level as one cell of the corrected view against the table.
 set view_corner $::env(VIEW_CORNER)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-set ::clock_tree_built 1
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+if {$::env(ABSTRACT_SOURCE) ni {3_place 3_5_place_dp}} {
+  set ::clock_tree_built 1
+}
 set ::env(VCE_ABSTRACT) 1
 read_sdc $::env(VCE_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# A routed level brings its extracted wires, a placed one estimates them.
+if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 
 # write_timing_model counts the clock's source latency into the arcs
 set_clock_latency -source 0 [all_clocks]
@@ -73,7 +82,7 @@ foreach port [get_ports -filter "direction == output"] {
     # An output that the timer reaches only from an unclocked start (a tie)
     # has an arrival but no constrained path.
     if {$searched ne "none" && [differs $arrival $searched]} {
-      error "top views: $name $edge arrives at $arrival ps as a property and at $searched ps on its worst path"
+      error "views: $name $edge arrives at $arrival ps as a property and at $searched ps on its worst path"
     }
     if {$searched eq "none"} {
       set arrival none
@@ -94,10 +103,10 @@ set_false_path -to [all_outputs]
 set clk_period [get_property [get_clocks clk] period]
 puts $table [join [list period clk [format %.4f $clk_period]] \t]
 
-# An input that drives nothing (the AXI address bits below the word) has no
-# path, but the timer gives its pin a slack of minus its arrival, and one
-# that the constraints hold at a constant (scan_clk) reads a slack of 0 at
-# times. Neither gets figures. A pin that drives nothing has no edge out of
+# An input that drives nothing (the top's AXI address bits below the word)
+# has no path, but the timer gives its pin a slack of minus its arrival, and
+# one that the constraints hold at a constant (the top's scan_clk) reads a
+# slack of 0 at times. Neither gets figures. A pin that drives nothing has no edge out of
 # its vertex in the timing graph.
 proc drives_nothing {port} {
   set edges [[lindex [[sta::get_port_pin $port] vertices] 0] out_edge_iterator]
@@ -169,7 +178,7 @@ foreach slew $input_slews {
           set searched [search_input $port $min_max $edge]
           if {[differs [lindex $property 0] [lindex $searched 0]]
               || ([lindex $searched 0] ne "none" && [differs [lindex $property 1] [lindex $searched 1]])} {
-            error "top views: [get_full_name $port] $min_max $edge reads slack and arrival $property as properties and $searched on its worst path"
+            error "views: [get_full_name $port] $min_max $edge reads slack and arrival $property as properties and $searched on its worst path"
           }
           incr sampled
         }
@@ -181,7 +190,52 @@ unset_timing_derate
 set_input_transition 0 $data_inputs
 write_inputs $table plain 0
 close $table
-puts "Top views: $checked output arrivals and $sampled input slacks of [llength $data_inputs] inputs agree with the path search; [llength $unloaded] inputs drive nothing ([join $unloaded]), [llength $held] are held constant ([join $held]); table $stem.ports.tsv"
+puts "Views: $checked output arrivals and $sampled input slacks of [llength $data_inputs] inputs agree with the path search; [llength $unloaded] inputs drive nothing ([join $unloaded]), [llength $held] are held constant ([join $held]); table $stem.ports.tsv"
+
+# Supply pins in pieces
+# Sign-off draws a hardened block's current at the middle of each of its pin
+# shapes. Written as one shape a strap, a bank's 92 mA landed on one line
+# across its middle, which the top's grid cannot spread (2.5% of drop at the
+# top with any grid). With ABSTRACT_SUPPLY_PIECE, the abstract therefore
+# gives each supply strap as pieces cut halfway between the level above's M7
+# pairs, which stand every ABSTRACT_SUPPLY_PIECE um from the block's middle,
+# so that each piece takes one pair and its via array. The database and the
+# GDS keep whole straps.
+if {[info exists ::env(ABSTRACT_SUPPLY_PIECE)] && $view_corner eq "slow"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set pitch [expr {round($::env(ABSTRACT_SUPPLY_PIECE) * $dbu)}]
+  set cut [expr {([$die xMin] + [$die xMax]) / 2 + $pitch / 2}]
+  set pieces 0
+  foreach name {VDD VSS} {
+    foreach bterm [[$block findNet $name] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] {
+          list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        foreach box $boxes {
+          lassign $box layer x0 y0 x1 y1
+          set left $x0
+          set right [expr {$cut - $pitch * (($cut - $x0) / $pitch)}]
+          while {$left < $x1} {
+            if {$right <= $left} {
+              set right [expr {$right + $pitch}]
+            }
+            set piece [odb::dbBPin_create $bterm]
+            odb::dbBox_create $piece $layer $left $y0 [expr {min($right, $x1)}] $y1
+            $piece setPlacementStatus $status
+            set left [expr {min($right, $x1)}]
+            incr pieces
+          }
+        }
+      }
+    }
+  }
+  puts "Abstract: supply pins written as $pieces pieces"
+}
 
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

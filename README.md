@@ -91,10 +91,15 @@ Closed:
   database, and SIGNOFF PASS.
 - Own checks that stand for targets the command does not measure, each seen
   to fail on a bad input.
-- The bank's timing views: each output's clock-to-output arc gives the
-  timer's latest arrival in the slow and typical views and its earliest in
-  the fast view (flow/scripts/abstract.tcl), so the top's flow repairs hold
-  and setup at the bank pins itself.
+- The views' writer on main (flow/scripts/views.tcl, scripts/view_tables.py
+  and scripts/view_check.py, run top_views_01) writes both levels' views:
+  each output's clock-to-output arc gives the timer's latest arrival in the
+  slow and typical views and its earliest in the fast view, each input's
+  constraints are tables over its slew from the derated timer, and each
+  view is timed back as one cell against the detailed timer (every port
+  within 0.01 ps, or the stage fails). The bank views of release 1.1 come
+  from the writer before it, whose output arcs count the pin's capacitance
+  twice (see Known weaknesses).
 - The top of the T6 RTL (runs top_eco_03 and top_eco_04): rebuilt from its
   clock tree on the corrected bank views, routed with no violations, its
   timing ECO (repairs, then a full route on the repair session's guides, Vt
@@ -135,13 +140,14 @@ Closed:
   databases of release 1.1 and their sign-off runs, and the release notes
   of 1.1 and 1.0 (doc/release.rst); neither release is signed off. Release
   1.1's hand-off had 52 files, without the top's own views.
-- The top's own views (`make top-abstract`, run top_views_01): LEF and
-  Liberty at SS, TT and FF of the top of top_eco_06, one corner a session,
-  in 4 min 20 s for the three. flow/scripts/top_views.tcl reads each port's
-  slack and arrival from the timer as properties, where the bank's writer
-  searches each input's paths (3 h 30 min on one corner of the top without
-  finishing); on the bank the two writers' views agree within 0.0007 ps in
-  every table.
+- The top's own views (run top_views_01): LEF and Liberty at SS, TT and FF
+  of the top of top_eco_06, one corner a session, in 4 min 20 s for the
+  three, written by the commands of `make top-abstract` run on this
+  checkout's build. The writer reads each port's slack and arrival from the
+  timer as properties, where the bank's writer of release 1.1 searched each
+  input's paths (3 h 30 min on one corner of the top without finishing);
+  each view equals the detailed timer within 0.001 ps when timed back as
+  one cell, apart from the resets (below).
 - `signoff run --release` ends in SIGNOFF PASS on the bank (release 1.0's
   run), and on the top of top_eco_06 and its shift variant (30 checks each,
   runs/release_1_1.rst).
@@ -169,15 +175,25 @@ Known weaknesses:
   this. The views' writer on main now gives each input's constraints as
   tables over its slew from the derated timer (commit 273c0cc); the top built
   on those views is run top_route_04.
-- The top's own views are checked only against the timer that wrote them
-  (every output arrival and a sample of 216 input figures against the path
-  search, run top_views_01), and their writer only against the bank's
-  writer on the bank. No netlist that holds the top as one cell has been
-  timed on them against the detailed top. An input that drives nothing (37
-  AXI data, address and strobe bits) or that the constraints hold
-  (scan_clk) gets no figures: the timer gives such a pin a slack that has
-  no path behind it. The resets' setup arcs hold the clock's latency, while
-  the constraints give the resets a maximum delay that ignores it.
+- The bank views of release 1.1, which the top's flow and its sign-off
+  read, moved each output arc to the timer's arrival at 5 fF, but a timer
+  that reads them adds the pin's own capacitance (the wire inside the
+  bank) to that load: the bank's outputs arrive up to 88.5 ps late at SS
+  and 40.2 ps late at FF (`wb_line[11]`, 34.7 fF; 22 outputs over 10 ps at
+  FF), found by timing the views back as one cell (run top_views_01). At
+  the top that is pessimistic for setup and optimistic for hold on paths
+  from the banks. The top's flat timing reads both levels' netlists and
+  extraction, not the views, and gives hold +3.4 ps at FF on top_eco_06.
+  The writer on main moves the arcs at the load plus the pin's capacitance;
+  the top has not yet been rebuilt on views of that writer.
+- The top's own views are checked at the constraints' input slew (5 ps) and
+  load (5 fF); elsewhere they follow write_timing_model's slopes, which the
+  check does not read. An input that drives nothing (37 AXI data, address
+  and strobe bits) or that the constraints hold (scan_clk) gets no
+  figures: the timer gives such a pin a slack with no path behind it. The
+  resets' setup arcs hold the clock's latency, while the constraints give
+  the resets a maximum delay that ignores it, so their slack in the view is
+  400 to 660 ps larger than in the block's own timing.
 - The top's hold margin at FF is 3.4 ps in sign-off on top_eco_06 (3.1 ps
   on top_eco_05, 1.8 ps on top_eco_04), on the path from the fill path's
   input register into its queue; the flow's view read the same figure, so
@@ -313,8 +329,9 @@ route finished at the fifth
 attempt. `make handoff`
 runs `scripts/handoff.py`, which collects under build/handoff/ the top's GDS
 with the final bank merged in, the netlists, the LEF and Liberty per corner
-of both levels (the top's from `make top-abstract`: flow/scripts/
-top_views.tcl, one corner a session, and scripts/view_tables.py), SPEF per
+of both levels (`make bank-abstract` and `make top-abstract`: flow/scripts/
+views.tcl, one corner a session, scripts/view_tables.py and scripts/
+view_check.py), SPEF per
 corner, SDC per mode (also as sign-off resolved it), the timing, power and
 drop reports of the sign-off runs and the chain map, and fails naming
 whatever is missing. Only SIGNOFF PASS from `signoff` is
