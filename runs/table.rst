@@ -41,7 +41,7 @@ top_eco_05 (sign-off)       top    sign-off    +11.5         0            +3.1  
 top_eco_06                  top    ECO route   +7.8 (flow)   0            +3.4 (flow) 0         0      .          1a81a08
 top_eco_06 (sign-off)       top    sign-off    +8.6          0            +3.4        0         0      .          1a81a08
 release_1_1                 top    release     +8.6          0            +3.4        0         0      .          1a81a08
-top_views_01                top    views       .             .            .           .         .      .          c49aceb
+top_views_01                top    views       .             .            .           .         .      .          df30a6a
 ==========================  =====  ==========  ============  ===========  ==========  ========  =====  =========  ========
 
 The record of each run is in the file of its name.

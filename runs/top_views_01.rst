@@ -4,7 +4,8 @@ top_views_01: timing views and abstract of the top of top_eco_06
 The views of the top's final database of run top_eco_06 (after its hold
 stage, release 1.1), LEF and Liberty at SS, TT and FF, one corner a
 session, pinned to three CPUs with 12 threads: 4 min 20 s (wall) for the
-three corners. The bank's views and the top's database are those of
+three corners, with the scripts of commit df30a6a (the first views, whose
+output arcs the check below rejected, with those of c49aceb). The bank's views and the top's database are those of
 release 1.1; no stage before the views ran again.
 
 Why a writer of its own
