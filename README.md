@@ -286,7 +286,9 @@ empty build folder, an empty HOME and an empty environment apart from PATH,
 on 3 of this machine's cores, it took 33 minutes and ended `ci: 4 passed,
 0 failed` (commit 2bd4798); on commits 273c0cc, 0e64582 and 9365b91, on 3
 cores beside a detailed route of the top, it took 51, 45 and 56 minutes and
-ended the same.
+ended the same; on commit df30a6a, whose early check of the top reads bank
+views from the new writer (each timed back as one cell), 28 minutes beside
+the bank's ECO, with the same line.
 
 ## Sign-off
 
