@@ -107,6 +107,42 @@ that the new writer makes of the same bank, in a scratch copy::
 Their LEF is byte-identical to release 1.1's, and their tables differ from
 release 1.1's in the output arcs only (by up to 88.5 ps).
 
+The bank views in the top, against flat timing
+----------------------------------------------
+
+The check above holds each view to the detailed timer at the constraints'
+load only. In the top the banks' outputs drive the top's own wires, so the
+release 1.1 top (top_eco_06, its netlist and extraction) was also timed in
+OpenSTA with the banks as each kind of view and flat (both netlists, the
+bank's extraction under each instance), with the functional constraints,
+and each of the top's 14,018 register endpoints compared (a scratch probe,
+slack on the view minus slack flat):
+
+==========================================  =================================  =================================
+Bank views                                  setup at SS                        hold at FF
+==========================================  =================================  =================================
+release 1.1 (moved at 5 fF)                 -102.4 to +1.2 ps; 1 over +1 ps    -20.8 to +19.3 ps; 4 over +1 ps
+main (moved at 5 fF plus the pin's          -48.4 to +20.3 ps; 871 over +1 ps  -45.4 to +0.8 ps; none over +1 ps
+capacitance)
+trial: tables from the timer at each        -58.5 to +53.7 ps; 994 over +1 ps  -50.4 to +40.6 ps; 15 over +1 ps
+table load, lumped
+==========================================  =================================  =================================
+
+A positive difference is a view more optimistic than flat timing. The worst
+setup and hold of the top are the same in all four sessions (+7.7 ps and
++3.4 ps; flat setup +11.3 ps), since neither path crosses a bank pin. The
+views of main are optimistic for setup by up to 20.3 ps (the bank's
+``fill_ready`` into ``u_fill_path.write_pointer[0]``: 38 fF of load outside,
+where flat timing adds the wire inside the bank in series) and never by more
+than 0.8 ps for hold; release 1.1's were optimistic for hold by up to
+19.3 ps (``u_pub0.append_word[1]``). The trial wrote each clocked output's
+tables from the timer's arrivals and slews at the pin under a lumped load at
+each table point; in the top's wires it was further from flat timing on both
+sides, and was not kept. A Liberty view cannot hold the wire inside the bank
+in series with the top's wires, so across the bank pins the top's flow
+relies on flat timing: ``make top-hold`` repairs flat setup paths under
+10 ps, and the own check flat_timing judges both levels flat.
+
 The tool's lines on the top
 ---------------------------
 

@@ -184,8 +184,15 @@ Known weaknesses:
   the top that is pessimistic for setup and optimistic for hold on paths
   from the banks. The top's flat timing reads both levels' netlists and
   extraction, not the views, and gives hold +3.4 ps at FF on top_eco_06.
-  The writer on main moves the arcs at the load plus the pin's capacitance;
-  the top has not yet been rebuilt on views of that writer.
+  The writer on main moves the arcs at the load plus the pin's capacitance.
+  In the top's wires no view matches flat timing (a Liberty view cannot
+  hold the wire inside the bank in series with the top's): on the release
+  1.1 top, main's views read setup up to 20.3 ps more optimistic than flat
+  timing at SS (871 endpoints over 1 ps) and hold never more than 0.8 ps
+  more optimistic at FF, where release 1.1's read hold up to 19.3 ps more
+  optimistic (run top_views_01). Across the bank pins the top's flow
+  therefore rests on flat timing (`make top-hold` and the own check
+  flat_timing).
 - The top's own views are checked at the constraints' input slew (5 ps) and
   load (5 fF); elsewhere they follow write_timing_model's slopes, which the
   check does not read. An input that drives nothing (37 AXI data, address
