@@ -437,6 +437,13 @@ top_eco_06. Each view is now timed back as one cell in a wrapper
 (scripts/view_check.py): every input's setup and hold slack and every
 output's arrival must equal the detailed timer's within 0.01 ps.
 
+That holds at the constraints' 5 fF. Into a chip's wires a view cannot
+hold the wire inside the block in series with them: in the top's own wires,
+bank views of the current writer read setup up to 20.3 ps more optimistic
+than flat timing at SS and hold up to 45.4 ps more pessimistic at FF (run
+top_views_01). Paths that cross the block's pins should be timed flat, or
+keep that margin.
+
 write_timing_model writes each input's setup and hold constraint as one
 number, timed without the constraints' derates (5% on cells and wires, 10% on
 the SRAMs) and at an ideal input slew. On the bank's ``miss_ready``, whose
