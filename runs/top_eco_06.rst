@@ -184,7 +184,13 @@ among them::
 
 Flat timing reads setup 2.7 ps better than sign-off's own view of the top
 (+11.3 against +8.6 ps) on the same path, ``up_data[123]`` into lane 3's
-``waits_for[2]``; on top_eco_05 it read 1.5 ps worse. Why the two differ
-was not traced. The least gap
+``waits_for[2]``; on top_eco_05 it read 1.5 ps worse. Traced afterwards
+(run top_views_01, a scratch probe): the west inputs' budget stands against
+the mean arrival of clk at the registers (the constraints' at_mean_arrival),
+which picks its reference register among the registers that the session
+sees. With the banks as views it took ``u_pub0.rpl_value[16]`` (752.5 ps at
+SS), flat it took a bank register (748.9 ps), so the input arrives 3.6 ps
+earlier in flat timing and the slack reads 3.6 ps more (+7.7 against
++11.3 ps in the same timer). The least gap
 between shift phases fell from 1,773 ps (top_eco_04) to 1,736 ps, against
 1,500 ps.

@@ -143,6 +143,13 @@ in series with the top's wires, so across the bank pins the top's flow
 relies on flat timing: ``make top-hold`` repairs flat setup paths under
 10 ps, and the own check flat_timing judges both levels flat.
 
+The same sessions also show why flat timing reads the top's worst setup
+path (``up_data[123]`` into lane 3's ``waits_for[2]``) 3.6 ps better than
+the views do: the constraints' at_mean_arrival picks the west inputs'
+reference register among the registers that the session sees,
+``u_pub0.rpl_value[16]`` (752.5 ps at SS) with the banks as views and
+``u_bank1/u_tags.valid[100]`` (748.9 ps) flat.
+
 The tool's lines on the top
 ---------------------------
 

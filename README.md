@@ -121,7 +121,9 @@ Closed:
   met in shift (run top_eco_06; top_eco_05 read +10.0 and +3.1 ps). With
   the derated bank views, flat timing asked for no Vt swap on top_eco_06
   (it read +11.3 ps where the top's own view read +7.8 ps, and sign-off
-  +8.6 ps). On top_eco_03 the path from the miss
+  +8.6 ps; the west inputs' budget refers to the mean clock arrival at the
+  registers that the session sees, which flat timing takes from a bank
+  register 3.6 ps earlier, run top_eco_06). On top_eco_03 the path from the miss
   arbiter into a bank's miss clock gate read -5.5 ps flat and +11.1 ps in
   the top's own view, whose bank views leave out the sign-off derates at
   their inputs (see Known weaknesses); four faster Vts on the top's side of
