@@ -160,12 +160,17 @@ an own check judges it:
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
   shift_power stands in. Under `--release` the bank's shift variant ends in
   SIGNOFF FAIL on power and ir for this reason.
-- No `make signoff` from a clean checkout has been run: it rebuilds both
-  levels from synthesis, and its runs take longer than one working session
+- `make signoff` from a clean checkout has not finished. One is under way
+  in a fresh clone with an empty build folder, pinned to 12 cores: it was
+  started on commit 998b6e2, whose bank stages (synthesis to the ECO) came
+  out byte-identical with this checkout's build, and was started again on
+  commit 8dcc453 once the views' writer changed, keeping those stages; the
+  top is being rebuilt from synthesis on the bank views of the new writer
+  (at global route: no overflow, setup repaired to +4.6 ps in the flow's
+  view, 573 hold buffers). Its runs take longer than one working session
   here (the top's route and the full route of its ECO take over four hours
-  together). The figures
-  come from this checkout's build, whose stages are keyed on the content of
-  the committed files they read.
+  together). The figures above come from this checkout's build, whose
+  stages are keyed on the content of the committed files they read.
 
 Known weaknesses:
 
