@@ -455,13 +455,11 @@ input's slew (5, 20, 50, 100 and 200 ps), from the derated timer of the same
 session: for the worst path from the input to a register, with the input
 arriving at a and the path's slack s, setup is T - s - a and hold a - s, with
 the clock's uncertainty left to the level above. Without the derates and at
-an ideal slew the same sums give what write_timing_model wrote, and the
-bank's writer stops if any differs by more than 0.5 ps on a path that a
-clock of a port captures. The top's writer cannot tell the capturing clock
-from a property, so it compares each number at the period of ``clk`` and
-names those that differ: on the top of top_eco_06, the resets' four setup
-numbers, for the reason given under Hand-off views. The bank's views of the
-current flow are written this way; the top of runs top_eco_03 and top_eco_04
+an ideal slew the same sums give what write_timing_model wrote, at the
+period of ``clk``, and the writer stops if any differs by more than 0.5 ps,
+apart from inputs named as exempt: at the top, the resets' four setup
+numbers, for the reason given under Hand-off views. The bank's views since
+release 1.1 are written this way; the top of runs top_eco_03 and top_eco_04
 was built on the scalar views, and its flow gave the paths into the banks
 their Vts from flat timing instead.
 
