@@ -165,9 +165,12 @@ an own check judges it:
   started on commit 998b6e2, whose bank stages (synthesis to the ECO) came
   out byte-identical with this checkout's build, and was started again on
   commit 8dcc453 once the views' writer changed, keeping those stages; the
-  top is being rebuilt from synthesis on the bank views of the new writer
-  (at global route: no overflow, setup repaired to +4.6 ps in the flow's
-  view, 573 hold buffers). Its runs take longer than one working session
+  top is being rebuilt from synthesis on the bank views of the new writer.
+  So far, in the flow's own view: no overflow at global route (setup
+  repaired to +4.6 ps, 573 hold buffers, where top_route_04 placed 441),
+  detailed route clean in 1 h 25 min, and the ECO's repairs from -9.2 ps
+  setup and -16.6 ps hold to +12.8 ps setup with 188 hold buffers; its full
+  route was running when these notes were written. Its runs take longer than one working session
   here (the top's route and the full route of its ECO take over four hours
   together). The figures above come from this checkout's build, whose
   stages are keyed on the content of the committed files they read.
