@@ -168,9 +168,18 @@ an own check judges it:
   top is being rebuilt from synthesis on the bank views of the new writer.
   So far, in the flow's own view: no overflow at global route (setup
   repaired to +4.6 ps, 573 hold buffers, where top_route_04 placed 441),
-  detailed route clean in 1 h 25 min, and the ECO's repairs from -9.2 ps
-  setup and -16.6 ps hold to +12.8 ps setup with 188 hold buffers; its full
-  route was running when these notes were written. Its runs take longer than one working session
+  detailed route clean in 1 h 25 min, the ECO's repairs from -9.2 ps setup
+  and -16.6 ps hold to +12.8 ps setup with 188 hold buffers, its full route
+  clean in 1 h, and after the hold stage +16.9 ps setup and +3.5 ps hold in
+  the flow's view. The hold stage's flat timing (both netlists) reads setup
+  +11.4 ps at SS and hold +1.2 ps at FF in func (+3.4 ps on top_eco_06),
+  +292.1 ps and +3.5 ps in shift, and asked for no Vt swap. In the same
+  run the bank's full sign-off ended in SIGNOFF PASS (29 checks, its record
+  25 of 25 against bank_route_04's figures) and its shift variant's power
+  and drop gave the 'tool:' row's message again. The top's sign-off runs
+  and the own checks had not finished when these notes were written, and
+  the top's `record` check will read the new figures against top_eco_06's
+  until they are recorded. Its runs take longer than one working session
   here (the top's route and the full route of its ECO take over four hours
   together). The figures above come from this checkout's build, whose
   stages are keyed on the content of the committed files they read.
