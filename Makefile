@@ -221,12 +221,13 @@ top-eco: top-final
 # (scripts/flat_vt_eco.py; run top_eco_03 read -5.5 ps flat and +11.1 ps in
 # the top's own view). Then the ECO's full route, which changed every wire,
 # leaves hold misses at FF (two in run top_eco_03) that slower Vts mend
-# (flow/scripts/eco_hold_vt.tcl). This is the top's final database.
-TOP_FINAL = build/$(TOP)/results/asap7/$(TOP)/eco_hold
+# (flow/scripts/eco_hold_vt.tcl). The closure ECO below follows it.
+TOP_FINAL = $(FIX_RESULTS)
+TOP_HOLD_RESULTS = build/$(TOP)/results/asap7/$(TOP)/eco_hold
 TOP_HOLD = $(TOP_FLOW)/eco.mk $(TOP_FLOW)/eco_hold.mk flow/scripts/eco_hold_vt.tcl
 TOP_FLAT = scripts/flat_vt_eco.py flow/scripts/flat_vt_swaps.tcl constraints/vce_top_shift.sdc \
 	signoff/checks/session.tcl signoff/checks/arrivals.py signoff/checks/flat_timing.py $(BANK_VIEWS)/6_final.v $(BANK_VIEWS)/6_final.spef
-TOP_FLAT_SWAPS = $(TOP_FINAL)/flat_swaps.txt
+TOP_FLAT_SWAPS = $(TOP_HOLD_RESULTS)/flat_swaps.txt
 .PHONY: top-hold
 top-hold: top-eco
 	$(call stage,$(TOP),hold,eco,../eco_hold/6_final.gds) --inputs $(TOP_COMMON) $(TOP_TIMING) $(TOP_SDC) $(TOP_HOLD) $(TOP_FLAT) \
@@ -237,14 +238,51 @@ top-hold: top-eco
 		FLAT_SWAPS=$(CURDIR)/$(TOP_FLAT_SWAPS) && \
 		$(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_hold.mk do-6_report do-gds"
 
+# Closure ECO on the routed top (results in eco_fix/), after the hold stage.
+# The flow's repairs and the hold stage time the top in the functional mode
+# only, and the ECO's full route changes every wire. On the clean-checkout
+# run of commit 92e4465, sign-off read hold at FF in the shift mode at
+# -4.8 ps on 5 endpoints (up_valid[3] into registers behind the cloned
+# partition clock mux) and one pin at 349 ps of slew against 320 ps at SS (a
+# 146 um wire that the ECO's route had lengthened). This stage times the
+# routed top in the shift mode with the sign-off constraints, puts delay
+# cells on the misses where the functional setup slack has room
+# (flow/scripts/fix_edit.tcl), mends slew with repair_design, checks setup
+# in the functional mode, and routes only the changed nets. Its last
+# sessions report the result in both modes on the stage's own extraction.
+# This is the top's final database.
+TOP_FIX = $(TOP_FLOW)/eco_fix.mk $(addprefix flow/scripts/,fix_session.tcl fix_find.tcl fix_slack.tcl fix_edit.tcl fix_route.tcl) \
+	constraints/vce_top_shift.sdc
+FIX_RESULTS = build/$(TOP)/results/asap7/$(TOP)/eco_fix
+FIX_ATTEMPTS = 1 2 3
+fix_run = $(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_fix.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+.PHONY: top-fix
+top-fix: top-hold
+	$(call stage,$(TOP),fix,hold,../eco_fix/6_final.gds) --inputs $(TOP_COMMON) $(TOP_TIMING) $(TOP_SDC) $(TOP_FIX) \
+		-- bash -c "mkdir -p $(foreach kind,results logs objects reports,build/$(TOP)/$(kind)/asap7/$(TOP)/eco_fix) && \
+		rm -f $(FIX_RESULTS)/6_fix_pins.txt && \
+		$(call fix_run,fix_find,6_fix_find) FIX_MODE=shift FIX_CORNER=fast FIX_MISSES=$(CURDIR)/$(FIX_RESULTS)/fix_misses.txt && \
+		$(call fix_run,fix_slack,6_fix_slack) FIX_MODE=func FIX_CORNER=slow FIX_MISSES=$(CURDIR)/$(FIX_RESULTS)/fix_misses.txt \
+		FIX_SLACKS=$(CURDIR)/$(FIX_RESULTS)/fix_slacks.txt && \
+		$(call fix_run,fix_edit,6_fix_edit) FIX_MODE=shift FIX_CORNER=fast FIX_MISSES=$(CURDIR)/$(FIX_RESULTS)/fix_misses.txt \
+		FIX_SLACKS=$(CURDIR)/$(FIX_RESULTS)/fix_slacks.txt && \
+		$(call fix_run,fix_find,6_fix_guard) FIX_MODE=func FIX_CORNER=slow FIX_DB=$(CURDIR)/$(FIX_RESULTS)/6_fix_unrouted.odb \
+		FIX_GUARD=$(CURDIR)/$(FIX_RESULTS)/fix_slacks.txt && \
+		for attempt in $(FIX_ATTEMPTS); do $(call fix_run,fix_route,6_fix_route_\$$attempt) && break; \
+		test \$$attempt -lt $(lastword $(FIX_ATTEMPTS)) || exit 1; done && \
+		$(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_fix.mk do-6_report do-gds && \
+		$(foreach check,shift:fast func:fast func:slow,$(call fix_run,fix_find,6_fix_check_$(subst :,_,$(check))) \
+		FIX_MODE=$(word 1,$(subst :, ,$(check))) FIX_CORNER=$(word 2,$(subst :, ,$(check))) \
+		FIX_DB=$(CURDIR)/$(FIX_RESULTS)/6_final.odb FIX_SPEF=$(CURDIR)/$(FIX_RESULTS)/6_final.spef && ) true"
+
 # Views of the top for chip integration, as the bank's. The resets' written
 # setup holds the clock's latency, where the constraints give them a maximum
 # delay that ignores it, so their numbers are exempt from the comparisons.
 TOP_VIEWS = $(TOP_FINAL)
 .PHONY: top-abstract handoff
-top-abstract: top-hold
-	$(call stage,$(TOP),views,hold,../eco_hold/vce_top_typ.lib) --inputs $(TOP_COMMON) $(TOP_SDC) $(VIEW_SCRIPTS) \
-		-- bash -c "$(call views,$(TOP),$(CURDIR)/$(TOP_FLOW)/eco_hold.mk,ABSTRACT_SOURCE=6_final,$(TOP_VIEWS),--exempt rst_n --exempt axi_rst_n)"
+top-abstract: top-fix
+	$(call stage,$(TOP),views,fix,../eco_fix/vce_top_typ.lib) --inputs $(TOP_COMMON) $(TOP_SDC) $(VIEW_SCRIPTS) \
+		-- bash -c "$(call views,$(TOP),$(CURDIR)/$(TOP_FLOW)/eco_fix.mk,ABSTRACT_SOURCE=6_final,$(TOP_VIEWS),--exempt rst_n --exempt axi_rst_n)"
 
 # Hand-off to chip integration from the final database of each level: the
 # top's GDS with the final bank merged in, netlists, LEF and Liberty, SPEF per
@@ -258,7 +296,7 @@ handoff: bank-abstract top-abstract
 # the flat timing and the project's own checks. Every step runs, and the
 # target fails if any did.
 .PHONY: signoff
-signoff: bank-eco bank-abstract top-hold
+signoff: bank-eco bank-abstract top-fix
 	status=0; \
 	signoff run signoff/vce_bank.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/vce_bank.toml -D power=shift -D variant=-shift --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/vce_bank_shift_power || status=1; \
@@ -285,7 +323,7 @@ ci-flow: bank-gp
 # functional mode from the sign-off runs
 PICTURE_HEIGHT = 600
 .PHONY: pictures
-pictures: bank-eco top-hold
+pictures: bank-eco top-fix
 	mkdir -p doc/img
 	openroad -python -no_splash -exit scripts/layout_picture.py $(TOP_FINAL)/6_final.odb doc/img/vce_top.png $(PICTURE_HEIGHT)
 	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(BANK))/../eco/6_final.odb doc/img/vce_bank.png $(PICTURE_HEIGHT)

@@ -350,7 +350,15 @@ that lowers a hold path under 5 ps at FF (flow/scripts/flat_vt_swaps.tcl);
 then it gives cells on the worst path of each hold miss that the ECO
 leaves the next slower Vt of the same cell (flow/scripts/eco_hold_vt.tcl,
 results in eco_hold/). Neither changes a wire, since each Vt pair has one
-footprint, and its result is the top's final database. The ECO ran on the
+footprint. `make top-fix` then works on the routed top in the shift mode,
+which no repair before it times: with the sign-off constraints and the fast
+corner alone (with both corners loaded, the shift phases mix their
+latencies), it lists the hold misses, gives each a delay cell on the most
+upstream net whose functional setup slack at SS has room
+(flow/scripts/fix_find.tcl, fix_slack.tcl, fix_edit.tcl), mends slew with
+repair_design on the extracted wires, checks functional setup at SS again,
+and routes the changed nets (fix_route.tcl, results in eco_fix/). Its result
+is the top's final database. The ECO ran on the
 top of top_route_03 (runs top_eco_02 and top_eco_03) and before that on the
 top of top_route_02 (run top_eco_01, before the hold guard), where its
 route finished at the fifth
