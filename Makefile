@@ -247,11 +247,11 @@ top-hold: top-eco
 # 146 um wire that the ECO's route had lengthened). This stage times the
 # routed top in the shift mode with the sign-off constraints, puts delay
 # cells on the misses where the functional setup slack has room
-# (flow/scripts/fix_edit.tcl), mends slew with repair_design, checks setup
-# in the functional mode, and routes only the changed nets. Its last
+# (flow/scripts/fix_edit.tcl), mends slew with repair_design at SS, checks
+# functional setup (fix_place.tcl), and routes only the changed nets. Its last
 # sessions report the result in both modes on the stage's own extraction.
 # This is the top's final database.
-TOP_FIX = $(TOP_FLOW)/eco_fix.mk $(addprefix flow/scripts/,fix_session.tcl fix_find.tcl fix_slack.tcl fix_edit.tcl fix_route.tcl) \
+TOP_FIX = $(TOP_FLOW)/eco_fix.mk $(addprefix flow/scripts/,fix_session.tcl fix_find.tcl fix_slack.tcl fix_edit.tcl fix_place.tcl fix_route.tcl) \
 	constraints/vce_top_shift.sdc
 FIX_RESULTS = build/$(TOP)/results/asap7/$(TOP)/eco_fix
 FIX_ATTEMPTS = 1 2 3
@@ -266,8 +266,8 @@ top-fix: top-hold
 		FIX_SLACKS=$(CURDIR)/$(FIX_RESULTS)/fix_slacks.txt && \
 		$(call fix_run,fix_edit,6_fix_edit) FIX_MODE=shift FIX_CORNER=fast FIX_MISSES=$(CURDIR)/$(FIX_RESULTS)/fix_misses.txt \
 		FIX_SLACKS=$(CURDIR)/$(FIX_RESULTS)/fix_slacks.txt && \
-		$(call fix_run,fix_find,6_fix_guard) FIX_MODE=func FIX_CORNER=slow FIX_DB=$(CURDIR)/$(FIX_RESULTS)/6_fix_unrouted.odb \
-		FIX_GUARD=$(CURDIR)/$(FIX_RESULTS)/fix_slacks.txt && \
+		$(call fix_run,fix_place,6_fix_place) FIX_MODE=func FIX_CORNER=slow FIX_DB=$(CURDIR)/$(FIX_RESULTS)/6_fix_hold.odb \
+		FIX_SLACKS=$(CURDIR)/$(FIX_RESULTS)/fix_slacks.txt && \
 		for attempt in $(FIX_ATTEMPTS); do $(call fix_run,fix_route,6_fix_route_\$$attempt) && break; \
 		test \$$attempt -lt $(lastword $(FIX_ATTEMPTS)) || exit 1; done && \
 		$(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_fix.mk do-6_report do-gds && \

@@ -1,5 +1,5 @@
-# Closure ECO, third session: delay cells on the hold misses of FIX_MODE, and
-# the slew limit, on the routed top
+# Closure ECO, third session: delay cells on the hold misses of FIX_MODE on
+# the routed top
 #
 # For each endpoint of FIX_MISSES (fix_find.tcl), worst first, a delay cell
 # (FIX_DELAY_CELL) goes on the net of the path's most upstream driver whose
@@ -9,14 +9,9 @@
 # fix_session.tcl), so the delay that a cell adds is read at FF from the
 # setup slack through the driver before and after, and taken FIX_SS_FACTOR
 # times for SS; the cells on one path may use no more than that driver's
-# functional slack at SS less SETUP_SLACK_MARGIN. A session at SS in the
-# functional mode checks the edited database afterwards (fix_find.tcl with
-# FIX_GUARD). A cell that does not raise the endpoint's hold slack,
-# or that would use more, is taken out again. Then repair_design mends the
-# pins over the slew limit on the extracted wires. New cells are legalized
-# with every other cell locked, the nets whose pins changed lose their wires,
-# and the incremental global route gives them guides; fix_route.tcl routes
-# them.
+# functional slack at SS less SETUP_SLACK_MARGIN. A cell that does not raise
+# the endpoint's hold slack, or that would use more, is taken out again.
+# fix_place.tcl then mends slew at SS, checks functional setup and legalizes.
 source [file join [file dirname [info script]] fix_session.tcl]
 
 fix_summary before
@@ -34,25 +29,6 @@ while {[gets $handle line] >= 0} {
   dict set other {*}$line
 }
 close $handle
-
-# Cells and nets as routed
-remove_fillers
-proc placed_as {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-}
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] { $iterm getName }]
-}
-foreach inst [$block getInsts] {
-  set routed([$inst getName]) [placed_as $inst]
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set wired([$net getName]) [net_pins $net]
-}
-
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 proc endpoint_hold {name} {
   set paths [find_timing_paths -path_delay min -to [fix_object $name]]
@@ -143,49 +119,5 @@ foreach miss $misses {
     [expr {$now < $::hold_margin ? " (still under the margin)" : ""}]]
 }
 
-# Slew on the extracted wires
-repair_design -slew_margin $::env(FIX_SLEW_MARGIN) -verbose
 fix_summary edited
-
-# Legalize new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![info exists routed($name)]} continue
-  if {[lindex $routed($name) 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Unroute changed nets: pins changed, or a cell of the net resized or moved
-set changed 0
-set new 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[$net getWire] eq "NULL"} {
-    if {![info exists wired($name)]} {
-      incr new
-    }
-    continue
-  }
-  set stale [expr {![info exists wired($name)] || $wired($name) ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![info exists routed([$inst getName])] || $routed([$inst getName]) ne [placed_as $inst]} {
-      set stale 1
-    }
-  }
-  if {$stale} {
-    odb::dbWire_destroy [$net getWire]
-    incr changed
-  }
-}
-puts "FIX: $changed routed nets unrouted, $new nets without wires that had none before"
-global_route -end_incremental
-write_db $::env(RESULTS_DIR)/6_fix_unrouted.odb
+write_db $::env(RESULTS_DIR)/6_fix_hold.odb

@@ -4,27 +4,11 @@
 # FIX_HOLD_MARGIN, with the pins that drive each net of its worst path, from
 # its start point on (an input port or a register's output), into
 # FIX_MISSES: "endpoint slack pin pin ..." a line. With FIX_MISSES unset it
-# only reports (the check after the route). With FIX_GUARD, the slack file
-# of fix_slack.tcl, it fails where the worst setup slack fell under the
-# lesser of its first figure and SETUP_SLACK_MARGIN (the guard on the
-# edited database).
+# only reports (the checks after the route).
 source [file join [file dirname [info script]] fix_session.tcl]
 
 fix_summary found
-if {[info exists ::env(FIX_GUARD)]} {
-  set handle [open $::env(FIX_GUARD)]
-  set first [gets $handle]
-  close $handle
-  if {[lindex $first 0] ne "__worst__" || ![string is double -strict [lindex $first 1]]} {
-    error "fix: unread first line in $::env(FIX_GUARD): $first"
-  }
-  set floor [expr {min([lindex $first 1], $::env(SETUP_SLACK_MARGIN))}]
-  set now [fix_worst max]
-  if {$now < $floor} {
-    error [format "fix guard: worst setup %.2f ps in %s at %s, under %.2f ps" $now $::mode $::corner $floor]
-  }
-  puts [format "FIX guard: worst setup %.2f ps in %s at %s, at least %.2f ps" $now $::mode $::corner $floor]
-} elseif {[info exists ::env(FIX_MISSES)]} {
+if {[info exists ::env(FIX_MISSES)]} {
   set out [open $::env(FIX_MISSES) w]
   set count 0
   foreach path [fix_hold_misses] {

@@ -1,7 +1,8 @@
 # Timing session of the closure ECO on a routed top, in one of the sign-off
 # modes and one corner: the sign-off constraints of FIX_MODE (func or
 # shift), the libraries of FIX_CORNER (slow or fast), the extraction
-# FIX_SPEF. Sourced by fix_find.tcl, fix_slack.tcl and fix_edit.tcl.
+# FIX_SPEF. Sourced by fix_find.tcl, fix_slack.tcl, fix_edit.tcl and
+# fix_place.tcl.
 #
 # The flow's own sessions read the functional constraints with the scan
 # enable left free and the AXI registers on clk (VCE_SCAN_FREE,
