@@ -1,11 +1,32 @@
-# Closure ECO, fourth session: route the nets that fix_edit.tcl changed
+# Closure ECO, fifth session: route the edited top
 #
-# The router keeps every other wire. If it stops on a pin without an access
-# point (DRT-1231), the make recipe starts a new session from the edited
-# database with that pin's net unrouted as well, as in the top's ECO.
+# If the router stops on a pin without an access point (DRT-1231), the make
+# recipe starts a new session from the edited database with that pin's net
+# unrouted as well, as in the top's ECO. With FIX_FULL_ROUTE set, every
+# signal and clock net loses its wire first and the route is a full route on
+# the global route's guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/6_fix_unrouted.odb
 set block [ord::get_db_block]
+
+if {[info exists ::env(FIX_FULL_ROUTE)] && $::env(FIX_FULL_ROUTE)} {
+  set unrouted 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    error "fix route: $unguided nets with two or more pins have no global-route guide"
+  }
+  puts "FIX route: full route, $unrouted nets unrouted"
+}
 
 set pins_file $::env(RESULTS_DIR)/6_fix_pins.txt
 set pins {}

@@ -23,3 +23,9 @@ export SETUP_SLACK_MARGIN = 10
 # A delay cell's delay at SS over its delay at FF, taken high: BUFx2 read
 # 25.7 ps at SS and 13.5 ps at FF on the top's input paths (LVT)
 export FIX_SS_FACTOR = 3
+# The route of the changed nets alone restarted the router over the whole
+# top (1,718 violations after its first pass for six new cells) and stopped
+# on scan pins without an access point (DRT-1231) in both attempts on the
+# clean-checkout top, as the ECO's incremental routes did. The stage
+# therefore routes every net again on the guides, as the ECO does.
+export FIX_FULL_ROUTE = 1
