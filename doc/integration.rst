@@ -484,7 +484,10 @@ Status
 
 The bank and the top each end in SIGNOFF PASS on their final databases
 (runs bank_route_04 and top_eco_06, release 1.1; release 1.0 was the top of
-run top_eco_04). The hand-off of 1.1 carried the bank's views but none of
+run top_eco_04). A ``make signoff`` from a clean checkout (run clean_01)
+rebuilt the bank identically and signed it off again, and rebuilt the top on
+the bank views of the current writer; that top is not signed off yet, and
+its open items are listed in the README. The hand-off of 1.1 carried the bank's views but none of
 the top itself; the top's views were written after it, from the same
 database (run top_views_01, section Hand-off views). The design as a whole is not
 signed off: the open items and their latest figures are listed in the

@@ -17,11 +17,11 @@ worst flat paths after the input path ran from a bank's ``wb_buffer`` into
 the top's writeback stage (-11.2 ps). Reading the bank's fast view against
 the timer on the routed bank (FF, constraints' load of 5 fF) showed why:
 
-==================  ===============  ================  =================
-Output              fast view, ps    timer latest, ps  timer earliest, ps
-==================  ===============  ================  =================
+==================  ================  ================  ==================
+Output              fast view, ps     timer latest, ps  timer earliest, ps
+==================  ================  ================  ==================
 ``wb_data[150]``    533 (at 1.44 fF)  566               246
-==================  ===============  ================  =================
+==================  ================  ================  ==================
 
 write_timing_model writes one clock-to-output arc an output, from the
 latest path, and the top timed hold on it too, about 300 ps late. The same

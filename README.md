@@ -11,19 +11,22 @@ implemented in ASAP7 at 800 MHz as a top level, `vce_top`, holding four
 hardened copies of `vce_bank`, with 44 SRAM macros and staggered scan shift
 clocks.
 
-Both levels end in SIGNOFF PASS from `signoff run` on their final
-databases: the bank of run bank_route_04 after its ECO (setup +22.4 ps at
-SS, hold +9.4 ps at FF, static drop 0.63% against 0.8%), and the top of run
-top_eco_06, which the flow on main builds (setup +8.6 ps at SS, hold +3.4 ps
-at FF, static drop 1.34% against 1.6%, 295.1 mW), in func and as its shift
-variant; with `--release` the top and its shift variant end in SIGNOFF
-PASS too (30 checks each), and all 19 own checks pass. The design as a whole is **not signed off**: the
-bank's shift-mode power and drop cannot be judged by the command (a 'tool:'
-row, with an own check in its stead, so the bank's shift variant ends in
-SIGNOFF FAIL under `--release`), and the figures come from this checkout's
-build, not from one `make signoff` on a clean checkout (see Status and
-doc/release.rst). The RTL
-on main has two changes after freeze (section RTL freeze).
+The design is **not signed off**. The bank ends in SIGNOFF PASS, also from
+one `make signoff` on a clean checkout (run clean_01: setup +22.4 ps at SS,
+hold +9.4 ps at FF, static drop 0.63% against 0.8%). Its shift-mode power
+and drop cannot be judged by the command (a 'tool:' row, with an own check
+in its stead). The top of release 1.1 (run top_eco_06, built by the flow of
+commit 1a81a08) ends in SIGNOFF PASS in func and as its shift variant
+(setup +8.6 ps at SS, hold +3.4 ps at FF, static drop 1.34% against 1.6%,
+295.1 mW). The flow on main builds another top, on the bank views of the new
+writer. In the clean-checkout run its sign-off failed on two items, hold in
+the shift mode at FF (-4.8 ps on 5 endpoints) and one pin over the slew
+limit (349.4 ps against 320 ps), which no repair before sign-off timed, and
+the own check of plain channels failed on it (two gaps between PUB macros,
+35.9 and 90.8 um without cells, against 12 um). A closure ECO on the routed
+top (`make top-fix`) was added for the first two (its run is in Status);
+the channels need a new floorplan and a rebuild of the top. The RTL on main has two
+changes after freeze (section RTL freeze).
 
 ![Routed top level (run top_eco_06, after its hold stage): four banks in one column, the lanes and crossbar in the west strip, the PUB macros against the east edge with PUB 3 on the north edge and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
@@ -33,7 +36,15 @@ Figures are from the run and commit named in each row. Sign-off figures come
 from `signoff run` with extracted parasitics; "own check" figures from
 `python3 signoff/checks/run_all.py` or the named script on the same
 databases. Figures that rest on the kit's typical-only SRAM views are
-estimates. Both levels are of the RTL with the T6 change. The top's sign-off figures come from runs on the checkout of 1a81a08 (signoff 1.6d), on the top of run top_eco_06, and its own-check figures from the same databases; release 1.0's figures (top_eco_04, 2bd4798) are in doc/release.rst.
+estimates. Both levels are of the RTL with the T6 change. The bank's
+figures are those of run bank_route_04; the clean-checkout run clean_01
+rebuilt its routed, final and ECO databases byte-identical and signed them
+off again. The top's figures come
+from runs on the checkout of 1a81a08 (signoff 1.6d), on the top of run
+top_eco_06 (release 1.1), and its own-check figures from the same
+databases; the top that the flow on main builds is described in Status
+(runs/clean_01.rst), and release 1.0's figures (top_eco_04, 2bd4798) are in
+doc/release.rst.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -160,29 +171,40 @@ an own check judges it:
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
   shift_power stands in. Under `--release` the bank's shift variant ends in
   SIGNOFF FAIL on power and ir for this reason.
-- `make signoff` from a clean checkout has not finished. One is under way
-  in a fresh clone with an empty build folder, pinned to 12 cores: it was
-  started on commit 998b6e2, whose bank stages (synthesis to the ECO) came
-  out byte-identical with this checkout's build, and was started again on
-  commit 8dcc453 once the views' writer changed, keeping those stages; the
-  top is being rebuilt from synthesis on the bank views of the new writer.
-  So far, in the flow's own view: no overflow at global route (setup
-  repaired to +4.6 ps, 573 hold buffers, where top_route_04 placed 441),
-  detailed route clean in 1 h 25 min, the ECO's repairs from -9.2 ps setup
-  and -16.6 ps hold to +12.8 ps setup with 188 hold buffers, its full route
-  clean in 1 h, and after the hold stage +16.9 ps setup and +3.5 ps hold in
-  the flow's view. The hold stage's flat timing (both netlists) reads setup
-  +11.4 ps at SS and hold +1.2 ps at FF in func (+3.4 ps on top_eco_06),
-  +292.1 ps and +3.5 ps in shift, and asked for no Vt swap. In the same
-  run the bank's full sign-off ended in SIGNOFF PASS (29 checks, its record
-  25 of 25 against bank_route_04's figures) and its shift variant's power
-  and drop gave the 'tool:' row's message again. The top's sign-off runs
-  and the own checks had not finished when these notes were written, and
-  the top's `record` check will read the new figures against top_eco_06's
-  until they are recorded. Its runs take longer than one working session
-  here (the top's route and the full route of its ECO take over four hours
-  together). The figures above come from this checkout's build, whose
-  stages are keyed on the content of the committed files they read.
+- One `make signoff` on a clean checkout (run clean_01) has not ended in
+  SIGNOFF PASS at the top. In a fresh clone with an empty build folder, on
+  commit 92e4465, it built both levels from the committed files. The bank
+  ended in SIGNOFF PASS (29 checks, its record 25 of 25), and the top,
+  rebuilt from synthesis on the new writer's bank views (no overflow at
+  global route, routes clean, setup +16.8 ps at SS and hold +3.5 ps at FF in
+  func in sign-off, 295.0 mW, drop 1.34%), ended in SIGNOFF FAIL on two
+  checks: hold in the shift mode at FF (-4.8 ps, 5 endpoints from
+  `up_valid[3]` into registers behind the cloned partition clock mux) and
+  slew (one pin at 349.4 ps against 320 ps). The flow's repairs and the hold
+  stage time the top in func only, and the ECO's full route had lengthened
+  the slow wire. The top's shift variant passed its power and drop, and its
+  record passed (26 of 26). The closure ECO (`make top-fix`, above) was
+  added for these two; in its first trials on that database it took shift
+  hold to +1.34 ps with five delay cells and buffered the slow net, keeping
+  functional setup at +16.85 ps at SS. Two attempts to route the changed
+  nets alone restarted the router over the whole top (1,718 violations after
+  the first pass, cause not found) and stopped on scan pins without an
+  access point (DRT-1231), as the ECO's incremental routes did. The stage
+  now routes every net again on the guides, as the ECO does; that run, and
+  the sign-off after it, were under way when these notes were written.
+- Plain channels at the top (own check): the clean run's placement left the
+  gaps between PUB 0 and PUB 1 (35.9 um) and between PUB 2 and PUB 3
+  (90.8 um) without cells, against 12 um; top_route_04's placement had put
+  3 and 2 cells there, so it passed by that margin. Nothing draws the placer
+  east of the SRAMs' pins. A placement trial with the PUB macros in pairs at
+  the core's south and north edges (4.3 um apart) passed the check (widest
+  4.34 um) and read setup +131.5 ps with ideal clocks against +149.1 ps for
+  the clean run's placement; the new floorplan needs a rebuild of the top
+  from its floorplan, which has not been run.
+- The own checks on the clean run's databases: 18 pass and plain_channels
+  fails; flat timing reads setup +11.4 ps at SS and hold +1.2 ps at FF in
+  func (from the crossbar's output register into bank 3's skid register),
+  +292.1 and +3.5 ps in shift.
 
 Known weaknesses:
 
@@ -314,7 +336,9 @@ on 3 of this machine's cores, it took 33 minutes and ended `ci: 4 passed,
 cores beside a detailed route of the top, it took 51, 45 and 56 minutes and
 ended the same; on commit df30a6a, whose early check of the top reads bank
 views from the new writer (each timed back as one cell), 28 minutes beside
-the bank's ECO, with the same line.
+the bank's ECO, with the same line; on commit 03377d4, which adds the
+closure ECO, 25 minutes beside the clean-checkout `make signoff`, with the
+same line.
 
 ## Sign-off
 
@@ -356,8 +380,10 @@ corner alone (with both corners loaded, the shift phases mix their
 latencies), it lists the hold misses, gives each a delay cell on the most
 upstream net whose functional setup slack at SS has room
 (flow/scripts/fix_find.tcl, fix_slack.tcl, fix_edit.tcl), mends slew with
-repair_design on the extracted wires, checks functional setup at SS again,
-and routes the changed nets (fix_route.tcl, results in eco_fix/). Its result
+repair_design at SS, checks functional setup at SS again (fix_place.tcl),
+and routes the top again on the global route's guides (fix_route.tcl,
+results in eco_fix/), since a route of the changed nets alone restarted the
+router over the whole top and stopped on scan pins without an access point. Its result
 is the top's final database. The ECO ran on the
 top of top_route_03 (runs top_eco_02 and top_eco_03) and before that on the
 top of top_route_02 (run top_eco_01, before the hold guard), where its
