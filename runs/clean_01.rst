@@ -165,13 +165,25 @@ One suspect was read and found unlikely: the hold stage's ``6_1_fill.odb``
 and the ``6_final.odb`` that the final report writes from it hold the same
 number of wire entries on every one of 49,105 routed nets, so the stage
 does not seem to start from a database that lost the router's patches. The
-cause of the violations was not found. The
-stage now routes every net again on the guides, as the ECO does (commit
-24677a4); that run was under way when these notes were written. A trial in a scratch build that left guides only
-on the 12 nets to route (every routed net's guides cleared) routed 57 wires
-in track assignment, but its first pass still found 770 violations in one
-region of the existing routing (between 20% and 30% of its workers). They
-were not traced, and the trial was stopped.
+cause of the violations was not found. A trial in a scratch build that left
+guides only on the 12 nets to route (every routed net's guides cleared)
+routed 57 wires in track assignment, but its first pass still found 770
+violations in one region of the existing routing (between 20% and 30% of
+its workers). They were not traced, and the trial was stopped.
+
+The stage now routes every net again on the guides, as the ECO does (commit
+24677a4). That route ended clean in 1 h 20 min on 12 threads (peak 22.2 GB),
+with ``22154 4453 3532 216 0`` violations after its passes. The stage's own
+checks on its final extraction, with the sign-off constraints and one corner
+a session::
+
+    FIX found shift fast: worst setup 508.57 ps, worst hold 1.09 ps, 0 endpoints under the hold margin of 1.0 ps
+    FIX found func fast: worst setup 352.20 ps, worst hold 3.86 ps, 0 endpoints under the hold margin of 1.0 ps
+    FIX found func slow: worst setup 8.22 ps, worst hold 16.30 ps, 0 endpoints under the hold margin of 1.0 ps
+
+and no pin over the slew limit. Functional setup fell from +16.85 to
++8.22 ps at SS, since the full route changed every wire; the sign-off runs
+on this database were under way when these notes were written.
 
 Process note
 ------------

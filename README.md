@@ -190,8 +190,12 @@ an own check judges it:
   nets alone restarted the router over the whole top (1,718 violations after
   the first pass, cause not found) and stopped on scan pins without an
   access point (DRT-1231), as the ECO's incremental routes did. The stage
-  now routes every net again on the guides, as the ECO does; that run, and
-  the sign-off after it, were under way when these notes were written.
+  now routes every net again on the guides, as the ECO does: clean in
+  1 h 20 min, and its own checks on the result read hold +1.09 ps in shift
+  and +3.86 ps in func at FF, setup +8.22 ps at SS in func (+16.85 ps before
+  the full route changed every wire), and no pin over the slew limit. The
+  sign-off runs on that database were under way when these notes were
+  written.
 - Plain channels at the top (own check): the clean run's placement left the
   gaps between PUB 0 and PUB 1 (35.9 um) and between PUB 2 and PUB 3
   (90.8 um) without cells, against 12 um; top_route_04's placement had put
@@ -337,8 +341,9 @@ cores beside a detailed route of the top, it took 51, 45 and 56 minutes and
 ended the same; on commit df30a6a, whose early check of the top reads bank
 views from the new writer (each timed back as one cell), 28 minutes beside
 the bank's ECO, with the same line; on commit 03377d4, which adds the
-closure ECO, 25 minutes beside the clean-checkout `make signoff`, with the
-same line.
+closure ECO, 25 minutes beside the clean-checkout `make signoff`, and on
+commit 24677a4 (its full route), 26 minutes beside that stage's route, with the same
+line.
 
 ## Sign-off
 
