@@ -22,7 +22,7 @@ result, one corner a session, and each passed its check as one cell.
 
 with the record at 25 of 25 against bank_route_04's figures. The shift
 variant's power and drop gave the 'tool:' row's message again (runs ending
-at 23:16 on 2026-12-27 and at 00:22 on 2026-12-28).
+at 23:16 on 2026-12-27, and at 00:22 and 05:06 on 2026-12-28).
 
 Top
 ---
