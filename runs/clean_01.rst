@@ -182,8 +182,34 @@ a session::
     FIX found func slow: worst setup 8.22 ps, worst hold 16.30 ps, 0 endpoints under the hold margin of 1.0 ps
 
 and no pin over the slew limit. Functional setup fell from +16.85 to
-+8.22 ps at SS, since the full route changed every wire; the sign-off runs
-on this database were under way when these notes were written.
++8.22 ps at SS, since the full route changed every wire.
+
+Sign-off on the closure ECO's result
+------------------------------------
+
+``make signoff`` in the same checkout on commit 24677a4 (the bank's stages
+and the top's up to the hold stage kept their keys; ``SIGNOFF_CORES=12``)::
+
+    SIGNOFF PASS vce_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=============================  =================  =================
+Figure                         first sign-off     after top-fix
+=============================  =================  =================
+setup, func, SS                +16.8 ps           +8.2 ps (``u_fill_path.fill_valid[0]``
+                                                  to ``u_bank0/fill_valid``)
+hold, func, FF                 +3.5 ps            +3.9 ps
+hold, shift, FF                -4.8 ps            +1.1 ps (``up_valid[1]`` to
+                                                  lane 1's ``write_slot``)
+slew at SS                     349.4 ps           298.4 ps at worst
+static drop, func              VSS 1.34%          VSS 1.34%, VDD 1.06%
+power, func                    295.0 mW           295.0 mW
+placed cells                   47,412             47,418
+wire length                    482,829 um         482,868 um
+=============================  =================  =================
+
+The record check passed (26 of 26 against top_eco_06's figures), and the
+top's shift variant passed its power and drop.
 
 Process note
 ------------

@@ -11,22 +11,20 @@ implemented in ASAP7 at 800 MHz as a top level, `vce_top`, holding four
 hardened copies of `vce_bank`, with 44 SRAM macros and staggered scan shift
 clocks.
 
-The design is **not signed off**. The bank ends in SIGNOFF PASS, also from
-one `make signoff` on a clean checkout (run clean_01: setup +22.4 ps at SS,
-hold +9.4 ps at FF, static drop 0.63% against 0.8%). Its shift-mode power
-and drop cannot be judged by the command (a 'tool:' row, with an own check
-in its stead). The top of release 1.1 (run top_eco_06, built by the flow of
-commit 1a81a08) ends in SIGNOFF PASS in func and as its shift variant
-(setup +8.6 ps at SS, hold +3.4 ps at FF, static drop 1.34% against 1.6%,
-295.1 mW). The flow on main builds another top, on the bank views of the new
-writer. In the clean-checkout run its sign-off failed on two items, hold in
-the shift mode at FF (-4.8 ps on 5 endpoints) and one pin over the slew
-limit (349.4 ps against 320 ps), which no repair before sign-off timed, and
-the own check of plain channels failed on it (two gaps between PUB macros,
-35.9 and 90.8 um without cells, against 12 um). A closure ECO on the routed
-top (`make top-fix`) was added for the first two (its run is in Status);
-the channels need a new floorplan and a rebuild of the top. The RTL on main has two
-changes after freeze (section RTL freeze).
+The design is **not signed off**. One `make signoff` on a clean checkout
+(run clean_01, commit 24677a4) ends in SIGNOFF PASS on the bank (setup
++22.4 ps at SS, hold +9.4 ps at FF, static drop 0.63% against 0.8%) and on
+the top that the flow on main builds (30 checks: setup +8.2 ps at SS, hold
++3.9 ps at FF in func and +1.1 ps in shift, static drop 1.34% against 1.6%,
+295.0 mW), and the top's shift-mode power and drop pass as a variant. Two
+items stay open: the bank's shift-mode power and drop cannot be judged by
+the command (a 'tool:' row, with an own check in its stead), and the own
+check of plain channels fails on the top (two gaps between PUB macros, 35.9
+and 90.8 um without cells, against 12 um), which needs a new floorplan and a
+rebuild of the top. The top's first sign-off in that run failed on hold in
+the shift mode and one slew pin, which no repair before sign-off timed; a
+closure ECO on the routed top (`make top-fix`) mends them. The RTL on main
+has two changes after freeze (section RTL freeze).
 
 ![Routed top level (run top_eco_06, after its hold stage): four banks in one column, the lanes and crossbar in the west strip, the PUB macros against the east edge with PUB 3 on the north edge and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
@@ -171,31 +169,22 @@ an own check judges it:
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
   shift_power stands in. Under `--release` the bank's shift variant ends in
   SIGNOFF FAIL on power and ir for this reason.
-- One `make signoff` on a clean checkout (run clean_01) has not ended in
-  SIGNOFF PASS at the top. In a fresh clone with an empty build folder, on
-  commit 92e4465, it built both levels from the committed files. The bank
-  ended in SIGNOFF PASS (29 checks, its record 25 of 25), and the top,
-  rebuilt from synthesis on the new writer's bank views (no overflow at
-  global route, routes clean, setup +16.8 ps at SS and hold +3.5 ps at FF in
-  func in sign-off, 295.0 mW, drop 1.34%), ended in SIGNOFF FAIL on two
-  checks: hold in the shift mode at FF (-4.8 ps, 5 endpoints from
-  `up_valid[3]` into registers behind the cloned partition clock mux) and
-  slew (one pin at 349.4 ps against 320 ps). The flow's repairs and the hold
-  stage time the top in func only, and the ECO's full route had lengthened
-  the slow wire. The top's shift variant passed its power and drop, and its
-  record passed (26 of 26). The closure ECO (`make top-fix`, above) was
-  added for these two; in its first trials on that database it took shift
-  hold to +1.34 ps with five delay cells and buffered the slow net, keeping
-  functional setup at +16.85 ps at SS. Two attempts to route the changed
-  nets alone restarted the router over the whole top (1,718 violations after
-  the first pass, cause not found) and stopped on scan pins without an
-  access point (DRT-1231), as the ECO's incremental routes did. The stage
-  now routes every net again on the guides, as the ECO does: clean in
-  1 h 20 min, and its own checks on the result read hold +1.09 ps in shift
-  and +3.86 ps in func at FF, setup +8.22 ps at SS in func (+16.85 ps before
-  the full route changed every wire), and no pin over the slew limit. The
-  sign-off runs on that database were under way when these notes were
-  written.
+- `make signoff` on a clean checkout (run clean_01) ended in SIGNOFF PASS
+  on both levels only after the closure ECO was added. In a fresh clone on
+  commit 92e4465, the top, rebuilt from synthesis on the new writer's bank
+  views, failed sign-off on hold in the shift mode at FF (-4.8 ps, 5
+  endpoints from `up_valid[3]` into registers behind the cloned partition
+  clock mux) and one pin at 349.4 ps of slew against 320 ps: the flow's
+  repairs and the hold stage time the top in func only, and the ECO's full
+  route had lengthened the slow wire. The closure ECO put five delay cells
+  and one buffer in; two attempts to route the changed nets alone restarted
+  the router over the whole top (1,718 violations after the first pass,
+  cause not found) and stopped on scan pins without an access point
+  (DRT-1231), so the stage routes every net again on the guides (clean in
+  1 h 20 min). On commit 24677a4 the same checkout then ended in SIGNOFF
+  PASS on the top (30 checks). Its margins are thin: hold +1.1 ps at FF in
+  shift (`up_valid[1]` into lane 1's write slot) and +3.9 ps in func, setup
+  +8.2 ps at SS (+16.8 ps before the stage's full route).
 - Plain channels at the top (own check): the clean run's placement left the
   gaps between PUB 0 and PUB 1 (35.9 um) and between PUB 2 and PUB 3
   (90.8 um) without cells, against 12 um; top_route_04's placement had put
@@ -205,10 +194,11 @@ an own check judges it:
   4.34 um) and read setup +131.5 ps with ideal clocks against +149.1 ps for
   the clean run's placement; the new floorplan needs a rebuild of the top
   from its floorplan, which has not been run.
-- The own checks on the clean run's databases: 18 pass and plain_channels
-  fails; flat timing reads setup +11.4 ps at SS and hold +1.2 ps at FF in
-  func (from the crossbar's output register into bank 3's skid register),
-  +292.1 and +3.5 ps in shift.
+- The own checks on the clean run's databases before the closure ECO: 18
+  pass and plain_channels fails; flat timing read setup +11.4 ps at SS and
+  hold +1.2 ps at FF in func (from the crossbar's output register into bank
+  3's skid register), +292.1 and +3.5 ps in shift. The own checks on the
+  closure ECO's result were running when these notes were written.
 
 Known weaknesses:
 
