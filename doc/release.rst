@@ -101,8 +101,9 @@ Liberty views are left out, as its summary says. The summary gives each
 level's worst slacks per mode and corner (the top's: setup +8.6 ps at SS,
 hold +3.4 ps at FF) and each rail's drop beside its limit, also at 1.25
 times the power (the top's VSS 1.67% against 2.0%). Nothing built is
-committed; the layout and drop pictures in doc/img/ come from the same
-databases and runs.
+committed. The layout and drop pictures of the top that were committed with
+1.1 came from the same databases and runs; the top's pictures in doc/img/
+now show the top of the clean-checkout run clean_01, which is not released.
 
 Release 1.0
 -----------
@@ -207,8 +208,8 @@ databases and the sign-off runs named above; doc/integration.rst lists its
 files and what the views model. Made from the runs above, it holds 56
 files; its summary gives each level's worst slacks per mode and corner and
 each rail's drop beside its limit, also at 1.25 times the power. Nothing
-built is committed; the layout and drop pictures in doc/img/ come from the
-same databases and runs.
+built is committed; the layout and drop pictures committed with 1.0 came
+from the same databases and runs.
 
 After 1.0
 ~~~~~~~~~

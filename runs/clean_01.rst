@@ -209,7 +209,19 @@ wire length                    482,829 um         482,868 um
 =============================  =================  =================
 
 The record check passed (26 of 26 against top_eco_06's figures), and the
-top's shift variant passed its power and drop.
+top's shift variant passed its power and drop (24.2 mW, VSS 0.33%, VDD
+0.30%). The own checks gave 18 passed and 1 failed, plain_channels as
+before, so ``make signoff`` exits with an error::
+
+    PASS  flat_timing: in ps func SS WNS 9.9 WHS 16.3, shift SS WNS 284.4 WHS 16.3, func FF WNS 346.0 WHS 1.1, shift FF WNS 508.6 WHS 3.9
+    PASS  clock_skew: worst skew func clk 77 ps (18058 registers, SS), ... shift shift_top 56 ps (6886 registers, FF); limit 100 ps
+    PASS  cell_estimate/vce_top: 47418 cells (taps, fill and macros aside), +10.3% against 43000, tolerance 25%
+    FAIL  plain_channels/vce_top: 8 macros, widest channel without cells 90.82 um, limit 12 um
+
+``make handoff`` and ``make pictures`` then ran in the same checkout: the
+hand-off holds 56 files from these databases and runs (both levels'
+sign-off PASS in its summary), and doc/img/vce_top.png and
+doc/img/vce_top_drop.png show this top.
 
 Process note
 ------------

@@ -26,7 +26,7 @@ the shift mode and one slew pin, which no repair before sign-off timed; a
 closure ECO on the routed top (`make top-fix`) mends them. The RTL on main
 has two changes after freeze (section RTL freeze).
 
-![Routed top level (run top_eco_06, after its hold stage): four banks in one column, the lanes and crossbar in the west strip, the PUB macros against the east edge with PUB 3 on the north edge and their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
+![Routed top level (run clean_01, after its closure ECO, commit 24677a4): four banks in one column, the lanes and crossbar in the west strip, the PUB macros against the east edge with PUB 0 and PUB 3 on the core's south and north edges and their logic in the east strip (the gaps between PUB 0 and PUB 1 and between PUB 2 and PUB 3 hold no cells), the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
 ## Targets and results
 
@@ -37,12 +37,10 @@ databases. Figures that rest on the kit's typical-only SRAM views are
 estimates. Both levels are of the RTL with the T6 change. The bank's
 figures are those of run bank_route_04; the clean-checkout run clean_01
 rebuilt its routed, final and ECO databases byte-identical and signed them
-off again. The top's figures come
-from runs on the checkout of 1a81a08 (signoff 1.6d), on the top of run
-top_eco_06 (release 1.1), and its own-check figures from the same
-databases; the top that the flow on main builds is described in Status
-(runs/clean_01.rst), and release 1.0's figures (top_eco_04, 2bd4798) are in
-doc/release.rst.
+off again. The top's figures come from run clean_01, one `make signoff` on a
+clean checkout of commit 24677a4 (signoff 1.6d), and its own checks on the
+same databases; release 1.1's top (top_eco_06, 1a81a08) and release 1.0's
+(top_eco_04, 2bd4798) are in doc/release.rst.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -51,18 +49,19 @@ doc/release.rst.
 | Static drop, bank | 0.8% (func), 0.8% (shift) | func 0.59% VDD, 0.63% VSS at 65.0 mW; shift 0.090% VDD, 0.096% VSS at 3.65 mW (own check; sign-off cannot judge it, a 'tool:' row) | sign-off, bank_route_04; own check shift_power on bank_route_04 |
 | Bank outline | at most 10,500 um2 | 151.2 x 69.39 um, 10,492 um2; 55.2% used after the ECO | sign-off goals, bank_route_04 |
 | Cells, bank | 24,000 planned | 21,735 placed (-9.4%), 17,557 synthesized | own check cell_estimate and sign-off, bank_route_04 |
-| Core clock, top | 1.25 ns at SS, slack at least 0 | setup +8.6 ps at SS in func, +408.4 ps in shift; hold +3.4 ps at FF in func and shift | sign-off, run top_eco_06, 1a81a08 |
-| Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 282.9 ps at SS); clock pins at most 46.0 ps at TT | sign-off, top_eco_06, 1a81a08 |
-| Static drop, top | 1.6% (func and shift) | func 1.06% VDD, 1.34% VSS at 295.1 mW with the banks at their own run's power; shift 0.38% VDD, 0.37% VSS at 24.2 mW | sign-off, top_eco_06, 1a81a08 (func and the shift variant) |
-| Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, top_eco_06 |
-| DRC and LVS, top | no error beyond a stock block's | both pass | sign-off, top_eco_06, 1a81a08 |
-| Flat timing | slack at SS and FF, func and shift | setup +11.3 ps at SS in func (no flat Vt swap was needed; top_eco_03 read -5.5 ps), +408.4 ps in shift; hold +3.4 ps at FF in func and shift | own check, top_eco_06 with the bank of bank_route_04, 1a81a08 |
+| Core clock, top | 1.25 ns at SS, slack at least 0 | setup +8.2 ps at SS in func, +282.1 ps in shift; hold +3.9 ps at FF in func, +1.1 ps in shift | sign-off, run clean_01, 24677a4 |
+| Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 298.4 ps at SS); clock pins at most 50.6 ps at TT | sign-off, clean_01, 24677a4 |
+| Static drop, top | 1.6% (func and shift) | func 1.06% VDD, 1.34% VSS at 295.0 mW with the banks at their own run's power; shift 0.30% VDD, 0.33% VSS at 24.2 mW | sign-off, clean_01, 24677a4 (func and the shift variant) |
+| Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, clean_01 |
+| Plain channels | at most 12 um | bank 0.02 um; top 90.8 um between PUB 2 and PUB 3 and 35.9 um between PUB 0 and PUB 1, without cells (fails) | own check, clean_01 |
+| DRC and LVS, top | no error beyond a stock block's | both pass | sign-off, clean_01, 24677a4 |
+| Flat timing | slack at SS and FF, func and shift | setup +9.9 ps at SS in func, +284.4 ps in shift; hold +1.1 ps at FF in func (crossbar output register into bank 3), +3.9 ps in shift | own check, clean_01 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, f7a4b4d |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, f7a4b4d |
 | Miss latency | at most 10 cycles | 9 with an invalid way to fill, 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change) | testbench runs latency and victim_latency, own check victim_latency, f7a4b4d |
-| Cells, top's own | 43,000 (estimate derived again from its state bits) | 48,083 placed (+11.8%), 35,411 synthesized; 135,023 placed at both levels with four banks, against the requirements' about 112,000 | own check, top_eco_06 |
-| Clock skew | 100 ps per domain and phase | shift_top 76.9 ps at SS (130.3 ps on top_eco_05, before its ECO balanced the cloned mux's shift clock); clk 89.1 ps flat at SS (18,058 registers, the banks' included); clk_axi 18 ps; shift_bank0 to 2 47 ps, shift_bank3 57 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 64 ps | own check, top_eco_06 with the bank of bank_route_04 |
-| Scan chains | at most 800 flops, within 10% | 26 chains of 688 to 702 flops (2.0% apart), stitched by region; shift simulation of all 26 on the final netlists passes (18,104 bits) | own checks, top_eco_06 |
+| Cells, top's own | 43,000 (estimate derived again from its state bits) | 47,418 placed (+10.3%), 35,411 synthesized; 134,358 placed at both levels with four banks, against the requirements' about 112,000 | own check, clean_01 |
+| Clock skew | 100 ps per domain and phase | clk 77 ps flat at SS (18,058 registers, the banks' included); clk_axi 13 ps; shift_top 56 ps (at FF); shift_bank0 to 2 47 ps, shift_bank3 55 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 25 ps | own check, clean_01 |
+| Scan chains | at most 800 flops, within 10% | 26 chains of 688 to 702 flops (2.0% apart), stitched by region; shift simulation of all 26 on the final netlists passes (18,104 bits) | own checks, clean_01 |
 | Mutants | 26 of 30, 14 of 20 | bank 30/30 and 19/20, top 29/30 and 19/20 (f7a4b4d) | sign-off, bench runs |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, f7a4b4d |
 
@@ -194,11 +193,11 @@ an own check judges it:
   4.34 um) and read setup +131.5 ps with ideal clocks against +149.1 ps for
   the clean run's placement; the new floorplan needs a rebuild of the top
   from its floorplan, which has not been run.
-- The own checks on the clean run's databases before the closure ECO: 18
-  pass and plain_channels fails; flat timing read setup +11.4 ps at SS and
-  hold +1.2 ps at FF in func (from the crossbar's output register into bank
-  3's skid register), +292.1 and +3.5 ps in shift. The own checks on the
-  closure ECO's result were running when these notes were written.
+- The own checks on the clean run's final databases: 18 pass and
+  plain_channels fails (`make signoff` therefore exits with an error). Flat
+  timing reads setup +9.9 ps at SS and hold +1.1 ps at FF in func (from the
+  crossbar's output register into bank 3's skid register), +284.4 and
+  +3.9 ps in shift; before the closure ECO it read +11.4 and +1.2 ps.
 
 Known weaknesses:
 
