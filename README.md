@@ -235,11 +235,14 @@ Known weaknesses:
   resets' setup arcs hold the clock's latency, while the constraints give
   the resets a maximum delay that ignores it, so their slack in the view is
   400 to 660 ps larger than in the block's own timing.
-- The top's hold margin at FF is 3.4 ps in sign-off on top_eco_06 (3.1 ps
-  on top_eco_05, 1.8 ps on top_eco_04), on the path from the fill path's
-  input register into its queue; the flow's view read the same figure, so
-  the margin is real but thin. Its setup margin at SS is 8.6 ps, into the
-  crossbar's ordering records.
+- The top's hold margins at FF are thin: on clean_01 in sign-off 1.1 ps in
+  the shift mode (a west input into lane 1's write slot, after the closure
+  ECO's delay cells and its full route) and 3.9 ps in func (the fill path's
+  input register into its queue; 3.4 ps on top_eco_06), and 1.1 ps in flat
+  timing (the crossbar into bank 3). The closure ECO holds shift hold to a
+  1 ps margin before its route, and the route moves it. Its setup margin at
+  SS is 8.2 ps (into bank 0's `fill_valid`), where the top before the
+  closure ECO's full route had 16.8 ps.
 - The ECO balances a cloned partition clock mux's shift clock against its
   clk input at the slow corner only, by the lags at the mux's inputs, which
   the repair session, timing func, reads for both (on top_eco_05 the shift
