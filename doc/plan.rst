@@ -425,19 +425,24 @@ logic fills a west strip, an east strip and a north band around them.
 
 The west strip holds the lane stages, the hash and the crossbar, with one
 crossbar output register beside each bank's west edge. The east strip holds
-each bank's PUB macro and its pend and replay logic at that bank's height, the
-fill broadcast, the writeback chains, the miss arbiter and, at mid-height, the
-east pins and the clock control. The north band holds the AXI4-Lite registers,
-the flush controller and the test port logic with the scan retiming flops.
+the PUB macros with their pend and replay logic, the fill broadcast, the
+writeback chains, the miss arbiter and, at mid-height, the east pins and the
+clock control. The north band holds the AXI4-Lite registers, the flush
+controller and the test port logic with the scan retiming flops.
 
-The PUB macros stand in one column against the core's east edge, with their
-pins facing west. PUB 0 stands on the core's south edge and PUB 3 on its north
-edge, so that neither leaves a gap to the core's edge. With PUB 3 just above
-PUB 2 (runs top_route_03 to top_eco_04), the 8.4 um column from PUB 3 to the
-core's north edge held no cell, a channel without cells 86.4 um wide. PUB 3
-now sits in the north band, 21 um above bank 3, and the gap between PUB 2 and
-PUB 3 lies beside bank 3's east pins. PUB 1 sits low in bank 1's height and
-PUB 2 high in bank 2's, which leaves mid-height clear for the east pins.
+The PUB macros stand against the core's east edge, with their pins facing
+west, in two pairs: PUB 0 and PUB 1 on the core's south edge and PUB 2 and
+PUB 3 on its north edge, each pair two halos (4.3 um) apart. The plan put
+each PUB at its bank's height. That arrangement always leaves gaps over
+12 um in the PUB column, beside banks 0 and 1 and beside banks 2 and 3, and
+the placer may leave them without a cell: in run clean_01 the gaps between
+PUB 0 and PUB 1 (35.9 um) and between PUB 2 and PUB 3 (90.8 um) held none,
+and the plain channel check failed, while earlier runs had passed it on 3
+and 14 cells. In pairs, the only gaps in the PUB column are the 4.3 um
+between the halos, and the middle of the east edge stays clear for the east
+pins. PUB 2's paths to bank 2 grow longer: a placement trial read the top's
+worst setup slack 17.6 ps lower than with each PUB at its bank's height
+(131.5 against 149.1 ps, on u_bank3/miss_ready).
 
 Inside a bank the ten macros stand in one row along the north edge, in mirrored
 pairs whose pin edges face a shared channel. The tag pair is at the west end,

@@ -307,9 +307,22 @@ if level == "vce_top":
     stacked = all(banks[k].getBBox().yMax() <= banks[k + 1].getBBox().yMin() for k in range(len(banks) - 1))
     item("macros/banks", len(banks) == 4 and column and stacked and all(inst.getOrient() == "R0" for inst in banks),
          "four banks in R0, one column, bank 0 at the south")
-    beside = all(pub.getBBox().yMin() >= bank.getBBox().yMin() and pub.getBBox().yMax() <= bank.getBBox().yMax()
-                 and pub.getBBox().xMax() <= core.xMax() and core.xMax() - pub.getBBox().xMax() < round(0.054 * dbu)
-                 for pub, bank in zip(pubs, banks))
-    item("macros/pub", len(pubs) == 4 and beside, "each PUB macro against the east edge at its bank's height")
+    # The PUB macros in two pairs against the core's east edge: PUB 0 and
+    # PUB 1 on its south edge, PUB 2 and PUB 3 on its north edge, each pair
+    # two halos apart (plus less than one M4 track of rounding).
+    halo = round(float(settings["MACRO_ROWS_HALO_X"]) * dbu)
+    track = round(0.048 * dbu)
+    east = all(pub.getBBox().xMax() <= core.xMax() and core.xMax() - pub.getBBox().xMax() < round(0.054 * dbu)
+               for pub in pubs)
+    if len(pubs) == 4:
+        boxes = [pub.getBBox() for pub in pubs]
+        paired = (boxes[0].yMin() == core.yMin() and 0 <= core.yMax() - boxes[3].yMax() < track
+                  and 2 * halo <= boxes[1].yMin() - boxes[0].yMax() < 2 * halo + track
+                  and 2 * halo <= boxes[3].yMin() - boxes[2].yMax() < 2 * halo + track)
+    else:
+        paired = False
+    item("macros/pub", len(pubs) == 4 and east and paired,
+         "PUB macros against the east edge, PUB 0 and 1 on the core's south edge and PUB 2 and 3 on its north edge, "
+         "two halos apart")
 
 sys.exit(1 if failures else 0)

@@ -10,9 +10,10 @@ export SCAN_ENABLE_NET = scan_enable
 # shift clocks, so they stay plain flops off the chains.
 export SCAN_SKIP_INSTANCES = u_clock_ctrl.u_shift_phase.* u_scan_retime.scan_en_retimed*
 
-# West strip: lanes, hash, crossbar and its output registers. East strip: a
-# PUB macro and its logic at each bank's height, the fill broadcast, the
-# writeback chain, the miss arbiter and the clock control. At 35 um the east
+# West strip: lanes, hash, crossbar and its output registers. East strip:
+# the PUB macros in pairs at its south and north ends with their logic, the
+# fill broadcast, the writeback chain, the miss arbiter and the clock
+# control. At 35 um the east
 # strip overflowed global routing at the upper banks' east edges (over 20,000
 # congested cells in x 140 to 200 um, y 160 to 240 um, run top_cts_01), so it
 # is 55 um.

@@ -2,15 +2,15 @@
 
 # The four banks stand in one column between the west and east strips, bank 0
 # at the south, in R0 so that their update pins face the crossbar and the
-# rest face the east strip. Each bank's PUB macro stands against the core's
-# east edge at that bank's height, in R0 with its pins toward the strip's
-# logic. PUB 1 sits low in bank 1's height and PUB 2 high in bank 2's, which
-# leaves the middle of the east edge clear for the east pins. PUB 0 stands on
-# the core's south edge and PUB 3 on its north edge: centred on bank 0, PUB 0
-# left an empty 17 um channel to the core's edge, and PUB 3 just above PUB 2
-# left the 8.4 um column above it to the core's north edge without a cell
-# (86.4 um, runs top_route_03 to top_eco_04), since nothing there draws the
-# placer east of the SRAMs' pins.
+# rest face the east strip. The four PUB macros stand against the core's
+# east edge in two pairs, PUB 0 and PUB 1 on the core's south edge and PUB 2
+# and PUB 3 on its north edge, in R0 with their pins toward the strip's
+# logic, each pair 2 halos apart. The middle of the east edge stays clear
+# for the east pins. Each PUB at its own bank's height left channels between
+# the PUBs that the placer may leave without a cell: 35.9 um between PUB 0
+# and PUB 1 and 90.8 um between PUB 2 and PUB 3 in run clean_01, against the
+# 12 um limit on plain channels. In pairs the only channels between PUBs are
+# the 4.3 um between the halos.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -60,15 +60,20 @@ set pin_track [expr {round(0.048 * $dbu)}]
 set pub_master [[lindex $pubs 0] getMaster]
 set pub_height [$pub_master getHeight]
 set pub_x [expr {[$core xMin] + (([$core xMax] - [$pub_master getWidth] - [$core xMin]) / $site) * $site}]
-foreach pub $pubs bottom $bank_y index {0 1 2 3} {
+set pair_gap [expr {2 * $halo}]
+set pub3_y [expr {(([$core yMax] - $pub_height) / $pin_track) * $pin_track}]
+foreach pub $pubs index {0 1 2 3} {
   switch $index {
-    0 { set pub_y $bottom }
-    1 { set pub_y $bottom }
-    2 { set pub_y [expr {$bottom + $bank_height - $pub_height}] }
-    default { set pub_y [expr {(([$core yMax] - $pub_height) / $pin_track) * $pin_track}] }
+    0 { set pub_y [$core yMin] }
+    1 { set pub_y [expr {[$core yMin] + $pub_height + $pair_gap}] }
+    2 { set pub_y [expr {$pub3_y - $pair_gap - $pub_height}] }
+    default { set pub_y $pub3_y }
   }
-  if {$index != 3} {
+  # PUB 1 up and PUB 2 down onto the tracks, so that no pair comes closer
+  if {$index == 1} {
     set pub_y [expr {(($pub_y + $pin_track - 1) / $pin_track) * $pin_track}]
+  } elseif {$index == 2} {
+    set pub_y [expr {($pub_y / $pin_track) * $pin_track}]
   }
   place_macro -macro_name [$pub getName] -orientation R0 \
     -location [list [expr {double($pub_x) / $dbu}] [expr {double($pub_y) / $dbu}]] -exact

@@ -19,9 +19,12 @@ the top that the flow on main builds (30 checks: setup +8.2 ps at SS, hold
 295.0 mW), and the top's shift-mode power and drop pass as a variant. Two
 items stay open: the bank's shift-mode power and drop cannot be judged by
 the command (a 'tool:' row, with an own check in its stead), and the own
-check of plain channels fails on the top (two gaps between PUB macros, 35.9
-and 90.8 um without cells, against 12 um), which needs a new floorplan and a
-rebuild of the top. The top's first sign-off in that run failed on hold in
+check of plain channels fails on that run's top (two gaps between PUB
+macros, 35.9 and 90.8 um without cells, against 12 um). The floorplan on
+main now stands the PUB macros in pairs at the core's south and north edges
+(run clean_02, under way: built through global route with no overflow, the
+widest plain channel 4.34 um and setup -3.7 ps in the flow's estimate; not
+yet routed or signed off). The top's first sign-off in that run failed on hold in
 the shift mode and one slew pin, which no repair before sign-off timed; a
 closure ECO on the routed top (`make top-fix`) mends them. The RTL on main
 has two changes after freeze (section RTL freeze).
@@ -191,8 +194,13 @@ an own check judges it:
   east of the SRAMs' pins. A placement trial with the PUB macros in pairs at
   the core's south and north edges (4.3 um apart) passed the check (widest
   4.34 um) and read setup +131.5 ps with ideal clocks against +149.1 ps for
-  the clean run's placement; the new floorplan needs a rebuild of the top
-  from its floorplan, which has not been run.
+  the clean run's placement. That floorplan is on main (flow/vce_top/
+  macros.tcl), and the floorplan check (scripts/check_floorplan.py) now
+  holds the pairs in place of each PUB at its bank's height. Its top (run
+  clean_02) reached global route with no overflow, 812 hold buffers (573 in
+  clean_01), setup -3.7 ps in the flow's estimate (+4.1 ps in clean_01) and
+  the widest plain channel at 4.34 um; its detailed route, ECO and sign-off
+  are under way and have no figures yet.
 - The own checks on the clean run's final databases: 18 pass and
   plain_channels fails (`make signoff` therefore exits with an error). Flat
   timing reads setup +9.9 ps at SS and hold +1.1 ps at FF in func (from the
