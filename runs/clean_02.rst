@@ -58,6 +58,24 @@ Detailed routing started with no overflow and setup 3.7 ps short in the
 flow's estimate at global route, which clean_01's ECO and detailed route
 turned into +12.8 ps.
 
+First attempt: the detailed route stopped
+-----------------------------------------
+
+The router ended its first pass (18,192 violations, 22 min on 12 threads)
+and then stopped::
+
+    Error: net203 1 pin not visited #guides = 13
+    INSTTERM: (INST/CELL/TERM/NET) u_pub0.u_chain_ram.u_macro_204 TIEHIx1_ASAP7_75t_L H net203
+    [ERROR DRT-0206] checkConnectivity error.
+
+net203 ties PUB 0's ``wmask_in[7]`` high. The new macro script put PUB 0 at
+the core's south edge, y = 1.080 um, which is 0.024 um off the M4 tracks
+(0.048 um) that its pins stand on; clean_01 had it at 1.152 um, on them, and
+the trial had gone only to placement. The script now puts every PUB on the
+M4 tracks, PUB 0 at the first track above the core's edge (1.104 um), and
+the floorplan check's macros/pub item asks for it: on the first attempt's
+placed top it now fails. The run starts again from the floorplan.
+
 Bank shift power
 ----------------
 

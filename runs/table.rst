@@ -50,7 +50,8 @@ clean_01 (hold)           top    hold       +16.9 (flow)  0        +3.5 (flow)  
 clean_01 (sign-off)       top    sign-off   +16.8         0        -4.8 shift   0         0      .          92e4465
 clean_01 (fix)            top    fix route  +8.2 (fix)    0        +1.1 shift   0         0      .          24677a4
 clean_01 (fix, sign-off)  top    sign-off   +8.2          0        +1.1 shift   0         0      .          24677a4
-clean_02 (GR)             top    global     -3.7 (GR)     .        repaired     0         .      .          next after 7fda69e
+clean_02 (GR)             top    global     -3.7 (GR)     .        repaired     0         .      .          9fee477
+clean_02 (route)          top    detailed   .             .        .            0         18,192 .          9fee477
 ========================  =====  =========  ============  =======  ===========  ========  =====  =========  ==============
 
 The record of each run is in the file of its name.

@@ -309,14 +309,16 @@ if level == "vce_top":
          "four banks in R0, one column, bank 0 at the south")
     # The PUB macros in two pairs against the core's east edge: PUB 0 and
     # PUB 1 on its south edge, PUB 2 and PUB 3 on its north edge, each pair
-    # two halos apart (plus less than one M4 track of rounding).
+    # two halos apart, all on the M4 tracks (within one track of the edges
+    # and of two halos).
     halo = round(float(settings["MACRO_ROWS_HALO_X"]) * dbu)
     track = round(0.048 * dbu)
     east = all(pub.getBBox().xMax() <= core.xMax() and core.xMax() - pub.getBBox().xMax() < round(0.054 * dbu)
                for pub in pubs)
     if len(pubs) == 4:
         boxes = [pub.getBBox() for pub in pubs]
-        paired = (boxes[0].yMin() == core.yMin() and 0 <= core.yMax() - boxes[3].yMax() < track
+        paired = (all(box.yMin() % track == 0 for box in boxes)
+                  and 0 <= boxes[0].yMin() - core.yMin() < track and 0 <= core.yMax() - boxes[3].yMax() < track
                   and 2 * halo <= boxes[1].yMin() - boxes[0].yMax() < 2 * halo + track
                   and 2 * halo <= boxes[3].yMin() - boxes[2].yMax() < 2 * halo + track)
     else:

@@ -60,21 +60,19 @@ set pin_track [expr {round(0.048 * $dbu)}]
 set pub_master [[lindex $pubs 0] getMaster]
 set pub_height [$pub_master getHeight]
 set pub_x [expr {[$core xMin] + (([$core xMax] - [$pub_master getWidth] - [$core xMin]) / $site) * $site}]
+# Each PUB stands on the M4 tracks, so that its pins have access: PUB 0 at
+# the first track above the core's south edge (at the edge itself, 0.024 um
+# off the tracks, the router could not reach a tied pin, DRT-0206 in run
+# clean_02), PUB 3 at the last track below its north edge, and PUB 1 and
+# PUB 2 at the first track at least two halos from them.
 set pair_gap [expr {2 * $halo}]
-set pub3_y [expr {(([$core yMax] - $pub_height) / $pin_track) * $pin_track}]
-foreach pub $pubs index {0 1 2 3} {
-  switch $index {
-    0 { set pub_y [$core yMin] }
-    1 { set pub_y [expr {[$core yMin] + $pub_height + $pair_gap}] }
-    2 { set pub_y [expr {$pub3_y - $pair_gap - $pub_height}] }
-    default { set pub_y $pub3_y }
-  }
-  # PUB 1 up and PUB 2 down onto the tracks, so that no pair comes closer
-  if {$index == 1} {
-    set pub_y [expr {(($pub_y + $pin_track - 1) / $pin_track) * $pin_track}]
-  } elseif {$index == 2} {
-    set pub_y [expr {($pub_y / $pin_track) * $pin_track}]
-  }
+proc track_up {y step} { return [expr {(($y + $step - 1) / $step) * $step}] }
+proc track_down {y step} { return [expr {($y / $step) * $step}] }
+set pub_ys [list [track_up [$core yMin] $pin_track]]
+lappend pub_ys [track_up [expr {[lindex $pub_ys 0] + $pub_height + $pair_gap}] $pin_track]
+set pub3_y [track_down [expr {[$core yMax] - $pub_height}] $pin_track]
+lappend pub_ys [track_down [expr {$pub3_y - $pair_gap - $pub_height}] $pin_track] $pub3_y
+foreach pub $pubs pub_y $pub_ys {
   place_macro -macro_name [$pub getName] -orientation R0 \
     -location [list [expr {double($pub_x) / $dbu}] [expr {double($pub_y) / $dbu}]] -exact
 }

@@ -22,9 +22,10 @@ the command (a 'tool:' row, with an own check in its stead), and the own
 check of plain channels fails on that run's top (two gaps between PUB
 macros, 35.9 and 90.8 um without cells, against 12 um). The floorplan on
 main now stands the PUB macros in pairs at the core's south and north edges
-(run clean_02, under way: built through global route with no overflow, the
-widest plain channel 4.34 um and setup -3.7 ps in the flow's estimate; not
-yet routed or signed off). The top's first sign-off in that run failed on hold in
+(run clean_02, under way: its first attempt reached global route with no
+overflow, the widest plain channel 4.34 um and setup -3.7 ps in the flow's
+estimate, and its detailed route stopped on a PUB pin off the M4 tracks,
+now mended; not yet routed or signed off). The top's first sign-off in that run failed on hold in
 the shift mode and one slew pin, which no repair before sign-off timed; a
 closure ECO on the routed top (`make top-fix`) mends them. The RTL on main
 has two changes after freeze (section RTL freeze).
@@ -199,8 +200,11 @@ an own check judges it:
   holds the pairs in place of each PUB at its bank's height. Its top (run
   clean_02) reached global route with no overflow, 812 hold buffers (573 in
   clean_01), setup -3.7 ps in the flow's estimate (+4.1 ps in clean_01) and
-  the widest plain channel at 4.34 um; its detailed route, ECO and sign-off
-  are under way and have no figures yet.
+  the widest plain channel at 4.34 um. Its detailed route stopped after the
+  first pass (DRT-0206 on a tie net into PUB 0, which stood 0.024 um off
+  the M4 tracks); the macro script now puts every PUB on those tracks, and
+  the run starts again from the floorplan. Its route, ECO and sign-off have
+  no figures yet.
 - The own checks on the clean run's final databases: 18 pass and
   plain_channels fails (`make signoff` therefore exits with an error). Flat
   timing reads setup +9.9 ps at SS and hold +1.1 ps at FF in func (from the
@@ -308,6 +312,13 @@ Known weaknesses:
   routes every net again from the repair session's guides
   (flow/vce_top/eco_unroute.tcl), which is not an ECO route of the changed
   nets alone and costs a full detailed route (about two hours).
+
+- The floorplan script (scripts/check_floorplan.py) reads one level's
+  netlist. On the top's placed database its scan/chains item fails (42
+  chains of 1 to 688 flops, run clean_02), since 16 of the chains run inside
+  the banks, which it does not read; the top's chains are judged by the own
+  check scan_chains on both levels' netlists, and `make ci` runs the script
+  on the bank only.
 
 ## Tools
 
