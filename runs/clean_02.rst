@@ -76,10 +76,68 @@ M4 tracks, PUB 0 at the first track above the core's edge (1.104 um), and
 the floorplan check's macros/pub item asks for it: on the first attempt's
 placed top it now fails. The run starts again from the floorplan.
 
-Bank shift power
-----------------
+Second attempt
+--------------
 
-The bank's shift variant (``--only power,ir``) gave the 'tool:' row's
-message once more on 2026-12-28::
+``make signoff`` was started again in the same clone on the commit that
+puts the PUBs on the tracks; the top re-keyed from its floorplan.
+
+==============================  ==========  ==========  =======================
+Stage                           Setup, ps   Hold, ps    Notes
+==============================  ==========  ==========  =======================
+tree                            .           repaired    clock balance: sinks
+                                                        from 748 to 787 ps,
+                                                        1,579 delay cells;
+                                                        hold repair found
+                                                        3,703 endpoints and
+                                                        stopped at -4.5 ps
+                                                        (RSZ-0064), area +0.8%
+global route, after repair      -4.9        repaired    no overflow; from
+                                                        -50.1 ps (worst at
+                                                        ``u_bank0/scan_en``,
+                                                        which the flow's
+                                                        constraints leave
+                                                        free and sign-off's
+                                                        func mode holds),
+                                                        1,301 hold buffers;
+                                                        wire 590,347 um
+==============================  ==========  ==========  =======================
+
+The detailed route ended with 0 violations in 1 h 58 min on 12 threads
+(peak 26 GB); its violations after each pass were
+``22039 4841 4033 216 12 7 3 3 0`` (clean_01: ``21468 4625 3540 145 18 6 6
+0`` in 1 h 25 min).
+
+The ECO stage then stopped in its clock edits::
+
+    ECO clock: clone_1_u_clock_ctrl.u_mux_top.u_select_inv at 9.342 199.530 for the select of clone_1_u_clock_ctrl.u_mux_top.u_mux
+    Error: eco_timing.tcl, 53 ECO clock: clone_1_u_clock_ctrl.u_mux_top.u_mux still lags 273.3 ps on B1 against 307.8 ps on A1 after 8 buffers
+
+The tree builder's clone of the top's partition clock mux stands at the
+west strip's north end, and clk reaches its A1 pin 307.8 ps after the mux's
+(224.6 ps on top_eco_05), while its shift clock on B1 comes through repair
+buffers only. The edit adds delay buffers on B1 until the two lags agree,
+and stopped at its limit of 8 with 34.5 ps still short. The limit is now
+16, which the stage's key takes in; the route kept its key, and
+``make signoff`` went on from the ECO.
+
+The tree's hold repair reported 10 buffers inserted at its end, although
+its own table had counted up to 1,771 before its last line; the table's
+count is not traced further here.
+
+Bank sign-off and release runs
+------------------------------
+
+The bank, unchanged, ran ``signoff run --release`` in this clone (outside
+build/signoff, on three cores, 22 min)::
+
+    SIGNOFF PASS vce_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and its shift variant under ``--release``::
+
+    SIGNOFF FAIL vce_bank-shift (not signed off): 27 passed; failed: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+on the 'tool:' row's cause. The bank's shift variant (``--only power,ir``)
+gave the row's message once more on 2026-12-28::
 
     fail period/clk: the workload test=shift runs clk at 1.25 ns, and the mode shift signs it off at 10 ns; pass the bench that period in power.workload

@@ -52,6 +52,8 @@ clean_01 (fix)            top    fix route  +8.2 (fix)    0        +1.1 shift   
 clean_01 (fix, sign-off)  top    sign-off   +8.2          0        +1.1 shift   0         0      .          24677a4
 clean_02 (GR)             top    global     -3.7 (GR)     .        repaired     0         .      .          9fee477
 clean_02 (route)          top    detailed   .             .        .            0         18,192 .          9fee477
+clean_02 (GR, 2nd)        top    global     -4.9 (GR)     .        repaired     0         .      .          afc5fd4
+clean_02 (route, 2nd)     top    detailed   .             .        .            0         0      .          afc5fd4
 ========================  =====  =========  ============  =======  ===========  ========  =====  =========  ==============
 
 The record of each run is in the file of its name.

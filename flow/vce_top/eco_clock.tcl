@@ -117,7 +117,10 @@ foreach clone [$block getInsts] {
 # one at a time, until its lag behind the mux on B1 comes within half a
 # buffer of its lag on A1. Both pins carry arrivals of clk (B1 through the
 # shift phase generator's flop), so the lags are read in this session, as the
-# latest rising arrivals at the slow corner.
+# latest rising arrivals at the slow corner. A clone takes at most 16
+# buffers: in run clean_02, with the PUB macros in pairs, the clone of
+# u_mux_top stood at the west strip's north end and its A1 lag had grown to
+# 307.8 ps; B1 still lagged only 273.3 ps after 8 buffers, the limit then.
 proc latest_rise {pin} {
   sta::redirect_string_begin
   sta::report_arrival -scene slow [get_pins $pin]
@@ -149,7 +152,7 @@ foreach clone [$block getInsts] {
   set step 0.0
   set count 0
   while {$lag_clk - $lag_shift > $step / 2} {
-    if {$count == 8} {
+    if {$count == 16} {
       error [format "ECO clock: %s still lags %.1f ps on B1 against %.1f ps on A1 after %d buffers" $name $lag_shift $lag_clk $count]
     }
     set net [[[$block findInst $name] findITerm B1] getNet]
