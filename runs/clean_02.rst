@@ -121,6 +121,24 @@ and stopped at its limit of 8 with 34.5 ps still short. The limit is now
 16, which the stage's key takes in; the route kept its key, and
 ``make signoff`` went on from the ECO.
 
+Third attempt, from the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clone's edit took 10 buffers (B1's lag from 150.4 to 307.8 ps, A1's
+307.8 ps). The ECO's repairs took setup from -36.1 ps (with the
+slew-limited bank views) to +10.4 ps at SS and put in 118 hold buffers;
+605 nets were unrouted, and its full route on the guides ended with 0
+violations (``22877 4770 3835 237 19 5 5 0``). The hold stage followed. The
+closure ECO's timing of the hold stage's result read, in its own log::
+
+    FIX found shift fast: worst setup 508.20 ps, worst hold 3.02 ps, 0 endpoints under the hold margin of 1.0 ps
+    FIX before func slow: worst setup 21.51 ps, worst hold 4.50 ps, 0 endpoints under the hold margin of 1.0 ps
+    FIX: 0 cells added, 0 routed nets unrouted
+
+so it added nothing, and then routed every net again on the guides, as it
+always does. That route, the top's sign-off and the own checks had not
+ended when this record was written: the run has no sign-off figures.
+
 The tree's hold repair reported 10 buffers inserted at its end, although
 its own table had counted up to 1,771 before its last line; the table's
 count is not traced further here.

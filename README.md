@@ -22,10 +22,11 @@ the command (a 'tool:' row, with an own check in its stead), and the own
 check of plain channels fails on that run's top (two gaps between PUB
 macros, 35.9 and 90.8 um without cells, against 12 um). The floorplan on
 main now stands the PUB macros in pairs at the core's south and north edges
-(run clean_02, under way: its first attempt reached global route with no
-overflow, the widest plain channel 4.34 um and setup -3.7 ps in the flow's
-estimate, and its detailed route stopped on a PUB pin off the M4 tracks,
-now mended; not yet routed or signed off). The top's first sign-off in that run failed on hold in
+(run clean_02, under way on commit 84588c2: routed with 0 violations, its
+ECO and hold stage done, the closure ECO's timing reading setup +21.5 ps at
+SS in func and hold +3.0 ps at FF in shift with nothing to add; its last
+full route, sign-off and own checks have no figures yet, so the figures
+below stay those of clean_01). The top's first sign-off in that run failed on hold in
 the shift mode and one slew pin, which no repair before sign-off timed; a
 closure ECO on the routed top (`make top-fix`) mends them. The RTL on main
 has two changes after freeze (section RTL freeze).
@@ -203,8 +204,14 @@ an own check judges it:
   the widest plain channel at 4.34 um. Its detailed route stopped after the
   first pass (DRT-0206 on a tie net into PUB 0, which stood 0.024 um off
   the M4 tracks); the macro script now puts every PUB on those tracks, and
-  the run starts again from the floorplan. Its route, ECO and sign-off have
-  no figures yet.
+  the run starts again from the floorplan. The second attempt routed with
+  0 violations (1 h 58 min); its ECO stopped once at the limit of 8 shift
+  delay buffers on the cloned partition clock mux (clk reaches the clone
+  307.8 ps after the mux; 10 buffers now match it, limit 16), then ended
+  with setup +10.4 ps and 0 route violations. After the hold stage the
+  closure ECO read setup +21.5 ps at SS in func and hold +3.0 ps at FF in
+  shift and added no cell. Its final route, the sign-off of this top and the
+  own checks had not ended at commit time (runs/clean_02.rst).
 - The own checks on the clean run's final databases: 18 pass and
   plain_channels fails (`make signoff` therefore exits with an error). Flat
   timing reads setup +9.9 ps at SS and hold +1.1 ps at FF in func (from the
