@@ -92,6 +92,10 @@ set_input_delay {*}[at_mean_arrival shift_top] -min 0 $east_inputs
 set_output_delay {*}[at_mean_arrival shift_top] -max 650 $east_outputs
 set_output_delay {*}[at_mean_arrival shift_top] -min 0 $east_outputs
 
+# AXI clock phase
+# In test mode the AXI clock gate's test enable is test_mode, held at 1 above,
+# so the gate is open and clk_axi takes every shift_top edge whatever
+# clk_axi_phase does. The port keeps the functional budget against shift_top.
 set_input_delay {*}[at_mean_arrival shift_top] -max 500 [get_ports clk_axi_phase]
 set_input_delay {*}[at_mean_arrival shift_top] -min 0 [get_ports clk_axi_phase]
 

@@ -1,12 +1,13 @@
 // Clock and reset control. Each partition clock is a static mux of clk and its shift
 // phase, selected by test_mode, so a partition keeps one tree in both modes. clk_axi is
-// the top's clock gated by clk_axi_phase, and it keeps running through a core reset. The
-// core reset is synchronized on the top's clock and the AXI reset on clk_axi.
+// the top's clock gated by clk_axi_phase, and it keeps running through a core reset. In
+// test mode the gate's test enable holds it open, so the AXI registers take every
+// shift_top edge, in shift and in capture, whatever clk_axi_phase does. The core reset
+// is synchronized on the top's clock and the AXI reset on clk_axi.
 module vce_clock_ctrl (
   input  logic clk,
   input  logic scan_clk,
   input  logic test_mode,
-  input  logic scan_enable,
   input  logic clk_axi_phase,
   input  logic rst_n,
   input  logic axi_rst_n,
@@ -80,7 +81,7 @@ module vce_clock_ctrl (
   vce_clock_gate u_axi_gate (
     .clk         (clk_top),
     .enable      (clk_axi_phase),
-    .test_enable (scan_enable),
+    .test_enable (test_mode),
     .gated_clk   (clk_axi)
   );
 

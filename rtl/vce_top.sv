@@ -154,7 +154,6 @@ module vce_top
     .clk              (clk),
     .scan_clk         (scan_clk),
     .test_mode        (test_mode),
-    .scan_enable      (scan_enable),
     .clk_axi_phase    (clk_axi_phase),
     .rst_n            (rst_n),
     .axi_rst_n        (axi_rst_n),

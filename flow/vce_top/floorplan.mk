@@ -2,8 +2,8 @@
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 
 # Synthesis names the scan enable net after one of its loads, so it is found
-# by the AXI clock gate's test enable, which it drives, and renamed.
-export SCAN_ENABLE_PIN = u_clock_ctrl.u_axi_gate.u_icg/SE
+# by the drain status clock gate's test enable, which it drives, and renamed.
+export SCAN_ENABLE_PIN = u_status_gate.u_icg/SE
 export SCAN_ENABLE_NET = scan_enable
 
 # The phase generator and the scan enable retiming flop make or steer the
