@@ -7,6 +7,7 @@ import sys
 
 PIN = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{\s*$')
 INPUT = re.compile(r"^(\s*)direction : input;\s*$")
+LIMIT = re.compile(r"^\s*max_transition : [0-9.]+;\s*$")
 SKIP = {"clk", "VDD", "VSS"}
 
 parser = argparse.ArgumentParser()
@@ -24,7 +25,14 @@ for name in options.views:
     written = []
     pin = None
     limited = 0
+    replacing = False
     for line in lines:
+        # The views already hold each data input to the cells' own limit,
+        # on the line after its direction: that limit gives way to this one.
+        if replacing and LIMIT.match(line):
+            replacing = False
+            continue
+        replacing = False
         written.append(line)
         match = PIN.match(line)
         if match:
@@ -34,6 +42,7 @@ for name in options.views:
         if match and pin is not None and pin not in SKIP:
             written.append(f"{match.group(1)}max_transition : {options.limit:g};")
             limited += 1
+            replacing = True
         pin = None
     if limited == 0:
         sys.exit(f"{name}: no data input found")

@@ -25,6 +25,12 @@ captures the worst path under its own period; each written number is
 compared with them, and the script stops if one differs by more than 0.5 ps
 on a port not named with --exempt (such as an input that the constraints
 give a maximum delay that ignores the clock's latency).
+
+Slew limits: write_timing_model gives an input pin no max_transition, so a
+timer reading the view would take any slew into the level. Each data input
+is given the standard cells' own limit of 320 ps, the largest slew that the
+view's input tables are written at, so that the level above repairs and
+sign-off checks the slew at each of its pins.
 """
 import argparse
 import pathlib
@@ -32,6 +38,7 @@ import re
 import sys
 
 SLEW_TEMPLATE = "vce_input_slew"
+INPUT_SLEW_LIMIT = 320.0
 
 
 def fail(message):
@@ -225,6 +232,23 @@ def rewrite_inputs(text, inputs, period, exempt):
     return text, rewritten, compared, apart, largest, largest_at, derated_slews
 
 
+def limit_inputs(text, inputs):
+    limited = 0
+    for name in inputs:
+        start, end = pin_block(text, name)
+        block = text[start:end]
+        if "max_transition" in block:
+            fail(f"{name} already has a max_transition in the view")
+        match = re.search(r"\n(\s*)direction : input;\n", block)
+        if match is None:
+            fail(f"{name} is not an input pin in the view")
+        line = f"{match.group(1)}max_transition : {INPUT_SLEW_LIMIT:g};\n"
+        block = block[:match.end()] + line + block[match.end():]
+        text = text[:start] + block + text[end:]
+        limited += 1
+    return text, limited
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("model", help="Liberty from write_timing_model")
@@ -239,6 +263,9 @@ def main():
         fail(f"{options.ports} has {len(outputs)} outputs and {len(inputs)} inputs")
     text, moved, largest, largest_at, left = move_outputs(text, outputs)
     text, rewritten, compared, apart, in_largest, in_largest_at, slews = rewrite_inputs(text, inputs, period, set(options.exempt))
+    if max(slews) != INPUT_SLEW_LIMIT:
+        fail(f"the view's input tables end at {max(slews):g} ps, not at the slew limit of {INPUT_SLEW_LIMIT:g} ps")
+    text, limited = limit_inputs(text, inputs)
     pathlib.Path(options.out).write_text(text)
     print(f"Output arcs: {moved} outputs moved to the timer's arrival, by up to {largest:+.1f} ps ({largest_at}); "
           f"{len(left)} without a clocked path left as written{': ' + ' '.join(left) if left else ''}")
@@ -246,6 +273,7 @@ def main():
           f"{'/'.join(f'{slew:g}' for slew in slews)} ps of slew; at {slews[0]:g} ps moved by up to {in_largest:+.1f} ps "
           f"({in_largest_at}); {compared} of their {2 * rewritten} numbers equal the timer's without derates "
           f"at the period of clk; exempt and differing (written/timer, ps): {' '.join(apart) if apart else 'none'}")
+    print(f"Slew limits: {limited} data inputs limited to {INPUT_SLEW_LIMIT:g} ps")
 
 
 if __name__ == "__main__":

@@ -5,7 +5,7 @@
 # writes Liberty with write_timing_model and the LEF (slow corner only), and
 # reads from the timer, into a table of its own, what scripts/view_tables.py
 # needs to correct the Liberty: each output's arrival at the constraints'
-# load, and each data input's slack and arrival, with the derates at five
+# load, and each data input's slack and arrival, with the derates at six
 # input slews and without them at an ideal slew. The timer gives these as
 # properties of the port, since it has timed every path through it. A search
 # of each input's paths (find_timing_paths -from) re-times the input's
@@ -94,7 +94,7 @@ foreach port [get_ports -filter "direction == output"] {
 }
 
 # Inputs
-set input_slews {5 20 50 100 200}
+set input_slews {5 20 50 100 200 320}
 set data_inputs [all_inputs -no_clocks]
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]

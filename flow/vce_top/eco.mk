@@ -18,12 +18,10 @@ export SETUP_SLACK_MARGIN = 10
 export ECO_EDIT_TCL = $(TOP_FLOW)/eco_grid.tcl $(TOP_FLOW)/eco_clock.tcl
 
 # Slew at the bank inputs
-# The bank's views carry no slew limit on their inputs, so no repair saw the
-# wires to them: 76 bank pins read over 200 ps at SS in top_route_02, 644 ps
-# at worst, and 502 ps at u_bank3/miss_ready on the worst setup path. The
-# views were written with ideal input slews, and the bank's delays from a pin
-# grow with its slew, so the ECO reads copies of them that hold each data
-# input under 100 ps (made by the make recipe).
+# The bank's views hold each data input to the cells' limit of 320 ps
+# (scripts/view_tables.py), and the bank's delays from a pin grow with its
+# slew, so the ECO reads copies of them that hold each data input under
+# 100 ps (made by the make recipe).
 ECO_BANK_VIEWS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco/bank_views
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PUB_LIB) $(ECO_BANK_VIEWS)/vce_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PUB_LIB) $(ECO_BANK_VIEWS)/vce_bank_fast.lib
