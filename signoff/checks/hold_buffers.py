@@ -7,9 +7,12 @@ from layout import area_um2, cells, load, result
 NAME = "hold_buffers"
 LIMIT = 10.0
 
-# repair_timing -hold names each buffer it inserts hold<N>, and the flow's own
-# hold fixes by insert_buffer take the prefix hold_ too. Only these are counted.
-HOLD = re.compile(r"^hold_?\d")
+# Cells inserted for hold, at any stage: repair_timing -hold names its buffers
+# hold<N> (the tree, global route and ECO stages), and the closure ECO names
+# its delay cells fix_hold_<N>. The cells that balance a clock (the tree's
+# delay cells and the ECO's shift delay buffers) are clock cells and are not
+# counted.
+HOLD = re.compile(r"^(fix_)?hold_?\d")
 
 hold = total = 0.0
 parts = []
