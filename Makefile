@@ -248,8 +248,8 @@ top-hold: top-eco
 # routed top in the shift mode with the sign-off constraints, puts delay
 # cells on the misses where the functional setup slack has room
 # (flow/scripts/fix_edit.tcl), mends slew with repair_design at SS, checks
-# functional setup (fix_place.tcl), and routes the top again on the guides
-# (fix_route.tcl). Its last sessions report the result in both modes on the
+# functional setup (fix_place.tcl), and, where that left a net without its
+# wire, routes the top again on the guides (fix_route.tcl). Its last sessions report the result in both modes on the
 # stage's own extraction.
 # This is the top's final database.
 TOP_FIX = $(TOP_FLOW)/eco_fix.mk $(addprefix flow/scripts/,fix_session.tcl fix_find.tcl fix_slack.tcl fix_edit.tcl fix_place.tcl fix_route.tcl) \

@@ -4,12 +4,25 @@
 # recipe starts a new session from the edited database with that pin's net
 # unrouted as well, as in the top's ECO. With FIX_FULL_ROUTE set, every
 # signal and clock net loses its wire first and the route is a full route on
-# the global route's guides.
+# the global route's guides. Where the edits left every net of two or more
+# pins with its wire, nothing is routed, and the hold stage's route stands.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/6_fix_unrouted.odb
 set block [ord::get_db_block]
 
-if {[info exists ::env(FIX_FULL_ROUTE)] && $::env(FIX_FULL_ROUTE)} {
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unwired
+  }
+}
+set route_needed [expr {$unwired > 0 || [file exists $::env(RESULTS_DIR)/6_fix_pins.txt]}]
+puts "FIX route: $unwired nets of two or more pins without a wire"
+
+if {!$route_needed} {
+  puts "FIX route: no net to route, the routed database stands"
+} elseif {[info exists ::env(FIX_FULL_ROUTE)] && $::env(FIX_FULL_ROUTE)} {
   set unrouted 0
   set unguided 0
   foreach net [$block getNets] {
@@ -52,19 +65,21 @@ foreach pin [lsort -unique $pins] {
 }
 puts "FIX route: [llength $pins] pins without access from earlier attempts, $unrouted more nets unrouted"
 
-source $::env(FASTROUTE_TCL)
-set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_fix_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  after 2000
-  set log [open $route_log]
-  set named [regexp -all -inline -- {Pin (\S+) does not have access point} [read $log]]
-  close $log
-  set file [open $pins_file a]
-  foreach {line pin} $named {
-    puts $file $pin
+if {$route_needed} {
+  source $::env(FASTROUTE_TCL)
+  set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_fix_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    after 2000
+    set log [open $route_log]
+    set named [regexp -all -inline -- {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    set file [open $pins_file a]
+    foreach {line pin} $named {
+      puts $file $pin
+    }
+    close $file
+    error "fix route stopped ([expr {[llength $named] / 2}] pins without access): $message"
   }
-  close $file
-  error "fix route stopped ([expr {[llength $named] / 2}] pins without access): $message"
 }
 
 filler_placement $::env(FILL_CELLS)

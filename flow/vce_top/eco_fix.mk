@@ -27,5 +27,7 @@ export FIX_SS_FACTOR = 3
 # top (1,718 violations after its first pass for six new cells) and stopped
 # on scan pins without an access point (DRT-1231) in both attempts on the
 # clean-checkout top, as the ECO's incremental routes did. The stage
-# therefore routes every net again on the guides, as the ECO does.
+# therefore routes every net again on the guides, as the ECO does, where
+# its edits left a net without its wire; otherwise the hold stage's route
+# stands.
 export FIX_FULL_ROUTE = 1
