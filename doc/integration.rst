@@ -22,10 +22,11 @@ clocks in ``shift``, and 10 ps of hold uncertainty in both, so the jitter of
 ``clk_axi_phase`` comes from the chip's 400 MHz divider. It is high in the
 ``clk`` cycle that ends on a rising edge of the chip's 400 MHz clock, and the
 block uses it to gate ``clk`` into ``clk_axi``, so the AXI4-Lite ports run in
-step with the chip's 400 MHz clock. It must toggle in every ``clk`` cycle
-whenever the AXI ports are used, and it must keep toggling while ``rst_n`` or
-``axi_rst_n`` is asserted, because the AXI domain keeps its clock through a
-core reset and synchronizes its own reset on ``clk_axi``. The divider must
+step with the chip's 400 MHz clock. It must toggle every ``clk`` cycle from
+the cycle in which an AXI request is offered until the edge that takes its
+response, and while either reset is asserted; otherwise it may be held low.
+It toggles through the resets because the AXI domain keeps its clock through
+a core reset and synchronizes its own reset on ``clk_axi``. The divider must
 therefore not be reset by the block's core reset.
 
 Shift clocks

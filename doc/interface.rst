@@ -28,10 +28,11 @@ Port               Dir    Width  Meaning
 =================  =====  =====  ==============================================
 
 An update crosses lane i at a rising edge of ``clk`` where ``up_valid[i]``
-and ``up_ready[i]`` are both high. ``up_ready`` comes straight from a
-register, so it never depends on ``up_valid`` or ``up_data`` in the same
-cycle. A lane can take one update per cycle. ``up_ready`` is low while the
-core reset is asserted and for the whole of a flush.
+and ``up_ready[i]`` are both high. An offer need not be held until it is
+taken. ``up_ready`` comes straight from a register, so it never depends on
+``up_valid`` or ``up_data`` in the same cycle. A lane can take one update
+per cycle. ``up_ready`` is low while the core reset is asserted and for the
+whole of a flush.
 
 The vertex ID splits into fields used throughout this document:
 
@@ -180,8 +181,8 @@ victim way is invalid or holds a valid line that must be written back.
 Contention here is another update or an older line request in the way, no
 free MSHR, no request credit, or a writeback of the line in flight, and for a
 valid victim also a busy writeback buffer or an older update to the victim's
-way still in the bank. With an invalid way to fill the latency is 9, and
-with a valid victim it is 10.
+way still in the bank. Updates to other banks are not in the way. With an
+invalid way to fill the latency is 9, and with a valid victim it is 10.
 
 AXI4-Lite registers (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,10 +213,12 @@ The AXI4-Lite ports run on ``clk_axi``, the 400 MHz clock made inside the
 engine from ``clk`` and ``clk_axi_phase`` (see clocks below). Address bits 1
 and 0 are ignored. The engine takes a write when ``axi_awvalid`` and
 ``axi_wvalid`` are both high and no write response is waiting, and raises
-``axi_awready`` and ``axi_wready`` together for that one cycle. The response
-follows in the next ``clk_axi`` cycle. It takes a read when ``axi_arvalid``
-is high and no read response is waiting, and the data follows in the next
-``clk_axi`` cycle. Every field is in byte 0, so a write acts only if
+``axi_awready`` and ``axi_wready`` together for one cycle, the ``clk_axi``
+cycle after the one in which it sees them. The response follows in the next
+``clk_axi`` cycle. It takes a read when ``axi_arvalid`` is high and no read
+response is waiting, and raises ``axi_arready`` for one cycle, the
+``clk_axi`` cycle after the one in which it sees it. The data follows in the
+next ``clk_axi`` cycle. Every field is in byte 0, so a write acts only if
 ``axi_wstrb[0]`` is set; otherwise it is answered and changes nothing.
 ``axi_bresp`` and ``axi_rresp`` are OKAY (0) for the addresses below and
 SLVERR (2) for any other, where a read returns 0 and a write does nothing.
@@ -227,7 +230,7 @@ Offset   Name          Access  Reset       Fields
 0x04     CTRL          RW      0           bit 0 OP: 0 FP32 add, 1 FP32 min
 0x08     FLUSH         W/RO    0           write 1 to bit 0 to start a flush; reads
                                            bit 0 as FLUSH_BUSY
-0x0C     STATUS        RO/W1C  0           bit 0 FLUSH_BUSY, bit 1 FLUSH_DONE (set when
+0x0C     STATUS        RO/W1C  0x4         bit 0 FLUSH_BUSY, bit 1 FLUSH_DONE (set when
                                            a flush ends, cleared by writing 1 to it or
                                            by the next flush start), bit 2 IDLE
 0x10     UPDATES       WC      0           updates taken at the west pins
@@ -236,9 +239,16 @@ Offset   Name          Access  Reset       Fields
 0x1C     WRITEBACKS    WC      0           lines written back
 =======  ============  ======  ==========  ===========================================
 
+Bits outside the fields read 0 and ignore writes.
+
 WC registers are 32-bit counters that wrap, and a write with ``axi_wstrb[0]``
 set clears them. Counting resumes with the events of the second ``clk`` edge
-after ``axi_bvalid`` rises for that write; events before it are dropped. The
+after ``axi_bvalid`` rises for that write; events before it are dropped.
+The event of UPDATES is the edge that takes the update, of HITS the sixth
+``clk`` edge after the update crossed (later if it waited), of MISSES the
+edge that ends a cycle with ``mem_req_valid`` high, and of WRITEBACKS the
+edge that ends the cycle of a writeback's last beat. A read returns the
+events up to the second ``clk`` edge before the edge that takes it. The
 counters and STATUS belong to the core domain and are reset by the core
 reset. CTRL belongs to the AXI domain and is reset by the AXI reset. FLUSH
 holds no state of its own.
@@ -259,7 +269,9 @@ the cache, for the end of an iteration. Writing 1 to ``FLUSH`` bit 0 starts
 it, unless one is already running, in which case the write is ignored. The
 engine then:
 
-1. lowers ``up_ready`` on every lane;
+1. lowers ``up_ready`` on every lane after the second ``clk`` edge after the
+   edge that takes the write; updates taken up to that edge belong to this
+   flush;
 2. waits until every update, MSHR and replay has drained;
 3. writes back and invalidates every valid line in every bank;
 4. waits until every writeback is complete (its last credit has returned);
@@ -293,8 +305,10 @@ Clocks
 ``clk_axi`` is ``clk`` gated by a clock gate whose enable is
 ``clk_axi_phase``, so it rises on every second ``clk`` edge, on the edges
 that the chip's 400 MHz clock shares. ``clk_axi_phase`` must toggle every
-``clk`` cycle (high, low, high, ...) whenever the AXI ports are used. The
-gate has no reset, so ``clk_axi`` runs through a core reset.
+``clk`` cycle from the cycle in which an AXI request is offered until the
+edge that takes its response, and while either reset is asserted; otherwise
+it may be held low. The gate has no reset, so ``clk_axi`` runs through a
+core reset.
 
 In test mode the core clock must run at 800 MHz and ``scan_clk`` must be
 one eighth of it, with rising edges aligned. The engine makes five shift
@@ -346,10 +360,12 @@ no effect. A core reset alone empties the engine: every update inside is lost, e
 line becomes invalid without a writeback, and a running flush is abandoned
 (``FLUSH_BUSY`` and ``FLUSH_DONE`` read 0 afterwards). The AXI domain keeps
 its clock and its registers. A transaction that had been accepted before the
-core reset still gets its response.
+core reset still gets its response. A read returns either the value before
+the reset or the reset value.
 
 An AXI reset alone loses any AXI transaction in progress and returns CTRL
-to its reset value. A running flush continues and sets
+to its reset value. A write taken before an AXI reset acts wholly or not at
+all, and gets no response. A running flush continues and sets
 ``STATUS.FLUSH_DONE`` as usual.
 
 The memory fabric resets its port to the engine with ``rst_n``: it discards
@@ -404,6 +420,9 @@ Two banks' writebacks in one cycle                the order is free, but a bank'
 AXI write to CTRL during a flush                  accepted; applies to updates after the flush
 AXI write of FLUSH during a flush                 ignored
 AXI read of STATUS during a flush                 FLUSH_BUSY = 1
+W1C of FLUSH_DONE as a flush ends                 the order is free; a clear that reaches the
+                                                  core in the cycle where the flush ends
+                                                  leaves FLUSH_DONE set
 Core reset during any transfer                    see Resets; the transfer is lost
 AXI reset during an AXI transfer                  the transfer is lost; no response is sent
 ================================================  ============================================

@@ -188,11 +188,11 @@ Misses, MSHRs and victims
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A miss allocates one of ``MSHR_DEPTH`` entries. Its request tag is
-``{bank, MSHR}``. The victim is the least recently used way of the set that has
-no active MSHR. The bank invalidates it and sends the missing update to the PUB
-as the first pend of a new chain. We treat all valid lines as dirty, because a
-line is only in the cache to be updated, so a valid victim is always written
-back.
+``{bank, MSHR}``. The victim is an invalid way without an active MSHR if the
+set has one, and otherwise the least recently used way without an active MSHR.
+The bank invalidates it and sends the missing update to the PUB as the first
+pend of a new chain. We treat all valid lines as dirty, because a line is only
+in the cache to be updated, so a valid victim is always written back.
 
 A miss does not read the data macros in B3, so we read its victim there. The
 bank does this when the miss is alone in its request queue, the writeback
@@ -333,9 +333,10 @@ the chip because a divider released by the synchronized core reset would start
 on an even or an odd ``clk`` edge at random, and half the time the AXI ports
 would meet their master 1.25 ns off. The gate has no reset, so ``clk_axi``
 keeps running through a core reset, and the AXI ready outputs are held low
-while a core-in-reset flag, synchronized into the AXI domain, is set. In test
-mode the gate's test enable, tied to ``test_mode``, holds it open, and the AXI
-registers shift with the rest of the top.
+while the core domain's synchronized reset is asserted. The AXI registers read
+that reset directly, which is safe because both clocks come from one tree. In
+test mode the gate's test enable, tied to ``test_mode``, holds it open, and the
+AXI registers shift with the rest of the top.
 
 Shift phases
 ~~~~~~~~~~~~
@@ -354,10 +355,12 @@ We therefore require in test mode that ``clk`` runs at 800 MHz and that
 ``scan_clk`` is locked to it at one eighth of its frequency, with rising edges
 aligned, as when ``scan_clk`` is the reference of the chip's PLL. The phase
 generator samples ``scan_clk`` with a flop on the falling ``clk`` edge, half a
-period after the aligned edge, and passes it down a chain of twelve more flops
-on alternating edges. Every third flop drives a phase, so the five phases are
-three ``clk`` half-periods apart at every corner, and each has the duty cycle
-of ``scan_clk``. Their timing is derived under Sizes and margins.
+period after the aligned edge, and this flop drives ``shift_top``. Each further
+phase takes two more flops, a half-period hop onto the other ``clk`` edge and
+then a full-period hop, and the second of them drives the phase. The nine flops
+put the five phases three ``clk`` half-periods apart at every corner, and each
+phase has the duty cycle of ``scan_clk``. Their timing is derived under Sizes
+and margins.
 
 Partition clocks
 ~~~~~~~~~~~~~~~~

@@ -65,7 +65,10 @@ same databases; release 1.1's top (top_eco_06, 1a81a08) and release 1.0's
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, f7a4b4d |
 | Miss latency | at most 10 cycles | 9 with an invalid way to fill, 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change) | testbench runs latency and victim_latency, own check victim_latency, f7a4b4d |
 | Cells, top's own | 43,000 (estimate derived again from its state bits) | 47,418 placed (+10.3%), 35,411 synthesized; 134,358 placed at both levels with four banks, against the requirements' about 112,000 | own check, clean_01 |
+| SLVT share | at most 28% of cells | 8.5% of the cells of both levels; passed on clean_01, figure not recorded | own check slvt_share, top_eco_05, a087164 |
+| Hold buffers | under 10% of cell area | 6.89% of the cell area of both levels; passed on clean_01, figure not recorded | own check hold_buffers, top_eco_05, a087164 |
 | Clock skew | 100 ps per domain and phase | clk 77 ps flat at SS (18,058 registers, the banks' included); clk_axi 13 ps; shift_top 56 ps (at FF); shift_bank0 to 2 47 ps, shift_bank3 55 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 25 ps | own check, clean_01 |
+| Shift phase spacing | at least 1.5 ns | least gap 1,736 ps at SS, `shift_bank1` to `shift_bank2`; passed on clean_01, figure not recorded | own check shift_phases, top_eco_06, 1a81a08 |
 | Scan chains | at most 800 flops, within 10% | 26 chains of 688 to 702 flops (2.0% apart), stitched by region; shift simulation of all 26 on the final netlists passes (18,104 bits) | own checks, clean_01 |
 | Mutants | 26 of 30, 14 of 20 | bank 30/30 and 19/20, top 29/30 and 19/20 (f7a4b4d) | sign-off, bench runs |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, f7a4b4d |
