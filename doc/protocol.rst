@@ -508,7 +508,9 @@ workload          four lanes of hits spread evenly over the   4.0 updates per cy
 vertex            one vertex from one lane and from all four  one update per three cycles, lane order,
                   lanes, on add and min                       the flush image
 latency           one miss at a time in every bank from       at most 10 cycles from the west pins to
-                  every lane                                  the line request
+                  every lane into a set with a free way,      the line request, and the first line
+                  then the cases of victim_latency            written back. It prints the worst of both
+                                                              as the miss latency (9 and 10 cycles)
 victim_latency    four lines of one set cached in order,      at most 10 cycles from the west pins to
                   20 idle cycles, then a fifth line of that   the line request, and the first line
                   set with every credit available, in every   written back. The check victim_latency
@@ -532,8 +534,10 @@ resets            the reset cases below                       the pin rules duri
                                                               accesses after it, CTRL, STATUS and the
                                                               counters, and memory at the end
 shift             test mode with scan_clk at one eighth of    the top's chains from scan_in to scan_out,
-                  ``clk``, scan data and captures, then both  normal work after the resets
-                  resets and traffic
+                  ``clk``, scan data and captures, then both  normal work after the resets, and one
+                  resets and traffic, then AXI4-Lite writes   AXI step per shift period in capture with
+                  and reads in capture with clk_axi_phase     ``clk_axi_phase`` in either phase
+                  in each of its two phases
 sweep             every set of every bank, MSHR and fill      LRU victims, stale tags after a flush,
                   limits, writebacks behind other banks,      FP32 results through the banks, the wait
                   FP32 corner vectors                         of a writeback behind other banks

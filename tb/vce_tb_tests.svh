@@ -226,13 +226,13 @@
   //----------------------------------------------------------------------
   // Miss latency without contention
 
-  task automatic test_latency();
+  // One miss into a set with a free way in each bank from each lane
+  task automatic invalid_way_latency(output int worst);
     logic [27:0] line;
     logic [31:0] value;
     longint taken;
     longint earlier;
     int latency;
-    int worst;
 
     worst = 0;
     keep_taken_log = 1'b1;
@@ -256,16 +256,10 @@
       end
     end
     keep_taken_log = 1'b0;
-    $display("FIGURE miss_latency_cycles %0d", worst);
-    if (worst > 10)
-      fail($sformatf("miss latency %0d cycles exceeds 10", worst));
-    flush_and_check("latency");
   endtask
 
-  //----------------------------------------------------------------------
-  // Miss latency with a valid victim, without contention
-
-  task automatic test_victim_latency();
+  // The fifth line of a full set in each bank from each lane, so the victim is valid
+  task automatic valid_victim_latency(output int worst, output int measured, output int over);
     logic [27:0] set_lines[$];
     logic [27:0] line;
     logic [31:0] value;
@@ -273,9 +267,6 @@
     longint earlier;
     int mark;
     int latency;
-    int worst;
-    int measured;
-    int over;
 
     worst = 0;
     measured = 0;
@@ -293,7 +284,6 @@
           fail($sformatf("bank %0d lane %0d: credits %0d, %0d and %0d before the fifth line", bank, lane,
                          request_credits, writeback_credits, fill_credits));
 
-        // Fifth line of the full set
         value = random_value();
         earlier = requests_seen;
         mark = writeback_log.size();
@@ -323,7 +313,34 @@
                          bank, lane, writeback_log.size() - mark, writeback_log[mark], set_lines[0]));
       end
     end
+  endtask
 
+  // The figure is the worst over both kinds of victim, with the cache emptied in between
+  task automatic test_latency();
+    int invalid_worst;
+    int victim_worst;
+    int measured;
+    int over;
+    int worst;
+
+    invalid_way_latency(invalid_worst);
+    flush_and_check("latency, invalid ways");
+    valid_victim_latency(victim_worst, measured, over);
+    worst = (victim_worst > invalid_worst) ? victim_worst : invalid_worst;
+    $display("miss latency: %0d cycles worst with an invalid way, %0d with a valid victim", invalid_worst,
+             victim_worst);
+    $display("FIGURE miss_latency_cycles %0d", worst);
+    if (worst > 10)
+      fail($sformatf("miss latency %0d cycles exceeds 10", worst));
+    flush_and_check("latency, valid victims");
+  endtask
+
+  task automatic test_victim_latency();
+    int worst;
+    int measured;
+    int over;
+
+    valid_victim_latency(worst, measured, over);
     $display("FIGURE victim_latency_cycles %0d", worst);
     if (over > 0)
       fail($sformatf("victim latency over 10 cycles in %0d of %0d cases, worst %0d", over, measured, worst));
@@ -1975,6 +1992,138 @@
     $display("scan path: top chains return scan_in after %0d shift periods", latency[0]);
   endtask
 
+  // AXI4-Lite in capture periods. In test mode clk_axi must take every shift_top edge, so
+  // with scan_en low each handshake step shows exactly one shift period after the one
+  // before. We sample 4 ns after the scan_clk edge, clear of every shift_top edge, and
+  // drive the next inputs there.
+  typedef struct packed {
+    logic awready;
+    logic wready;
+    logic bvalid;
+    logic [1:0] bresp;
+    logic arready;
+    logic rvalid;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+  } axi_outputs_t;
+
+  axi_outputs_t capture_outputs;
+  string capture_label;
+
+  function automatic axi_outputs_t axi_outputs();
+    return '{awready: axi_awready, wready: axi_wready, bvalid: axi_bvalid, bresp: axi_bresp,
+             arready: axi_arready, rvalid: axi_rvalid, rresp: axi_rresp, rdata: axi_rdata};
+  endfunction
+
+  // The outputs must not move between 4 ns into a period and the next shift_top edge
+  task automatic capture_period();
+    axi_outputs_t early;
+    @(posedge scan_clk);
+    #(period_ns / 4.0);
+    early = axi_outputs();
+    if (early !== capture_outputs)
+      fail($sformatf("%s: AXI outputs changed from %h to %h before the shift_top edge", capture_label,
+                     capture_outputs, early));
+    #(period_ns * 2.95);
+    capture_outputs = axi_outputs();
+  endtask
+
+  task automatic capture_write(logic [7:0] address, logic [31:0] data, output logic good);
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = 4'b0001;
+    axi_bready = 1'b0;
+    capture_period();
+    good = {capture_outputs.awready, capture_outputs.wready, capture_outputs.bvalid} === 3'b110;
+    if (!good)
+      fail($sformatf("%s: write of %h, one shift period on awready %b wready %b bvalid %b, expected 1 1 0",
+                     capture_label, address, capture_outputs.awready, capture_outputs.wready,
+                     capture_outputs.bvalid));
+    if (good) begin
+      capture_period();
+      good = {capture_outputs.awready, capture_outputs.bvalid, capture_outputs.bresp} === {2'b01, RESP_OKAY};
+      if (!good)
+        fail($sformatf("%s: write of %h, two shift periods on awready %b bvalid %b bresp %0d, expected 0 1 0",
+                       capture_label, address, capture_outputs.awready, capture_outputs.bvalid,
+                       capture_outputs.bresp));
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b1;
+    capture_period();
+    if (good && capture_outputs.bvalid !== 1'b0) begin
+      fail($sformatf("%s: write of %h, bvalid still high a shift period after bready", capture_label, address));
+      good = 1'b0;
+    end
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic capture_read(logic [7:0] address, logic [31:0] expected, output logic good);
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    axi_rready = 1'b0;
+    capture_period();
+    good = {capture_outputs.arready, capture_outputs.rvalid} === 2'b10;
+    if (!good)
+      fail($sformatf("%s: read of %h, one shift period on arready %b rvalid %b, expected 1 0", capture_label,
+                     address, capture_outputs.arready, capture_outputs.rvalid));
+    if (good) begin
+      capture_period();
+      good = {capture_outputs.arready, capture_outputs.rvalid, capture_outputs.rresp, capture_outputs.rdata}
+             === {2'b01, RESP_OKAY, expected};
+      if (!good)
+        fail($sformatf("%s: read of %h, two shift periods on arready %b rvalid %b rresp %0d rdata %h, expected 0 1 0 %h",
+                       capture_label, address, capture_outputs.arready, capture_outputs.rvalid,
+                       capture_outputs.rresp, capture_outputs.rdata, expected));
+    end
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b1;
+    capture_period();
+    if (good && capture_outputs.rvalid !== 1'b0) begin
+      fail($sformatf("%s: read of %h, rvalid still high a shift period after rready", capture_label, address));
+      good = 1'b0;
+    end
+    axi_rready = 1'b0;
+  endtask
+
+  // The AXI gate's latch closes on shift_top, 0.625 ns after the aligned edge, when
+  // clk_axi_phase changes. Both phases are run, so neither way of reading that race
+  // hides a gate that follows clk_axi_phase in capture.
+  task automatic capture_axi(logic phase);
+    logic good;
+
+    // The scan clock starts at the next rising clk edge, and clk_axi_phase is phase in the cycle after it
+    do
+      @(negedge clk);
+    while (clk_axi_phase != !phase);
+    scan_clock_on = 1'b1;
+    capture_label = $sformatf("capture with clk_axi_phase %0d in the clk cycle from the aligned edge", phase);
+    @(posedge scan_clk);
+    #(period_ns * 3.2);
+    capture_outputs = axi_outputs();
+    if ({capture_outputs.awready, capture_outputs.arready, capture_outputs.bvalid, capture_outputs.rvalid} !== 4'b0)
+      fail($sformatf("%s: AXI outputs %h with no transfer open", capture_label, capture_outputs));
+    capture_period();
+
+    capture_write(REG_CTRL, 32'd1, good);
+    if (good)
+      capture_read(REG_CTRL, 32'd1, good);
+    if (good)
+      capture_read(REG_ID, ID_VALUE, good);
+    if (good)
+      capture_write(REG_CTRL, 32'd0, good);
+    if (good)
+      capture_read(REG_CTRL, 32'd0, good);
+    if (good)
+      note($sformatf("%s: one AXI step per shift period", capture_label));
+
+    @(negedge scan_clk);
+    scan_clock_on = 1'b0;
+    cycles(16);
+  endtask
+
   task automatic test_shift();
     logic [27:0] lines[$];
     watchdog_cycles = 30000;
@@ -2027,6 +2176,28 @@
     traffic(300, 2900);
     wait_idle();
     flush_and_check("after shift");
+
+    // Capture periods only, in both phases of clk_axi_phase
+    checks_on = 1'b0;
+    lanes_on = 1'b0;
+    fabric_on = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b1;
+    cycles(16);
+    capture_axi(1'b0);
+    capture_axi(1'b1);
+    @(negedge clk);
+    test_mode = 1'b0;
+    cycles(4);
+
+    fabric_on = 1'b1;
+    lanes_on = 1'b1;
+    both_resets(32, 16);
+    cycles(2);
+    checks_on = 1'b1;
+    cycles(8);
+    expect_register(REG_CTRL, 0, "CTRL after capture and reset");
+    expect_register(REG_STATUS, 32'h4, "STATUS after capture and reset");
   endtask
 
   //----------------------------------------------------------------------

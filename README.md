@@ -63,7 +63,7 @@ same databases; release 1.1's top (top_eco_06, 1a81a08) and release 1.0's
 | Flat timing | slack at SS and FF, func and shift | setup +9.9 ps at SS in func, +284.4 ps in shift; hold +1.1 ps at FF in func (crossbar output register into bank 3), +3.9 ps in shift | own check, clean_01 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, f7a4b4d |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, f7a4b4d |
-| Miss latency | at most 10 cycles | 9 with an invalid way to fill, 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change) | testbench runs latency and victim_latency, own check victim_latency, f7a4b4d |
+| Miss latency | at most 10 cycles | 10, the worst of 9 with an invalid way to fill and 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change) | testbench run latency (the figure of the goal, both cases), own check victim_latency, RTL of 6ee6d65 |
 | Cells, top's own | 43,000 (estimate derived again from its state bits) | 47,418 placed (+10.3%), 35,411 synthesized; 134,358 placed at both levels with four banks, against the requirements' about 112,000 | own check, clean_01 |
 | SLVT share | at most 28% of cells | 8.5% of the cells of both levels; passed on clean_01, figure not recorded | own check slvt_share, top_eco_05, a087164 |
 | Hold buffers | under 10% of cell area | 6.89% of the cell area of both levels; passed on clean_01, figure not recorded | own check hold_buffers, top_eco_05, a087164 |
