@@ -4,6 +4,7 @@ import pathlib
 import re
 import subprocess
 import sys
+import time
 
 from cell_models import cell_models, physical_stubs
 
@@ -61,13 +62,23 @@ if width != len(rows):
 
 connections = []
 for direction, size, name in ports:
-    if name in ("clk", "scan_clk", "scan_en", "test_mode", "scan_in", "scan_out"):
+    if name in ("clk", "scan_clk", "scan_en", "test_mode", "scan_in", "scan_out", "clk_axi_phase"):
         connections.append(f".{name}({name})")
     elif direction == "input":
         connections.append(f".{name}('0)")
     else:
         connections.append(f".{name}()")
 is_top = "scan_clk" in names
+
+# AXI clock gates, probed at their outputs by instance name. Placement may clone
+# the gate, and every copy must pass every shift_top edge in test mode.
+gates = []
+if "clk_axi_phase" in names:
+    gates = re.findall(r"^\s*ICG\w+\s+\\((?:clone_\d+_)?u_clock_ctrl\.u_axi_gate\.u_icg)\s", text, re.M)
+    if not gates:
+        result(False, f"no AXI clock gate u_clock_ctrl.u_axi_gate.u_icg in {netlists[0]}")
+probes = ", ".join(f"dut.\\{gate} .GCLK" for gate in reversed(gates))
+
 lengths = ", ".join(row["length"] for row in rows)
 parities = ", ".join(f"1'b{row['parity']}" for row in rows)
 (work / "shift_config.svh").write_text(
@@ -79,7 +90,9 @@ parities = ", ".join(f"1'b{row['parity']}" for row in rows)
     f"localparam int SHIFT_PERIOD = 10000;\n"
     f"localparam int CORE_PERIOD = {1250 if is_top else 10000};\n"
     f"localparam bit CLOCK_START = 1'b{1 if is_top else 0};\n"
-    f"`define SHIFT_DUT {top} dut ({', '.join(connections)});\n")
+    f"localparam int AXI_GATES = {len(gates)};\n"
+    + (f"`define AXI_GATE_CLOCKS {{{probes}}}\n" if gates else "")
+    + f"`define SHIFT_DUT {top} dut ({', '.join(connections)});\n")
 
 # Build and run
 models = sorted(str(path) for path in (ROOT / "rtl" / "models").glob("*.sv"))
@@ -91,12 +104,82 @@ built = subprocess.run(command, capture_output=True, text=True)
 if built.returncode:
     errors = [line for line in built.stderr.splitlines() if "%Error" in line]
     result(False, f"verilator failed: {' | '.join(errors[:3]) or built.stderr.strip()[-300:]}")
-ran = subprocess.run([str(work / "obj" / "Vshift_tb"), "+verilator+rand+reset+2", "+verilator+seed+7"],
-                     capture_output=True, text=True, timeout=3600)
-(work / "shift.log").write_text(ran.stdout + ran.stderr)
-verdict = [line for line in ran.stdout.splitlines() if line.startswith("SHIFT PASS") or line.startswith("SHIFT FAIL")]
-mismatches = [line for line in ran.stdout.splitlines() if line.startswith("SHIFT MISMATCH")]
-if ran.returncode or len(verdict) != 1:
-    result(False, f"simulation ended without a verdict (exit {ran.returncode}), log in {work / 'shift.log'}")
-good = verdict[0].startswith("SHIFT PASS")
-result(good, f"{top}: {verdict[0][6:]}" + (f"; first: {mismatches[0][15:]}" if mismatches else ""))
+
+# Runs
+# The flush test and the capture tests run side by side from one seed, so the
+# random start of every flop and SRAM model is the same in each. In the top the
+# capture test runs once with clk_axi_phase low at the capture edge and once
+# with it high.
+runs = {"shift": []}
+if gates:
+    runs["capture_low"] = ["+capture", "+axi_phase=0"]
+    runs["capture_high"] = ["+capture", "+axi_phase=1"]
+else:
+    runs["capture"] = ["+capture"]
+started = {}
+for run, options in runs.items():
+    with (work / f"{run}.log").open("w") as log:
+        started[run] = subprocess.Popen([str(work / "obj" / "Vshift_tb"), "+verilator+rand+reset+2", "+verilator+seed+7",
+                                         *options], stdout=log, stderr=subprocess.STDOUT)
+deadline = time.monotonic() + 3600
+for run, process in started.items():
+    try:
+        process.wait(timeout=max(1, deadline - time.monotonic()))
+    except subprocess.TimeoutExpired:
+        for other in started.values():
+            other.kill()
+        result(False, f"simulation {run} timed out, log in {work / f'{run}.log'}")
+logs = {run: (work / f"{run}.log").read_text().splitlines() for run in runs}
+
+# Flush
+flush = logs["shift"]
+verdict = [line for line in flush if line.startswith("SHIFT PASS") or line.startswith("SHIFT FAIL")]
+mismatches = [line for line in flush if line.startswith("SHIFT MISMATCH")]
+if started["shift"].returncode or len(verdict) != 1:
+    result(False, f"simulation ended without a verdict (exit {started['shift'].returncode}), log in {work / 'shift.log'}")
+if not verdict[0].startswith("SHIFT PASS"):
+    result(False, f"{top}: {verdict[0][6:]}" + (f"; first: {mismatches[0][15:]}" if mismatches else ""))
+
+# Capture
+# A chain that captured must unload at least 2% of its bits changed from a
+# plain shift.
+faults = []
+unloaded = {}
+for run in [run for run in runs if run != "shift"]:
+    lines = logs[run]
+    done = [line.split()[2:] for line in lines if line.startswith("CAPTURE DONE")]
+    chains = [line.split()[2:] for line in lines if line.startswith("CAPTURE CHAIN")]
+    passed = [line.split()[2:] for line in lines if line.startswith("CAPTURE GATE")]
+    mismatches = [line for line in lines if line.startswith("SHIFT MISMATCH")]
+    if started[run].returncode or len(done) != 1 or len(chains) != len(rows) or len(passed) != len(gates):
+        result(False, f"{run} ended without its summary (exit {started[run].returncode}), log in {work / f'{run}.log'}")
+
+    checked, errors = map(int, done[0])
+    if errors or not checked:
+        faults.append(f"{run}: {errors} of {checked} bits wrong before capture"
+                      + (f" (first: {mismatches[0][15:]})" if mismatches else ""))
+    changed = sum(int(count) for _, count, _, _ in chains)
+    bits = sum(int(compared) for _, _, compared, _ in chains)
+    still = [chain for chain, count, compared, _ in chains if int(count) * 50 < int(compared)]
+    unloaded[run] = {int(chain): vector for chain, _, _, vector in chains}
+    if still:
+        faults.append(f"{run}: chains {', '.join(map(str, still))} changed less than 2% of their bits in capture")
+    for (_, single, periods), name in zip(passed, gates):
+        if single != periods:
+            faults.append(f"{run}: {name} passed one edge in {single} of {periods} shift periods")
+summary = f"capture changed {changed} of {bits} bits"
+
+# clk_axi_phase reaches the AXI clock gate alone, and test mode holds the gate
+# open, so both phases must unload the same bits.
+if gates:
+    low, high = unloaded["capture_low"], unloaded["capture_high"]
+    differ = [(chain, period) for chain in low for period, (one, other) in enumerate(zip(low[chain], high[chain]))
+              if one != other]
+    if differ:
+        faults.insert(0, f"{len(differ)} bits unloaded differently with clk_axi_phase low and high"
+                         f" (first: chain {differ[0][0]} period {differ[0][1]})")
+    summary += (f", the same with clk_axi_phase low and high, and {len(gates)} AXI clock gate"
+                f"{'s' if len(gates) > 1 else ''} passed every shift_top edge")
+if faults:
+    result(False, f"{top}: {'; '.join(faults)}")
+result(True, f"{top}: {verdict[0][6:]}; {summary}")
