@@ -1,0 +1,65 @@
+clean_03: both levels from an empty build, with the AXI gate's test enable on test_mode
+======================================================================================
+
+The AXI clock gate's test enable was the scan enable, so in a capture period
+the AXI registers took a shift_top edge only in one phase of
+``clk_axi_phase`` (commit 6ee6d65 ties it to ``test_mode``). That changes the
+top's netlist, so the top is laid out again. The same rebuild carries the
+bank views' 320 ps slew limit on every data input (7978a6c), so that the top's
+repairs and sign-off see the slew at each bank pin, and the closure ECO's
+route only where its edits leave a net without its wire (6483968).
+
+The build folder was empty: ``make bank-eco`` and then ``make signoff`` ran
+in the checkout of commit 0529d87, whose flow inputs are those of 6483968,
+with the bank on cores 0 to 7 (8 threads) and the top on 0 to 11
+(12 threads).
+
+Bank
+----
+
+The bank's RTL and flow are unchanged. It was built from synthesis to its
+ECO (route 61 min; the ECO's first incremental route stopped on a pin
+without access, DRT-1231, and its second attempt routed). Its views were
+written again with input tables to 320 ps::
+
+    Input constraints: 788 groups written from the derated timer at 5/20/50/100/200/320 ps of slew; ...; 1576 of their 1576 numbers equal the timer's without derates at the period of clk
+    Slew limits: 396 data inputs limited to 320 ps
+
+Top, in the flow's own view
+---------------------------
+
+The flow found the scan enable net by the drain status gate's SE pin; the
+synthesized netlist has the AXI gate's SE on ``test_mode`` and the status
+gate's on the scan enable.
+
+==============================  ==========  ==========  =======================
+Stage                           Setup, ps   Hold, ps    Notes
+==============================  ==========  ==========  =======================
+placement                       .           .           repair_design: 63 slew
+                                                        misses, 105 buffers
+tree                            .           repaired    clock balance in 5
+                                                        passes, sinks from 743
+                                                        to 800 ps; 3,666 hold
+                                                        buffers at 3,465
+                                                        endpoints
+global route, after repair      -20.3       repaired    no overflow; worst at
+                                                        ``u_bank0/scan_en``,
+                                                        which the flow leaves
+                                                        free; 984 hold
+                                                        buffers; wire
+                                                        592,435 um (clean_02:
+                                                        -4.9 ps, 1,301,
+                                                        590,347 um)
+==============================  ==========  ==========  =======================
+
+A session with the sign-off's functional constraints (scan enable held) at
+SS on the global route's estimate read::
+
+    worst slack max -18.42
+    tns max -278.58
+    u_crossbar.g_lane[3].g_slot[0].waits_for[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1924.68 1943.10  -18.42 (VIOLATED)
+
+The misses are in the crossbar's wait bits, from the lanes' slots. The ECO
+repairs setup on the routed top (clean_02's from -36.1 to +10.4 ps), so the
+detailed route went on. Its first pass ended with 22,208 violations (clean_02:
+22,039).

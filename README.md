@@ -11,25 +11,21 @@ implemented in ASAP7 at 800 MHz as a top level, `vce_top`, holding four
 hardened copies of `vce_bank`, with 44 SRAM macros and staggered scan shift
 clocks.
 
-The design is **not signed off**. One `make signoff` on a clean checkout
-(run clean_01, commit 24677a4) ends in SIGNOFF PASS on the bank (setup
-+22.4 ps at SS, hold +9.4 ps at FF, static drop 0.63% against 0.8%) and on
-the top that the flow on main builds (30 checks: setup +8.2 ps at SS, hold
-+3.9 ps at FF in func and +1.1 ps in shift, static drop 1.34% against 1.6%,
-295.0 mW), and the top's shift-mode power and drop pass as a variant. Two
-items stay open: the bank's shift-mode power and drop cannot be judged by
-the command (a 'tool:' row, with an own check in its stead), and the own
-check of plain channels fails on that run's top (two gaps between PUB
-macros, 35.9 and 90.8 um without cells, against 12 um). The floorplan on
-main now stands the PUB macros in pairs at the core's south and north edges
-(run clean_02, under way on commit 84588c2: routed with 0 violations, its
-ECO and hold stage done, the closure ECO's timing reading setup +21.5 ps at
-SS in func and hold +3.0 ps at FF in shift with nothing to add; its last
-full route, sign-off and own checks have no figures yet, so the figures
-below stay those of clean_01). The top's first sign-off in that run failed on hold in
-the shift mode and one slew pin, which no repair before sign-off timed; a
-closure ECO on the routed top (`make top-fix`) mends them. The RTL on main
-has two changes after freeze (section RTL freeze).
+The design is **not signed off**. The RTL on main has a third change after
+freeze: the AXI clock gate's test enable is tied to `test_mode` (commit
+6ee6d65), so that the AXI registers capture in test mode whatever the phase
+of `clk_axi_phase`. That changes the top's netlist, so the top is being laid
+out again, together with the bank views' new slew limit on every data input
+(run clean_03, `make signoff` from an empty build on commit 0529d87: the top
+was in detailed routing at the time of this commit, so the run has no
+sign-off figures yet). The figures below are those of run clean_01 (commit
+24677a4), one `make signoff` on a clean checkout that ended in SIGNOFF PASS
+on the bank and on a top with the old gate connection (30 checks), with two
+items open: the bank's shift-mode power and drop, which the command cannot
+judge (a 'tool:' row, with an own check in its stead), and the own check of
+plain channels (two gaps between PUB macros, 35.9 and 90.8 um without cells,
+against 12 um), which the paired-PUB floorplan on main is meant to mend. The
+RTL on main has three changes after freeze (section RTL freeze).
 
 ![Routed top level (run clean_01, after its closure ECO, commit 24677a4): four banks in one column, the lanes and crossbar in the west strip, the PUB macros against the east edge with PUB 0 and PUB 3 on the core's south and north edges and their logic in the east strip (the gaps between PUB 0 and PUB 1 and between PUB 2 and PUB 3 hold no cells), the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
@@ -86,7 +82,12 @@ the victim in the miss's own B3 cycle when the miss is alone in the queue,
 the writeback buffer is free and no older update in B4 to B8 writes the
 victim way (runs/t6_victim_read.rst), and a request leaves after 10 cycles.
 That uses the spare cycle of the plan's latency table. The bank grew by 117
-flops.
+flops. The third change is in the top's clock control: the AXI clock gate's
+test enable was the scan enable, so in a capture period the gate passed
+`shift_top` only if its latch saw `clk_axi_phase` high, which in one phase of
+the chip's divider it never did. It is now `test_mode`, as the plan states,
+and the testbench's shift run and the own shift simulation check one AXI
+clock edge for each `shift_top` edge in capture, in both phases.
 
 ## Status
 
@@ -214,7 +215,17 @@ an own check judges it:
   with setup +10.4 ps and 0 route violations. After the hold stage the
   closure ECO read setup +21.5 ps at SS in func and hold +3.0 ps at FF in
   shift and added no cell. Its final route, the sign-off of this top and the
-  own checks had not ended at commit time (runs/clean_02.rst).
+  own checks did not end: the run stopped with its session, and its build
+  went with its machine (runs/clean_02.rst).
+- The top of the RTL on main (run clean_03, from an empty build on commit
+  0529d87, runs/clean_03.rst): global route with no overflow, 984 hold
+  buffers and wire 592,435 um; sign-off's functional constraints on the
+  global route's estimate read setup -18.4 ps at SS (TNS -278.6 ps, the
+  crossbar's wait bits), which the ECO is to repair on the routed top. Its
+  detailed route, ECO, hold and closure stages, sign-off and own checks had
+  not ended at the time of this commit. The AXI gate's new connection, the
+  bank views' input slew limit and the own checks changed since clean_01
+  (hold_buffers and shift_sim) have therefore not been run on a final top.
 - The own checks on the clean run's final databases: 18 pass and
   plain_channels fails (`make signoff` therefore exits with an error). Flat
   timing reads setup +9.9 ps at SS and hold +1.1 ps at FF in func (from the
@@ -222,6 +233,12 @@ an own check judges it:
   +3.9 ps in shift; before the closure ECO it read +11.4 and +1.2 ps.
 
 Known weaknesses:
+
+- In the shift mode the AXI clock gate's test enable is held at 1, and
+  OpenSTA passes no clock edge through an ICG cell whose enable is held at
+  1, so the flow's own shift sessions (the closure ECO's) leave the AXI
+  registers untimed in that mode. Their functional sessions time the same
+  tree and the scan paths into them, and sign-off times them in both modes.
 
 - The views that the top of release 1.0 (top_eco_04) was built on gave each
   bank input one scalar setup and hold constraint, written without the
@@ -303,9 +320,11 @@ Known weaknesses:
 - The corrected estimate of the top's cells is calibrated on its own
   synthesis (cells per state bit), so the own check bounds later growth
   rather than predicting the count.
-- The bank's views carry no slew limit on their inputs, so sign-off at the
-  top does not see a slow wire into a bank; the top's ECO reads copies that
-  add a 100 ps limit.
+- The bank's views hold each data input to the cells' 320 ps slew limit
+  (scripts/view_tables.py), so the top's repairs and sign-off's slew check
+  at each corner and mode see the wire into each bank pin; the top's ECO
+  reads copies that hold them to 100 ps. No final top has yet been built or
+  signed off on these views (run clean_03 is under way).
 - The bank's views give each output's delay at the constraints' load of
   5 fF as the timer reads it, and keep write_timing_model's slope away from
   it; their output transition tables are left as written, so the slew at a
@@ -407,9 +426,11 @@ latencies), it lists the hold misses, gives each a delay cell on the most
 upstream net whose functional setup slack at SS has room
 (flow/scripts/fix_find.tcl, fix_slack.tcl, fix_edit.tcl), mends slew with
 repair_design at SS, checks functional setup at SS again (fix_place.tcl),
-and routes the top again on the global route's guides (fix_route.tcl,
-results in eco_fix/), since a route of the changed nets alone restarted the
-router over the whole top and stopped on scan pins without an access point. Its result
+and, where that left a net without its wire, routes the top again on the
+global route's guides (fix_route.tcl, results in eco_fix/), since a route of
+the changed nets alone restarted the router over the whole top and stopped
+on scan pins without an access point; where nothing was unrouted, the hold
+stage's route stands. Its result
 is the top's final database. The ECO ran on the
 top of top_route_03 (runs top_eco_02 and top_eco_03) and before that on the
 top of top_route_02 (run top_eco_01, before the hold guard), where its
