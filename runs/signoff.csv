@@ -3,7 +3,7 @@ vce_bank,bench_bank_vertex_updates_per_cycle,1.3303
 vce_bank,bench_cycles,1629
 vce_bank,bench_hit_updates_per_cycle,4
 vce_bank,bench_line_stream_updates_per_cycle,4
-vce_bank,bench_miss_latency_cycles,9
+vce_bank,bench_miss_latency_cycles,10
 vce_bank,bench_pinned_set_updates_per_cycle,1
 vce_bank,bench_shift_end_ns,4475.62
 vce_bank,bench_shift_start_ns,874.375
