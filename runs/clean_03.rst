@@ -25,6 +25,20 @@ written again with input tables to 320 ps::
     Input constraints: 788 groups written from the derated timer at 5/20/50/100/200/320 ps of slew; ...; 1576 of their 1576 numbers equal the timer's without derates at the period of clk
     Slew limits: 396 data inputs limited to 320 ps
 
+The bank was signed off outside build/signoff. Every recorded figure matched
+bank_route_04's (setup +22.4 ps at SS, hold +9.4 ps at FF, 65.03 mW) but the
+miss latency, which the run latency now takes as the worst of both victim
+cases::
+
+    fail bench_miss_latency_cycles: 10, recorded as 9 (within 0.18)
+
+and the run with ``--record`` wrote the record again::
+
+    SIGNOFF PASS vce_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The shift variant's power and drop gave the 'tool:' row's message once
+more.
+
 Top, in the flow's own view
 ---------------------------
 
