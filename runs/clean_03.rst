@@ -75,5 +75,11 @@ SS on the global route's estimate read::
 
 The misses are in the crossbar's wait bits, from the lanes' slots. The ECO
 repairs setup on the routed top (clean_02's from -36.1 to +10.4 ps), so the
-detailed route went on. Its first pass ended with 22,208 violations (clean_02:
-22,039).
+detailed route went on. It ended with 0 violations in 2 h 22 min on 12
+threads (peak 26.2 GB); its violations after each pass were
+``22208 4549 3786 193 19 1 1 0`` (clean_02: ``22039 4841 4033 216 12 7 3 3 0``
+in 1 h 58 min).
+
+The top's final report, its ECO, hold and closure stages, both levels'
+sign-off in ``make signoff`` and the own checks had not ended when this
+record was written, so the run has no sign-off figures for the top yet.

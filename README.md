@@ -17,8 +17,9 @@ freeze: the AXI clock gate's test enable is tied to `test_mode` (commit
 of `clk_axi_phase`. That changes the top's netlist, so the top is being laid
 out again, together with the bank views' new slew limit on every data input
 (run clean_03, `make signoff` from an empty build on commit 0529d87: the top
-was in detailed routing at the time of this commit, so the run has no
-sign-off figures yet). The figures below are those of run clean_01 (commit
+was routed with 0 violations and its ECO had begun at the time of this
+commit, so the run has no sign-off figures for the top yet; its rebuilt
+bank passed sign-off again with its recorded figures). The figures below are those of run clean_01 (commit
 24677a4), one `make signoff` on a clean checkout that ended in SIGNOFF PASS
 on the bank and on a top with the old gate connection (30 checks), with two
 items open: the bank's shift-mode power and drop, which the command cannot
@@ -222,8 +223,9 @@ an own check judges it:
   buffers and wire 592,435 um; sign-off's functional constraints on the
   global route's estimate read setup -18.4 ps at SS (TNS -278.6 ps, the
   crossbar's wait bits), which the ECO is to repair on the routed top. Its
-  detailed route, ECO, hold and closure stages, sign-off and own checks had
-  not ended at the time of this commit. The AXI gate's new connection, the
+  detailed route ended with 0 violations (2 h 22 min on 12 threads); its
+  ECO, hold and closure stages, sign-off and own checks had not ended at
+  the time of this commit. The AXI gate's new connection, the
   bank views' input slew limit and the own checks changed since clean_01
   (hold_buffers and shift_sim) have therefore not been run on a final top.
 - The own checks on the clean run's final databases: 18 pass and
