@@ -102,8 +102,13 @@ Closed:
   (pipeline 2,234,523 states with the B3 victim read).
 - RTL of both levels at full size with the T6 change, and the
   self-checking testbench with its Python reference model, with mutants and
-  100% line and branch coverage in CI. The testbench run victim_latency and
-  its own check hold the valid-victim case to 10 cycles.
+  100% line and branch coverage in CI. The testbench run latency takes the
+  worst of the invalid-way and valid-victim cases as the goal's figure (10
+  cycles; a valid-victim case one cycle longer fails the bench), and the
+  shift run checks one AXI clock edge for each `shift_top` edge in capture,
+  in both phases of `clk_axi_phase` (it fails on the RTL before 6ee6d65).
+  The own shift simulation captures once in both phases on the stitched
+  netlist and fails where the AXI gate's test enable is the scan enable.
 - The bank of the T6 RTL (bank_route_04): outline at RTL freeze, an SRAM
   power grid, a balanced clock tree, routed to GDS, timing ECO on the routed
   database, and SIGNOFF PASS.
