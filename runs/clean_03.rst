@@ -80,6 +80,14 @@ threads (peak 26.2 GB); its violations after each pass were
 ``22208 4549 3786 193 19 1 1 0`` (clean_02: ``22039 4841 4033 216 12 7 3 3 0``
 in 1 h 58 min).
 
-The top's final report, its ECO, hold and closure stages, both levels'
-sign-off in ``make signoff`` and the own checks had not ended when this
-record was written, so the run has no sign-off figures for the top yet.
+The ECO's clock edits gave the cloned partition clock mux its 10 shift
+delay buffers (before them its shift clock led its clk by 125.9 ps; after,
+292.2 ps on A1 and 291.9 ps on B1 behind the mux). Its repairs, on the
+slew-limited bank views, took setup at SS from -46.4 to +10.3 ps in the
+flow's view (43 cells resized, most to a faster Vt), mended 384 slew
+misses, and put in 211 hold buffers; 711 routed nets lost their wires, and
+the stage's full route on the guides then began.
+
+The ECO's route, the hold and closure stages, the top's sign-off in
+``make signoff`` and the own checks had not ended when this record was
+written, so the run has no sign-off figures for the top yet.

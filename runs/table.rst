@@ -58,6 +58,7 @@ clean_02 (ECO)            top    ECO route  +10.4 (flow)  0        repaired     
 clean_02 (hold)           top    hold       +21.5 (fix)   0        +3.0 shift   0         0      .          84588c2
 clean_03 (GR)             top    global     -20.3 (GR)    .        repaired     0         .      .          0529d87
 clean_03 (route)          top    detailed   .             .        .            0         0      .          0529d87
+clean_03 (ECO repairs)    top    ECO        +10.3 (flow)  .        repaired     .         .      .          0529d87
 ========================  =====  =========  ============  =======  ===========  ========  =====  =========  ==============
 
 The record of each run is in the file of its name.
