@@ -37,9 +37,55 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Test mode is on, so every partition clock mux passes its phase. Scan
-# enable stays free, so that both shift and the capture cycle are timed.
-set_case_analysis 1 [get_ports test_mode]
+# The loads of test_mode but the pin given, found through the buffers that
+# the flow puts on its net
+proc test_mode_loads {skip} {
+  set loads {}
+  set nets [get_nets test_mode]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {![get_property $cell is_hierarchical]
+            && [get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+          foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend next [get_nets -of_objects $out]
+          }
+        } elseif {[get_full_name $pin] ne [get_full_name $skip]} {
+          lappend loads $pin
+        }
+      }
+    }
+    set nets $next
+  }
+  return $loads
+}
+
+set axi_gate_test_enable [get_pins *u_clock_ctrl.u_axi_gate.u_icg/SE]
+if {[llength $axi_gate_test_enable] != 1} {
+  error "shift constraints: the AXI clock gate's test enable is not one pin"
+}
+
+# Test mode is on: it is held at 1 on every load of its net but one, so every
+# partition clock mux passes its phase and the scan enable and scan outputs
+# are ungated. The one load left free is the AXI clock gate's test enable,
+# which holds the gate open in test mode. Given a constant 1 there, the timer
+# disables the rising arc from CLK to GCLK of the kit's clock gate, and the
+# AXI registers behind the gate would have no timed path; free, the gate
+# passes both edges of shift_top. Scan enable stays free, so that both
+# shift and the capture cycle are timed.
+set_case_analysis 1 [test_mode_loads $axi_gate_test_enable]
+
+# The AXI clock gate's test enable follows test_mode, which the tester holds
+# at 1 for a whole test session (integration notes, section Test access), so
+# it changes only between sessions and has no capture edge to meet. Its setup
+# path from the port keeps the bound of an asynchronous input, one scan_clk
+# period from the edge that launches it; its hold check stays.
+set_max_delay -ignore_clock_latency -from [get_ports test_mode] -to $axi_gate_test_enable 10000
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -93,9 +139,9 @@ set_output_delay {*}[at_mean_arrival shift_top] -max 650 $east_outputs
 set_output_delay {*}[at_mean_arrival shift_top] -min 0 $east_outputs
 
 # AXI clock phase
-# In test mode the AXI clock gate's test enable is test_mode, held at 1 above,
-# so the gate is open and clk_axi takes every shift_top edge whatever
-# clk_axi_phase does. The port keeps the functional budget against shift_top.
+# In test mode the AXI clock gate's test enable is test_mode, so the gate is
+# open and clk_axi takes every shift_top edge whatever clk_axi_phase does.
+# The port keeps the functional budget against shift_top.
 set_input_delay {*}[at_mean_arrival shift_top] -max 500 [get_ports clk_axi_phase]
 set_input_delay {*}[at_mean_arrival shift_top] -min 0 [get_ports clk_axi_phase]
 

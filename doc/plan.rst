@@ -319,7 +319,11 @@ Clock                                    Source                      Period   Mo
 
 The engine has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0 by
 case analysis. In ``shift``, ``test_mode`` is 1 and ``scan_en`` is left free,
-so that both the shift and the capture cycle are timed.
+so that both the shift and the capture cycle are timed. There ``test_mode`` is
+held at 1 on every load of its net but the AXI clock gate's test enable: the
+timer passes no rising edge through the kit's clock gate while that pin is
+constant, so it is left free, and its path from ``test_mode`` keeps the bound
+of an asynchronous input.
 
 AXI clock
 ~~~~~~~~~

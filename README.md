@@ -241,11 +241,12 @@ an own check judges it:
 
 Known weaknesses:
 
-- In the shift mode the AXI clock gate's test enable is held at 1, and
-  OpenSTA passes no clock edge through an ICG cell whose enable is held at
-  1, so the flow's own shift sessions (the closure ECO's) leave the AXI
-  registers untimed in that mode. Their functional sessions time the same
-  tree and the scan paths into them, and sign-off times them in both modes.
+- The shift constraints hold `test_mode` at 1 on every load of its net but
+  the AXI clock gate's test enable, which they leave free so that the timer
+  passes the rising edge of `shift_top` to the AXI registers. They find the
+  loads by walking the net's buffers with OpenSTA's cell properties
+  (`is_hierarchical`, `is_buffer`); another timer needs its own way to the
+  same pins.
 
 - The views that the top of release 1.0 (top_eco_04) was built on gave each
   bank input one scalar setup and hold constraint, written without the
