@@ -88,6 +88,30 @@ flow's view (43 cells resized, most to a faster Vt), mended 384 slew
 misses, and put in 211 hold buffers; 711 routed nets lost their wires, and
 the stage's full route on the guides then began.
 
-The ECO's route, the hold and closure stages, the top's sign-off in
-``make signoff`` and the own checks had not ended when this record was
-written, so the run has no sign-off figures for the top yet.
+Resumed run
+-----------
+
+The ECO's full route was ended by the stop of its session. ``make signoff``
+was started again in the checkout of commit 80958d9 on the same build folder:
+every stage of both levels up to the top's final database kept its result by
+content, and the top's ECO ran again from its start, since its stage had not
+written its key. Its session repeated the figures above (setup -46.4 ps
+before its repairs, 384 slew misses, 211 hold buffers, 711 nets unrouted).
+
+While the ECO's route ran, the shift constraints changed (commit 1850274):
+``test_mode`` is held at 1 on every load of its net but the AXI clock gate's
+test enable, so that the timer passes ``shift_top``'s rising edge to the AXI
+registers, which before had no timed path in that mode. No stage up to the
+ECO reads the shift constraints; the hold stage (its flat timing) and the
+closure ECO read them, and both began after the change, so the top's final
+database is that of commit 1850274's constraints.
+
+The bank's sign-off in build/signoff ran beside the ECO's route on cores 8
+to 14 (7 jobs), as ``make signoff`` would have run it after the top::
+
+    SIGNOFF PASS vce_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and its shift variant's power and drop gave the 'tool:' row's message once
+more, with the own check in its stead::
+
+    PASS  shift_power: vce_bank shift 3.65 mW, drop VDD 0.090%, VSS 0.096% against 0.8%
