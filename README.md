@@ -228,11 +228,18 @@ an own check judges it:
   buffers and wire 592,435 um; sign-off's functional constraints on the
   global route's estimate read setup -18.4 ps at SS (TNS -278.6 ps, the
   crossbar's wait bits), which the ECO is to repair on the routed top. Its
-  detailed route ended with 0 violations (2 h 22 min on 12 threads); its
-  ECO, hold and closure stages, sign-off and own checks had not ended at
-  the time of this commit. The AXI gate's new connection, the
-  bank views' input slew limit and the own checks changed since clean_01
-  (hold_buffers and shift_sim) have therefore not been run on a final top.
+  detailed route ended with 0 violations (2 h 22 min on 12 threads). Its ECO
+  (setup -46.4 to +10.1 ps in the flow's view, a full route with 0
+  violations) and hold stage have run, the latter with the shift
+  constraints of commit 1850274, which time the AXI registers on
+  `shift_top`. The closure ECO then read hold +2.97 ps at FF in shift and
+  setup +8.31 ps at SS in func on the hold stage's database and added one
+  buffer for slew, so it routes the top again; that route, the top's
+  sign-off and the own checks had not ended at the time of this commit.
+  The hold stage's flat timing read hold -1.7 ps at FF in func (swaps
+  found none to keep). The AXI gate's new connection, the bank views' input
+  slew limit and the own checks changed since clean_01 (hold_buffers and
+  shift_sim) have therefore not been run on a final top.
 - The own checks on the clean run's final databases: 18 pass and
   plain_channels fails (`make signoff` therefore exits with an error). Flat
   timing reads setup +9.9 ps at SS and hold +1.1 ps at FF in func (from the
