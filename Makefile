@@ -222,7 +222,7 @@ top-eco: top-final
 # the top's own view). Then the ECO's full route, which changed every wire,
 # leaves hold misses at FF (two in run top_eco_03) that slower Vts mend
 # (flow/scripts/eco_hold_vt.tcl). The closure ECO below follows it.
-TOP_FINAL = $(FIX_RESULTS)
+TOP_FINAL = $(TRIM_RESULTS)
 TOP_HOLD_RESULTS = build/$(TOP)/results/asap7/$(TOP)/eco_hold
 TOP_HOLD = $(TOP_FLOW)/eco.mk $(TOP_FLOW)/eco_hold.mk flow/scripts/eco_hold_vt.tcl
 TOP_FLAT = scripts/flat_vt_eco.py flow/scripts/flat_vt_swaps.tcl constraints/vce_top_shift.sdc \
@@ -251,7 +251,6 @@ top-hold: top-eco
 # functional setup (fix_place.tcl), and, where that left a net without its
 # wire, routes the top again on the guides (fix_route.tcl). Its last sessions report the result in both modes on the
 # stage's own extraction.
-# This is the top's final database.
 TOP_FIX = $(TOP_FLOW)/eco_fix.mk $(addprefix flow/scripts/,fix_session.tcl fix_find.tcl fix_slack.tcl fix_edit.tcl fix_place.tcl fix_route.tcl) \
 	constraints/vce_top_shift.sdc
 FIX_RESULTS = build/$(TOP)/results/asap7/$(TOP)/eco_fix
@@ -276,14 +275,58 @@ top-fix: top-hold
 		FIX_MODE=$(word 1,$(subst :, ,$(check))) FIX_CORNER=$(word 2,$(subst :, ,$(check))) \
 		FIX_DB=$(CURDIR)/$(FIX_RESULTS)/6_final.odb FIX_SPEF=$(CURDIR)/$(FIX_RESULTS)/6_final.spef && ) true"
 
+# Hold trim on the routed top (results in eco_trim/), after the closure ECO.
+# On the clean-checkout run of commit b4221c6, sign-off read functional hold
+# at FF at -6.6 ps on 43 endpoints, on short paths from the banks' outputs
+# into the top's registers (the PUB append registers and the writeback
+# stages). The hold stage had read them after the ECO's full route (-6.7 ps,
+# 66 endpoints under 0) and mended one, since the other paths' cells already
+# had the slowest Vt; the closure ECO repairs the shift mode only, and a
+# delay cell would cost another full route. This stage mends hold with Vt
+# swaps only, which change no wire (flow/scripts/trim_swap.tcl): a slower
+# cell on the data path or a faster buffer or clock gate on the capturing
+# register's clock path. First the flat timing of both levels lists the top's
+# endpoints that it reads under the margin (scripts/flat_hold_targets.py),
+# which the top's own timing, reading the banks by their views, does not
+# see; then come the functional mode at FF with those targets, the shift
+# mode at FF with its own, the functional mode again for what the shift
+# mode's swaps took, and a setup guard at SS (flow/scripts/trim_setup.tcl)
+# that takes back a swap the worst setup path owes its loss to. Its last
+# sessions report the result in both modes at both corners on the stage's
+# own extraction. This is the top's final database.
+TOP_TRIM = $(TOP_FLOW)/eco_trim.mk $(addprefix flow/scripts/,trim_common.tcl trim_swap.tcl trim_setup.tcl flat_hold_list.tcl) \
+	scripts/flat_hold_targets.py signoff/checks/session.tcl signoff/checks/arrivals.py signoff/checks/flat_timing.py \
+	$(BANK_VIEWS)/6_final.v $(BANK_VIEWS)/6_final.spef
+TRIM_RESULTS = build/$(TOP)/results/asap7/$(TOP)/eco_trim
+TRIM_FILES = $(CURDIR)/$(TRIM_RESULTS)
+trim_run = $(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_trim.mk run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+.PHONY: top-trim
+top-trim: top-fix
+	$(call stage,$(TOP),trim,fix,../eco_trim/6_final.gds) --inputs $(TOP_COMMON) $(TOP_TIMING) $(TOP_SDC) $(TOP_FIX) $(TOP_TRIM) \
+		-- bash -c "mkdir -p $(foreach kind,results logs objects reports,build/$(TOP)/$(kind)/asap7/$(TOP)/eco_trim) && \
+		$(PYTHON) scripts/flat_hold_targets.py --top $(FIX_RESULTS) --bank $(BANK_VIEWS) --out $(TRIM_RESULTS)/flat_targets.txt \
+		--logs build/$(TOP)/logs/asap7/$(TOP)/eco_trim/flat --threads $(TOP_CORES) && \
+		$(call trim_run,trim_swap,6_trim_func) FIX_MODE=func FIX_CORNER=fast TRIM_TARGETS=$(TRIM_FILES)/flat_targets.txt \
+		TRIM_SWAPS_OUT=$(TRIM_FILES)/trim_func.txt && \
+		$(call trim_run,trim_swap,6_trim_shift) FIX_MODE=shift FIX_CORNER=fast TRIM_TARGETS=$(TRIM_FILES)/flat_targets.txt \
+		TRIM_SWAPS_IN=$(TRIM_FILES)/trim_func.txt TRIM_SWAPS_OUT=$(TRIM_FILES)/trim_shift.txt && \
+		$(call trim_run,trim_swap,6_trim_func_again) FIX_MODE=func FIX_CORNER=fast \
+		TRIM_SWAPS_IN=$(TRIM_FILES)/trim_shift.txt TRIM_SWAPS_OUT=$(TRIM_FILES)/trim_all.txt && \
+		$(call trim_run,trim_setup,6_trim_setup) FIX_MODE=func FIX_CORNER=slow \
+		TRIM_SWAPS_IN=$(TRIM_FILES)/trim_all.txt TRIM_SWAPS_OUT=$(TRIM_FILES)/trim_swaps.txt && \
+		$(call orfs,$(TOP)) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/eco_trim.mk do-6_report do-gds && \
+		$(foreach check,shift:fast func:fast func:slow shift:slow,$(call trim_run,fix_find,6_trim_check_$(subst :,_,$(check))) \
+		FIX_MODE=$(word 1,$(subst :, ,$(check))) FIX_CORNER=$(word 2,$(subst :, ,$(check))) \
+		FIX_DB=$(TRIM_FILES)/6_final.odb FIX_SPEF=$(TRIM_FILES)/6_final.spef && ) true"
+
 # Views of the top for chip integration, as the bank's. The resets' written
 # setup holds the clock's latency, where the constraints give them a maximum
 # delay that ignores it, so their numbers are exempt from the comparisons.
 TOP_VIEWS = $(TOP_FINAL)
 .PHONY: top-abstract handoff
-top-abstract: top-fix
-	$(call stage,$(TOP),views,fix,../eco_fix/vce_top_typ.lib) --inputs $(TOP_COMMON) $(TOP_SDC) $(VIEW_SCRIPTS) \
-		-- bash -c "$(call views,$(TOP),$(CURDIR)/$(TOP_FLOW)/eco_fix.mk,ABSTRACT_SOURCE=6_final,$(TOP_VIEWS),--exempt rst_n --exempt axi_rst_n)"
+top-abstract: top-trim
+	$(call stage,$(TOP),views,trim,../eco_trim/vce_top_typ.lib) --inputs $(TOP_COMMON) $(TOP_SDC) $(VIEW_SCRIPTS) \
+		-- bash -c "$(call views,$(TOP),$(CURDIR)/$(TOP_FLOW)/eco_trim.mk,ABSTRACT_SOURCE=6_final,$(TOP_VIEWS),--exempt rst_n --exempt axi_rst_n)"
 
 # Hand-off to chip integration from the final database of each level: the
 # top's GDS with the final bank merged in, netlists, LEF and Liberty, SPEF per
@@ -297,7 +340,7 @@ handoff: bank-abstract top-abstract
 # the flat timing and the project's own checks. Every step runs, and the
 # target fails if any did.
 .PHONY: signoff
-signoff: bank-eco bank-abstract top-fix
+signoff: bank-eco bank-abstract top-trim
 	status=0; \
 	signoff run signoff/vce_bank.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/vce_bank.toml -D power=shift -D variant=-shift --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/vce_bank_shift_power || status=1; \
@@ -324,7 +367,7 @@ ci-flow: bank-gp
 # functional mode from the sign-off runs
 PICTURE_HEIGHT = 600
 .PHONY: pictures
-pictures: bank-eco top-fix
+pictures: bank-eco top-trim
 	mkdir -p doc/img
 	openroad -python -no_splash -exit scripts/layout_picture.py $(TOP_FINAL)/6_final.odb doc/img/vce_top.png $(PICTURE_HEIGHT)
 	openroad -python -no_splash -exit scripts/layout_picture.py $(call results,$(BANK))/../eco/6_final.odb doc/img/vce_bank.png $(PICTURE_HEIGHT)

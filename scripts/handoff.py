@@ -26,10 +26,10 @@ def results(level, variant):
     return f"build/{level}/results/asap7/{level}/{variant}"
 
 
-# The top's final database is that of its closure ECO (eco_fix/), which
-# follows its hold ECO (eco_hold/) and its timing ECO (eco/); the latest of
-# them that has written a GDS.
-top_default = next((results(TOP, variant) for variant in ("eco_fix", "eco_hold", "eco", "base")
+# The top's final database is that of its hold trim (eco_trim/), which
+# follows its closure ECO (eco_fix/), its hold ECO (eco_hold/) and its timing
+# ECO (eco/); the latest of them that has written a GDS.
+top_default = next((results(TOP, variant) for variant in ("eco_trim", "eco_fix", "eco_hold", "eco", "base")
                     if (ROOT / results(TOP, variant) / "6_final.gds").is_file()), results(TOP, "base"))
 
 parser = argparse.ArgumentParser()

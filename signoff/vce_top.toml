@@ -93,8 +93,8 @@ reason = "the engine answers only OKAY (0) or SLVERR (2), so the low bit of both
 
 [files]
 synth = "build/vce_top/results/asap7/vce_top/base/1_2_yosys.v"
-odb = "build/vce_top/results/asap7/vce_top/eco_fix/6_final.odb"
-gds = "build/vce_top/results/asap7/vce_top/eco_fix/6_final.gds"
+odb = "build/vce_top/results/asap7/vce_top/eco_trim/6_final.odb"
+gds = "build/vce_top/results/asap7/vce_top/eco_trim/6_final.gds"
 
 # Supply sources: the bumps, 50 um apart in columns at x = 41.692 + 50k um
 # (one over the banks' middle) and rows at y = 25 + 50j um, with VDD where

@@ -445,8 +445,22 @@ and, where that left a net without its wire, routes the top again on the
 global route's guides (fix_route.tcl, results in eco_fix/), since a route of
 the changed nets alone restarted the router over the whole top and stopped
 on scan pins without an access point; where nothing was unrouted, the hold
-stage's route stands. Its result
-is the top's final database. The ECO ran on the
+stage's route stands. Neither the hold stage, whose swaps only slow the
+cells of a data path, nor the closure ECO, which repairs the shift mode,
+mends a functional hold miss at FF on a path whose cells already have the
+slowest Vt, such as the short paths from the banks' outputs into the top's
+registers. `make top-trim` therefore follows with Vt swaps only, which change no wire
+(flow/scripts/trim_swap.tcl, results in eco_trim/): for each endpoint under
+1 ps of hold at FF, a slower Vt on a cell of its data path or a faster one
+on a buffer or clock gate of its capturing register's clock path, kept only
+where the endpoint gains and no other endpoint falls under its goal. It
+takes the functional mode with goals from the flat timing of both levels
+(scripts/flat_hold_targets.py: the top's endpoints that flat timing reads
+under 1 ps, which the top's own timing, reading the banks by their views,
+does not see), then the shift mode, then the functional mode again, and a
+setup guard at SS takes back any swap that the worst setup path owes its
+loss to (flow/scripts/trim_setup.tcl). Its result is the top's final
+database. The ECO ran on the
 top of top_route_03 (runs top_eco_02 and top_eco_03) and before that on the
 top of top_route_02 (run top_eco_01, before the hold guard), where its
 route finished at the fifth
