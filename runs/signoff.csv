@@ -48,26 +48,26 @@ vce_top,bench_bank_vertex_updates_per_cycle,1.3303
 vce_top,bench_cycles,1629
 vce_top,bench_hit_updates_per_cycle,4
 vce_top,bench_line_stream_updates_per_cycle,4
-vce_top,bench_miss_latency_cycles,9
+vce_top,bench_miss_latency_cycles,10
 vce_top,bench_pinned_set_updates_per_cycle,1
 vce_top,bench_shift_end_ns,4475.62
 vce_top,bench_shift_start_ns,874.375
 vce_top,bench_vertex_updates_per_cycle,0.3333
 vce_top,bench_workload_end_ns,1620.62
 vce_top,bench_workload_start_ns,370.625
-vce_top,cell_area_um2,7144.17
+vce_top,cell_area_um2,7102.84
 vce_top,core_area_um2,73652.3
 vce_top,die_area_um2,74854
-vce_top,excepted_endpoints,8
-vce_top,exceptions,7
-vce_top,hold_slack_ns,0.003443
-vce_top,max_delays_ns,1.25
+vce_top,excepted_endpoints,9
+vce_top,exceptions,8
+vce_top,hold_slack_ns,0.001405
+vce_top,max_delays_ns,11.25
 vce_top,period_ns,1.25
-vce_top,power_mw,295.149
-vce_top,setup_slack_ns,0.008576
+vce_top,power_mw,295.091
+vce_top,setup_slack_ns,0.017098
 vce_top,synth_cells,35411
 vce_top,timed_endpoints,39938
-vce_top,wire_length_um,486000
+vce_top,wire_length_um,507871
 vce_top-shift,bench_bank_vertex_updates_per_cycle,1.3303
 vce_top-shift,bench_cycles,4323
 vce_top-shift,bench_hit_updates_per_cycle,4

@@ -59,6 +59,8 @@ clean_02 (hold)           top    hold       +21.5 (fix)   0        +3.0 shift   
 clean_03 (GR)             top    global     -20.3 (GR)    .        repaired     0         .      .          0529d87
 clean_03 (route)          top    detailed   .             .        .            0         0      .          0529d87
 clean_03 (ECO repairs)    top    ECO        +10.3 (flow)  .        repaired     .         .      .          0529d87
+clean_03 (closure ECO)    top    sign-off   +8.3          0        -6.6         0         0      .          1850274
+clean_03 (hold trim)      top    sign-off   +17.1         0        +1.4         0         0      .          11547ab
 ========================  =====  =========  ============  =======  ===========  ========  =====  =========  ==============
 
 The record of each run is in the file of its name.

@@ -11,24 +11,24 @@ implemented in ASAP7 at 800 MHz as a top level, `vce_top`, holding four
 hardened copies of `vce_bank`, with 44 SRAM macros and staggered scan shift
 clocks.
 
-The design is **not signed off**. The RTL on main has a third change after
-freeze: the AXI clock gate's test enable is tied to `test_mode` (commit
-6ee6d65), so that the AXI registers capture in test mode whatever the phase
-of `clk_axi_phase`. That changes the top's netlist, so the top is being laid
-out again, together with the bank views' new slew limit on every data input
-(run clean_03, `make signoff` from an empty build on commit 0529d87: the top
-was routed with 0 violations and its ECO had begun at the time of this
-commit, so the run has no sign-off figures for the top yet; its rebuilt
-bank passed sign-off again with its recorded figures). The figures below are those of run clean_01 (commit
-24677a4), one `make signoff` on a clean checkout that ended in SIGNOFF PASS
-on the bank and on a top with the old gate connection (30 checks), with two
-items open: the bank's shift-mode power and drop, which the command cannot
-judge (a 'tool:' row, with an own check in its stead), and the own check of
-plain channels (two gaps between PUB macros, 35.9 and 90.8 um without cells,
-against 12 um), which the paired-PUB floorplan on main is meant to mend. The
-RTL on main has three changes after freeze (section RTL freeze).
+Both levels are signed off on the RTL and flow of main. Run clean_03 built
+them from an empty build folder with `make signoff`, begun on commit
+0529d87 and resumed on later commits (the shift constraints changed before
+its hold stage ran), and the top's hold trim of commit 11547ab followed on
+that build; `make` on main keeps every stage's result of that build by the
+content of its inputs. `signoff run` (1.6d) ended in SIGNOFF PASS on the
+bank (29 checks). On the top its first run failed only the record, on the
+figures that this top changed (miss latency, the shift constraints' new
+exception, wire length), and the run with `--record` that wrote them ended
+"SIGNOFF PASS vce_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+faults, record". All 19 own checks pass. The top of clean_03 carries the
+three RTL changes after freeze (section RTL freeze), the shift constraints
+that time the AXI registers on `shift_top`, and the bank views' slew limit
+on every data input. One item stays open: the bank's shift-mode power and
+drop, which the command cannot judge (a 'tool:' row in signoff/pending,
+with the own check shift_power in its stead).
 
-![Routed top level (run clean_01, after its closure ECO, commit 24677a4): four banks in one column, the lanes and crossbar in the west strip, the PUB macros against the east edge with PUB 0 and PUB 3 on the core's south and north edges and their logic in the east strip (the gaps between PUB 0 and PUB 1 and between PUB 2 and PUB 3 hold no cells), the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
+![Routed top level (run clean_03, after its hold trim, commit 11547ab): four banks in one column, the lanes and crossbar in the west strip, the PUB macros in pairs on the core's south and north edges against the east edge with their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
 ## Targets and results
 
@@ -36,39 +36,38 @@ Figures are from the run and commit named in each row. Sign-off figures come
 from `signoff run` with extracted parasitics; "own check" figures from
 `python3 signoff/checks/run_all.py` or the named script on the same
 databases. Figures that rest on the kit's typical-only SRAM views are
-estimates. Both levels are of the RTL with the T6 change. The bank's
-figures are those of run bank_route_04; the clean-checkout run clean_01
-rebuilt its routed, final and ECO databases byte-identical and signed them
-off again. The top's figures come from run clean_01, one `make signoff` on a
-clean checkout of commit 24677a4 (signoff 1.6d), and its own checks on the
-same databases; release 1.1's top (top_eco_06, 1a81a08) and release 1.0's
-(top_eco_04, 2bd4798) are in doc/release.rst.
+estimates. Both levels are of the RTL on main. Run clean_03 rebuilt the bank
+with the figures of bank_route_04 and built the top from synthesis; the
+top's sign-off and its own checks read the final databases of that build
+after its hold trim (commit 11547ab, signoff 1.6d). Earlier tops (clean_01,
+24677a4; release 1.1's top_eco_06 and release 1.0's top_eco_04) are in
+runs/ and doc/release.rst.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, bank | 1.25 ns at SS, slack at least 0 | setup +22.4 ps at SS, hold +9.4 ps at FF, func and shift | sign-off, run bank_route_04, f7a4b4d |
-| Slew, bank | 320 ps, clock pins 60 ps | no pin over; clock pins at most 59.7 ps at TT | same run |
-| Static drop, bank | 0.8% (func), 0.8% (shift) | func 0.59% VDD, 0.63% VSS at 65.0 mW; shift 0.090% VDD, 0.096% VSS at 3.65 mW (own check; sign-off cannot judge it, a 'tool:' row) | sign-off, bank_route_04; own check shift_power on bank_route_04 |
-| Bank outline | at most 10,500 um2 | 151.2 x 69.39 um, 10,492 um2; 55.2% used after the ECO | sign-off goals, bank_route_04 |
-| Cells, bank | 24,000 planned | 21,735 placed (-9.4%), 17,557 synthesized | own check cell_estimate and sign-off, bank_route_04 |
-| Core clock, top | 1.25 ns at SS, slack at least 0 | setup +8.2 ps at SS in func, +282.1 ps in shift; hold +3.9 ps at FF in func, +1.1 ps in shift | sign-off, run clean_01, 24677a4 |
-| Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 298.4 ps at SS); clock pins at most 50.6 ps at TT | sign-off, clean_01, 24677a4 |
-| Static drop, top | 1.6% (func and shift) | func 1.06% VDD, 1.34% VSS at 295.0 mW with the banks at their own run's power; shift 0.30% VDD, 0.33% VSS at 24.2 mW | sign-off, clean_01, 24677a4 (func and the shift variant) |
-| Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, clean_01 |
-| Plain channels | at most 12 um | bank 0.02 um; top 90.8 um between PUB 2 and PUB 3 and 35.9 um between PUB 0 and PUB 1, without cells (fails) | own check, clean_01 |
-| DRC and LVS, top | no error beyond a stock block's | both pass | sign-off, clean_01, 24677a4 |
-| Flat timing | slack at SS and FF, func and shift | setup +9.9 ps at SS in func, +284.4 ps in shift; hold +1.1 ps at FF in func (crossbar output register into bank 3), +3.9 ps in shift | own check, clean_01 |
-| Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, f7a4b4d |
-| One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, f7a4b4d |
+| Core clock, bank | 1.25 ns at SS, slack at least 0 | setup +22.4 ps at SS, hold +9.4 ps at FF, func and shift | sign-off, run bank_route_04 (f7a4b4d), and again on clean_03's rebuild of the bank |
+| Slew, bank | 320 ps, clock pins 60 ps | no pin over; clock pins at most 59.7 ps at TT | same runs |
+| Static drop, bank | 0.8% (func), 0.8% (shift) | func 0.59% VDD, 0.63% VSS at 65.0 mW; shift 0.090% VDD, 0.096% VSS at 3.65 mW (own check; sign-off cannot judge it, a 'tool:' row) | sign-off, bank_route_04 and clean_03; own check shift_power on clean_03 |
+| Bank outline | at most 10,500 um2 | 151.2 x 69.39 um, 10,492 um2; 55.2% used after the ECO | sign-off goals and own check, clean_03 |
+| Cells, bank | 24,000 planned | 21,735 placed (-9.4%), 17,557 synthesized | own check cell_estimate and sign-off, clean_03 |
+| Core clock, top | 1.25 ns at SS, slack at least 0 | setup +17.1 ps at SS in func (the miss arbiter into bank 3's `miss_ready`), +398.4 ps in shift; hold +1.4 ps at FF in func and in shift (the upper writeback stage into the east stage) | sign-off, run clean_03, 11547ab |
+| Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 285.8 ps at SS), the banks' 1,588 input pins included (at most 113.6 ps at SS and 83.6 ps at FF in a session of the closure ECO's scripts); clock pins at most 47.8 ps at TT | sign-off, clean_03, 11547ab |
+| Static drop, top | 1.6% (func and shift) | func 1.16% VDD, 1.47% VSS at 295.1 mW with the banks at their own run's power; shift 0.35% VDD, 0.28% VSS at 24.2 mW | sign-off, clean_03, 11547ab (func and the shift variant) |
+| Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, clean_03 |
+| Plain channels | at most 12 um | bank 0.02 um; top 4.32 um | own check, clean_03 |
+| DRC and LVS, top | no error beyond a stock block's | both pass | sign-off, clean_03, 11547ab |
+| Flat timing | slack at SS and FF, func and shift | setup +20.4 ps at SS in func, +400.7 ps in shift; hold +1.4 ps at FF in func and in shift, +7.7 ps at SS | own check, clean_03 |
+| Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, in the sign-off of clean_03 |
+| One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, in the sign-off of clean_03 |
 | Miss latency | at most 10 cycles | 10, the worst of 9 with an invalid way to fill and 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change) | testbench run latency (the figure of the goal, both cases), own check victim_latency, RTL of 6ee6d65 |
-| Cells, top's own | 43,000 (estimate derived again from its state bits) | 47,418 placed (+10.3%), 35,411 synthesized; 134,358 placed at both levels with four banks, against the requirements' about 112,000 | own check, clean_01 |
-| SLVT share | at most 28% of cells | 8.5% of the cells of both levels; passed on clean_01, figure not recorded | own check slvt_share, top_eco_05, a087164 |
-| Hold buffers | under 10% of cell area | 6.89% of the cell area of both levels; passed on clean_01, figure not recorded | own check hold_buffers, top_eco_05, a087164 |
-| Clock skew | 100 ps per domain and phase | clk 77 ps flat at SS (18,058 registers, the banks' included); clk_axi 13 ps; shift_top 56 ps (at FF); shift_bank0 to 2 47 ps, shift_bank3 55 ps; the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 25 ps | own check, clean_01 |
-| Shift phase spacing | at least 1.5 ns | least gap 1,736 ps at SS, `shift_bank1` to `shift_bank2`; passed on clean_01, figure not recorded | own check shift_phases, top_eco_06, 1a81a08 |
-| Scan chains | at most 800 flops, within 10% | 26 chains of 688 to 702 flops (2.0% apart), stitched by region; shift simulation of all 26 on the final netlists passes (18,104 bits) | own checks, clean_01 |
-| Mutants | 26 of 30, 14 of 20 | bank 30/30 and 19/20, top 29/30 and 19/20 (f7a4b4d) | sign-off, bench runs |
-| Coverage | 90% of lines and branches | 100% at both levels | sign-off, f7a4b4d |
+| Cells, top's own | 43,000 (estimate derived again from its state bits) | 47,601 placed (+10.7%), 35,411 synthesized; 134,541 placed at both levels with four banks, against the requirements' about 112,000 | own check, clean_03 |
+| SLVT share | at most 28% of cells | 8.6% of the cells of both levels | own check slvt_share, clean_03 |
+| Hold buffers | under 10% of cell area | 6.50% of the cell area of both levels | own check hold_buffers, clean_03 |
+| Clock skew | 100 ps per domain and phase | clk 85 ps flat at SS (18,058 registers, the banks' included); clk_axi 8 ps (47 registers); shift_top 81 ps; shift_bank0 to 2 47 ps, shift_bank3 51 ps (at FF); the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 11 ps | own check, clean_03 |
+| Shift phase spacing | at least 1.5 ns | least gap 1,796 ps at SS, `shift_bank0` to `shift_bank1` | own check shift_phases, clean_03 |
+| Scan chains | at most 800 flops, within 10% | 26 chains of 688 to 702 flops (2.0% apart), stitched by region; shift simulation of all 26 on the final netlists passes (18,104 bits), and its capture is the same in both phases of `clk_axi_phase` | own checks, clean_03 |
+| Mutants | 26 of 30, 14 of 20 | bank 30/30 and 19/20, top 30/30 and 19/20 | sign-off, clean_03 (RTL of 6ee6d65) |
+| Coverage | 90% of lines and branches | 100% at both levels | sign-off, clean_03 |
 
 ## RTL freeze
 
@@ -95,156 +94,67 @@ clock edge for each `shift_top` edge in capture, in both phases.
 Closed:
 
 - Specification (doc/), with the interface, the plan, the protocol chapter,
-  the integration notes and the design review table. The specification now
-  states the rules of review rows T1, T2, T3, T5 and T7, which the RTL
-  already kept, and both resets after a test session.
+  the integration notes and the design review table, including the rules of
+  review rows T1, T2, T3, T5 and T7 and both resets after a test session.
 - Protocol and pipeline models (`make model`, outside CI), both passing
   (pipeline 2,234,523 states with the B3 victim read).
-- RTL of both levels at full size with the T6 change, and the
-  self-checking testbench with its Python reference model, with mutants and
-  100% line and branch coverage in CI. The testbench run latency takes the
-  worst of the invalid-way and valid-victim cases as the goal's figure (10
-  cycles; a valid-victim case one cycle longer fails the bench), and the
-  shift run checks one AXI clock edge for each `shift_top` edge in capture,
-  in both phases of `clk_axi_phase` (it fails on the RTL before 6ee6d65).
-  The own shift simulation captures once in both phases on the stitched
-  netlist and fails where the AXI gate's test enable is the scan enable.
-- The bank of the T6 RTL (bank_route_04): outline at RTL freeze, an SRAM
-  power grid, a balanced clock tree, routed to GDS, timing ECO on the routed
-  database, and SIGNOFF PASS.
+- RTL of both levels at full size with the three changes after freeze, and
+  the self-checking testbench with its Python reference model, with
+  mutants and 100% line and branch coverage in CI. The testbench run
+  latency takes the worst of the invalid-way and valid-victim cases as the
+  figure of the goal `bench_miss_latency_cycles` (10 cycles; a valid-victim
+  case one cycle longer fails the bench and the goal), and the shift run
+  checks one AXI clock edge for each `shift_top` edge in capture, in both
+  phases of `clk_axi_phase` (it fails on the RTL before 6ee6d65).
+- The bank (run clean_03, rebuilt from synthesis with bank_route_04's
+  figures): outline at RTL freeze, an SRAM power grid, a balanced clock
+  tree, routed to GDS, timing ECO on the routed database, views one corner
+  a session with a 320 ps slew limit on every data input, and SIGNOFF PASS
+  (29 checks).
+- The top of the RTL on main (run clean_03, runs/clean_03.rst): built from
+  synthesis with the PUB macros in pairs on the core's south and north
+  edges, routed with 0 violations, its timing ECO, its hold stage, its
+  closure ECO (one slew buffer, then a full route with 0 violations) and its
+  hold trim (40 Vt swaps, no wire changed), and SIGNOFF PASS
+  (29 checks, with its record written again); its shift variant's power and drop pass (24.2 mW, 0.35%
+  of drop).
+- The AXI clock gate's test enable is `test_mode`, and the AXI registers
+  capture once per `shift_top` edge in either phase of `clk_axi_phase`: the
+  own shift simulation on clean_03's final netlists captured the same 9,035
+  of 18,304 bits with `clk_axi_phase` low and high, the AXI gate passing
+  every `shift_top` edge.
+- The shift constraints time the AXI registers on `shift_top` (commit
+  1850274): on the routed top of clean_03, a scan path into
+  `u_axi_regs.command_seen[2]` read "No paths found" before and +39.2 ps of
+  hold at FF after, and 189 AXI flops were timed in shift. Sign-off's shift
+  mode on the final top meets setup and hold (+398.4 and +1.4 ps).
+- Slew at the bank inputs: the bank views limit every data input to
+  320 ps, so sign-off's electrical check at each corner and mode reads the
+  wire into each bank pin; on clean_03's final top no pin is over, and a
+  session of the closure ECO's scripts read the 1,588 bank input pins at
+  113.6 ps at worst at SS (`u_bank0/scan_in[3]`) and 83.6 ps at FF.
+- The own check hold_buffers counts the hold cells of every stage, the
+  closure ECO's `fix_hold_<N>` included (6.50% of the cell area of both
+  levels on clean_03).
 - Own checks that stand for targets the command does not measure, each seen
-  to fail on a bad input.
-- The views' writer on main (flow/scripts/views.tcl, scripts/view_tables.py
-  and scripts/view_check.py, run top_views_01) writes both levels' views:
+  to fail on a bad input: all 19 pass on clean_03's final databases.
+- The views' writer (flow/scripts/views.tcl, scripts/view_tables.py and
+  scripts/view_check.py) writes both levels' views one corner a session:
   each output's clock-to-output arc gives the timer's latest arrival in the
   slow and typical views and its earliest in the fast view, each input's
   constraints are tables over its slew from the derated timer, and each
-  view is timed back as one cell against the detailed timer (every port
-  within 0.01 ps, or the stage fails). The bank views of release 1.1 come
-  from the writer before it, whose output arcs count the pin's capacitance
-  twice (see Known weaknesses).
-- The top of the T6 RTL (runs top_eco_03 and top_eco_04): rebuilt from its
-  clock tree on the corrected bank views, routed with no violations, its
-  timing ECO (repairs, then a full route on the repair session's guides, Vt
-  swaps and the hold guard) and a Vt-swap ECO on the routed database
-  (`make top-hold`: faster Vts from the flat timing of both levels, then
-  slower ones for hold), and SIGNOFF PASS in func, with the shift mode's
-  power and drop passing as a variant. The sign-off record of the top and of
-  the top's shift variant were written on this database.
-- The top that the flow on main builds (runs top_route_04 and top_eco_06):
-  rebuilt from synthesis on the bank views with derated input constraints,
-  with PUB 3 on the core's north edge, routed with no violations, its ECO
-  and hold stage as above, and SIGNOFF PASS in func and as its shift variant
-  (29 checks each, with the record written again). Its ECO gives the shift
-  clock input of the partition clock mux that the tree builder cloned for
-  870 west strip registers the delay that the tree gave its clk input (four
-  delay buffers), which took shift_top's skew from 130.3 to 76.9 ps at SS
-  (run top_eco_06).
-- Flat timing: setup +11.3 ps at SS and hold +3.4 ps at FF in func, both
-  met in shift (run top_eco_06; top_eco_05 read +10.0 and +3.1 ps). With
-  the derated bank views, flat timing asked for no Vt swap on top_eco_06
-  (it read +11.3 ps where the top's own view read +7.8 ps, and sign-off
-  +8.6 ps; the west inputs' budget refers to the mean clock arrival at the
-  registers that the session sees, which flat timing takes from a bank
-  register 3.6 ps earlier, run top_eco_06). On top_eco_03 the path from the miss
-  arbiter into a bank's miss clock gate read -5.5 ps flat and +11.1 ps in
-  the top's own view, whose bank views leave out the sign-off derates at
-  their inputs (see Known weaknesses); four faster Vts on the top's side of
-  the path closed it without a new route.
-- Flat clock skew: 89.1 ps at SS for clk with the banks' registers (121 ps
-  on top_eco_01), shift_top 76.9 ps (130.3 ps on top_eco_05).
-- Plain channels at the top: PUB 3's SRAM on the core's north edge (run
-  top_route_04) leaves no channel without cells (widest 0.11 um on the final
-  database of top_eco_06), where the top of top_eco_04 left an 8.4 by 86.4 um
-  strip above it. The gaps between PUB 0 and PUB 1 and between PUB 2 and
-  PUB 3 hold only a few cells (3 and 2 at placement), so the check passes
-  there by a small margin.
-- The own checks: all 19 pass on top_eco_06 (18 of 19 on top_eco_05, where
-  clock_skew failed).
-- Hand-off (`make handoff`, 56 files under build/handoff/) from the final
-  databases of release 1.1 and their sign-off runs, and the release notes
-  of 1.1 and 1.0 (doc/release.rst); neither release is signed off. Release
-  1.1's hand-off had 52 files, without the top's own views.
-- The top's own views (run top_views_01): LEF and Liberty at SS, TT and FF
-  of the top of top_eco_06, one corner a session, in 4 min 20 s for the
-  three, written by the commands of `make top-abstract` run on this
-  checkout's build. The writer reads each port's slack and arrival from the
-  timer as properties, where the bank's writer of release 1.1 searched each
-  input's paths (3 h 30 min on one corner of the top without finishing);
-  each view equals the detailed timer within 0.001 ps when timed back as
-  one cell, apart from the resets (below).
-- `signoff run --release` ends in SIGNOFF PASS on the bank (release 1.0's
-  run), and on the top of top_eco_06 and its shift variant (30 checks each,
-  runs/release_1_1.rst).
+  view is timed back as one cell against the detailed timer.
+- Hand-off (`make handoff`) from the final databases: 56 files under build/handoff/, with the top's own views of clean_03 at SS, TT and FF (each timed back as one cell).
 
 Open, each listed with its figure in signoff/pending where the command or
 an own check judges it:
 
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
-  shift_power stands in. Under `--release` the bank's shift variant ends in
-  SIGNOFF FAIL on power and ir for this reason.
-- `make signoff` on a clean checkout (run clean_01) ended in SIGNOFF PASS
-  on both levels only after the closure ECO was added. In a fresh clone on
-  commit 92e4465, the top, rebuilt from synthesis on the new writer's bank
-  views, failed sign-off on hold in the shift mode at FF (-4.8 ps, 5
-  endpoints from `up_valid[3]` into registers behind the cloned partition
-  clock mux) and one pin at 349.4 ps of slew against 320 ps: the flow's
-  repairs and the hold stage time the top in func only, and the ECO's full
-  route had lengthened the slow wire. The closure ECO put five delay cells
-  and one buffer in; two attempts to route the changed nets alone restarted
-  the router over the whole top (1,718 violations after the first pass,
-  cause not found) and stopped on scan pins without an access point
-  (DRT-1231), so the stage routes every net again on the guides (clean in
-  1 h 20 min). On commit 24677a4 the same checkout then ended in SIGNOFF
-  PASS on the top (30 checks). Its margins are thin: hold +1.1 ps at FF in
-  shift (`up_valid[1]` into lane 1's write slot) and +3.9 ps in func, setup
-  +8.2 ps at SS (+16.8 ps before the stage's full route).
-- Plain channels at the top (own check): the clean run's placement left the
-  gaps between PUB 0 and PUB 1 (35.9 um) and between PUB 2 and PUB 3
-  (90.8 um) without cells, against 12 um; top_route_04's placement had put
-  3 and 2 cells there, so it passed by that margin. Nothing draws the placer
-  east of the SRAMs' pins. A placement trial with the PUB macros in pairs at
-  the core's south and north edges (4.3 um apart) passed the check (widest
-  4.34 um) and read setup +131.5 ps with ideal clocks against +149.1 ps for
-  the clean run's placement. That floorplan is on main (flow/vce_top/
-  macros.tcl), and the floorplan check (scripts/check_floorplan.py) now
-  holds the pairs in place of each PUB at its bank's height. Its top (run
-  clean_02) reached global route with no overflow, 812 hold buffers (573 in
-  clean_01), setup -3.7 ps in the flow's estimate (+4.1 ps in clean_01) and
-  the widest plain channel at 4.34 um. Its detailed route stopped after the
-  first pass (DRT-0206 on a tie net into PUB 0, which stood 0.024 um off
-  the M4 tracks); the macro script now puts every PUB on those tracks, and
-  the run starts again from the floorplan. The second attempt routed with
-  0 violations (1 h 58 min); its ECO stopped once at the limit of 8 shift
-  delay buffers on the cloned partition clock mux (clk reaches the clone
-  307.8 ps after the mux; 10 buffers now match it, limit 16), then ended
-  with setup +10.4 ps and 0 route violations. After the hold stage the
-  closure ECO read setup +21.5 ps at SS in func and hold +3.0 ps at FF in
-  shift and added no cell. Its final route, the sign-off of this top and the
-  own checks did not end: the run stopped with its session, and its build
-  went with its machine (runs/clean_02.rst).
-- The top of the RTL on main (run clean_03, from an empty build on commit
-  0529d87, runs/clean_03.rst): global route with no overflow, 984 hold
-  buffers and wire 592,435 um; sign-off's functional constraints on the
-  global route's estimate read setup -18.4 ps at SS (TNS -278.6 ps, the
-  crossbar's wait bits), which the ECO is to repair on the routed top. Its
-  detailed route ended with 0 violations (2 h 22 min on 12 threads). Its ECO
-  (setup -46.4 to +10.1 ps in the flow's view, a full route with 0
-  violations) and hold stage have run, the latter with the shift
-  constraints of commit 1850274, which time the AXI registers on
-  `shift_top`. The closure ECO then read hold +2.97 ps at FF in shift and
-  setup +8.31 ps at SS in func on the hold stage's database and added one
-  buffer for slew, so it routes the top again; that route, the top's
-  sign-off and the own checks had not ended at the time of this commit.
-  The hold stage's flat timing read hold -1.7 ps at FF in func (swaps
-  found none to keep). The AXI gate's new connection, the bank views' input
-  slew limit and the own checks changed since clean_01 (hold_buffers and
-  shift_sim) have therefore not been run on a final top.
-- The own checks on the clean run's final databases: 18 pass and
-  plain_channels fails (`make signoff` therefore exits with an error). Flat
-  timing reads setup +9.9 ps at SS and hold +1.1 ps at FF in func (from the
-  crossbar's output register into bank 3's skid register), +284.4 and
-  +3.9 ps in shift; before the closure ECO it read +11.4 and +1.2 ps.
+  shift_power stands in (3.65 mW, drop 0.090% VDD and 0.096% VSS against
+  0.8%, on clean_03's bank). Under `--release` the bank's shift variant
+  ends in SIGNOFF FAIL on power and ir for this reason.
+- No release has been cut from clean_03; doc/release.rst describes releases
+  1.0 and 1.1, neither signed off.
 
 Known weaknesses:
 
@@ -289,14 +199,26 @@ Known weaknesses:
   resets' setup arcs hold the clock's latency, while the constraints give
   the resets a maximum delay that ignores it, so their slack in the view is
   400 to 660 ps larger than in the block's own timing.
-- The top's hold margins at FF are thin: on clean_01 in sign-off 1.1 ps in
-  the shift mode (a west input into lane 1's write slot, after the closure
-  ECO's delay cells and its full route) and 3.9 ps in func (the fill path's
-  input register into its queue; 3.4 ps on top_eco_06), and 1.1 ps in flat
-  timing (the crossbar into bank 3). The closure ECO holds shift hold to a
-  1 ps margin before its route, and the route moves it. Its setup margin at
-  SS is 8.2 ps (into bank 0's `fill_valid`), where the top before the
-  closure ECO's full route had 16.8 ps.
+- The top's hold margins at FF are thin: +1.4 ps in both modes in sign-off
+  on clean_03 (the upper writeback stage into the east stage), since the
+  hold trim stops at 1 ps in the top's own view, which equals sign-off's
+  here. Its setup margin at SS is 17.1 ps (the miss arbiter into bank 3's
+  `miss_ready`).
+- The hold trim brings capture edges forward by faster clock buffers, some
+  high in the tree (`clkbuf_1_1_0_clk_top`, `clkbuf_1_1_1_clk_top`), which
+  moves every register below them. Its sessions judge each swap at FF in
+  the mode of the session over all endpoints, the other mode's FF in the
+  next session and functional setup at SS in the guard; shift setup at SS
+  and the typical corner only in the checks after it (sign-off read them
+  met). Its flat targets come from the closure ECO's result, and it does not
+  time both levels flat again after its swaps; the own check flat_timing
+  does, on the final databases. Two of its swaps give existing clock gates
+  a faster Vt (RVT to LVT), which the flow's own repairs, barred from ICG
+  cells, never choose.
+- The hold stage only slows the cells of a data path, so it leaves a miss
+  whose cells already have the slowest Vt (65 endpoints under 0 after it on
+  clean_03, in its own view); the closure ECO repairs the shift mode only.
+  The hold trim, last, mends both.
 - The ECO balances a cloned partition clock mux's shift clock against its
   clk input at the slow corner only, by the lags at the mux's inputs, which
   the repair session, timing func, reads for both (on top_eco_05 the shift
@@ -338,8 +260,9 @@ Known weaknesses:
 - The bank's views hold each data input to the cells' 320 ps slew limit
   (scripts/view_tables.py), so the top's repairs and sign-off's slew check
   at each corner and mode see the wire into each bank pin; the top's ECO
-  reads copies that hold them to 100 ps. No final top has yet been built or
-  signed off on these views (run clean_03 is under way).
+  reads copies that hold them to 100 ps. The pins' own figures on the final
+  top (113.6 ps at worst at SS) come from a session outside the flow, not
+  from a report that the flow writes.
 - The bank's views give each output's delay at the constraints' load of
   5 fF as the timer reads it, and keep write_timing_model's slope away from
   it; their output transition tables are left as written, so the slew at a
