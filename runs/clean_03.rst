@@ -239,3 +239,11 @@ The own checks (``python3 signoff/checks/run_all.py``, cores 8 to 14)::
 The paired-PUB floorplan thus closes the plain channels (4.32 um, where
 clean_01 left 90.8 um), and the flat targets of the trim closed flat hold
 (+1.4 ps, from -1.56 ps).
+
+The top's shift variant was then run whole with ``--record`` (8 jobs on
+cores 0 to 7), which wrote its figures into runs/signoff.csv as well::
+
+    SIGNOFF PASS vce_top-shift: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make handoff`` wrote the top's own views of this top (one corner a
+session, each timed back as one cell) and 56 files under build/handoff/.

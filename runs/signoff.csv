@@ -69,26 +69,26 @@ vce_top,synth_cells,35411
 vce_top,timed_endpoints,39938
 vce_top,wire_length_um,507871
 vce_top-shift,bench_bank_vertex_updates_per_cycle,1.3303
-vce_top-shift,bench_cycles,4323
+vce_top-shift,bench_cycles,4695
 vce_top-shift,bench_hit_updates_per_cycle,4
 vce_top-shift,bench_line_stream_updates_per_cycle,4
-vce_top-shift,bench_miss_latency_cycles,9
+vce_top-shift,bench_miss_latency_cycles,10
 vce_top-shift,bench_pinned_set_updates_per_cycle,1
 vce_top-shift,bench_shift_end_ns,4475.62
 vce_top-shift,bench_shift_start_ns,874.375
 vce_top-shift,bench_vertex_updates_per_cycle,0.3333
 vce_top-shift,bench_workload_end_ns,1620.62
 vce_top-shift,bench_workload_start_ns,370.625
-vce_top-shift,cell_area_um2,7144.17
+vce_top-shift,cell_area_um2,7102.84
 vce_top-shift,core_area_um2,73652.3
 vce_top-shift,die_area_um2,74854
-vce_top-shift,excepted_endpoints,8
-vce_top-shift,exceptions,7
-vce_top-shift,hold_slack_ns,0.003443
-vce_top-shift,max_delays_ns,1.25
+vce_top-shift,excepted_endpoints,9
+vce_top-shift,exceptions,8
+vce_top-shift,hold_slack_ns,0.001405
+vce_top-shift,max_delays_ns,11.25
 vce_top-shift,period_ns,1.25
-vce_top-shift,power_mw,24.2029
-vce_top-shift,setup_slack_ns,0.008576
+vce_top-shift,power_mw,24.2231
+vce_top-shift,setup_slack_ns,0.017098
 vce_top-shift,synth_cells,35411
 vce_top-shift,timed_endpoints,39938
-vce_top-shift,wire_length_um,486000
+vce_top-shift,wire_length_um,507871

@@ -223,9 +223,9 @@ Known weaknesses:
   clk input at the slow corner only, by the lags at the mux's inputs, which
   the repair session, timing func, reads for both (on top_eco_05 the shift
   clock's shortfall read 54.8 ps at the inputs and 46.3 ps at the output). On
-  top_eco_06 that left shift_top at 76.9 ps at SS, 60.2
-  ps at TT and 49.1 ps at FF; clk, which the clone's tree was balanced for,
-  reads 89.1 ps, with 10.9 ps left to the limit.
+  clean_03 the own check clock_skew reads shift_top at 81 ps at SS and clk,
+  which the clone's tree was balanced for, at 85 ps, with 15 ps left to the
+  limit.
 - Sign-off takes each bank's power for the top from the bank's latest full
   run on the same GDS under build/signoff, and its levels check reads that
   run too. A run of the bank's shift variant placed there (which has no
@@ -234,12 +234,14 @@ Known weaknesses:
   build/signoff/vce_bank_shift_power, which is not a full run, and the top's
   final runs here had no run of the bank's shift variant beside them.
 
-- Two of the top's mutants survive and cannot be seen at the ports in RTL: a
-  clock gate's test enable held at 0 (the bank's RTL has no scan path, and a
-  core reset clears the row that stops capturing; only the own shift
-  simulation on the stitched netlist would show it), and the core reset
+- Two of the top's mutants cannot be seen at the ports in RTL: a clock
+  gate's test enable held at 0 (the bank's RTL has no scan path, and a core
+  reset clears the row that stops capturing; only the own shift simulation
+  on the stitched netlist would show it), which sign-off set aside in
+  clean_03's draw (30 of 30 caught without it), and the core reset
   synchronizer's second stage in PUB 0's append register (its input is
-  cleared by the same reset within the minimum length). Port traces of the
+  cleared by the same reset within the minimum length), which survives
+  (19 of 20 in control logic). Port traces of the
   whole shift and resets runs are identical with and without each. In the
   bank, the reset of the new `buffer_loading` register survives: its input
   is 0 from the second reset edge, so no test can see it.
@@ -320,8 +322,9 @@ ended the same; on commit df30a6a, whose early check of the top reads bank
 views from the new writer (each timed back as one cell), 28 minutes beside
 the bank's ECO, with the same line; on commit 03377d4, which adds the
 closure ECO, 25 minutes beside the clean-checkout `make signoff`, and on
-commit 24677a4 (its full route), 26 minutes beside that stage's route, with the same
-line.
+commit 24677a4 (its full route), 26 minutes beside that stage's route, and on
+commit 8fff25d (the signed-off top of clean_03), 34 minutes beside a
+sign-off run of the top's shift variant, with the same line.
 
 ## Sign-off
 
