@@ -141,7 +141,7 @@ again on the guides: 0 violations in 1 h 37 min (12 threads, peak
     FIX found func fast: worst setup 350.60 ps, worst hold -6.64 ps, 63 endpoints under the hold margin of 1.0 ps
     FIX found func slow: worst setup 8.27 ps, worst hold 9.01 ps, 0 endpoints under the hold margin of 1.0 ps
 
-The session ended here; in the next one the top was signed off on this
+``make signoff`` stopped here, its processes ended; the top was then signed off on this
 database (signoff 1.6d, 8 jobs on cores 0 to 7)::
 
     fail hold/func/FF: -0.006638 ns (at least 0), u_bank2/pend_value[9] to u_pub2.append_value[9]$_DFF_P_/D; 43 of 15932 endpoints miss, by 0.105 ns in all
