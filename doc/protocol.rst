@@ -509,8 +509,11 @@ vertex            one vertex from one lane and from all four  one update per thr
                   lanes, on add and min                       the flush image
 latency           one miss at a time in every bank from       at most 10 cycles from the west pins to
                   every lane into a set with a free way,      the line request, and the first line
-                  then the cases of victim_latency            written back. It prints the worst of both
-                                                              as the miss latency (9 and 10 cycles)
+                  then the cases of victim_latency, then in   written back. It prints the worst of all
+                  every bank four more fifth lines, each      as the miss latency (9 and 10 cycles)
+                  right after a hit on one way of another
+                  set, so that one of them follows a lookup
+                  of the way that it evicts
 victim_latency    four lines of one set cached in order,      at most 10 cycles from the west pins to
                   20 idle cycles, then a fifth line of that   the line request, and the first line
                   set with every credit available, in every   written back. The check victim_latency

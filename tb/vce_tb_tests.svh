@@ -315,10 +315,83 @@
     end
   endtask
 
+  // The fifth line of a full set right after a hit in another set of the bank.
+  // Set 16 is filled first, so its four lines hold every way, and each case
+  // hits one of them. One of the four cases then hits the way that the miss
+  // evicts, whichever way that is.
+  task automatic victim_after_hit_latency(output int worst);
+    logic [27:0] hit_lines[$];
+    logic [27:0] set_lines[$];
+    logic [27:0] line;
+    logic [31:0] value;
+    longint taken;
+    longint earlier;
+    int mark;
+    int latency;
+
+    worst = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      hit_lines.delete();
+      for (int way = 0; way < CACHE_WAYS; way++)
+        hit_lines.push_back(line_at(bank, 16, 1500 + 8 * bank + way));
+      warm_in_order(hit_lines);
+
+      for (int hit = 0; hit < CACHE_WAYS; hit++) begin
+        set_lines.delete();
+        for (int way = 0; way < CACHE_WAYS; way++)
+          set_lines.push_back(line_at(bank, 17 + hit, 1600 + 8 * (4 * bank + hit) + way));
+        line = line_at(bank, 17 + hit, 1600 + 8 * (4 * bank + hit) + CACHE_WAYS);
+        warm_in_order(set_lines);
+
+        // Last lookup before the miss
+        earlier = requests_seen;
+        touch_line(hit, hit_lines[hit]);
+        wait_idle();
+        if (requests_seen != earlier)
+          fail($sformatf("bank %0d: the update of cached line %h made a line request", bank, hit_lines[hit]));
+        cycles(20);
+        if (request_credits != REQUEST_CREDITS || writeback_credits != WRITEBACK_CREDITS
+            || fill_credits != FILL_BEAT_CREDITS)
+          fail($sformatf("bank %0d hit %0d: credits %0d, %0d and %0d before the fifth line", bank, hit,
+                         request_credits, writeback_credits, fill_credits));
+
+        // Fifth line alone
+        value = random_value();
+        earlier = requests_seen;
+        mark = writeback_log.size();
+        taken_log.delete();
+        keep_taken_log = 1'b1;
+        offer(hit, vertex_of(line, hit), value, cycle + 3);
+        wait_requests(1, 200);
+        taken = taken_cycle(vertex_of(line, hit), value);
+        keep_taken_log = 1'b0;
+        if (requests_seen != earlier + 1 || last_request_line != line || taken < 0) begin
+          fail($sformatf("bank %0d hit %0d: the miss of line %h does not give one request for it", bank, hit,
+                         line));
+        end else begin
+          latency = int'(last_request_cycle - taken);
+          $display("victim latency bank %0d after a hit on line %h: %0d cycles", bank, hit_lines[hit], latency);
+          if (latency > 10)
+            fail($sformatf("bank %0d: victim latency %0d cycles exceeds 10 when the last lookup hit line %h",
+                           bank, latency, hit_lines[hit]));
+          if (latency > worst)
+            worst = latency;
+        end
+        wait_idle();
+        if (writeback_log.size() == mark)
+          fail($sformatf("bank %0d hit %0d: the victim %h was not written back", bank, hit, set_lines[0]));
+        else if (writeback_log.size() != mark + 1 || writeback_log[mark] != set_lines[0])
+          fail($sformatf("bank %0d hit %0d: %0d lines written back, the first %h, expected only the victim %h",
+                         bank, hit, writeback_log.size() - mark, writeback_log[mark], set_lines[0]));
+      end
+    end
+  endtask
+
   // The figure is the worst over both kinds of victim, with the cache emptied in between
   task automatic test_latency();
     int invalid_worst;
     int victim_worst;
+    int after_hit_worst;
     int measured;
     int over;
     int worst;
@@ -326,6 +399,9 @@
     invalid_way_latency(invalid_worst);
     flush_and_check("latency, invalid ways");
     valid_victim_latency(victim_worst, measured, over);
+    victim_after_hit_latency(after_hit_worst);
+    if (after_hit_worst > victim_worst)
+      victim_worst = after_hit_worst;
     worst = (victim_worst > invalid_worst) ? victim_worst : invalid_worst;
     $display("miss latency: %0d cycles worst with an invalid way, %0d with a valid victim", invalid_worst,
              victim_worst);
