@@ -156,7 +156,7 @@ TOP_SDC = constraints/vce_top_func.sdc
 # everything after it on the bank's timing views too.
 TOP_COMMON = $(TOP_FLOW)/config.mk flow/scripts/set_rc.tcl $(BANK_VIEWS)/vce_bank.lef
 TOP_TIMING = $(BANK_VIEWS)/vce_bank_slow.lib $(BANK_VIEWS)/vce_bank_fast.lib $(BANK_VIEWS)/vce_bank_typ.lib
-TOP_FLOORPLAN = $(TOP_FLOW)/floorplan.mk $(addprefix $(TOP_FLOW)/,floorplan.tcl macros.tcl pdn.tcl) flow/scripts/scan_swap.tcl
+TOP_FLOORPLAN = $(TOP_FLOW)/floorplan.mk $(addprefix $(TOP_FLOW)/,floorplan.tcl macros.tcl pdn.tcl pdn_vias.tcl) flow/scripts/scan_swap.tcl
 TOP_TREE = $(TOP_FLOW)/cts.mk $(TOP_FLOW)/cts_post.tcl $(wildcard flow/scripts/cts_*.tcl) flow/scripts/clock_balance.tcl
 TOP_ROUTE = $(TOP_FLOW)/route.mk $(TOP_FLOW)/route_margin.tcl $(TOP_FLOW)/route_check.tcl flow/scripts/final_rc.tcl
 
@@ -337,8 +337,8 @@ handoff: bank-abstract top-abstract
 
 # Sign-off, outside CI: every level to GDS, a full run of signoff for each
 # (functional power and drop), the shift mode's power and drop as a variant,
-# the flat timing and the project's own checks. Every step runs, and the
-# target fails if any did.
+# the top's DRC on a second draw of windows, the flat timing and the
+# project's own checks. Every step runs, and the target fails if any did.
 .PHONY: signoff
 signoff: bank-eco bank-abstract top-trim
 	status=0; \
@@ -347,6 +347,7 @@ signoff: bank-eco bank-abstract top-trim
 	$(PYTHON) scripts/bank_shift_power.py || status=1; \
 	signoff run signoff/vce_top.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/vce_top.toml -D power=shift -D variant=-shift --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/vce_top_shift_power || status=1; \
+	signoff run signoff/vce_top.toml --only drc --seed 1 -j $(SIGNOFF_CORES) --out build/signoff/vce_top_drc_seed1 || status=1; \
 	$(PYTHON) signoff/checks/run_all.py || status=1; \
 	exit $$status
 
@@ -382,10 +383,10 @@ clean-flow:
 
 # The test command of the README: sign-off's function checks and coverage at both levels,
 # the bank's flow through global placement, and the early checks of the top
-CI_STEPS = ci-bench-bank ci-bench-top ci-flow ci-early-top
+CI_STEPS = ci-bench-bank ci-bench-top ci-flow ci-early-top ci-top-grid
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-bench-bank ci-bench-top ci-early-top
+.PHONY: ci ci-bench-bank ci-bench-top ci-early-top ci-top-grid
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -404,3 +405,16 @@ ci-bench-top:
 ci-early-top:
 	$(MAKE) --no-print-directory top-synth BANK_VIEW_SOURCE=3_place
 	signoff run signoff/vce_top.toml -D bank_views=base --early $(call results,$(TOP))/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
+
+# The top's power grid at its floorplan, on the placed bank's abstract: every
+# cut of V4 to V8 inside its metals and clear of their line ends, over the
+# whole die
+GRID_DEF = build/checks/grid/vce_top_floorplan.def
+GRID_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef) \
+	build/$(BANK)/results/asap7/$(BANK)/base/vce_bank.lef
+ci-top-grid:
+	$(MAKE) --no-print-directory top-floorplan BANK_VIEW_SOURCE=3_place
+	mkdir -p $(dir $(GRID_DEF))
+	GRID_DB=$(call results,$(TOP))/2_floorplan.odb GRID_DEF=$(GRID_DEF) openroad -no_splash -exit flow/scripts/grid_def.tcl
+	$(PYTHON) signoff/checks/via_enclosure.py $(GRID_DEF) $(addprefix --lef ,$(GRID_LEFS)) --name via_enclosure/vce_top_floorplan

@@ -26,4 +26,5 @@ export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_vias.tcl
 export REMOVE_ABC_BUFFERS = 1

@@ -38,6 +38,10 @@ checks = [
     ("shift_phases", ["python3", f"{CHECKS}/shift_phases.py"]),
     ("flat_timing", ["python3", f"{CHECKS}/flat_timing.py"]),
     ("shift_power", ["python3", f"{CHECKS}/shift_power.py"]),
+    ("via_enclosure/vce_bank", ["python3", f"{CHECKS}/via_enclosure.py", bank_db.removesuffix(".odb") + ".gds",
+                                "--name", "via_enclosure/vce_bank"]),
+    ("via_enclosure/vce_top", ["python3", f"{CHECKS}/via_enclosure.py", top_db.removesuffix(".odb") + ".gds",
+                               "--name", "via_enclosure/vce_top"]),
 ]
 
 pending = set()

@@ -11,7 +11,7 @@ implemented in ASAP7 at 800 MHz as a top level, `vce_top`, holding four
 hardened copies of `vce_bank`, with 44 SRAM macros and staggered scan shift
 clocks.
 
-Both levels are signed off on the RTL and flow of main. Run clean_03 built
+The bank is signed off on the RTL and flow of main; the top is not. Run clean_03 built
 them from an empty build folder with `make signoff`, begun on commit
 0529d87 and resumed on later commits (the shift constraints changed before
 its hold stage ran), and the top's hold trim of commit 11547ab followed on
@@ -21,11 +21,18 @@ bank (29 checks). On the top its first run failed only the record, on the
 figures that this top changed (miss latency, the shift constraints' new
 exception, wire length), and the run with `--record` that wrote them ended
 "SIGNOFF PASS vce_top: 29 passed; not applicable: frozen, antenna, rebuilt,
-faults, record". All 19 own checks pass. The top of clean_03 carries the
-three RTL changes after freeze (section RTL freeze), the shift constraints
-that time the AXI registers on `shift_top`, and the bank views' slew limit
-on every data input. One item stays open: the bank's shift-mode power and
-drop, which the command cannot judge (a 'tool:' row in signoff/pending,
+faults, record", and all 19 own checks of that time passed. The top's GDS
+of clean_03 breaks the kit's rule V7.AUX.1 under PUB 3, where the power
+grid's V7 arrays stand 8 nm out of their M8 strap, and sign-off's DRC, which
+reads a sample of a large die's windows, passed it (runs/grid_01.rst). The
+flow on main removes such arrays after pdngen, and a new own check,
+via_enclosure, reads every cut of V4 to V8 over the whole die; the top of
+this flow has not been built yet. The top of clean_03 carries the three RTL
+changes after freeze (section RTL freeze), the shift constraints that time
+the AXI registers on `shift_top`, and the bank views' slew limit on every
+data input. Open: the top's layout, sign-off's sampled DRC (a 'tool:' row
+in signoff/pending, with via_enclosure in its stead), and the bank's
+shift-mode power and drop, which the command cannot judge (a 'tool:' row,
 with the own check shift_power in its stead).
 
 ![Routed top level (run clean_03, after its hold trim, commit 11547ab): four banks in one column, the lanes and crossbar in the west strip, the PUB macros in pairs on the core's south and north edges against the east edge with their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
@@ -39,7 +46,9 @@ databases. Figures that rest on the kit's typical-only SRAM views are
 estimates. Both levels are of the RTL on main. Run clean_03 rebuilt the bank
 with the figures of bank_route_04 and built the top from synthesis; the
 top's sign-off and its own checks read the final databases of that build
-after its hold trim (commit 11547ab, signoff 1.6d). Earlier tops (clean_01,
+after its hold trim (commit 11547ab, signoff 1.6d). That top's GDS breaks
+V7.AUX.1 (section Status), and main's flow changes its power grid, so its
+rows stand for a top that main no longer builds. Earlier tops (clean_01,
 24677a4; release 1.1's top_eco_06 and release 1.0's top_eco_04) are in
 runs/ and doc/release.rst.
 
@@ -55,18 +64,19 @@ runs/ and doc/release.rst.
 | Static drop, top | 1.6% (func and shift) | func 1.16% VDD, 1.47% VSS at 295.1 mW with the banks at their own run's power; shift 0.35% VDD, 0.28% VSS at 24.2 mW | sign-off, clean_03, 11547ab (func and the shift variant) |
 | Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, clean_03 |
 | Plain channels | at most 12 um | bank 0.02 um; top 4.32 um | own check, clean_03 |
-| DRC and LVS, top | no error beyond a stock block's | both pass | sign-off, clean_03, 11547ab |
+| DRC and LVS, top | no error beyond a stock block's | sign-off passed both on clean_03, but its GDS breaks V7.AUX.1 at PUB 3's south edge, outside sign-off's windows; main's flow has no routed top yet | sign-off, clean_03, 11547ab; run grid_01 |
+| Grid vias, whole die | no fault of the kit's rules | own check: each cut of V4 to V8 inside both metals and at least 11 nm (V8 20 nm) from their line ends. Top floorplan of main: 2,901,393 cuts, no fault (before its fix 168: 49 V7 cuts out of M8, 91 V7 and 28 V5 cuts flush with a stripe's end); bank floorplan: 30,854 cuts, no fault; no final GDS read yet | own check via_enclosure, run grid_01 |
 | Flat timing | slack at SS and FF, func and shift | setup +20.4 ps at SS in func, +400.7 ps in shift; hold +1.4 ps at FF in func and in shift, +7.7 ps at SS | own check, clean_03 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, in the sign-off of clean_03 |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, in the sign-off of clean_03 |
-| Miss latency | at most 10 cycles | 10, the worst of 9 with an invalid way to fill and 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change) | testbench run latency (the figure of the goal, both cases), own check victim_latency, RTL of 6ee6d65 |
+| Miss latency | at most 10 cycles | 10, the worst of 9 with an invalid way to fill and 10 with a valid victim in all 16 bank and lane cases (16 before the T6 change), and 10 in the 16 cases of a fifth line right after a hit on each way of another set | testbench run latency (the figure of the goal, all cases), own check victim_latency, RTL of 6ee6d65 |
 | Cells, top's own | 43,000 (estimate derived again from its state bits) | 47,601 placed (+10.7%), 35,411 synthesized; 134,541 placed at both levels with four banks, against the requirements' about 112,000 | own check, clean_03 |
 | SLVT share | at most 28% of cells | 8.6% of the cells of both levels | own check slvt_share, clean_03 |
 | Hold buffers | under 10% of cell area | 6.50% of the cell area of both levels | own check hold_buffers, clean_03 |
 | Clock skew | 100 ps per domain and phase | clk 85 ps flat at SS (18,058 registers, the banks' included); clk_axi 8 ps (47 registers); shift_top 81 ps; shift_bank0 to 2 47 ps, shift_bank3 51 ps (at FF); the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 11 ps | own check, clean_03 |
 | Shift phase spacing | at least 1.5 ns | least gap 1,796 ps at SS, `shift_bank0` to `shift_bank1` | own check shift_phases, clean_03 |
 | Scan chains | at most 800 flops, within 10% | 26 chains of 688 to 702 flops (2.0% apart), stitched by region; shift simulation of all 26 on the final netlists passes (18,104 bits), and its capture is the same in both phases of `clk_axi_phase` | own checks, clean_03 |
-| Mutants | 26 of 30, 14 of 20 | bank 30/30 and 19/20, top 30/30 and 19/20 | sign-off, clean_03 (RTL of 6ee6d65) |
+| Mutants | 26 of 30, 14 of 20 | bank 30/30 and 19/20, top 30/30 and 19/20; a mutant outside the draw that inverts the B3 hit term of the victim-read check (`b3_hit & (b3_set == b2_line[...])`) passed all twelve runs of the testbench of 268bb9d, and fails the latency run of main (16 cycles in each bank, in the case after a hit on the victim's way) | sign-off, clean_03 (RTL of 6ee6d65); the testbench's latency run |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off, clean_03 |
 
 ## RTL freeze
@@ -103,7 +113,8 @@ Closed:
   mutants and 100% line and branch coverage in CI. The testbench run
   latency takes the worst of the invalid-way and valid-victim cases as the
   figure of the goal `bench_miss_latency_cycles` (10 cycles; a valid-victim
-  case one cycle longer fails the bench and the goal), and the shift run
+  case one cycle longer fails the bench and the goal), with valid-victim
+  cases right after a hit on each way of another set, and the shift run
   checks one AXI clock edge for each `shift_top` edge in capture, in both
   phases of `clk_axi_phase` (it fails on the RTL before 6ee6d65).
 - The bank (run clean_03, rebuilt from synthesis with bank_route_04's
@@ -111,13 +122,6 @@ Closed:
   tree, routed to GDS, timing ECO on the routed database, views one corner
   a session with a 320 ps slew limit on every data input, and SIGNOFF PASS
   (29 checks).
-- The top of the RTL on main (run clean_03, runs/clean_03.rst): built from
-  synthesis with the PUB macros in pairs on the core's south and north
-  edges, routed with 0 violations, its timing ECO, its hold stage, its
-  closure ECO (one slew buffer, then a full route with 0 violations) and its
-  hold trim (40 Vt swaps, no wire changed), and SIGNOFF PASS
-  (29 checks, with its record written again); its shift variant's power and drop pass (24.2 mW, 0.35%
-  of drop).
 - The AXI clock gate's test enable is `test_mode`, and the AXI registers
   capture once per `shift_top` edge in either phase of `clk_axi_phase`: the
   own shift simulation on clean_03's final netlists captured the same 9,035
@@ -137,17 +141,36 @@ Closed:
   closure ECO's `fix_hold_<N>` included (6.50% of the cell area of both
   levels on clean_03).
 - Own checks that stand for targets the command does not measure, each seen
-  to fail on a bad input: all 19 pass on clean_03's final databases.
+  to fail on a bad input: the 19 of clean_03's time pass on its final
+  databases; via_enclosure, added since (section Sign-off), has read
+  floorplans only.
 - The views' writer (flow/scripts/views.tcl, scripts/view_tables.py and
   scripts/view_check.py) writes both levels' views one corner a session:
   each output's clock-to-output arc gives the timer's latest arrival in the
   slow and typical views and its earliest in the fast view, each input's
   constraints are tables over its slew from the derated timer, and each
   view is timed back as one cell against the detailed timer.
-- Hand-off (`make handoff`) from the final databases: 56 files under build/handoff/, with the top's own views of clean_03 at SS, TT and FF (each timed back as one cell).
+- Hand-off (`make handoff`) from the final databases: 56 files under build/handoff/, with the top's own views of clean_03 at SS, TT and FF (each timed back as one cell). Its top GDS was clean_03's, with the grid fault under PUB 3.
 
 Open, each listed with its figure in signoff/pending where the command or
 an own check judges it:
+
+- The top's layout. The top of clean_03 (runs/clean_03.rst) was built from
+  synthesis with the PUB macros in pairs on the core's south and north
+  edges, routed with 0 violations, through its timing ECO, hold stage,
+  closure ECO and hold trim (40 Vt swaps), and `signoff run` printed
+  SIGNOFF PASS (29 checks, with its record written again; its shift
+  variant's power and drop pass, 24.2 mW and 0.35%). Its GDS breaks V7.AUX.1
+  under PUB 3, where the grid's V7 arrays stand out of their M8 strap, and
+  has V7 and V5 arrays flush with stripe ends at PUB 1 and the core's edges
+  (run grid_01, read on a floorplan of the same grid). Main's flow removes
+  those arrays after pdngen (flow/vce_top/pdn_vias.tcl); its top has been
+  built to the floorplan only, so the figures of the top in the table
+  above are clean_03's and stand for a layout that is not clean.
+- Sign-off's DRC reads a sample of a large die's windows (a 'tool:' row,
+  via_enclosure); the own check via_enclosure reads every cut of V4 to V8
+  over the whole die, and `make signoff` also runs the top's DRC on a
+  second draw of windows (`--seed 1`).
 
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
   shift_power stands in (3.65 mW, drop 0.090% VDD and 0.096% VSS against
@@ -282,6 +305,24 @@ Known weaknesses:
   (flow/vce_top/eco_unroute.tcl), which is not an ECO route of the changed
   nets alone and costs a full detailed route (about two hours).
 
+- The own check via_enclosure asks more than the kit's rules: they want a
+  cut's enclosure on two opposite sides, and it also wants the enclosure at
+  every line end of both metals, so that it sees the grid's via arrays that
+  sit flush with a stripe's end as well as those that stand out. It reads
+  layers M4 to M9 only, and data type 0 of each. A router via at a line end
+  has exactly the enclosure (11 nm in the platform's vias), so a routed
+  layout's signal vias pass only if the router keeps that; no routed GDS
+  has been read yet. CI reads the top's grid at its floorplan, on the placed
+  bank's abstract.
+- The top's grid script removes a via array only where both of its wires
+  are the net's own special wires; arrays onto macro pins (V4 on the PUB
+  macros' M4 bars, V6 on the banks' M6 straps) are left to the own check.
+  Each removed array leaves the stripe's end beyond its last via as a stub.
+- The testbench cannot see which way a line takes. The latency run's
+  cases after a hit cover every way of the hit set, but rely on the four
+  fresh sets, filled in the same order from the same state, having the same
+  victim way; a bank that allocated differently from set to set could leave
+  the case that hits the victim's way untried, without a failure.
 - The floorplan script (scripts/check_floorplan.py) reads one level's
   netlist. On the top's placed database its scan/chains item fails (42
   chains of 1 to 688 flops, run clean_02), since 16 of the chains run inside
@@ -311,7 +352,9 @@ The project needs these tools, installed on the machine:
    unconnected supplies), `scripts/check_floorplan.py` for the floorplan and
    scan targets, and `signoff run --early` on the placed bank;
 3. the top's synthesis against views of the placed bank and `signoff run
-   --early` on its netlist.
+   --early` on its netlist;
+4. the top's floorplan on the same views, and the own check via_enclosure on
+   its power grid (`make ci-top-grid`).
 
 It ends with a line `ci: N passed, N failed`. From a fresh clone with an
 empty build folder, an empty HOME and an empty environment apart from PATH,
@@ -334,11 +377,15 @@ runs the bank's timing ECO (`make bank-eco`, a flow variant whose results
 sit in eco/), writes the bank's views for the top from the ECO's result one
 corner at a time, then runs `signoff run` on each level with functional
 power and drop, the shift mode's power and drop as a variant (`-D
-power=shift -D variant=-shift --only power,ir`), and the project's own
+power=shift -D variant=-shift --only power,ir`), the top's DRC once more on
+another draw of windows (`--only drc --seed 1`), and the project's own
 checks (`python3 signoff/checks/run_all.py`: flat timing, chain map and
 lengths, shift simulation, four-state simulation, SLVT share, hold buffers,
-utilization, outline, channels, cell estimates, clock skew, phase spacing
-and the bank's shift-mode power and drop). The top counts each bank at the
+utilization, outline, channels, cell estimates, clock skew, phase spacing,
+the bank's shift-mode power and drop, and via_enclosure on each level's
+final GDS). The top's floorplan removes every grid via array whose cuts
+come closer than the rule's enclosure to a stripe's end or stand out of a
+strap (flow/vce_top/pdn_vias.tcl, after pdngen). The top counts each bank at the
 power of the bank's own full sign-off run in func, and in shift at the
 figure of the own check shift_power, which `scripts/bank_shift_power.py`
 writes into build/power/ between the two levels' runs. The ECO's repairs
