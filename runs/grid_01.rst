@@ -65,7 +65,10 @@ grid arrays removed                     .                   13 V7, 14 V5
 The first line is the check on the floorplan before the fix, which is the
 bad input that it was seen to fail on; the last is `make ci-top-grid` on the
 fixed flow. The bank's floorplan, whose grid ends on M6, passed before any
-change (30,854 cuts).
+change (30,854 cuts), and so does the bank's final GDS of main, rebuilt
+from an empty build with the same inputs as clean_03's bank (49,805 cuts)::
+
+    PASS  via_enclosure/vce_bank: 49805 cuts on V4 to V8, each inside its metals and clear of their line ends by the rule's enclosure
 
 What was not checked
 --------------------

@@ -61,7 +61,7 @@ clean_03 (route)          top    detailed   .             .        .            
 clean_03 (ECO repairs)    top    ECO        +10.3 (flow)  .        repaired     .         .      .          0529d87
 clean_03 (closure ECO)    top    sign-off   +8.3          0        -6.6         0         0      .          1850274
 clean_03 (hold trim)      top    sign-off   +17.1         0        +1.4         0         0      .          11547ab
-grid_01                   top    floorplan  .             .        .            .         .      .          268bb9d+grid
+grid_01                   top    floorplan  .             .        .            .         .      .          e832c04
 ========================  =====  =========  ============  =======  ===========  ========  =====  =========  ==============
 
 The record of each run is in the file of its name.

@@ -65,7 +65,7 @@ runs/ and doc/release.rst.
 | Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, clean_03 |
 | Plain channels | at most 12 um | bank 0.02 um; top 4.32 um | own check, clean_03 |
 | DRC and LVS, top | no error beyond a stock block's | sign-off passed both on clean_03, but its GDS breaks V7.AUX.1 at PUB 3's south edge, outside sign-off's windows; main's flow has no routed top yet | sign-off, clean_03, 11547ab; run grid_01 |
-| Grid vias, whole die | no fault of the kit's rules | own check: each cut of V4 to V8 inside both metals and at least 11 nm (V8 20 nm) from their line ends. Top floorplan of main: 2,901,393 cuts, no fault (before its fix 168: 49 V7 cuts out of M8, 91 V7 and 28 V5 cuts flush with a stripe's end); bank floorplan: 30,854 cuts, no fault; no final GDS read yet | own check via_enclosure, run grid_01 |
+| Grid vias, whole die | no fault of the kit's rules | own check: each cut of V4 to V8 inside both metals and at least 11 nm (V8 20 nm) from their line ends. Top floorplan of main: 2,901,393 cuts, no fault (before its fix 168: 49 V7 cuts out of M8, 91 V7 and 28 V5 cuts flush with a stripe's end); bank floorplan: 30,854 cuts, no fault; the bank's final GDS of main, rebuilt from an empty build: 49,805 cuts, no fault; no top GDS read yet | own check via_enclosure, run grid_01 |
 | Flat timing | slack at SS and FF, func and shift | setup +20.4 ps at SS in func, +400.7 ps in shift; hold +1.4 ps at FF in func and in shift, +7.7 ps at SS | own check, clean_03 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, in the sign-off of clean_03 |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, in the sign-off of clean_03 |
@@ -143,7 +143,7 @@ Closed:
 - Own checks that stand for targets the command does not measure, each seen
   to fail on a bad input: the 19 of clean_03's time pass on its final
   databases; via_enclosure, added since (section Sign-off), has read
-  floorplans only.
+  the top's floorplan and the bank's final GDS of main.
 - The views' writer (flow/scripts/views.tcl, scripts/view_tables.py and
   scripts/view_check.py) writes both levels' views one corner a session:
   each output's clock-to-output arc gives the timer's latest arrival in the
@@ -311,8 +311,8 @@ Known weaknesses:
   sit flush with a stripe's end as well as those that stand out. It reads
   layers M4 to M9 only, and data type 0 of each. A router via at a line end
   has exactly the enclosure (11 nm in the platform's vias), so a routed
-  layout's signal vias pass only if the router keeps that; no routed GDS
-  has been read yet. CI reads the top's grid at its floorplan, on the placed
+  layout's signal vias pass only if the router keeps that; the bank's
+  routed GDS passes, and no routed top has been read yet. CI reads the top's grid at its floorplan, on the placed
   bank's abstract.
 - The top's grid script removes a via array only where both of its wires
   are the net's own special wires; arrays onto macro pins (V4 on the PUB
@@ -367,7 +367,9 @@ the bank's ECO, with the same line; on commit 03377d4, which adds the
 closure ECO, 25 minutes beside the clean-checkout `make signoff`, and on
 commit 24677a4 (its full route), 26 minutes beside that stage's route, and on
 commit 8fff25d (the signed-off top of clean_03), 34 minutes beside a
-sign-off run of the top's shift variant, with the same line.
+sign-off run of the top's shift variant, with the same line. On commit
+e832c04, which adds the fifth step, it took 59 minutes beside a detailed
+route of the bank and ended `ci: 5 passed, 0 failed`.
 
 ## Sign-off
 
