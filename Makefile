@@ -49,7 +49,7 @@ BANK_SDC = constraints/vce_bank_func.sdc
 BANK_COMMON = $(BANK_FLOW)/config.mk flow/scripts/set_rc.tcl
 BANK_FLOORPLAN = $(BANK_FLOW)/floorplan.mk $(addprefix $(BANK_FLOW)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl) flow/scripts/scan_swap.tcl
 BANK_TREE = $(BANK_FLOW)/cts.mk $(BANK_FLOW)/cts_post.tcl $(wildcard flow/scripts/cts_*.tcl) flow/scripts/clock_balance.tcl
-BANK_ROUTE = $(BANK_FLOW)/route.mk
+BANK_ROUTE = $(BANK_FLOW)/route.mk flow/scripts/m1_line_ends.tcl
 
 .PHONY: bank-synth bank-floorplan bank-gp bank-place bank-cts bank-grt bank-route bank-final bank-abstract
 bank-synth:
@@ -158,7 +158,7 @@ TOP_COMMON = $(TOP_FLOW)/config.mk flow/scripts/set_rc.tcl $(BANK_VIEWS)/vce_ban
 TOP_TIMING = $(BANK_VIEWS)/vce_bank_slow.lib $(BANK_VIEWS)/vce_bank_fast.lib $(BANK_VIEWS)/vce_bank_typ.lib
 TOP_FLOORPLAN = $(TOP_FLOW)/floorplan.mk $(addprefix $(TOP_FLOW)/,floorplan.tcl macros.tcl pdn.tcl pdn_vias.tcl) flow/scripts/scan_swap.tcl
 TOP_TREE = $(TOP_FLOW)/cts.mk $(TOP_FLOW)/cts_post.tcl $(wildcard flow/scripts/cts_*.tcl) flow/scripts/clock_balance.tcl
-TOP_ROUTE = $(TOP_FLOW)/route.mk $(TOP_FLOW)/route_margin.tcl $(TOP_FLOW)/route_check.tcl flow/scripts/final_rc.tcl
+TOP_ROUTE = $(TOP_FLOW)/route.mk $(TOP_FLOW)/route_margin.tcl flow/scripts/m1_line_ends.tcl $(TOP_FLOW)/route_check.tcl flow/scripts/final_rc.tcl
 
 .PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final
 top-synth: bank-abstract
@@ -407,7 +407,8 @@ ci-early-top:
 	signoff run signoff/vce_top.toml -D bank_views=base --early $(call results,$(TOP))/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/ci_top_early
 
 # The top's power grid at its floorplan, on the placed bank's abstract: every
-# cut of V4 to V8 inside its metals and clear of their line ends, over the
+# cut of V4 to V8 inside its metals and clear of their line ends, and every
+# gap at a short edge of M8 and M9 at the rule manual's spacing, over the
 # whole die
 GRID_DEF = build/checks/grid/vce_top_floorplan.def
 GRID_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -417,4 +418,7 @@ ci-top-grid:
 	$(MAKE) --no-print-directory top-floorplan BANK_VIEW_SOURCE=3_place
 	mkdir -p $(dir $(GRID_DEF))
 	GRID_DB=$(call results,$(TOP))/2_floorplan.odb GRID_DEF=$(GRID_DEF) openroad -no_splash -exit flow/scripts/grid_def.tcl
-	$(PYTHON) signoff/checks/via_enclosure.py $(GRID_DEF) $(addprefix --lef ,$(GRID_LEFS)) --name via_enclosure/vce_top_floorplan
+	status=0; \
+	$(PYTHON) signoff/checks/via_enclosure.py $(GRID_DEF) $(addprefix --lef ,$(GRID_LEFS)) --name via_enclosure/vce_top_floorplan || status=1; \
+	$(PYTHON) signoff/checks/edge_gaps.py $(GRID_DEF) $(addprefix --lef ,$(GRID_LEFS)) --layers M8,M9 --name edge_gaps/vce_top_grid || status=1; \
+	exit $$status

@@ -42,6 +42,10 @@ checks = [
                                 "--name", "via_enclosure/vce_bank"]),
     ("via_enclosure/vce_top", ["python3", f"{CHECKS}/via_enclosure.py", top_db.removesuffix(".odb") + ".gds",
                                "--name", "via_enclosure/vce_top"]),
+    ("edge_gaps/vce_bank", ["python3", f"{CHECKS}/edge_gaps.py", bank_db.removesuffix(".odb") + ".gds",
+                            "--name", "edge_gaps/vce_bank"]),
+    ("edge_gaps/vce_top", ["python3", f"{CHECKS}/edge_gaps.py", top_db.removesuffix(".odb") + ".gds",
+                           "--name", "edge_gaps/vce_top"]),
 ]
 
 pending = set()
