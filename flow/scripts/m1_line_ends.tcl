@@ -6,7 +6,7 @@
 # one of them is shorter (S.4, S.5). The platform's technology LEF gives M1
 # only a side spacing of 18 nm and a line-end keep-out that the router does
 # not hold at pin access, so it puts V1 pads beside a cell's pins that stand
-# 19 to 22 nm from another pin's end (1,760 such gaps in the bank of
+# 19 to 22 nm from another pin's end (1,754 such gaps in the bank of
 # commit f51bb54, signoff/checks/edge_gaps.py). This adds the manual's
 # spacing as an end-of-line rule of the database's M1: an edge shorter than
 # 37 nm keeps 25 nm to any edge in front of it, and 31 nm to another such
