@@ -62,6 +62,7 @@ clean_03 (ECO repairs)    top    ECO        +10.3 (flow)  .        repaired     
 clean_03 (closure ECO)    top    sign-off   +8.3          0        -6.6         0         0      .          1850274
 clean_03 (hold trim)      top    sign-off   +17.1         0        +1.4         0         0      .          11547ab
 grid_01                   top    floorplan  .             .        .            .         .      .          e832c04
+edge_gaps_01 (route)      bank   detailed   .             .        .            .         0      .          b97172d
 ========================  =====  =========  ============  =======  ===========  ========  =====  =========  ==============
 
 The record of each run is in the file of its name.

@@ -26,10 +26,10 @@
 # cells, or macros.
 import argparse
 import collections
-import os
-import sys
 
 import klayout.db as db
+
+from stream import read_layout, result
 
 # Stream layer, edge classes as (name, shortest length in nm, inclusive) from
 # the longest down, and the least gap of each pair of classes
@@ -46,11 +46,6 @@ PLACES = 5
 
 DEF_MAP = "\n".join([f"M{n} : {layer}/0" for n, layer in
                      ((1, 19), (2, 20), (3, 30), (4, 40), (5, 50), (6, 60), (7, 70), (8, 80), (9, 90))])
-
-
-def result(name, good, words):
-    print(f"{'PASS' if good else 'FAIL'}  {name}: {words}")
-    sys.exit(0 if good else 1)
 
 
 def edge_class(classes, length_nm):
@@ -78,27 +73,7 @@ parser.add_argument("--name", default="edge_gaps")
 options = parser.parse_args()
 name = options.name
 
-layout = db.Layout()
-load = db.LoadLayoutOptions()
-if options.layout.endswith(".def"):
-    if not options.lef:
-        result(name, False, "a DEF needs its LEF files")
-    config = db.LEFDEFReaderConfiguration()
-    config.lef_files = [os.path.abspath(path) for path in options.lef]
-    config.map_file = ""
-    config.layer_map = db.LayerMap.from_string(DEF_MAP)
-    config.create_other_layers = False
-    config.read_lef_with_def = False
-    config.produce_obstructions = False
-    config.produce_blockages = False
-    load.lefdef_config = config
-try:
-    layout.read(options.layout, load)
-except (RuntimeError, OSError) as error:
-    result(name, False, f"{options.layout} could not be read: {error}")
-top = layout.top_cell()
-if top is None:
-    result(name, False, f"{options.layout} holds no top cell")
+layout, top = read_layout(name, options.layout, options.lef, DEF_MAP)
 dbu = layout.dbu
 metals = [metal.strip() for metal in options.layers.split(",") if metal.strip()]
 unknown = [metal for metal in metals if metal not in RULES]

@@ -1,10 +1,10 @@
 # Via cuts of the upper layers against their metals, over the whole die:
 # python3 signoff/checks/via_enclosure.py LAYOUT [--lef FILE ...] [--name NAME]
 import argparse
-import os
-import sys
 
 import klayout.db as db
+
+from stream import read_layout, result
 
 # Cut and metal layers of the stream, the direction of each metal, and the
 # minimum enclosure of the kit's design rule manual (V4 to V7 11 nm, V8 20 nm)
@@ -20,11 +20,6 @@ DEF_MAP = "\n".join([f"M{n} : {layer}/0" for n, (layer, _) in METALS.items()]
                     + [f"V{n} : {layer}/0" for n, layer in ((1, 21), (2, 25), (3, 35))])
 
 
-def result(name, good, words):
-    print(f"{'PASS' if good else 'FAIL'}  {name}: {words}")
-    sys.exit(0 if good else 1)
-
-
 parser = argparse.ArgumentParser()
 parser.add_argument("layout", help="GDS, or DEF with --lef")
 parser.add_argument("--lef", action="append", default=[], help="LEF for a DEF, technology first")
@@ -32,27 +27,7 @@ parser.add_argument("--name", default="via_enclosure")
 options = parser.parse_args()
 name = options.name
 
-layout = db.Layout()
-load = db.LoadLayoutOptions()
-if options.layout.endswith(".def"):
-    if not options.lef:
-        result(name, False, "a DEF needs its LEF files")
-    config = db.LEFDEFReaderConfiguration()
-    config.lef_files = [os.path.abspath(path) for path in options.lef]
-    config.map_file = ""
-    config.layer_map = db.LayerMap.from_string(DEF_MAP)
-    config.create_other_layers = False
-    config.read_lef_with_def = False
-    config.produce_obstructions = False
-    config.produce_blockages = False
-    load.lefdef_config = config
-try:
-    layout.read(options.layout, load)
-except (RuntimeError, OSError) as error:
-    result(name, False, f"{options.layout} could not be read: {error}")
-if layout.top_cell() is None:
-    result(name, False, f"{options.layout} holds no top cell")
-top = layout.top_cell()
+layout, top = read_layout(name, options.layout, options.lef, DEF_MAP)
 dbu = layout.dbu
 
 

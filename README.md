@@ -11,29 +11,33 @@ implemented in ASAP7 at 800 MHz as a top level, `vce_top`, holding four
 hardened copies of `vce_bank`, with 44 SRAM macros and staggered scan shift
 clocks.
 
-The bank is signed off on the RTL and flow of main; the top is not. Run clean_03 built
-them from an empty build folder with `make signoff`, begun on commit
-0529d87 and resumed on later commits (the shift constraints changed before
-its hold stage ran), and the top's hold trim of commit 11547ab followed on
-that build; `make` on main keeps every stage's result of that build by the
-content of its inputs. `signoff run` (1.6d) ended in SIGNOFF PASS on the
-bank (29 checks). On the top its first run failed only the record, on the
-figures that this top changed (miss latency, the shift constraints' new
-exception, wire length), and the run with `--record` that wrote them ended
-"SIGNOFF PASS vce_top: 29 passed; not applicable: frozen, antenna, rebuilt,
-faults, record", and all 19 own checks of that time passed. The top's GDS
-of clean_03 breaks the kit's rule V7.AUX.1 under PUB 3, where the power
-grid's V7 arrays stand 8 nm out of their M8 strap, and sign-off's DRC, which
-reads a sample of a large die's windows, passed it (runs/grid_01.rst). The
-flow on main removes such arrays after pdngen, and a new own check,
-via_enclosure, reads every cut of V4 to V8 over the whole die; the top of
-this flow has not been built yet. The top of clean_03 carries the three RTL
-changes after freeze (section RTL freeze), the shift constraints that time
-the AXI registers on `shift_top`, and the bank views' slew limit on every
-data input. Open: the top's layout, sign-off's sampled DRC (a 'tool:' row
-in signoff/pending, with via_enclosure in its stead), and the bank's
-shift-mode power and drop, which the command cannot judge (a 'tool:' row,
-with the own check shift_power in its stead).
+Neither level is signed off on the flow of main. Run clean_03 built both
+levels from an empty build folder with `make signoff`, begun on commit
+0529d87 and resumed on later commits, and the top's hold trim of commit
+11547ab followed on that build. `signoff run` (1.6d) ended in SIGNOFF PASS on
+the bank (29 checks) and, after a run with `--record`, on the top ("SIGNOFF
+PASS vce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+record"), and all 19 own checks of that time passed. Two faults of the
+layout that sign-off's DRC does not show were found since. The top's GDS of
+clean_03 breaks the kit's rule V7.AUX.1 under PUB 3, where the power grid's
+V7 arrays stand 8 nm out of their M8 strap, outside the sample of windows
+that sign-off's DRC reads on a large die (runs/grid_01.rst); the flow on
+main removes such arrays after pdngen, and the own check via_enclosure
+reads every cut of V4 to V8. And the flow's DRC deck, which sign-off runs,
+drops the rule manual's spacing at short metal edges: the own check
+edge_gaps read 1,754 M1 gaps of 19 to 30 nm, against 31 nm, between the
+router's V1 pads and cell pins in the bank of commit f51bb54
+(runs/edge_gaps_01.rst). Main's flow gives the router the manual's M1
+line-end spacing before pin access; the bank routed with it has 24 such
+gaps left (29 nm), which stay open, and its sign-off had not ended when
+these lines were written. The top of main's flow has not been built past
+its floorplan. Open: the top's layout, the bank's 24 M1 gaps and the
+bank's sign-off on its new layout, sign-off's sampled DRC and its deck's
+short-edge gaps (two 'tool:' rows in signoff/pending, with via_enclosure
+and edge_gaps in their stead), and the bank's shift-mode power and drop,
+which the command cannot judge (a 'tool:' row, with the own check
+shift_power in its stead). The figures below are of clean_03's layouts,
+which main no longer builds.
 
 ![Routed top level (run clean_03, after its hold trim, commit 11547ab): four banks in one column, the lanes and crossbar in the west strip, the PUB macros in pairs on the core's south and north edges against the east edge with their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
@@ -65,6 +69,7 @@ runs/ and doc/release.rst.
 | Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, clean_03 |
 | Plain channels | at most 12 um | bank 0.02 um; top 4.32 um | own check, clean_03 |
 | DRC and LVS, top | no error beyond a stock block's | sign-off passed both on clean_03, but its GDS breaks V7.AUX.1 at PUB 3's south edge, outside sign-off's windows; main's flow has no routed top yet | sign-off, clean_03, 11547ab; run grid_01 |
+| Metal gaps at short edges, whole die | the rule manual's M1-M3 S.2 to S.5 and M8-M9 S.2, S.3 | bank of f51bb54: 1,754 M1 gaps between polygons (closest 19 nm against 31), all router V1 pads beside cell pins; bank routed with main's M1 line-end rule (b97172d): 24 left (29 nm), 289 notches not judged; top grid (M8, M9) at the floorplan: none; no routed top read | own check edge_gaps, run edge_gaps_01 |
 | Grid vias, whole die | no fault of the kit's rules | own check: each cut of V4 to V8 inside both metals and at least 11 nm (V8 20 nm) from their line ends. Top floorplan of main: 2,901,393 cuts, no fault (before its fix 168: 49 V7 cuts out of M8, 91 V7 and 28 V5 cuts flush with a stripe's end); bank floorplan: 30,854 cuts, no fault; the bank's final GDS of main, rebuilt from an empty build: 49,805 cuts, no fault; no top GDS read yet | own check via_enclosure, run grid_01 |
 | Flat timing | slack at SS and FF, func and shift | setup +20.4 ps at SS in func, +400.7 ps in shift; hold +1.4 ps at FF in func and in shift, +7.7 ps at SS | own check, clean_03 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, in the sign-off of clean_03 |
@@ -117,11 +122,13 @@ Closed:
   cases right after a hit on each way of another set, and the shift run
   checks one AXI clock edge for each `shift_top` edge in capture, in both
   phases of `clk_axi_phase` (it fails on the RTL before 6ee6d65).
-- The bank (run clean_03, rebuilt from synthesis with bank_route_04's
+- The bank's flow (run clean_03, rebuilt from synthesis with bank_route_04's
   figures): outline at RTL freeze, an SRAM power grid, a balanced clock
   tree, routed to GDS, timing ECO on the routed database, views one corner
   a session with a 320 ps slew limit on every data input, and SIGNOFF PASS
-  (29 checks).
+  (29 checks) on clean_03's layout. Main's flow routes it again with the
+  M1 line-end rule (run edge_gaps_01: 0 routing violations after the ECO;
+  its sign-off had not ended, see Open).
 - The AXI clock gate's test enable is `test_mode`, and the AXI registers
   capture once per `shift_top` edge in either phase of `clk_axi_phase`: the
   own shift simulation on clean_03's final netlists captured the same 9,035
@@ -142,8 +149,9 @@ Closed:
   levels on clean_03).
 - Own checks that stand for targets the command does not measure, each seen
   to fail on a bad input: the 19 of clean_03's time pass on its final
-  databases; via_enclosure, added since (section Sign-off), has read
-  the top's floorplan and the bank's final GDS of main.
+  databases; via_enclosure and edge_gaps, added since (section
+  Sign-off), have read the top's floorplan and the bank's final GDS of
+  main (edge_gaps fails there, see Open).
 - The views' writer (flow/scripts/views.tcl, scripts/view_tables.py and
   scripts/view_check.py) writes both levels' views one corner a session:
   each output's clock-to-output arc gives the timer's latest arrival in the
@@ -167,6 +175,14 @@ an own check judges it:
   those arrays after pdngen (flow/vce_top/pdn_vias.tcl); its top has been
   built to the floorplan only, so the figures of the top in the table
   above are clean_03's and stand for a layout that is not clean.
+- Gaps at short metal edges (run edge_gaps_01). The flow's DRC deck drops
+  the rule manual's spacing where a short edge meets a longer one (a
+  'tool:' row, edge_gaps); the own check edge_gaps measures them. The bank
+  routed with main's M1 line-end rule has 24 M1 gaps of 29 nm against
+  31 nm, where a V1 pad stands 1 nm inside a pin's side and leaves an 11 nm
+  edge that the router's rule does not see as a line end; the check fails
+  on them. The bank's sign-off on this layout was started and had not
+  ended when this was written, so the bank is not signed off on main.
 - Sign-off's DRC reads a sample of a large die's windows (a 'tool:' row,
   via_enclosure); the own check via_enclosure reads every cut of V4 to V8
   over the whole die, and `make signoff` also runs the top's DRC on a
@@ -314,6 +330,18 @@ Known weaknesses:
   layout's signal vias pass only if the router keeps that; the bank's
   routed GDS passes, and no routed top has been read yet. CI reads the top's grid at its floorplan, on the placed
   bank's abstract.
+- The own check edge_gaps measures, on M1 to M3, M8 and M9, only the rule
+  manual's spacing rules that depend on the lengths of short edges (M1-M3
+  S.2 to S.5, M8-M9 S.2 and S.3), between facing parallel edges; the
+  side-to-side rules, the corner-to-corner rule (M1-M3 S.6) and the width
+  rules of M8 and M9 (S.4 to S.8) are left to the deck. Gaps inside one
+  polygon (notches, mostly where a V1 pad steps beside a pin: 289 in the
+  rebuilt bank) are counted but not judged, since the manual's rules name
+  two polygons. The M1 line-end rule that the flow gives the router sees an
+  edge as a line end only between two convex corners, so a V1 pad that
+  stands 1 nm inside a pin's side leaves an 11 nm edge that the manual
+  counts as short and the router does not: 24 such gaps of 29 nm, against
+  31 nm, remain in the rebuilt bank (run edge_gaps_01).
 - The top's grid script removes a via array only where both of its wires
   are the net's own special wires; arrays onto macro pins (V4 on the PUB
   macros' M4 bars, V6 on the banks' M6 straps) are left to the own check.
@@ -353,8 +381,8 @@ The project needs these tools, installed on the machine:
    scan targets, and `signoff run --early` on the placed bank;
 3. the top's synthesis against views of the placed bank and `signoff run
    --early` on its netlist;
-4. the top's floorplan on the same views, and the own check via_enclosure on
-   its power grid (`make ci-top-grid`).
+4. the top's floorplan on the same views, and the own checks via_enclosure
+   and edge_gaps (M8 and M9) on its power grid (`make ci-top-grid`).
 
 It ends with a line `ci: N passed, N failed`. From a fresh clone with an
 empty build folder, an empty HOME and an empty environment apart from PATH,
@@ -369,7 +397,9 @@ commit 24677a4 (its full route), 26 minutes beside that stage's route, and on
 commit 8fff25d (the signed-off top of clean_03), 34 minutes beside a
 sign-off run of the top's shift variant, with the same line. On commit
 e832c04, which adds the fifth step, it took 59 minutes beside a detailed
-route of the bank and ended `ci: 5 passed, 0 failed`.
+route of the bank and ended `ci: 5 passed, 0 failed`, and on commit 8f8a066,
+which adds edge_gaps to that step, 58 minutes beside the bank's detailed
+route, with the same line.
 
 ## Sign-off
 
@@ -384,8 +414,11 @@ another draw of windows (`--only drc --seed 1`), and the project's own
 checks (`python3 signoff/checks/run_all.py`: flat timing, chain map and
 lengths, shift simulation, four-state simulation, SLVT share, hold buffers,
 utilization, outline, channels, cell estimates, clock skew, phase spacing,
-the bank's shift-mode power and drop, and via_enclosure on each level's
-final GDS). The top's floorplan removes every grid via array whose cuts
+the bank's shift-mode power and drop, and via_enclosure and edge_gaps on
+each level's final GDS). Both levels' global route stage adds the rule
+manual's M1 line-end spacing to the database before pin access
+(flow/scripts/m1_line_ends.tcl), so that the router keeps its V1 pads
+25 nm from a pin's side and 31 nm from a pin's end. The top's floorplan removes every grid via array whose cuts
 come closer than the rule's enclosure to a stripe's end or stand out of a
 strap (flow/vce_top/pdn_vias.tcl, after pdngen). The top counts each bank at the
 power of the bank's own full sign-off run in func, and in shift at the
