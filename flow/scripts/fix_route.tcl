@@ -67,8 +67,12 @@ puts "FIX route: [llength $pins] pins without access from earlier attempts, $unr
 
 if {$route_needed} {
   source $::env(FASTROUTE_TCL)
+  # V1 inside the cells' M1 pins, as in the flow's own route (route.mk)
+  set via_in_pin {}
+  append_env_var via_in_pin VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var via_in_pin VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_fix_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_fix_drc.rpt -droute_end_iter 64 -verbose 1 {*}$via_in_pin} message]} {
     after 2000
     set log [open $route_log]
     set named [regexp -all -inline -- {Pin (\S+) does not have access point} [read $log]]

@@ -16,10 +16,14 @@
 # for these rules, so a line end in front of a long edge, and often two line
 # ends, pass it. Here each pair of facing, parallel edges (projection
 # metrics) is measured as the manual draws it, with each edge's whole length
-# on the merged metal. The side-to-side rules (S.1), the corner-to-corner
-# rule (M1-M3 S.6) and the width-dependent rules of M8 and M9 (S.4 to S.8)
-# are not measured here. M4 to M7 set spacing by direction, not by edge
-# length, and are left to the deck.
+# on the merged metal, both between two polygons and inside one (a notch).
+# The manual words each rule as the spacing between two metal polygons'
+# edges and the kit's deck measures them with KLayout's space, which takes
+# notches too; both kinds are judged alike and counted apart. The
+# side-to-side rules (S.1), the corner-to-corner rule (M1-M3 S.6) and the
+# width-dependent rules of M8 and M9 (S.4 to S.8) are not measured here.
+# M4 to M7 set spacing by direction, not by edge length, and are left to
+# the deck.
 #
 # Each gap is put down to the cells whose shapes on that metal touch it: the
 # design's own wires (the top cell), the router's via cells (VIA_*), library
@@ -101,9 +105,8 @@ for metal in metals:
     named.append(metal)
     measured += 1
     # Facing edges closer than the widest rule, whole edges, between two
-    # polygons (the manual's rules name two polygons) and, reported apart,
-    # inside one polygon (a notch); pairs of two long edges are left out at
-    # once (S.1 is not measured here).
+    # polygons and inside one polygon (a notch), counted apart; pairs of two
+    # long edges are left out at once (S.1 is not measured here).
     threshold = round(widest / 1000 / dbu)
     long_from = round(longest_short / 1000 / dbu) + (1 if low else 0)
     for kind, pairs in (("between polygons", region.isolated_check(threshold, True, db.Metrics.Projection)),
@@ -134,26 +137,25 @@ for metal in metals:
                 touching.add(source(layout.cell(shapes.cell_index()).name, top.name))
                 shapes.next()
             sources[" and ".join(sorted(touching))] += 1
-        judged = kind == "between polygons"
         for rule in sorted(counts):
             least = [gap for r, gap in gaps.values() if r == rule][0]
-            lines.append(f"{metal}.{rule} (at least {least} nm), {kind}{'' if judged else ', not judged'}: "
+            lines.append(f"{metal}.{rule} (at least {least} nm), {kind}: "
                          f"{counts[rule]} gaps, the closest {closest[rule]:.1f} nm, at "
                          + "; ".join(places[rule]) + (" and more" if counts[rule] > PLACES else ""))
         if sources:
             lines.append(f"{metal} {kind}, by the shapes that meet there: "
                          + ", ".join(f"{where} {count}" for where, count in sources.most_common()))
-        if judged:
-            faults += sum(counts.values())
-        else:
+        if kind == "notches":
             notches += sum(counts.values())
+        else:
+            faults += sum(counts.values())
         print(f"{metal}: {pairs.count()} facing pairs with a short edge closer than {widest} nm, {kind}", flush=True)
 
 for line in lines:
     print(line)
 if measured == 0:
     result(name, False, f"{options.layout} has no shapes on {', '.join(metals)}")
-notes = f"; {notches} notches inside one polygon under the same values, not judged" if notches else ""
-result(name, faults == 0, f"{faults} gaps at short edges between polygons under the rule manual's spacing on "
-       f"{', '.join(named)}{notes}" if faults else
-       f"every gap at a short edge between polygons on {', '.join(named)} meets the rule manual's spacing{notes}")
+good = faults == 0 and notches == 0
+result(name, good, f"{faults} gaps between polygons and {notches} notches inside one polygon at short edges under "
+       f"the rule manual's spacing on {', '.join(named)}" if not good else
+       f"every gap at a short edge on {', '.join(named)}, between polygons and inside one, meets the rule manual's spacing")
