@@ -63,6 +63,8 @@ clean_03 (closure ECO)    top    sign-off   +8.3          0        -6.6         
 clean_03 (hold trim)      top    sign-off   +17.1         0        +1.4         0         0      .          11547ab
 grid_01                   top    floorplan  .             .        .            .         .      .          e832c04
 edge_gaps_01 (route)      bank   detailed   .             .        .            .         0      .          b97172d
+edge_gaps_02 (GR)         bank   global     -0.35 (GR)    .        .            0         .      .          24a8256
+edge_gaps_02 (sign-off)   bank   sign-off   +24.2         0        +10.0        0         0      .          24a8256
 ========================  =====  =========  ============  =======  ===========  ========  =====  =========  ==============
 
 The record of each run is in the file of its name.

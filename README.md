@@ -11,33 +11,29 @@ implemented in ASAP7 at 800 MHz as a top level, `vce_top`, holding four
 hardened copies of `vce_bank`, with 44 SRAM macros and staggered scan shift
 clocks.
 
-Neither level is signed off on the flow of main. Run clean_03 built both
-levels from an empty build folder with `make signoff`, begun on commit
-0529d87 and resumed on later commits, and the top's hold trim of commit
-11547ab followed on that build. `signoff run` (1.6d) ended in SIGNOFF PASS on
-the bank (29 checks) and, after a run with `--record`, on the top ("SIGNOFF
-PASS vce_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
-record"), and all 19 own checks of that time passed. Two faults of the
-layout that sign-off's DRC does not show were found since. The top's GDS of
-clean_03 breaks the kit's rule V7.AUX.1 under PUB 3, where the power grid's
-V7 arrays stand 8 nm out of their M8 strap, outside the sample of windows
-that sign-off's DRC reads on a large die (runs/grid_01.rst); the flow on
-main removes such arrays after pdngen, and the own check via_enclosure
-reads every cut of V4 to V8. And the flow's DRC deck, which sign-off runs,
-drops the rule manual's spacing at short metal edges: the own check
-edge_gaps read 1,754 M1 gaps of 19 to 30 nm, against 31 nm, between the
-router's V1 pads and cell pins in the bank of commit f51bb54
-(runs/edge_gaps_01.rst). Main's flow gives the router the manual's M1
-line-end spacing before pin access; the bank routed with it has 24 such
-gaps left (29 nm), which stay open, and its sign-off had not ended when
-these lines were written. The top of main's flow has not been built past
-its floorplan. Open: the top's layout, the bank's 24 M1 gaps and the
-bank's sign-off on its new layout, sign-off's sampled DRC and its deck's
-short-edge gaps (two 'tool:' rows in signoff/pending, with via_enclosure
-and edge_gaps in their stead), and the bank's shift-mode power and drop,
-which the command cannot judge (a 'tool:' row, with the own check
-shift_power in its stead). The figures below are of clean_03's layouts,
-which main no longer builds.
+The bank is signed off on the flow of main: run edge_gaps_02 built it
+from an empty build folder on the flow of commit 24a8256, and `signoff
+run` (1.6d) printed SIGNOFF PASS (29 checks). The top is not signed off
+on main: its build on the bank's new views had reached its clock tree when
+these lines were written, and it has not been laid out. The last
+finished top is that of run clean_03 (after the hold trim of commit
+11547ab), on which `signoff run` (1.6d) printed SIGNOFF PASS, and its
+layout has two faults that sign-off's DRC does not show. Its GDS breaks
+the kit's rule V7.AUX.1 under PUB 3, where the power grid's V7 arrays
+stand 8 nm out of their M8 strap (run grid_01). And it was built by the
+flow before the M1 line-end rule and the via-in-pin setting, whose bank
+of commit f51bb54 had 1,754 M1 gaps at short edges under the rule
+manual's spacing (run edge_gaps_01); clean_03's own GDS was not read by
+edge_gaps. Main's flow mends both (section Sign-off), and the own checks
+via_enclosure and edge_gaps pass on the bank's final GDS of main. The
+top's figures below are clean_03's and stand for that faulty layout.
+Open: the top's layout and its sign-off, sign-off's sampled DRC and its
+deck's short-edge gaps (two 'tool:' rows in signoff/pending, with
+via_enclosure and edge_gaps in their stead), and the bank's shift-mode
+power and drop, which the command cannot judge (a 'tool:' row, with the
+own check shift_power in its stead).
+
+![Routed bank (run edge_gaps_02, flow of commit 24a8256, after its ECO): the tag and data SRAMs along the north edge, the logic below them; filler cells are not drawn](doc/img/vce_bank.png)
 
 ![Routed top level (run clean_03, after its hold trim, commit 11547ab): four banks in one column, the lanes and crossbar in the west strip, the PUB macros in pairs on the core's south and north edges against the east edge with their logic in the east strip, the AXI4-Lite and test logic in the north band; filler cells are not drawn](doc/img/vce_top.png)
 
@@ -47,30 +43,28 @@ Figures are from the run and commit named in each row. Sign-off figures come
 from `signoff run` with extracted parasitics; "own check" figures from
 `python3 signoff/checks/run_all.py` or the named script on the same
 databases. Figures that rest on the kit's typical-only SRAM views are
-estimates. Both levels are of the RTL on main. Run clean_03 rebuilt the bank
-with the figures of bank_route_04 and built the top from synthesis; the
-top's sign-off and its own checks read the final databases of that build
-after its hold trim (commit 11547ab, signoff 1.6d). That top's GDS breaks
-V7.AUX.1 (section Status), and main's flow changes its power grid, so its
-rows stand for a top that main no longer builds. Earlier tops (clean_01,
-24677a4; release 1.1's top_eco_06 and release 1.0's top_eco_04) are in
-runs/ and doc/release.rst.
+estimates. Both levels are of the RTL on main. The bank's rows are of the
+layout that main builds (run edge_gaps_02, flow of commit 24a8256). The
+top's rows are of clean_03's top (after the hold trim of commit 11547ab,
+signoff 1.6d), which main no longer builds and whose GDS has the faults
+named above; the top's rows that count both levels read clean_03's bank.
+Earlier layouts are in runs/ and doc/release.rst.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, bank | 1.25 ns at SS, slack at least 0 | setup +22.4 ps at SS, hold +9.4 ps at FF, func and shift | sign-off, run bank_route_04 (f7a4b4d), and again on clean_03's rebuild of the bank |
-| Slew, bank | 320 ps, clock pins 60 ps | no pin over; clock pins at most 59.7 ps at TT | same runs |
-| Static drop, bank | 0.8% (func), 0.8% (shift) | func 0.59% VDD, 0.63% VSS at 65.0 mW; shift 0.090% VDD, 0.096% VSS at 3.65 mW (own check; sign-off cannot judge it, a 'tool:' row) | sign-off, bank_route_04 and clean_03; own check shift_power on clean_03 |
-| Bank outline | at most 10,500 um2 | 151.2 x 69.39 um, 10,492 um2; 55.2% used after the ECO | sign-off goals and own check, clean_03 |
-| Cells, bank | 24,000 planned | 21,735 placed (-9.4%), 17,557 synthesized | own check cell_estimate and sign-off, clean_03 |
+| Core clock, bank | 1.25 ns at SS, slack at least 0 | setup +24.2 ps at SS (`fill_mshr[1]` into a data SRAM's write address), hold +10.0 ps at FF (a scan path in the MSHR), func and shift | sign-off, run edge_gaps_02 (flow of 24a8256) |
+| Slew, bank | 320 ps, clock pins 60 ps | no pin over (worst 256.4 ps at SS); clock pins at most 35.7 ps at TT | sign-off, edge_gaps_02 |
+| Static drop, bank | 0.8% (func), 0.8% (shift) | func 0.59% VDD, 0.63% VSS at 65.1 mW; shift not measured on this layout (the own check shift_power simulates the bank inside the top, and main has no top yet; sign-off cannot judge it, a 'tool:' row); on clean_03's bank 0.090% VDD, 0.096% VSS at 3.65 mW | sign-off, edge_gaps_02; own check shift_power, clean_03 |
+| Bank outline | at most 10,500 um2 | 151.2 x 69.39 um, 10,492 um2; 55.3% of the core used after the ECO | sign-off goals and own check, edge_gaps_02 |
+| Cells, bank | 24,000 planned | 21,846 placed (-9.0%), 17,557 synthesized | own check cell_estimate and sign-off, edge_gaps_02 |
 | Core clock, top | 1.25 ns at SS, slack at least 0 | setup +17.1 ps at SS in func (the miss arbiter into bank 3's `miss_ready`), +398.4 ps in shift; hold +1.4 ps at FF in func and in shift (the upper writeback stage into the east stage) | sign-off, run clean_03, 11547ab |
 | Slew, top | 320 ps, clock pins 60 ps at TT | no pin over (worst 285.8 ps at SS), the banks' 1,588 input pins included (at most 113.6 ps at SS and 83.6 ps at FF in a session of the closure ECO's scripts); clock pins at most 47.8 ps at TT | sign-off, clean_03, 11547ab |
 | Static drop, top | 1.6% (func and shift) | func 1.16% VDD, 1.47% VSS at 295.1 mW with the banks at their own run's power; shift 0.35% VDD, 0.28% VSS at 24.2 mW | sign-off, clean_03, 11547ab (func and the shift variant) |
 | Top outline | at most 75,000 um2, 1.5 times as tall as wide | 223.4 x 335.1 um (74,854 um2, 1.4999) | sign-off goals and own check, clean_03 |
-| Plain channels | at most 12 um | bank 0.02 um; top 4.32 um | own check, clean_03 |
-| DRC and LVS, top | no error beyond a stock block's | sign-off passed both on clean_03, but its GDS breaks V7.AUX.1 at PUB 3's south edge, outside sign-off's windows; main's flow has no routed top yet | sign-off, clean_03, 11547ab; run grid_01 |
-| Metal gaps at short edges, whole die | the rule manual's M1-M3 S.2 to S.5 and M8-M9 S.2, S.3 | bank of f51bb54: 1,754 M1 gaps between polygons (closest 19 nm against 31), all router V1 pads beside cell pins; bank routed with main's M1 line-end rule (b97172d): 24 left (29 nm), 289 notches not judged; top grid (M8, M9) at the floorplan: none; no routed top read | own check edge_gaps, run edge_gaps_01 |
-| Grid vias, whole die | no fault of the kit's rules | own check: each cut of V4 to V8 inside both metals and at least 11 nm (V8 20 nm) from their line ends. Top floorplan of main: 2,901,393 cuts, no fault (before its fix 168: 49 V7 cuts out of M8, 91 V7 and 28 V5 cuts flush with a stripe's end); bank floorplan: 30,854 cuts, no fault; the bank's final GDS of main, rebuilt from an empty build: 49,805 cuts, no fault; no top GDS read yet | own check via_enclosure, run grid_01 |
+| Plain channels | at most 12 um | bank 0.02 um (edge_gaps_02); top 4.32 um (clean_03) | own check |
+| DRC and LVS | no error beyond a stock block's | bank: sign-off passed both (edge_gaps_02); top: sign-off passed both on clean_03, whose GDS breaks V7.AUX.1 at PUB 3's south edge, outside sign-off's windows (run grid_01); no top of main | sign-off |
+| Metal gaps at short edges, whole die | the rule manual's M1-M3 S.2 to S.5 and M8-M9 S.2, S.3 | bank's final GDS: no gap under the manual's spacing between polygons or inside one; top's grid (M8, M9) at the floorplan of main, on the final bank's abstract: none; no routed top of main | own check edge_gaps, run edge_gaps_02 |
+| Grid vias, whole die | no fault of the kit's rules | own check: each cut of V4 to V8 inside both metals and at least 11 nm (V8 20 nm) from their line ends. Bank's final GDS: 50,114 cuts, no fault; top's floorplan of main on the final bank's abstract: 2,899,825 cuts, no fault; no routed top of main | own check via_enclosure, run edge_gaps_02 |
 | Flat timing | slack at SS and FF, func and shift | setup +20.4 ps at SS in func, +400.7 ps in shift; hold +1.4 ps at FF in func and in shift, +7.7 ps at SS | own check, clean_03 |
 | Hit throughput | at least 4.0 updates per cycle | 4.000 | testbench run workload, in the sign-off of clean_03 |
 | One vertex | at least 0.333 updates per cycle | 0.3333 | testbench run vertex, in the sign-off of clean_03 |
@@ -122,13 +116,15 @@ Closed:
   cases right after a hit on each way of another set, and the shift run
   checks one AXI clock edge for each `shift_top` edge in capture, in both
   phases of `clk_axi_phase` (it fails on the RTL before 6ee6d65).
-- The bank's flow (run clean_03, rebuilt from synthesis with bank_route_04's
-  figures): outline at RTL freeze, an SRAM power grid, a balanced clock
-  tree, routed to GDS, timing ECO on the routed database, views one corner
-  a session with a 320 ps slew limit on every data input, and SIGNOFF PASS
-  (29 checks) on clean_03's layout. Main's flow routes it again with the
-  M1 line-end rule (run edge_gaps_01: 0 routing violations after the ECO;
-  its sign-off had not ended, see Open).
+- The bank's flow and layout (run edge_gaps_02, flow of commit 24a8256,
+  from an empty build folder): outline at RTL freeze, an SRAM power grid,
+  a balanced clock tree, the rule manual's M1 line-end spacing and V1 pads
+  inside the cells' pins, routed to GDS with 0 violations, timing ECO on
+  the routed database, views one corner a session with a 320 ps slew limit
+  on every data input, and SIGNOFF PASS (29 checks, the record's 25
+  figures within their bounds). The own checks edge_gaps and via_enclosure
+  pass on its final GDS, as do its utilization, channel and cell-count
+  checks.
 - The AXI clock gate's test enable is `test_mode`, and the AXI registers
   capture once per `shift_top` edge in either phase of `clk_axi_phase`: the
   own shift simulation on clean_03's final netlists captured the same 9,035
@@ -150,8 +146,8 @@ Closed:
 - Own checks that stand for targets the command does not measure, each seen
   to fail on a bad input: the 19 of clean_03's time pass on its final
   databases; via_enclosure and edge_gaps, added since (section
-  Sign-off), have read the top's floorplan and the bank's final GDS of
-  main (edge_gaps fails there, see Open).
+  Sign-off), pass on the top's floorplan and the bank's final GDS of
+  main, and have read no routed top of main.
 - The views' writer (flow/scripts/views.tcl, scripts/view_tables.py and
   scripts/view_check.py) writes both levels' views one corner a session:
   each output's clock-to-output arc gives the timer's latest arrival in the
@@ -163,31 +159,21 @@ Closed:
 Open, each listed with its figure in signoff/pending where the command or
 an own check judges it:
 
-- The top's layout. The top of clean_03 (runs/clean_03.rst) was built from
-  synthesis with the PUB macros in pairs on the core's south and north
-  edges, routed with 0 violations, through its timing ECO, hold stage,
-  closure ECO and hold trim (40 Vt swaps), and `signoff run` printed
-  SIGNOFF PASS (29 checks, with its record written again; its shift
-  variant's power and drop pass, 24.2 mW and 0.35%). Its GDS breaks V7.AUX.1
-  under PUB 3, where the grid's V7 arrays stand out of their M8 strap, and
-  has V7 and V5 arrays flush with stripe ends at PUB 1 and the core's edges
-  (run grid_01, read on a floorplan of the same grid). Main's flow removes
-  those arrays after pdngen (flow/vce_top/pdn_vias.tcl); its top has been
-  built to the floorplan only, so the figures of the top in the table
-  above are clean_03's and stand for a layout that is not clean.
-- Gaps at short metal edges (run edge_gaps_01). The flow's DRC deck drops
-  the rule manual's spacing where a short edge meets a longer one (a
-  'tool:' row, edge_gaps); the own check edge_gaps measures them. The bank
-  routed with main's M1 line-end rule has 24 M1 gaps of 29 nm against
-  31 nm, where a V1 pad stands 1 nm inside a pin's side and leaves an 11 nm
-  edge that the router's rule does not see as a line end; the check fails
-  on them. The bank's sign-off on this layout was started and had not
-  ended when this was written, so the bank is not signed off on main.
+- The top's layout on main's flow: its build on the bank's views of run
+  edge_gaps_02 had reached synthesis when these lines were written, so
+  the top is not laid out with the grid's via fix, the M1 line-end rule or
+  the via-in-pin setting, and neither via_enclosure nor edge_gaps has read
+  a routed top. The last finished top, clean_03's (runs/clean_03.rst),
+  breaks V7.AUX.1 under PUB 3 and comes from the flow before both M1
+  fixes; the top's rows in the table are its figures.
 - Sign-off's DRC reads a sample of a large die's windows (a 'tool:' row,
   via_enclosure); the own check via_enclosure reads every cut of V4 to V8
   over the whole die, and `make signoff` also runs the top's DRC on a
   second draw of windows (`--seed 1`).
-
+- Sign-off's DRC deck drops the rule manual's spacing where a short metal
+  edge meets a longer one (a 'tool:' row, edge_gaps); the own check
+  edge_gaps measures those gaps over the whole die, between polygons and
+  inside one, and passes on the bank's final GDS.
 - The bank's shift-mode power in sign-off (a 'tool:' row); the own check
   shift_power stands in (3.65 mW, drop 0.090% VDD and 0.096% VSS against
   0.8%, on clean_03's bank). Under `--release` the bank's shift variant
@@ -313,7 +299,8 @@ Known weaknesses:
   (5,434 violations after the first pass at the top for 457 changed nets),
   and can stop on a scan pin without an access point on a net that the ECO
   did not touch; it then starts again from the repaired database with that
-  net unrouted. That routed the bank clean at the second attempt twice, and
+  net unrouted. That routed the bank clean at the second attempt twice and
+  at the third once (edge_gaps_02, with V1 pads held inside the pins), and
   the top at the fifth (top_eco_01), but stopped in all three attempts of
   top_eco_02, each time in the third pass. The cause is not found: the pin
   access gives each of those pins an access point. The top's ECO therefore
@@ -332,16 +319,10 @@ Known weaknesses:
   bank's abstract.
 - The own check edge_gaps measures, on M1 to M3, M8 and M9, only the rule
   manual's spacing rules that depend on the lengths of short edges (M1-M3
-  S.2 to S.5, M8-M9 S.2 and S.3), between facing parallel edges; the
-  side-to-side rules, the corner-to-corner rule (M1-M3 S.6) and the width
-  rules of M8 and M9 (S.4 to S.8) are left to the deck. Gaps inside one
-  polygon (notches, mostly where a V1 pad steps beside a pin: 289 in the
-  rebuilt bank) are counted but not judged, since the manual's rules name
-  two polygons. The M1 line-end rule that the flow gives the router sees an
-  edge as a line end only between two convex corners, so a V1 pad that
-  stands 1 nm inside a pin's side leaves an 11 nm edge that the manual
-  counts as short and the router does not: 24 such gaps of 29 nm, against
-  31 nm, remain in the rebuilt bank (run edge_gaps_01).
+  S.2 to S.5, M8-M9 S.2 and S.3), between facing parallel edges, both
+  between two polygons and inside one (notches); the side-to-side rules,
+  the corner-to-corner rule (M1-M3 S.6) and the width rules of M8 and M9
+  (S.4 to S.8) are left to the deck, which was not audited for them.
 - The top's grid script removes a via array only where both of its wires
   are the net's own special wires; arrays onto macro pins (V4 on the PUB
   macros' M4 bars, V6 on the banks' M6 straps) are left to the own check.
@@ -418,9 +399,12 @@ the bank's shift-mode power and drop, and via_enclosure and edge_gaps on
 each level's final GDS). Both levels' global route stage adds the rule
 manual's M1 line-end spacing to the database before pin access
 (flow/scripts/m1_line_ends.tcl), so that the router keeps its V1 pads
-25 nm from a pin's side and 31 nm from a pin's end. The top's floorplan removes every grid via array whose cuts
-come closer than the rule's enclosure to a stripe's end or stand out of a
-strap (flow/vce_top/pdn_vias.tcl, after pdngen). The top counts each bank at the
+25 nm from a pin's side and 31 nm from a pin's end, and puts a V1 pad only
+inside a cell's M1 pin (VIA_IN_PIN_MIN_LAYER and VIA_IN_PIN_MAX_LAYER in
+each level's route.mk, passed to the ECO and closure routes too). The
+top's floorplan removes every grid via array whose cuts come closer than
+the rule's enclosure to a stripe's end or stand out of a strap
+(flow/vce_top/pdn_vias.tcl, after pdngen). The top counts each bank at the
 power of the bank's own full sign-off run in func, and in shift at the
 figure of the own check shift_power, which `scripts/bank_shift_power.py`
 writes into build/power/ between the two levels' runs. The ECO's repairs
