@@ -113,6 +113,14 @@ The own checks on the final database: utilization 55.3% of the
 10,020 um2 core (target 54 +/- 3), widest channel without cells 0.02 um,
 21,846 cells (-9.0% against 24,000).
 
+The shift variant's power and drop, the 'tool:' row tried again
+(``-D power=shift -D variant=-shift --only power,ir``, its own folder)::
+
+    fail period/clk: the workload test=shift runs clk at 1.25 ns, and the mode shift signs it off at 10 ns; pass the bench that period in power.workload
+    SIGNOFF PARTIAL vce_bank-shift (not signed off): 0 passed; open: power, ir; ...
+
+The same message as before; the row stays.
+
 The top
 -------
 

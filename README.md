@@ -174,10 +174,13 @@ an own check judges it:
   edge meets a longer one (a 'tool:' row, edge_gaps); the own check
   edge_gaps measures those gaps over the whole die, between polygons and
   inside one, and passes on the bank's final GDS.
-- The bank's shift-mode power in sign-off (a 'tool:' row); the own check
-  shift_power stands in (3.65 mW, drop 0.090% VDD and 0.096% VSS against
-  0.8%, on clean_03's bank). Under `--release` the bank's shift variant
-  ends in SIGNOFF FAIL on power and ir for this reason.
+- The bank's shift-mode power in sign-off (a 'tool:' row; on the bank of
+  edge_gaps_02 the variant again ended SIGNOFF PARTIAL with the same
+  message); the own check shift_power stands in, and has not read the bank
+  of main, since it simulates the bank inside the top (on clean_03's bank
+  3.65 mW, drop 0.090% VDD and 0.096% VSS against 0.8%). Under `--release`
+  the bank's shift variant ends in SIGNOFF FAIL on power and ir for this
+  reason.
 - No release has been cut from clean_03; doc/release.rst describes releases
   1.0 and 1.1, neither signed off.
 
@@ -380,7 +383,9 @@ sign-off run of the top's shift variant, with the same line. On commit
 e832c04, which adds the fifth step, it took 59 minutes beside a detailed
 route of the bank and ended `ci: 5 passed, 0 failed`, and on commit 8f8a066,
 which adds edge_gaps to that step, 58 minutes beside the bank's detailed
-route, with the same line.
+route, with the same line, and on commit 24a8256, on which edge_gaps
+judges notches too, 64 minutes beside the bank's detailed route, with the
+same line.
 
 ## Sign-off
 
