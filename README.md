@@ -75,8 +75,8 @@ Earlier layouts are in runs/ and doc/release.rst.
 | Clock skew | 100 ps per domain and phase | clk 85 ps flat at SS (18,058 registers, the banks' included); clk_axi 8 ps (47 registers); shift_top 81 ps; shift_bank0 to 2 47 ps, shift_bank3 51 ps (at FF); the shift phase generator's 9 flops, shown from the netlist to join no other register, a group of their own at 11 ps | own check, clean_03 |
 | Shift phase spacing | at least 1.5 ns | least gap 1,796 ps at SS, `shift_bank0` to `shift_bank1` | own check shift_phases, clean_03 |
 | Scan chains | at most 800 flops, within 10% | 26 chains of 688 to 702 flops (2.0% apart), stitched by region; shift simulation of all 26 on the final netlists passes (18,104 bits), and its capture is the same in both phases of `clk_axi_phase` | own checks, clean_03 |
-| Mutants | 26 of 30, 14 of 20 | bank 30/30 and 19/20, top 30/30 and 19/20; a mutant outside the draw that inverts the B3 hit term of the victim-read check (`b3_hit & (b3_set == b2_line[...])`) passed all twelve runs of the testbench of 268bb9d, and fails the latency run of main (16 cycles in each bank, in the case after a hit on the victim's way) | sign-off, clean_03 (RTL of 6ee6d65); the testbench's latency run |
-| Coverage | 90% of lines and branches | 100% at both levels | sign-off, clean_03 |
+| Mutants | 26 of 30, 14 of 20 | bank 100% and 95% of control mutants in edge_gaps_02's sign-off (30/30 and 19/20 in clean_03's), top 30/30 and 19/20 (clean_03); a mutant outside the draw that inverts the B3 hit term of the victim-read check (`b3_hit & (b3_set == b2_line[...])`) passed all twelve runs of the testbench of 268bb9d, and fails the latency run of main (16 cycles in each bank, in the case after a hit on the victim's way) | sign-off, clean_03 (RTL of 6ee6d65); the testbench's latency run |
+| Coverage | 90% of lines and branches | 100% at both levels | sign-off: bank edge_gaps_02, top clean_03 |
 
 ## RTL freeze
 
