@@ -309,7 +309,10 @@ Known weaknesses:
   access gives each of those pins an access point. The top's ECO therefore
   routes every net again from the repair session's guides
   (flow/vce_top/eco_unroute.tcl), which is not an ECO route of the changed
-  nets alone and costs a full detailed route (about two hours).
+  nets alone and costs a full detailed route (about two hours). With V1
+  pads held inside the cells' pins a pin has fewer access points; whether
+  that makes the top's routes, whose ECO route has one attempt, stop more
+  often is not known, since no top has been routed with it.
 
 - The own check via_enclosure asks more than the kit's rules: they want a
   cut's enclosure on two opposite sides, and it also wants the enclosure at
